@@ -23,6 +23,7 @@ module vpp_fusion (
 );
 
   localparam int GROUPS = 4;
+  localparam int ENTRIES = 3;
 
   logic [5:0]   return_valid;
   logic [127:0] return_data [6];
@@ -86,7 +87,7 @@ module vpp_fusion (
       end
 
       if (launch) begin
-        write_entry <= write_entry + 1'b1;
+        write_entry <= (write_entry == 2'(ENTRIES - 1)) ? '0 : write_entry + 1'b1;
       end
     end
   end
@@ -106,7 +107,9 @@ module vpp_fusion (
 
   // WEIGHTED SUM
 
-  vpp_fusion_weighted_sum u_weighted_sum (
+  vpp_fusion_weighted_sum #(
+      .ENTRIES(ENTRIES)
+  ) u_weighted_sum (
       .clk         (clk),
       .rst_n       (rst_n),
       .advance     (advance),

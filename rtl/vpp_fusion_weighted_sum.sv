@@ -1,5 +1,7 @@
 // Sample buffer and weighted sum of the view samples, four channels a cycle.
-module vpp_fusion_weighted_sum (
+module vpp_fusion_weighted_sum #(
+    parameter int ENTRIES = 3
+) (
     input  logic         clk,
     input  logic         rst_n,
     input  logic         advance,
@@ -18,7 +20,22 @@ module vpp_fusion_weighted_sum (
     output logic [146:0] out_word            // {index, views, data}
 );
 
-  localparam int ENTRIES = 4;
+  localparam int ROWS = 49;                 // eight per view and one constant
+  localparam int TREE_LEVELS = 6;
+  localparam int PARTIAL_ROWS = 5;
+
+  // Bit 7 of a sample weighs -128, so its row is entered inverted. The ones that the inversion leaves
+  // above the row and its +1 are gathered with the rounding term into one constant.
+  localparam logic [26:0] ROW_CONSTANT = 27'(6 * ((15 << 23) + (1 << 7)) + (1 << 14));
+
+  function automatic int rows_after(input int levels);
+    int rows;
+    rows = ROWS;
+    for (int level = 0; level < levels; level++) begin
+      rows = 2 * (rows / 3) + rows % 3;
+    end
+    return rows;
+  endfunction
 
   logic [127:0] sample_buffer [ENTRIES][6];
   logic [5:0]   entry_view [ENTRIES];
@@ -37,10 +54,14 @@ module vpp_fusion_weighted_sum (
   logic [1:0]   chosen_entry;
   logic [31:0]  chosen [6];
 
-  logic         product_valid;
-  logic [1:0]   product_group;
-  logic [1:0]   product_entry;
-  logic [23:0]  product [6][4];
+  logic [26:0]  tree [4][TREE_LEVELS + 1][ROWS];
+
+  logic         partial_valid;
+  logic [1:0]   partial_group;
+  logic [1:0]   partial_entry;
+  logic [26:0]  partial [4][PARTIAL_ROWS];
+
+  logic [26:0]  final_tree [4][4][PARTIAL_ROWS];
 
   logic         total_valid;
   logic [1:0]   total_group;
@@ -80,7 +101,7 @@ module vpp_fusion_weighted_sum (
       select_active <= group != 2'd3;
       select_group <= group + 1'b1;
       if (group == 2'd3) begin
-        read_entry <= read_entry + 1'b1;
+        read_entry <= (read_entry == 2'(ENTRIES - 1)) ? '0 : read_entry + 1'b1;
       end
     end
   end
@@ -109,47 +130,91 @@ module vpp_fusion_weighted_sum (
     end
   end
 
-  // MULTIPLY
+  // PARTIAL PRODUCTS
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      product_valid <= 1'b0;
-    end else if (advance) begin
-      product_valid <= chosen_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (advance & chosen_valid) begin
-      product_group <= chosen_group;
-      product_entry <= chosen_entry;
+  // Every channel sums its 48 weight rows and the constant in one carry-save tree. The tree is cut
+  // after six levels of full adders, and the last levels and the carry add go in the next stage.
+  always_comb begin
+    for (int channel = 0; channel < 4; channel++) begin
       for (int view = 0; view < 6; view++) begin
-        for (int channel = 0; channel < 4; channel++) begin
-          product[view][channel] <= 24'($signed({1'b0, weight[view]}) * $signed(chosen[view][8 * channel +: 8]));
+        for (int bit_index = 0; bit_index < 7; bit_index++) begin
+          tree[channel][0][8 * view + bit_index] = chosen[view][8 * channel + bit_index] ? {11'd0, weight[view]} << bit_index : '0;
+        end
+        tree[channel][0][8 * view + 7] = {4'd0, ~(chosen[view][8 * channel + 7] ? weight[view] : 16'd0), 7'd0};
+      end
+      tree[channel][0][ROWS - 1] = ROW_CONSTANT;
+
+      for (int level = 0; level < TREE_LEVELS; level++) begin
+        for (int row = 0; row < ROWS; row++) begin
+          tree[channel][level + 1][row] = '0;
+        end
+        for (int group_index = 0; group_index < rows_after(level) / 3; group_index++) begin
+          tree[channel][level + 1][2 * group_index] = tree[channel][level][3 * group_index]
+                                                   ^ tree[channel][level][3 * group_index + 1]
+                                                   ^ tree[channel][level][3 * group_index + 2];
+          tree[channel][level + 1][2 * group_index + 1] = ((tree[channel][level][3 * group_index] & tree[channel][level][3 * group_index + 1])
+                                                        | (tree[channel][level][3 * group_index] & tree[channel][level][3 * group_index + 2])
+                                                        | (tree[channel][level][3 * group_index + 1] & tree[channel][level][3 * group_index + 2])) << 1;
+        end
+        for (int row = 0; row < rows_after(level) % 3; row++) begin
+          tree[channel][level + 1][2 * (rows_after(level) / 3) + row] = tree[channel][level][3 * (rows_after(level) / 3) + row];
         end
       end
     end
   end
 
-  // SUM OF VIEWS
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      partial_valid <= 1'b0;
+    end else if (advance) begin
+      partial_valid <= chosen_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance & chosen_valid) begin
+      partial_group <= chosen_group;
+      partial_entry <= chosen_entry;
+      for (int channel = 0; channel < 4; channel++) begin
+        for (int row = 0; row < PARTIAL_ROWS; row++) begin
+          partial[channel][row] <= tree[channel][TREE_LEVELS][row];
+        end
+      end
+    end
+  end
+
+  // TOTAL
+
+  // Five rows go to two in three levels (5, 4, 3, 2) before the carry add.
+  always_comb begin
+    for (int channel = 0; channel < 4; channel++) begin
+      final_tree[channel][0] = partial[channel];
+      for (int level = 0; level < 3; level++) begin
+        final_tree[channel][level + 1][0] = final_tree[channel][level][0] ^ final_tree[channel][level][1] ^ final_tree[channel][level][2];
+        final_tree[channel][level + 1][1] = ((final_tree[channel][level][0] & final_tree[channel][level][1])
+                                          | (final_tree[channel][level][0] & final_tree[channel][level][2])
+                                          | (final_tree[channel][level][1] & final_tree[channel][level][2])) << 1;
+        final_tree[channel][level + 1][2] = final_tree[channel][level][3];
+        final_tree[channel][level + 1][3] = final_tree[channel][level][4];
+        final_tree[channel][level + 1][4] = '0;
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       total_valid <= 1'b0;
     end else if (advance) begin
-      total_valid <= product_valid;
+      total_valid <= partial_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (advance & product_valid) begin
-      total_group <= product_group;
-      total_entry <= product_entry;
+    if (advance & partial_valid) begin
+      total_group <= partial_group;
+      total_entry <= partial_entry;
       for (int channel = 0; channel < 4; channel++) begin
-        total[channel] <= 27'($signed(product[0][channel])) + 27'($signed(product[1][channel]))
-                        + 27'($signed(product[2][channel])) + 27'($signed(product[3][channel]))
-                        + 27'($signed(product[4][channel])) + 27'($signed(product[5][channel]))
-                        + 27'(16384);
+        total[channel] <= final_tree[channel][3][0] + final_tree[channel][3][1];
       end
     end
   end

@@ -102,11 +102,11 @@ module vpp_project (
 
   // EARLY REJECT
   // Behind the camera, closer than one unit, or left of or above the image.
-  logic [13:5] outside_pipe;
+  logic [13:6] outside_pipe;
 
   always_ff @(posedge clk) begin
-    outside_pipe[5] <= position_u[27] || position_v[27] || depth[27] || (depth[26:6] == '0);
-    for (int k = 6; k <= 13; k++) begin
+    outside_pipe[6] <= position_u[27] || position_v[27] || depth[27] || (depth[26:6] == '0);
+    for (int k = 7; k <= 13; k++) begin
       outside_pipe[k] <= outside_pipe[k - 1];
     end
   end
@@ -123,13 +123,13 @@ module vpp_project (
   );
 
   // POSITION DELAY
-  logic [26:0] delayed_u [6];
-  logic [26:0] delayed_v [6];
+  logic [26:0] delayed_u [5];
+  logic [26:0] delayed_v [5];
 
   always_ff @(posedge clk) begin
     delayed_u[0] <= position_u[26:0];
     delayed_v[0] <= position_v[26:0];
-    for (int k = 1; k < 6; k++) begin
+    for (int k = 1; k < 5; k++) begin
       delayed_u[k] <= delayed_u[k - 1];
       delayed_v[k] <= delayed_v[k - 1];
     end
@@ -145,7 +145,7 @@ module vpp_project (
       .WIDTH(12)
   ) u_coordinate_u (
       .clk       (clk),
-      .position  (delayed_u[5]),
+      .position  (delayed_u[4]),
       .reciprocal(reciprocal),
       .exponent  (exponent),
       .coordinate(image_u),
@@ -156,7 +156,7 @@ module vpp_project (
       .WIDTH(11)
   ) u_coordinate_v (
       .clk       (clk),
-      .position  (delayed_v[5]),
+      .position  (delayed_v[4]),
       .reciprocal(reciprocal),
       .exponent  (exponent),
       .coordinate(image_v),

@@ -12,28 +12,25 @@ module vpp_softmax (
     output logic [15:0] out_weight [6]
 );
 
-  localparam logic [19:0] SCORE_FLOOR = 20'h80000;
-
   localparam logic [15:0] EXP [16] = '{
       16'd32768, 16'd31379, 16'd30048, 16'd28774, 16'd27554, 16'd26386, 16'd25268, 16'd24196,
       16'd23170, 16'd22188, 16'd21247, 16'd20347, 16'd19484, 16'd18658, 16'd17867, 16'd17109
   };
 
-  logic        score_valid;
-  logic [5:0]  score_view;
-  logic [19:0] score [6];
+  logic        beats [6][6];
+  logic [5:0]  winner_next;
 
-  logic        pair_valid;
-  logic [5:0]  pair_view;
-  logic [19:0] pair_score [6];
-  logic [19:0] pair_max [3];
-  logic [19:0] pair_max_next [3];
+  logic        winner_valid;
+  logic [5:0]  winner_view;
+  logic [5:0]  winner;
+  logic [19:0] winner_score [6];
 
-  logic        peak_valid;
-  logic [5:0]  peak_view;
-  logic [19:0] peak_score [6];
   logic [19:0] peak;
-  logic [19:0] peak_next;
+  logic [20:0] distance_next [6];
+
+  logic        distance_valid;
+  logic [5:0]  distance_view;
+  logic [16:0] distance [6];         // bits 20 to 4 of the distance
 
   logic        exponent_valid;
   logic [15:0] exponent [6];
@@ -47,75 +44,78 @@ module vpp_softmax (
   logic [11:0] reciprocal;
   logic [95:0] reciprocal_exponent;
 
-  // SCORE REGISTERS
+  logic        product_valid;
+  logic [21:0] product_low [6];
+  logic [21:0] product_high [6];
 
-  // A score outside the softmax is set to the most negative value, so it never wins the maximum.
+  // LARGEST SCORE
+
+  // All fifteen pairs are compared at once, and the lower view wins a tie, so exactly one view wins
+  // whenever any view takes part.
+  always_comb begin
+    for (int view = 0; view < 6; view++) begin
+      for (int other = 0; other < 6; other++) begin
+        if (other > view) begin
+          beats[view][other] = $signed(in_score[view]) >= $signed(in_score[other]);
+        end else if (other < view) begin
+          beats[view][other] = $signed(in_score[view]) > $signed(in_score[other]);
+        end else begin
+          beats[view][other] = 1'b1;
+        end
+      end
+    end
+
+    for (int view = 0; view < 6; view++) begin
+      winner_next[view] = in_view[view];
+      for (int other = 0; other < 6; other++) begin
+        winner_next[view] = winner_next[view] & (beats[view][other] | !in_view[other]);
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      score_valid <= 1'b0;
+      winner_valid <= 1'b0;
     end else if (advance) begin
-      score_valid <= in_valid;
+      winner_valid <= in_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     if (advance & in_valid) begin
-      score_view <= in_view;
+      winner_view <= in_view;
+      winner <= winner_next;
+      winner_score <= in_score;
+    end
+  end
+
+  // DISTANCE FROM THE LARGEST
+
+  always_comb begin
+    peak = '0;
+    for (int view = 0; view < 6; view++) begin
+      peak = peak | (winner[view] ? winner_score[view] : 20'd0);
+    end
+
+    for (int view = 0; view < 6; view++) begin
+      distance_next[view] = {peak[19], peak} - {winner_score[view][19], winner_score[view]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      distance_valid <= 1'b0;
+    end else if (advance) begin
+      distance_valid <= winner_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance & winner_valid) begin
+      distance_view <= winner_view;
       for (int view = 0; view < 6; view++) begin
-        score[view] <= in_view[view] ? in_score[view] : SCORE_FLOOR;
+        distance[view] <= distance_next[view][20:4];
       end
-    end
-  end
-
-  // MAXIMUM OF PAIRS
-
-  always_comb begin
-    for (int pair = 0; pair < 3; pair++) begin
-      pair_max_next[pair] = ($signed(score[2 * pair]) >= $signed(score[2 * pair + 1])) ? score[2 * pair] : score[2 * pair + 1];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      pair_valid <= 1'b0;
-    end else if (advance) begin
-      pair_valid <= score_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (advance & score_valid) begin
-      pair_view <= score_view;
-      pair_score <= score;
-      pair_max <= pair_max_next;
-    end
-  end
-
-  // MAXIMUM OF ALL
-
-  always_comb begin
-    peak_next = pair_max[0];
-    if ($signed(pair_max[1]) > $signed(peak_next)) begin
-      peak_next = pair_max[1];
-    end
-    if ($signed(pair_max[2]) > $signed(peak_next)) begin
-      peak_next = pair_max[2];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      peak_valid <= 1'b0;
-    end else if (advance) begin
-      peak_valid <= pair_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (advance & pair_valid) begin
-      peak_view <= pair_view;
-      peak_score <= pair_score;
-      peak <= peak_next;
     end
   end
 
@@ -123,10 +123,8 @@ module vpp_softmax (
 
   always_comb begin
     for (int view = 0; view < 6; view++) begin
-      logic [20:0] distance;
-      distance = {peak[19], peak} - {peak_score[view][19], peak_score[view]};
-      if (peak_view[view] && distance[20:12] == '0) begin
-        exponent_next[view] = EXP[distance[7:4]] >> distance[11:8];
+      if (distance_view[view] && distance[view][16:8] == '0) begin
+        exponent_next[view] = EXP[distance[view][3:0]] >> distance[view][7:4];
       end else begin
         exponent_next[view] = '0;
       end
@@ -137,12 +135,12 @@ module vpp_softmax (
     if (!rst_n) begin
       exponent_valid <= 1'b0;
     end else if (advance) begin
-      exponent_valid <= peak_valid;
+      exponent_valid <= distance_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (advance & peak_valid) begin
+    if (advance & distance_valid) begin
       exponent <= exponent_next;
     end
   end
@@ -180,15 +178,34 @@ module vpp_softmax (
       .out_passenger (reciprocal_exponent)
   );
 
-  assign early_valid = reciprocal_valid;
-
   // WEIGHTS
 
-  // The weights stay in place until the next voxel, because the weighted sum reads them for four cycles.
+  // The product e * RS is split on the six-bit halves of RS, so each stage holds a 16 x 6 multiply or
+  // the add that joins the halves.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      product_valid <= 1'b0;
+    end else if (advance) begin
+      product_valid <= reciprocal_valid;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (advance & reciprocal_valid) begin
       for (int view = 0; view < 6; view++) begin
-        out_weight[view] <= 16'((28'(reciprocal_exponent[16 * view +: 16]) * 28'(reciprocal)) >> 11);
+        product_low[view] <= 22'(reciprocal_exponent[16 * view +: 16]) * 22'(reciprocal[5:0]);
+        product_high[view] <= 22'(reciprocal_exponent[16 * view +: 16]) * 22'(reciprocal[11:6]);
+      end
+    end
+  end
+
+  assign early_valid = product_valid;
+
+  // The weights stay in place until the next voxel, because the weighted sum reads them for four cycles.
+  always_ff @(posedge clk) begin
+    if (advance & product_valid) begin
+      for (int view = 0; view < 6; view++) begin
+        out_weight[view] <= 16'(({product_high[view], 6'd0} + {6'd0, product_low[view]}) >> 11);
       end
     end
   end

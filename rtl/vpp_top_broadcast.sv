@@ -13,19 +13,19 @@ module vpp_top_broadcast #(
 
     output logic         column_valid [COLUMNS],
     output logic         column_apply [COLUMNS],
-    output logic [179:0] column_voxel [COLUMNS],
     output logic         column_write_valid [COLUMNS],
-    output logic [141:0] column_write_word [COLUMNS]
+    output logic [179:0] column_word [COLUMNS]     // voxel, or the feature write in bits 141 to 0
 );
 
   logic         spine_valid;
   logic         spine_apply;
-  logic [179:0] spine_voxel;
   logic         spine_write_valid;
-  logic [141:0] spine_write_word;
+  logic [179:0] spine_word;
 
   // SPINE STAGE
 
+  // Voxels and feature writes share the spine registers. The map fence in the ingress never lets
+  // both be valid in one cycle, and the voxel takes the registers if they ever were.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       spine_valid <= 1'b0;
@@ -34,19 +34,15 @@ module vpp_top_broadcast #(
     end else begin
       spine_valid <= issue_valid;
       spine_apply <= issue_apply;
-      spine_write_valid <= write_valid;
+      spine_write_valid <= write_valid & !issue_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     if (issue_valid) begin
-      spine_voxel <= issue_voxel;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (write_valid) begin
-      spine_write_word <= write_word;
+      spine_word <= issue_voxel;
+    end else if (write_valid) begin
+      spine_word <= {38'd0, write_word};
     end
   end
 
@@ -67,14 +63,8 @@ module vpp_top_broadcast #(
     end
 
     always_ff @(posedge clk) begin
-      if (spine_valid) begin
-        column_voxel[column] <= spine_voxel;
-      end
-    end
-
-    always_ff @(posedge clk) begin
-      if (spine_write_valid) begin
-        column_write_word[column] <= spine_write_word;
+      if (spine_valid | spine_write_valid) begin
+        column_word[column] <= spine_word;
       end
     end
   end

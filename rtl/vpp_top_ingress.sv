@@ -43,6 +43,7 @@ module vpp_top_ingress #(
   } apply_state_t;
 
   logic                  apply_request;
+  logic                  map_load_sync;
   logic [179:0]          voxel_entry [2];
   logic [1:0]            voxel_count;
   logic [1:0]            voxel_count_next;
@@ -67,8 +68,17 @@ module vpp_top_ingress #(
   vpp_sync u_sync_map_load (
       .clk     (clk),
       .data_in (ring_map_load),
-      .data_out(map_load)
+      .data_out(map_load_sync)
   );
+
+  // map_load as the core sees it changes in the same cycle as voxel_ready and feat_ready respond.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      map_load <= 1'b0;
+    end else begin
+      map_load <= map_load_sync;
+    end
+  end
 
   vpp_sync u_sync_apply_request (
       .clk     (clk),
@@ -99,24 +109,27 @@ module vpp_top_ingress #(
       voxel_count <= voxel_count_next;
       voxel_write_pointer <= voxel_write_pointer ^ voxel_accept;
       voxel_read_pointer <= voxel_read_pointer ^ voxel_pop;
-      voxel_ready <= !map_load & (voxel_count_next != 2'd2);
+      voxel_ready <= !map_load_sync & (voxel_count_next != 2'd2);
       voxel_accepted <= voxel_accept;
     end
   end
 
   // ISSUE SLOT
 
+  // The flags come from the far ends of the spine, so they are registered here first and issue stops
+  // in the cycle after a flag rises. A slice in reset also holds its flag high.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       full_any <= 1'b1;
     end else begin
-      full_any <= |full_flag;
+      full_any <= (|full_flag) | view_nearly_full;
     end
   end
 
-  assign slot_open = (pace == '0) & !full_any;
+  // The marker adds nothing to a hit-list or the view queue, so it waits only for the slot.
+  assign slot_open = pace == '0;
   assign marker_issue = slot_open & (apply_state == APPLY_MARKER);
-  assign voxel_pop = slot_open & (apply_state != APPLY_MARKER) & (voxel_count != 2'd0) & !view_nearly_full & !write_busy;
+  assign voxel_pop = slot_open & (apply_state != APPLY_MARKER) & (voxel_count != 2'd0) & !full_any & !write_busy;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -232,11 +245,12 @@ module vpp_top_ingress #(
   end
 
   // A voxel taken in this cycle or the last is not yet in the count, so both cycles hold feat_ready low.
+  // The full flags keep it low until every slice is out of reset.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       feat_ready <= 1'b0;
     end else begin
-      feat_ready <= map_load & (unfused == '0) & !voxel_ready & !voxel_accepted;
+      feat_ready <= map_load_sync & (unfused == '0) & !voxel_ready & !voxel_accepted & !full_any;
     end
   end
 

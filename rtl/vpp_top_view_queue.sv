@@ -26,6 +26,7 @@ module vpp_top_view_queue (
   logic        hit_any;
   logic        index_valid;
   logic [15:0] index_head;
+  logic [3:0]  index_count;
   logic [6:0]  view_count;
 
   // HIT REGISTERS
@@ -58,7 +59,7 @@ module vpp_top_view_queue (
       .pop       (hit_any),
       .head_valid(index_valid),
       .head_data (index_head),
-      .count     ()
+      .count     (index_count)
   );
 
   // VIEW QUEUE

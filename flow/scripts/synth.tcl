@@ -14,19 +14,24 @@ opt -purge
 # CLOCK GATES
 # Sync resets are folded into D and enable first, so a reset opens the gate
 # of every register bank that it clears.
-set clock_gate_cell [expr {[env_var_exists_and_non_empty CLOCK_GATE_CELL] ?
-  $::env(CLOCK_GATE_CELL) : "ICGx1_ASAP7_75t_R"}]
-set clock_gate_min_flops [expr {[env_var_exists_and_non_empty CLOCK_GATE_MIN_FLOPS] ?
-  $::env(CLOCK_GATE_MIN_FLOPS) : 4}]
+set clock_gate_cell $::env(CLOCK_GATE_CELL)
 dfflegalize -cell {$_DFF_P_} 01 -cell {$_DFFE_PP_} 01 \
   -cell {$_DFF_P??_} 01 -cell {$_DFFE_P???_} 01 -cell {$_DLATCH_?_} x
-clockgate -pos $clock_gate_cell ENA:CLK:GCLK -tie_lo SE \
-  -min_net_size $clock_gate_min_flops
+clockgate -pos $clock_gate_cell ENA:CLK:GCLK \
+  -min_net_size $::env(CLOCK_GATE_MIN_FLOPS)
+
+# The test enable of every gate goes to test_mode, so scan shift clocks the
+# registers whatever their functional enable.
+yosys cd $::env(DESIGN_NAME)
+foreach gate [tee -q -s result.string select -list t:$clock_gate_cell] {
+  connect -port [lindex [split $gate /] end] SE $::env(TEST_MODE_PORT)
+}
+yosys cd
 tee -o $::env(REPORTS_DIR)/synth_clock_gates.txt select -count t:$clock_gate_cell
 
 # REGISTER NAMES
 splitnets
-rename -wire t:*DFF*
+yosys rename -wire t:*DFF*
 
 # ADDERS AND LATCHES
 if { [env_var_exists_and_non_empty ADDER_MAP_FILE] } {

@@ -1,0 +1,135 @@
+SHELL := /usr/bin/env bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DEFAULT_GOAL := all
+
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES := 8
+STAGE := flow/scripts/stage.sh
+
+# SLICE REVISION
+# The final revision builds from a patched copy of the committed sources.
+SLICE_REVISION ?= base
+ifeq ($(SLICE_REVISION),final)
+SLICE_SOURCE := build/final/src
+else
+SLICE_SOURCE := .
+endif
+
+include flow/vpp_slice/sources.mk
+
+SLICE_WORK := build/slice/$(SLICE_REVISION)
+SLICE_RESULTS := $(SLICE_WORK)/results/asap7/vpp_slice/base
+SLICE_REPORTS := $(SLICE_WORK)/reports/asap7/vpp_slice/base
+SLICE_STAMPS := $(SLICE_WORK)/stamps
+SLICE_CONFIG := flow/vpp_slice/config.mk
+SLICE_HOOKS := $(wildcard flow/vpp_slice/*.tcl)
+
+# The platform sets DONT_USE_CELLS itself, so it is given on the command line.
+# DFFHQx4 has no scan twin.
+SLICE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+SLICE_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(SLICE_CONFIG) FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(NUM_CORES) \
+  WORK_HOME=$(SLICE_WORK) SLICE_SOURCE=$(SLICE_SOURCE) \
+  DONT_USE_CELLS='$(SLICE_DONT_USE)'
+
+.PHONY: all ci ci-slice bench check early
+.PHONY: slice-synth slice-floorplan slice-place slice-place-check slice-cts slice-route slice-finish slice-abstract
+.PHONY: slice-synth-final final-source
+
+all: slice-place check early
+
+# BENCH
+bench:
+	signoff run signoff/vpp_slice.toml --only lock,design,bench
+	signoff run signoff/vpp_top.toml --only lock,design,bench
+
+# FINAL SOURCES
+final-source:
+	$(STAGE) build/final/stamps/source $(addprefix rtl/,$(SLICE_RTL_FILES)) \
+	  constraints/vpp_slice_func.sdc constraints/vpp_slice_shift.sdc eco/final.patch -- \
+	  bash -c 'rm -rf build/final/src && mkdir -p build/final/src && \
+	    cp -r rtl constraints build/final/src/ && \
+	    patch -p1 -d build/final/src < eco/final.patch'
+
+slice-synth-final: final-source
+	$(MAKE) slice-synth SLICE_REVISION=final
+
+# SLICE SYNTHESIS
+slice-synth:
+	$(STAGE) $(SLICE_STAMPS)/synth $(addprefix $(SLICE_SOURCE)/rtl/,$(SLICE_RTL_FILES)) \
+	  flow/scripts/synth.tcl $(SLICE_CONFIG) flow/vpp_slice/sources.mk -- \
+	  $(SLICE_ORFS) do-yosys-canonicalize do-yosys
+	grep -E "cells$$|Chip area" $(SLICE_REPORTS)/synth_stat.txt
+
+# SLICE FLOORPLAN
+# The constraints join the netlist here, so a change to them reruns no synthesis.
+slice-floorplan: slice-synth
+	cp $(SLICE_SOURCE)/constraints/vpp_slice_func.sdc $(SLICE_RESULTS)/1_2_yosys.sdc
+	$(STAGE) $(SLICE_STAMPS)/floorplan $(SLICE_RESULTS)/1_2_yosys.v $(SLICE_RESULTS)/1_2_yosys.sdc \
+	  $(SLICE_HOOKS) $(SLICE_CONFIG) -- \
+	  $(SLICE_ORFS) do-1_synth do-floorplan
+
+# SLICE PLACEMENT
+slice-place: slice-floorplan
+	$(STAGE) $(SLICE_STAMPS)/place $(SLICE_RESULTS)/2_floorplan.odb $(SLICE_HOOKS) $(SLICE_CONFIG) -- \
+	  $(SLICE_ORFS) do-place
+	$(MAKE) slice-place-check
+
+# The placed slice fails on a constraint that matches nothing, an unconstrained
+# endpoint, an illegal macro or an unconnected supply.
+slice-place-check:
+	for mode in func shift; do \
+	  env CHECK_MODE=$$mode CHECK_SDC=$(SLICE_SOURCE)/constraints/vpp_slice_$$mode.sdc \
+	    CHECK_ODB=$(SLICE_RESULTS)/3_place.odb CHECK_OUT=$(SLICE_REPORTS)/checks \
+	    $(SLICE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/check_slice.tcl \
+	    RUN_LOG_NAME_STEM=check_$$mode; \
+	done
+
+# SLICE CLOCK TREE, ROUTING AND FINISH
+slice-cts: slice-place
+	$(STAGE) $(SLICE_STAMPS)/cts $(SLICE_RESULTS)/3_place.odb $(SLICE_HOOKS) $(SLICE_CONFIG) -- \
+	  $(SLICE_ORFS) do-cts
+
+slice-route: slice-cts
+	$(STAGE) $(SLICE_STAMPS)/route $(SLICE_RESULTS)/4_cts.odb $(SLICE_CONFIG) -- \
+	  $(SLICE_ORFS) do-route
+
+slice-finish: slice-route
+	$(STAGE) $(SLICE_STAMPS)/finish $(SLICE_RESULTS)/5_route.odb $(SLICE_CONFIG) -- \
+	  $(SLICE_ORFS) do-finish
+
+# SLICE ABSTRACT
+# Each corner is written in its own session, because with several corners
+# loaded every view gets the slow clock-to-output.
+SLICE_ABSTRACT_SOURCE ?= 6_final
+SLICE_ABSTRACT := $(SLICE_WORK)/abstract
+
+slice-abstract:
+	mkdir -p $(SLICE_ABSTRACT)
+	grep -v set_driving_cell constraints/vpp_slice_func.sdc > $(SLICE_ABSTRACT)/vpp_slice_abstract.sdc
+	for corner in slow fast; do \
+	  $(STAGE) $(SLICE_STAMPS)/abstract_$$corner $(SLICE_RESULTS)/$(SLICE_ABSTRACT_SOURCE).odb \
+	    $(SLICE_ABSTRACT)/vpp_slice_abstract.sdc flow/scripts/abstract.tcl -- \
+	    env ABSTRACT_ODB=$(SLICE_RESULTS)/$(SLICE_ABSTRACT_SOURCE).odb \
+	      ABSTRACT_SDC=$(SLICE_ABSTRACT)/vpp_slice_abstract.sdc \
+	      ABSTRACT_CORNER=$$corner ABSTRACT_OUT=$(SLICE_ABSTRACT) \
+	      ABSTRACT_SPEF=$(SLICE_RESULTS)/6_final.spef \
+	      openroad -no_init -exit -threads $(NUM_CORES) flow/scripts/abstract.tcl; \
+	done
+
+# CHECKS
+check:
+	openroad -python -exit -threads $(NUM_CORES) flow/check_floorplan.py \
+	  $(SLICE_RESULTS)/3_place.odb $(SLICE_CONFIG)
+
+early:
+	signoff run signoff/vpp_slice.toml -j $(NUM_CORES) \
+	  --early $(SLICE_RESULTS)/3_place.odb --out build/slice/early
+
+ci-slice: slice-place check early
+
+ci: ci-slice
+	signoff run signoff/vpp_slice.toml --only lock,design,bench
+
+-include flow/vpp_top/top.mk

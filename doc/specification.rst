@@ -1,0 +1,514 @@
+Wallaby-VPP specification
+=========================
+
+Wallaby-VPP is the voxel projection and view-fusion unit of the camera-lidar SoC.
+It projects every lidar voxel into six cameras, samples each camera's feature map where the voxel lands, scores each view against the voxel's lidar query and returns one fused feature vector per voxel, in the order the voxels were taken.
+It is built in ASAP7 for a 1.1 GHz core clock, in two levels.
+The slice ``vpp_slice`` is one hardened partition placed six times as ``u_slice_0`` to ``u_slice_5``, and slice ``n`` serves camera ``n``.
+The top ``vpp_top`` holds the spine logic and the six slices.
+
+Ports, registers, reset rules and the arithmetic are fixed bit for bit in the note "Wallaby-VPP interface".
+This note gives the structure behind them and derives the sizes and margins.
+Figures marked derived come from reading the RTL and the macro views, and figures marked planned are first cuts that a run must still confirm.
+
+Data flow
+---------
+
+- The top takes a voxel into a two-entry skid buffer at the west edge and issues it once to all six slices over a broadcast of equal depth.
+- Every slice projects the voxel centre through its camera's 3x4 matrix, divides by depth and decides hit or miss exactly 14 cycles after the broadcast reaches its pins.
+  The six hit bits return to the top, which queues the view mask with the voxel index in the view FIFO.
+- A hit is written to the slice's 64-entry hit-list with its query, index, tap position and fractions.
+  The sampler reads all four taps from the feature map in one cycle and forms the bilinear sample and the query product in ``LANES`` lanes.
+- The slice returns the 16 samples, the score and a view-valid bit on ``res_``.
+  The top waits for a result from every slice in the mask, takes the softmax over the scores and sums the weighted samples, four channels a cycle, into ``fused_``.
+- Feature words are broadcast along the same spine with their camera number, and only the slice of that camera writes them.
+- Camera matrices, enables and control sit in shadow registers on the register ring, which runs on ``clk_ring``.
+
+Projection never stalls.
+Only issue and ``voxel_ready`` wait on the flags of the hit-lists and the view FIFO, so every stage from the broadcast to the hit-list write runs at a fixed depth.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - functional mode
+     - shift mode
+     - logic
+   * - ``clk_core``
+     - 1.1 GHz (0.909 ns)
+     - 100 MHz
+     - voxel, feature and fused streams, every datapath, hit-lists and feature maps
+   * - ``clk_ring``
+     - 200 MHz (5.0 ns), asynchronous
+     - 100 MHz
+     - ring stops, shadow registers, ``CONTROL`` and the ring side of the apply
+
+Every crossing goes through the two-flop wrapper ``vpp_sync`` or is qualified by one:
+
+- ``CONTROL.map_load`` and the apply request enter the core through ``vpp_sync`` in the top.
+- The core's view of ``map_load``, its apply-busy flag and its acknowledge return to the ring through ``vpp_sync`` in the top's ring stop.
+- The shadow matrix, enable and bias are sampled by the core without a synchronizer, only as the apply marker passes.
+  They cannot change then, because ``ring_in_ready`` is low from the acceptance of the ``APPLY`` write until the acknowledge, and a shadow register changes only by a ring write.
+
+Resets
+------
+
+``rst_core_n`` and ``rst_ring_n`` are asynchronous at the pins.
+Each is synchronized by ``vpp_reset_sync`` (three stages) inside the top and inside every slice, so a slice stands alone as a partition, and acts synchronously after that because the scan flops of ASAP7 have no asynchronous reset.
+What each reset clears and keeps, alone or together, is listed under "Clocks and resets" in the interface note.
+Either reset may be asserted alone, both may be asserted together in any order, and both clocks must run throughout.
+
+The minimum length is 8 cycles of the reset's own clock (7.3 ns for the core, 40 ns for the ring).
+The design needs fewer:
+
+- The pin is sampled by the first synchronizer stage, so up to one cycle can be lost at assertion and one at release.
+- The synchronizers of the top and of the six slices may resolve one cycle apart.
+- Every register with a reset clears in one cycle of reset.
+  The reset is folded into each clock gate's enable, so gates open in that same cycle.
+- No pipeline needs more than that one cycle, because every valid bit and pointer has its own reset and data registers behind them are never read without a valid bit.
+- The ring's live bits clear in the same cycle at every stop, so no stale live bit survives to raise ``ring_in_ready`` early.
+- Synchronizers into the other domain carry no reset.
+  They follow the reset values two cycles of the receiving clock later, which the handshakes below tolerate.
+
+That is three cycles in the worst case against the eight stated.
+
+The apply is a four-phase handshake between the ring's request and the core's busy and acknowledge flags.
+A core reset while the ring still holds its request returns the core to idle, and the core then sees the request and runs the apply again with the same shadow values.
+A ring reset drops the request.
+The core finishes an apply it has started, because the shadow registers have no reset and hold still, and an apply it had not yet seen is lost, so software writes ``APPLY`` again.
+In every case ``ring_in_ready`` stays low until the core reports no apply in flight.
+
+No port takes a transfer while the logic behind it is in reset:
+
+- ``voxel_ready``, ``feat_ready`` and ``ring_in_ready`` are registers that reset low.
+- The top issues nothing until every slice's ``full_flag`` is low.
+  Both the flag and the top's copy of their OR reset to 1, so a slice still in reset holds issue.
+- ``feat_ready`` rises no earlier than the second cycle after the top's reset ends, and a word then needs three more cycles to reach a slice.
+  Every slice is out of reset by then.
+- ``ring_in_ready`` waits for the live bit, which a stop passes on only when it is out of reset and its predecessor's live bit is set.
+
+Modes, scan and clock gating
+----------------------------
+
+There are two modes, ``func`` and ``shift``.
+In ``shift`` both clocks run at 100 MHz, ``scan_en`` is 1 and ``test_mode`` is 1.
+Capture is timed in ``func`` and is not a mode of its own.
+
+``test_mode`` bypasses every reset synchronizer, so the reset pins act directly under tester control, and holds every clock gate open.
+
+Scan is full.
+Every flop but the first stage of each reset synchronizer is on a chain, and chains never mix the two clock domains.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - count
+     - ``clk_core``
+     - ``clk_ring``
+     - ports at the top
+   * - slice
+     - 8 in each slice
+     - 0 to 6
+     - 7
+     - ``scan_in[7:0]`` broadcast to all six slices, ``scan_out_0`` to ``scan_out_5`` one per slice
+   * - top
+     - 4
+     - 0 to 2
+     - 3
+     - ``scan_top_in[3:0]``, ``scan_top_out[3:0]``
+
+Because the six slices are identical, one set of inputs loads all of them and a tester compares the six responses.
+Chains are stitched in the layout, where the plain flops become scan flops.
+Until then every scan output is driven low.
+
+Clock gates are inserted by Yosys in synthesis as ``ICGx1`` cells, one per bank of four or more registers that share an enable.
+RTL registers are written with a synchronous reset ahead of the enable, so the reset becomes part of each enable and opens the gate of every bank it clears.
+The gate's test enable is connected to ``test_mode`` when scan is stitched (planned), because synthesis ties it low.
+
+Pipeline
+--------
+
+Cycles count from the edge at which ``voxel_`` takes a voxel.
+The stage counts are derived from the RTL, in which the top wires each column stage straight to the slice pins and ``res_`` straight to the return registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - level
+     - cycles
+     - end cycle
+   * - skid buffer entry
+     - top
+     - 1
+     - 1
+   * - issue register
+     - top
+     - 1
+     - 2
+   * - spine stage, column stage (``bcast_`` at the slice pins)
+     - top
+     - 2
+     - 4
+   * - ingress register
+     - slice
+     - 1
+     - 5
+   * - 3x4 multiply-add
+     - slice
+     - 3
+     - 8
+   * - depth normalization and reciprocal
+     - slice
+     - 6
+     - 14
+   * - image coordinates
+     - slice
+     - 3
+     - 17
+   * - hit decision (``hit_`` at the slice pins)
+     - slice
+     - 1
+     - 18
+   * - hit-list write and bypass read to the head register
+     - slice
+     - 2
+     - 20
+   * - feature read: macro, bank mux, parity swap
+     - slice
+     - 3
+     - 23
+   * - lane: tap products, pair sums, rounding, query product
+     - slice
+     - 4
+     - 27
+   * - three further channel groups
+     - slice
+     - 3
+     - 30
+   * - group sum, score sum
+     - slice
+     - 2
+     - 32
+   * - result register (``res_valid``)
+     - slice
+     - 1
+     - 33
+   * - return register, launch into the softmax
+     - top
+     - 2
+     - 35
+   * - softmax: pair maxima, maximum, exponents, sum, reciprocal (4), weights
+     - top
+     - 9
+     - 44
+   * - weighted sum: products, sum of views, three further groups, output register
+     - top
+     - 6
+     - 50
+
+.. list-table::
+   :header-rows: 1
+
+   * - segment
+     - budget
+     - derived
+   * - acceptance to ``bcast_`` at the slice pins
+     - 4
+     - 4
+   * - slice ``bcast_`` to ``res_valid``
+     - 29
+     - 29
+   * - ``res_valid`` to ``fused_valid`` (return 2, softmax 9, weighted sum 6)
+     - 17
+     - 17
+   * - acceptance to ``fused_valid``
+     - 52
+     - 50
+
+There are 50 registers on the path from the voxel pins to ``fused_valid``, so ``fused_valid`` rises 50 cycles after the cycle in which the voxel was taken.
+That leaves two cycles of the 52-cycle bound, and a spine register on ``res_`` or on the broadcast would take one of them.
+The bench's workload run measures the figure from the edge that takes the voxel to the edge that sets ``fused_valid``, and by that count reads 49 (derived).
+
+Throughput follows from three rules:
+
+- The top issues at most one voxel every ``ceil(16 / LANES)`` cycles, four at the planned four lanes, which is the rate at which a slice samples.
+  An apply marker takes an issue slot of its own.
+  The interval is a parameter of the top's ingress (``ISSUE_INTERVAL``), which must match the slices' ``LANES``, and both default to four.
+- The hit-list is a single-port macro.
+  A write takes priority, and the sampler reads in any cycle without one, so a voxel seen by every camera costs one write cycle in four and the reads never fall behind.
+- The weighted sum takes four channels a cycle with 24 multipliers, so fusion also finishes one voxel every four cycles.
+
+At one voxel every four cycles a 60,000-voxel frame takes 218 us (derived) against the 220 us target.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - use
+     - macro
+     - size (um)
+     - per slice
+     - total
+     - power each
+   * - feature map banks
+     - ``fakeram_256x128``
+     - 16.72 x 84.0
+     - 8
+     - 48
+     - 3.5 mW
+   * - hit-list
+     - ``fakeram7_64x256``
+     - 33.25 x 46.8
+     - 1
+     - 6
+     - 2.0 mW
+
+Both macros are single-port, with every pin on the left edge on M4, and are reached only through the wrappers ``sram_256x128`` and ``sram_64x256``.
+Read data is valid in the cycle after a read and is junk after a cycle without a read, so the design registers what it needs.
+The bank of a pixel is ``(row mod 2, column mod 2)``, which puts the four taps of any sample in four different banks.
+Each bank is two macros, chosen by the row's top bit.
+Both macros have only a typical timing view (218 ps clock to output), so their paths carry a 10% derate and every figure that rests on them is an estimate.
+
+Fixed-point formats
+-------------------
+
+The rules are given bit for bit under "Projection", "Sampling" and "Fusion" in the interface note.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - format
+   * - matrix coefficients ``m[i][0..2]``
+     - signed 20 bits, 12 fraction bits
+   * - matrix offsets ``m[i][3]``
+     - signed 20 bits, 4 fraction bits
+   * - voxel centre
+     - unsigned 13 bits, 1 fraction bit (half voxels)
+   * - ``U``, ``V``, ``W``
+     - signed, units of 2^-6
+   * - depth mantissa ``M``
+     - 13 bits, 4096 to 8191
+   * - depth reciprocal ``R``
+     - 14 bits, ``2^25 // M``
+   * - image coordinates ``u``, ``v``
+     - 12 and 11 bits, 6 fraction bits
+   * - bilinear weights
+     - unsigned 13 bits, summing to 4096
+   * - samples
+     - INT8, rounded to nearest
+   * - view score
+     - signed 20 bits (plus bias x 256 in the final revision)
+   * - exponent ``e`` and view weight ``w``
+     - 16 bits, 32768 is 1.0
+   * - exponent sum ``S``
+     - 18 bits, 32768 to 196608
+   * - reciprocal ``RS``
+     - 12 bits, ``2^26 // S``
+   * - fused channel
+     - INT8, rounded and clamped
+
+Queues and their margins
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - queue
+     - level
+     - depth
+     - flag
+     - most entries (derived)
+   * - voxel skid buffer
+     - top
+     - 2
+     - ``voxel_ready``
+     - 2
+   * - index queue
+     - top
+     - 8
+     - none
+     - 5
+   * - hit-list
+     - slice
+     - 64
+     - ``full_flag`` at 56 or more
+     - 61
+   * - view FIFO
+     - top
+     - 80
+     - nearly full at 72 or more
+     - 77
+   * - query and index buffer
+     - slice
+     - 4
+     - none
+     - 4
+   * - result buffer with output register
+     - slice
+     - 4
+     - credit count
+     - 4
+   * - sample buffer
+     - top
+     - 4 per view
+     - launch spacing
+     - 3
+
+Hit-list flag.
+A voxel popped for issue in cycle ``p`` reaches the slice pins at ``p + 3`` and is written at ``p + 17``.
+The flag is registered from the next occupancy, and the top registers the OR of the six flags again before it stops issue.
+So when the occupancy first reaches 56 in cycle ``c``, issue stops from ``c + 2``, and the voxels still on their way are those popped in the 18 cycles from ``c - 16`` to ``c + 1``.
+At one voxel in four cycles that is at most five, so the hit-list holds at most 61 of its 64 entries.
+The three spare entries cover two more spine registers on the flag or the broadcast.
+
+View FIFO.
+With ``fused_ready`` low and every camera seeing every voxel, the hit-list flags stop issue first.
+A slice then holds at most 61 voxels in its hit-list, 4 in its sampler and result buffer and 1 in the top's return register, so the view FIFO holds at most 66.
+The nearly-full level of 72 lies above that, so the FIFO never limits what the hit-lists can hold, and its own flag matters only for voxels that few cameras see.
+A voxel is pushed 19 cycles after its pop and the flag acts one cycle after the count, so at most five voxels arrive after the flag is raised.
+That gives 77 at most, and 80 leaves three spare.
+
+Sample buffer.
+Launch copies the samples of the six views from the return registers into an entry, which frees the return registers for the next voxel.
+The weighted sum reads the entry's four channel groups 9 to 12 cycles after launch.
+Launches are at least four cycles apart, so three entries are in use at once.
+A fourth stands in for the return registers, which would otherwise hold their results until the last read and limit fusion to one voxel in about 11 cycles (review finding R14).
+The buffer is 4 x 6 x 128 bits (3,072 flops, about 1,100 um2 as scan flops, derived) and is counted in the top's cells and placed in the spine at the centre column.
+
+Index queue.
+An index is pushed at issue and popped when the hit bits return 17 cycles later, so at most five are waiting.
+
+Slice outline
+-------------
+
+Utilization here is standard-cell area (taps in, fill and decap out) over the placeable area, which is the core less the macros and their halos.
+On that reading the final revision's 8% of extra logic moves 51% to 55%.
+
+- The eight 84 um feature macros stand side by side along the long edge.
+  Their row is 8 x 16.72 = 133.76 um, and four channels of 8 to 10 um make it 166 to 174 um.
+- The first cut is a die of 176 x 147 um, which keeps the 1.2:1 shape and gives 10 um channels.
+- Inside a core margin of 1.08 um the core is 173.9 x 145.0 um (25,200 um2).
+  The nine macros take 12,792 um2 and their 1 um halos take about 950 um2, which leaves about 11,470 um2 in rows.
+- At 51% that area holds about 5,850 um2 of cells, of which taps and end caps are about 120 um2.
+  That leaves about 5,700 um2 for the logic (derived).
+
+The floorplan step fixes the outline from the synthesized netlist, counting each plain flop as the scan flop that replaces it.
+It grows the die at 1.2:1 until the utilization is 51%, and each channel is a quarter of what the core width leaves beside the macros, between 8 and 10 um.
+
+- If the netlist is larger, each micrometre of die height (with 1.2 um of width) adds about 340 um2 in rows, which holds about 170 um2 more cells.
+- If the netlist is smaller, the macro row sets the outline at its narrowest, a core 165.8 um wide with 8 um channels, and the utilization falls short of 51%.
+  We record the miss with both figures and never add cells to reach it.
+
+The outline is frozen at RTL freeze, and the top's die follows from it.
+
+Channel widths.
+A channel between a facing pair of macros carries the read data of both macros into the bank mux, and about 280 nets leave it towards the logic band (128 bank data, 128 write data, two addresses and the enables).
+At 8 um the channel has about 220 M3 tracks and 160 M5 tracks, so 8 um is the least that routes and 10 um leaves room for the mux cells and the M5 straps.
+
+Top outline
+-----------
+
+- The slices stand in two rows of three with a horizontal spine between them, and the gaps between slices in a row are plain channels of 10 um (12 um at most).
+- Die width is 3 x 176 + 2 x 10 = 548 um on the first-cut slice.
+  The slice pitch is then rounded up to a whole number of M7 strap pitches on the M5 and M7 track grids, which gives 186.24 um and channels of 10.24 um.
+- Die height is 2 x 147 + 40 = 334 um, with a spine of 40 um as the first cut, rounded to a pair of cell rows.
+- Both grow with the slice outline that the first synthesis fixes.
+
+Spine height.
+The busiest cross-section of the spine lies between the centre and east columns.
+It carries the broadcast voxel and feature write (about 325 nets), the returns of slices 2 and 3 (about 300), the flags and the fused result on its way to the east pins (about 150), about 780 nets in all.
+A 40 um spine has about 830 M4 and 620 M6 tracks, so the signals take a little over half of the two horizontal layers before the power straps.
+
+Power
+-----
+
+The static IR drop limit of 3% per rail is shared out as 1.0% inside a slice and 2.0% at the top, since the two drops add.
+Power counts 3.5 mW per ``fakeram_256x128`` and 2.0 mW per ``fakeram7_64x256``, which is 30 mW of macros per slice and 180 mW for the unit.
+
+- The slice has M1 rails under the rows, with M5 (vertical) and M6 (horizontal) straps.
+  The slice's supply pins are its M6 straps.
+- The top has the same rails and straps in the spine and the channels, and M7 (vertical) straps over everything that join the slices' M6 straps.
+  M7 straps are at most 20 um apart, on a pitch that divides the pitch of the slice columns, so that every slice sees the same crossings.
+  On the first-cut slice that is ten straps in 186.24 um, 18.624 um apart.
+- The top's supply is fed where the SoC's M8 straps cross the M7 straps.
+  The integration notes give the M8 pitch.
+- The slice's IR run is fed only at the points where the top's M7 straps cross its M6 straps.
+  Fed along the whole M6 straps instead, it would miss the drop between crossings (R8).
+
+Floorplan
+---------
+
+Slice, drawn with its spine edge at the bottom (the south-row copies are mirrored about x):
+
+- Macro row along the far edge, flush with the core edge so that no short row is left without taps.
+  It is four facing pairs, each the left macro mirrored about y, so that both pin edges face the 8 to 10 um channel between them.
+  Each pair is one parity bank, and its bank mux and read register sit in its channel.
+- Logic band between the macros and the spine edge.
+  Ingress and projection lie to the west, with the hit-list macro at the band's west end and its pins facing east.
+  The sampler and lanes lie in the middle under the four channels, and egress and the ring stop lie near the pins.
+- Pins on M5 along the bottom edge, in data-flow order: ``full_flag`` and ``hit_`` at the west end, then ``bcast_`` and ``fwr_``, clocks and resets at the centre, ``res_`` east of centre, and ring and test ports at the east end.
+
+Top:
+
+- Slices 0 to 2 stand west to east in the north row and slices 3 to 5 east to west in the south row.
+  The ring therefore runs round the die in slice order, and slices ``n`` and ``5 - n`` share a column and its column stage.
+- The south row is mirrored so that every slice's pins face the spine.
+- The west end of the spine holds the voxel skid buffer, issue, the feature input and the first broadcast stage.
+  Each slice column has its own column stage between its two slices, which wires the broadcast straight to their pins.
+- The view FIFO, fusion and the sample buffer sit at the centre column, and the output pipeline runs to the east pins.
+- Voxel and feature pins are on M4 on the west edge, within the spine band, and fused pins likewise on the east edge.
+- The other pins are on M5 on the south edge, at the mouths of the two south channels, and run up the channels to the spine.
+  The ring ports, ``clk_ring`` and ``rst_ring_n`` use the west channel, beside slices 0 and 5 where the ring starts and ends.
+  ``clk_core``, ``rst_core_n`` and the test ports use the east channel.
+- Each clock is balanced from its mouth with the slices' insertion delay from their timing views.
+
+Cells, threshold voltages and layers
+------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - slice
+     - top
+   * - cells, our estimate
+     - 22,000 each
+     - 16,000
+   * - cells, planned size in the sign-off limits
+     - 44,000
+     - 32,000
+   * - SLVT share of cells
+     - 28% at most
+     - 28% at most
+   * - routing layers
+     - M1 to M6
+     - M1 to M7
+   * - IR drop share
+     - 1.0%
+     - 2.0%
+
+With six slices the unit holds about 148,000 cells and 54 macros.
+
+Final revision
+--------------
+
+The final revision adds depth-aware view weighting inside the slice:
+
+- The projected depth is sorted into 32 bins of half an octave each.
+- A 32-entry table of signed 8-bit biases per camera is loaded over the ring at slice registers 0x20 to 0x3F.
+- The bias of the voxel's bin is added to the score, scaled by 256, before the score leaves the slice.
+- A depth beyond the table (bin 32 or more) drops the view, whose result leaves with the view-valid bit clear.
+
+Bin, bias and drop are decided at the reject stage, under the same configuration as the projection, and travel in the hit-list entry.
+The base revision already has the view-valid bit, the ring addresses of the table and the room in the hit-list entry, so the final needs no new pin.
+It adds about 8% logic on the score path and keeps the outline, the pins and the macro placement of the base, under the same targets and the same 52-cycle bound.
+``REVISION`` reads 0 in the base and 1 in the final.
+The final is built as a patch on the frozen base RTL, with its own sign-off configuration that holds outline, pins and macros to the base layout.

@@ -1,0 +1,143 @@
+Wallaby-VPP verification plan
+=============================
+
+The unit is verified against a reference model of the note "Wallaby-VPP interface", by one self-checking bench of ``vpp_top``.
+The slices are tested where they stand inside the top, so every copy is exercised and ``dut.u_slice_0`` gives the slice's activity for power.
+Sign-off runs the bench on the RTL, on the synthesized netlist and on the final netlist, and measures coverage and mutants on it.
+
+Reference model
+---------------
+
+The model in ``model/`` is written in Python from the interface note and follows its arithmetic bit for bit, for both revisions.
+For each voxel it gives the hit or miss of every camera, the taps, weights, samples, score, bin and bias, and the fused result.
+Its self test compares the fixed-point rules with floating point and checks edge replication on a flat map of 100 at the right and bottom edges and at the corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - model self test (``python3 model/vpp_model.py selftest``)
+     - result
+     - limit
+   * - projection, worst error over 1,177 hits
+     - 0.595 of its limit
+     - 1.0
+   * - bilinear sample, worst error
+     - 0.500
+     - 0.5
+   * - fused channel against a floating-point softmax, worst error
+     - 0.693
+     - 1.5
+   * - failures
+     - 0
+     - 0
+
+The generator in ``tests/cases/`` uses the model to write the bench's camera configurations, maps, voxel segments and feature writes.
+It also writes the fused result of every voxel under every configuration and map that the voxel may meet, for the base and the final revision.
+
+Bench
+-----
+
+The bench drives ``vpp_top`` at its ports only, with the ring clock drifting across the core clock.
+Its sources offer voxels, feature writes and ring packets with random gaps, and its sink drives ``fused_ready`` high, low or in random bursts.
+It checks on every cycle:
+
+- Every fused result against the expected one, in acceptance order, with exactly one result per accepted voxel.
+- Around an apply, that every result matches exactly one configuration and that no voxel sees the old one after the new.
+- ``fused_`` held stable until taken, and no result without a voxel outstanding.
+- ``voxel_ready`` and ``feat_ready`` never high together, and ``feat_ready`` never high while a voxel is not yet fused.
+- Every ring packet leaving exactly 8 ring cycles after it was taken, with the expected read data.
+- ``ring_in_ready`` low in the cycle after an ``APPLY`` is taken, during a core reset that catches an apply, and for three ring cycles after a ring reset.
+- Every ready and valid output low after 8 cycles of its domain's reset.
+
+A watchdog fails the run when no port moves for 40,000 core cycles.
+The SRAMs are simulated by the bench's own behavioural models, which put random data on the read port after every cycle without a read, so a design that reads late fails.
+
+Bench runs
+----------
+
+Each run is named by its plusargs.
+The bench uses all twelve runs that the sign-off command allows, with random traffic run at two seeds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 56 12 14
+
+   * - run
+     - what it does
+     - review rows
+     - status
+   * - ``test=workload``
+     - Latency without contention over every phase of the issue slot, then a sustained stream of voxels seen by all six cameras with ``fused_ready`` high.
+       Prints ``FIGURE cycles_per_voxel`` and ``FIGURE latency_cycles`` and fails above 4.0 or 52.
+       Its activity gives the power figures.
+     - R1, R7, R14
+     - not run
+   * - ``test=random,seed=1`` and ``test=random,seed=2``
+     - Random traffic with equal numbers of voxels seen by zero to six cameras, random voxel gaps and ``fused_ready`` in random bursts.
+     - R1
+     - not run
+   * - ``test=backpressure``
+     - Holds ``fused_ready`` low until issue stops with at least 56 voxels held (the hit-lists full), releases it in bursts, and fills them again.
+     - R1, R14
+     - not run
+   * - ``test=edges``
+     - Voxels on every edge and corner of the image, beside them and just outside, behind the camera, at negative depth, at a disabled camera and in every depth bin.
+     - R3, R12
+     - not run
+   * - ``test=map,seed=3``
+     - Sets ``map_load`` while voxels are still offered, writes the next map, then releases a voxel whose taps the last writes cover.
+     - R2, R11
+     - not run
+   * - ``test=apply,seed=4``
+     - Applies a new configuration in mid-traffic, then writes slice 5's matrix and applies it back to back, and reads the matrices back.
+     - R6, R10
+     - not run
+   * - ``test=core_reset,seed=5``
+     - Core resets in mid-traffic with a voxel offered in the first cycle after, with results held at the output, catching an apply, and during a map load with a feature write offered in the first cycle after.
+     - R4, R5, R11, R13
+     - not run
+   * - ``test=ring_reset,seed=6``
+     - Ring resets in mid-traffic with a ring read offered in the first cycle after, during a map load, in each of the first 12 ring cycles of an apply, and with packets in flight to every stop.
+     - R5, R13
+     - not run
+   * - ``test=resets,seed=7``
+     - Core reset alone, ring reset alone and both together, each 8 cycles long from an arbitrary instant, in mid-traffic and during a map load.
+     - R5
+     - not run
+   * - ``test=sweep``
+     - A minimum-length reset of each kind on every core cycle of an apply (84 offsets) and of a ``map_load`` change (30 offsets), which covers each cycle of a transfer from the ring to the core.
+     - R11, R13
+     - not run
+   * - ``test=ring``
+     - Every ring register, back to back and with gaps, unmapped registers, stop 6, ``REVISION`` written, ``CONTROL`` and ``STATUS``, and a packet waiting behind an ``APPLY``.
+     - R5, R10
+     - not run
+
+Every run passes only when its last line is ``BENCH PASS``.
+
+Sign-off checks on the bench
+----------------------------
+
+- Gate-level simulation.
+  Every run is repeated on the synthesized netlist and on the final netlist, from three random start states and from all ones (R4).
+- Mutants.
+  From the first landing whose bench passes, CI runs the mutant check, in which the runs must catch 26 of 30 mutants drawn over all modules and 14 of 20 in control logic.
+  A surviving mutant gets a better test and the design is never changed to remove it.
+- Coverage.
+  From RTL freeze, CI holds all runs together to 90% of the RTL's lines and branches.
+  Exclusions each carry a reason.
+
+The project's own simulations
+-----------------------------
+
+- Four-state reset run (planned).
+  A short Icarus simulation starts with every register unknown, asserts both resets for their minimum length and checks that no control output is unknown afterwards (R4).
+- Scan shift simulation (planned).
+  In the shift mode, a pattern is shifted through every chain of the final netlist, the six slice outputs are compared with each other and with the pattern, and the top's chains are checked alike.
+
+Status
+------
+
+The model's self test has been run and passes (figures above).
+No bench run has been made under sign-off yet, so none of the twelve runs, the gate-level runs, mutants or coverage has a result.
+The four-state reset run and the scan shift simulation are not yet written.

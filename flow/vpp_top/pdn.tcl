@@ -1,0 +1,33 @@
+source $::env(TOP_HOOKS)/layout.tcl
+
+# SUPPLY NETS
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# SPINE AND CHANNEL GRID
+define_pdn_grid -name core -voltage_domains CORE -pins M7
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+
+# M7 STRAPS
+# The strap pitch divides the slice pitch, so every slice has its straps at the same places.
+lassign [slice_size] slice_width slice_height
+lassign [slice_pitch $slice_width $slice_height] pitch_x north_y
+set strap_pitch [strap_pitch $pitch_x]
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.192 -pitch $strap_pitch \
+  -offset [expr {$strap_pitch / 2}] -extend_to_boundary
+
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+# pdngen packs M6-M7 cuts 34 nm apart, below the deck's spacing, so the cut pitch is set.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
+
+# SLICE GRID
+# A slice's supply pins are its M6 straps, joined where the M7 straps cross them.
+define_pdn_grid -name slice -voltage_domains CORE -macro -cells vpp_slice -halo {1.0 1.0 1.0 1.0}
+add_pdn_connect -grid slice -layers {M6 M7} -cut_pitch {0.34 0.08}

@@ -1,0 +1,77 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design $::env(TOP_STAGE).odb $::env(TOP_STAGE).sdc
+
+# The flow leaves scan_en free for hold repair. The functional mode holds it low.
+set_case_analysis 0 [get_ports scan_en]
+estimate_parasitics -placement
+
+# CELLS AND AREA
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set cells 0
+set cell_area 0.0
+set flops 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [string match TAPCELL* [$master getName]]} {
+    continue
+  }
+  incr cells
+  set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[$master isSequential]} {
+    incr flops
+  }
+}
+set die [$block getDieArea]
+set report [open $::env(REPORTS_DIR)/top_$::env(TOP_STAGE).rpt w]
+puts $report [format "die_um %.3f %.3f" [expr {double([$die dx]) / $dbu}] [expr {double([$die dy]) / $dbu}]]
+puts $report "top_cells $cells"
+puts $report "top_sequential_cells $flops"
+puts $report [format "top_cell_area_um2 %.1f" $cell_area]
+
+# SLACK BY CORNER
+foreach corner {slow fast} {
+  puts $report [format "setup_wns_%s_ps %.1f" $corner [expr {1e12 * [sta::worst_slack_corner [sta::find_corner $corner] max]}]]
+  puts $report [format "setup_tns_%s_ps %.1f" $corner [expr {1e12 * [sta::total_negative_slack_corner_cmd [sta::find_corner $corner] max]}]]
+  puts $report [format "hold_wns_%s_ps %.1f" $corner [expr {1e12 * [sta::worst_slack_corner [sta::find_corner $corner] min]}]]
+}
+
+# WORST PATHS BY UNIT
+# A unit is the instance path up to the first register or cell name, so the RTL owner can find it.
+proc unit_of {pin} {
+  if {[sta::is_top_level_port $pin]} {
+    return "port [get_full_name $pin]"
+  }
+  set name [get_full_name [$pin instance]]
+  set parts [split $name .]
+  if {[llength $parts] > 2} {
+    return [join [lrange $parts 0 1] .]
+  }
+  return [lindex $parts 0]
+}
+
+set paths [find_timing_paths -path_delay max -corner slow -group_path_count 2000 -endpoint_path_count 1 -slack_max 0]
+set pairs [dict create]
+foreach path $paths {
+  set key "[unit_of [$path startpoint]] -> [unit_of [$path endpoint]]"
+  set slack [expr {1e12 * [$path slack]}]
+  if {![dict exists $pairs $key]} {
+    dict set pairs $key [list 0 $slack [get_full_name [$path endpoint]]]
+  }
+  lassign [dict get $pairs $key] count worst endpoint
+  dict set pairs $key [list [incr count] [expr {min($worst, $slack)}] $endpoint]
+}
+puts $report "failing_endpoints_slow [llength $paths]"
+set ranked {}
+dict for {key entry} $pairs {
+  lappend ranked [list [lindex $entry 1] $key]
+}
+foreach pair [lsort -real -index 0 $ranked] {
+  set key [lindex $pair 1]
+  lassign [dict get $pairs $key] count worst endpoint
+  puts $report [format "%8.1f ps %5d endpoints  %s  (%s)" $worst $count $key $endpoint]
+}
+close $report
+
+report_checks -path_delay max -corner slow -group_path_count 5 -fields {fanout cap slew} -digits 1
+report_checks -path_delay min -corner fast -group_path_count 3 -digits 1
