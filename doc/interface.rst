@@ -267,6 +267,7 @@ Slice registers (stops 0 to 5)
 
 These are shadow registers in the ring domain.
 They take no reset.
+``ENABLE`` stores bit 0 of ``value`` and ``BIAS`` bits 7:0; the other bits are ignored and read back as 0.
 The slice uses the active copy, which changes only at an apply.
 
 Apply
@@ -282,6 +283,9 @@ An apply makes the shadow registers of every slice the active configuration, bet
    Voxels accepted before the marker use the old configuration and voxels after it the new one, in every slice.
 5. When the marker has passed every stage that holds configuration, the core acknowledges, and ``ring_in_ready`` rises again.
 
+A slice copies the matrix one core cycle, the bias table ten cycles and ``ENABLE`` thirteen cycles after ``bcast_apply`` is high at its pins.
+The shadow registers must therefore stay unchanged for at least 13 core cycles after the marker leaves the top's last broadcast stage, which the acknowledge guarantees.
+
 A packet read while the apply is pending sees the shadow values.
 Voxels held in the input buffer during an apply are issued after the marker.
 
@@ -295,7 +299,7 @@ Coefficients ``m[i][0..2]`` have 12 fraction bits, and the offsets ``m[i][3]`` h
 2. ``acc[i] = m[i][0]*cx + m[i][1]*cy + m[i][2]*cz + (m[i][3] << 9)``, exact, in units of 2^-13.
 3. ``U = acc[0] >>> 7``, ``V = acc[1] >>> 7``, ``W = acc[2] >>> 7``, in units of 2^-6.
 4. The view is rejected when the camera is disabled, when ``W < 64`` (behind the camera or closer than one unit), or when ``U < 0`` or ``V < 0``.
-5. Reciprocal of depth: ``n`` is the position of the leading one of ``W`` (6 to 27), the mantissa is ``M = W >> (n - 12)`` when ``n >= 12`` and ``M = W << (12 - n)`` otherwise (so ``4096 <= M < 8192``), and ``R = 2^25 // M``.
+5. Reciprocal of depth: ``n`` is the position of the leading one of ``W`` (6 to 26, since ``|acc| < 2^34``), the mantissa is ``M = W >> (n - 12)`` when ``n >= 12`` and ``M = W << (12 - n)`` otherwise (so ``4096 <= M < 8192``), and ``R = 2^25 // M``.
 6. Image coordinates with 6 fraction bits: ``u = (U * R) >> (n + 7)`` and ``v = (V * R) >> (n + 7)``.
 7. The view is rejected when ``u >= 4096`` or ``v >= 2048``.
    Otherwise it is a hit, with column ``c = u >> 6``, row ``r = v >> 6`` and fractions ``fu = u & 63``, ``fv = v & 63``.
@@ -307,6 +311,7 @@ Depth bin (final revision)
 ``bin = 2*(n - 6) + ((W >> (n - 1)) & 1)``, half an octave a bin.
 A hit with ``bin >= 32`` is dropped: it still counts as a hit at the slice, but its result leaves with the view-valid bit clear.
 Otherwise ``bias = BIAS[bin]`` of the active table.
+A dropped view's ``res_score`` carries no bias, and the fusion ignores it.
 The bin, the bias and the drop are decided with the projection, under the same configuration.
 
 Sampling
@@ -475,10 +480,14 @@ All its ports lie on its spine-facing edge and run on ``clk_core`` unless listed
      - slice chains
 
 - A slice returns exactly one result on ``res_`` for every voxel it reported with ``hit_view``, in broadcast order.
+- ``bcast_valid`` is high at most once in any four consecutive core cycles.
+- Without back-pressure, ``res_valid`` rises 29 core cycles after ``bcast_valid`` with four lanes (31 with three, 33 with two).
+  A slice starts one hit every ``ceil(16 / LANES)`` cycles.
 - ``full_flag`` is set when the hit-list holds 56 entries or more.
   Eight further voxels can then still arrive behind the issue point, which the 64 entries absorb.
 - A slice in ring reset passes no packet and drives ``ring_out_live`` low.
   Out of reset, ``ring_out_live`` follows ``ring_in_live`` by one ring cycle.
+- A slice stop delays a packet by exactly one ring cycle.
 
 Scan and test ports (south edge)
 --------------------------------
