@@ -59,6 +59,10 @@ A ring reset alone:
 - leaves the core pipelines, the active configuration and the feature maps as they are,
 - holds ``ring_in_ready`` low until every stop is out of reset and no apply is in flight in the core.
 
+From the fourth core cycle after ``rst_core_n`` falls, ``voxel_ready``, ``feat_ready`` and ``fused_valid`` are low.
+From the fourth ring cycle after ``rst_ring_n`` falls, ``ring_in_ready`` and ``ring_out_valid`` are low.
+A transfer in the cycles before that is lost with the reset.
+
 After power-up the shadow registers and the feature maps are undefined until written.
 
 Voxel input (west edge)
@@ -96,6 +100,9 @@ Voxel input (west edge)
 It is low during a core reset, while ``CONTROL.map_load`` is set in the core, and while the two-entry input buffer is full.
 The top issues at most one voxel every four core cycles to the slices, so in steady state ``voxel_ready`` is high one cycle in four.
 Issue also waits while any slice's hit-list is nearly full, while the view FIFO is nearly full, and while an accepted feature write has not yet been written.
+The view FIFO holds 80 voxels and stops issue once it holds 72.
+Issue stops in the cycle after any ``full_flag`` rises or the view FIFO reaches 72.
+With the input buffer empty, a voxel is at the slice pins four core cycles after the cycle in which it was taken.
 
 Feature write (west edge)
 -------------------------
@@ -131,6 +138,9 @@ Feature write (west edge)
 ``feat_ready`` is high only while ``CONTROL.map_load`` is set in the core and every accepted voxel has left on ``fused_``.
 While ``map_load`` is clear it stays low, so a map is never written during a pass.
 Writes are taken at up to one a core cycle.
+``feat_ready`` rises no earlier than two core cycles after ``map_load`` is seen by the core (``STATUS`` bit 1), and only while every slice is out of core reset.
+It falls in the same cycle as ``map_load`` clears in the core.
+Issue waits six core cycles after the last accepted write has left the top's input register.
 A voxel accepted after ``map_load`` is cleared samples the map with every accepted write in it.
 
 Fused output (east edge)
@@ -235,7 +245,7 @@ Top registers (stop 7)
      - ``STATUS``
      - read
      - 0
-     - bit 0 apply pending, bit 1 ``map_load`` as seen by the core
+     - bit 0 apply pending (reads 0 from the ring, which takes no packet while an apply is pending), bit 1 ``map_load`` as seen by the core
    * - 0x03
      - ``REVISION``
      - read
@@ -286,7 +296,8 @@ An apply makes the shadow registers of every slice the active configuration, bet
 A slice copies the matrix one core cycle, the bias table ten cycles and ``ENABLE`` thirteen cycles after ``bcast_apply`` is high at its pins.
 The shadow registers must therefore stay unchanged for at least 13 core cycles after the marker leaves the top's last broadcast stage, which the acknowledge guarantees.
 
-A packet read while the apply is pending sees the shadow values.
+Packets taken before the ``APPLY`` write are handled before it, so a read among them sees the shadow values.
+No packet is taken while the apply is pending.
 Voxels held in the input buffer during an apply are issued after the marker.
 
 Projection
@@ -481,6 +492,8 @@ All its ports lie on its spine-facing edge and run on ``clk_core`` unless listed
 
 - A slice returns exactly one result on ``res_`` for every voxel it reported with ``hit_view``, in broadcast order.
 - ``bcast_valid`` is high at most once in any four consecutive core cycles.
+- ``bcast_valid`` and ``fwr_valid`` are never high in the same cycle.
+  ``fwr_camera``, ``fwr_addr`` and ``fwr_data`` are bits 141 to 0 of the same broadcast word as ``bcast_*``, so each group means something only when its own valid is high.
 - Without back-pressure, ``res_valid`` rises 29 core cycles after ``bcast_valid`` with four lanes (31 with three, 33 with two).
   A slice starts one hit every ``ceil(16 / LANES)`` cycles.
 - ``full_flag`` is set when the hit-list holds 56 entries or more.

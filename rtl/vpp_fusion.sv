@@ -37,8 +37,9 @@ module vpp_fusion (
   logic [5:0]   launch_view;
   logic [2:0]   launch_views;
 
-  logic         early_valid;
-  logic [15:0]  weight [6];
+  logic         softmax_valid;
+  logic [15:0]  exponent [6];
+  logic [11:0]  reciprocal;
 
   logic         sum_valid;
   logic [146:0] sum_word;
@@ -95,14 +96,15 @@ module vpp_fusion (
   // SOFTMAX
 
   vpp_softmax u_softmax (
-      .clk        (clk),
-      .rst_n      (rst_n),
-      .advance    (advance),
-      .in_valid   (launch),
-      .in_view    (launch_view),
-      .in_score   (return_score),
-      .early_valid(early_valid),
-      .out_weight (weight)
+      .clk           (clk),
+      .rst_n         (rst_n),
+      .advance       (advance),
+      .in_valid      (launch),
+      .in_view       (launch_view),
+      .in_score      (return_score),
+      .out_valid     (softmax_valid),
+      .out_exponent  (exponent),
+      .out_reciprocal(reciprocal)
   );
 
   // WEIGHTED SUM
@@ -110,19 +112,20 @@ module vpp_fusion (
   vpp_fusion_weighted_sum #(
       .ENTRIES(ENTRIES)
   ) u_weighted_sum (
-      .clk         (clk),
-      .rst_n       (rst_n),
-      .advance     (advance),
-      .write_enable(launch),
-      .write_entry (write_entry),
-      .write_sample(return_data),
-      .write_view  (launch_view),
-      .write_index (head_index),
-      .write_views (launch_views),
-      .early_valid (early_valid),
-      .weight      (weight),
-      .out_valid   (sum_valid),
-      .out_word    (sum_word)
+      .clk          (clk),
+      .rst_n        (rst_n),
+      .advance      (advance),
+      .write_enable (launch),
+      .write_entry  (write_entry),
+      .write_sample (return_data),
+      .write_view   (launch_view),
+      .write_index  (head_index),
+      .write_views  (launch_views),
+      .softmax_valid(softmax_valid),
+      .exponent     (exponent),
+      .reciprocal   (reciprocal),
+      .out_valid    (sum_valid),
+      .out_word     (sum_word)
   );
 
   // OUTPUT

@@ -13,29 +13,57 @@ module vpp_fusion_weighted_sum #(
     input  logic [15:0]  write_index,
     input  logic [2:0]   write_views,
 
-    input  logic         early_valid,
-    input  logic [15:0]  weight [6],
+    input  logic         softmax_valid,
+    input  logic [15:0]  exponent [6],
+    input  logic [11:0]  reciprocal,
 
     output logic         out_valid,
     output logic [146:0] out_word            // {index, views, data}
 );
 
   localparam int ROWS = 49;                 // eight per view and one constant
-  localparam int TREE_LEVELS = 6;
-  localparam int PARTIAL_ROWS = 5;
+  localparam int TREE_LEVELS = 5;
+  localparam int PARTIAL_ROWS = 7;
 
   // Bit 7 of a sample weighs -128, so its row is entered inverted. The ones that the inversion leaves
   // above the row and its +1 are gathered with the rounding term into one constant.
   localparam logic [26:0] ROW_CONSTANT = 27'(6 * ((15 << 23) + (1 << 7)) + (1 << 14));
 
-  function automatic int rows_after(input int levels);
-    int rows;
-    rows = ROWS;
+  typedef logic [ROWS-1:0][26:0] row_set_t;
+
+  function automatic int rows_after(input int rows, input int levels);
+    int count;
+    count = rows;
     for (int level = 0; level < levels; level++) begin
-      rows = 2 * (rows / 3) + rows % 3;
+      count = 2 * (count / 3) + count % 3;
     end
-    return rows;
+    return count;
   endfunction
+
+  // One level of full adders over the first count rows
+  function automatic row_set_t reduce(input row_set_t rows, input int count);
+    row_set_t next;
+    for (int row = 0; row < ROWS; row++) begin
+      next[row] = '0;
+    end
+    for (int group_index = 0; group_index < count / 3; group_index++) begin
+      next[2 * group_index] = rows[3 * group_index] ^ rows[3 * group_index + 1] ^ rows[3 * group_index + 2];
+      next[2 * group_index + 1] = ((rows[3 * group_index] & rows[3 * group_index + 1])
+                                | (rows[3 * group_index] & rows[3 * group_index + 2])
+                                | (rows[3 * group_index + 1] & rows[3 * group_index + 2])) << 1;
+    end
+    for (int row = 0; row < count % 3; row++) begin
+      next[2 * (count / 3) + row] = rows[3 * (count / 3) + row];
+    end
+    return next;
+  endfunction
+
+  row_set_t     weight_tree [6][6];
+  logic         product_valid;
+  logic [26:0]  product_sum [6];
+  logic [26:0]  product_carry [6];
+  logic         early_valid;
+  logic [15:0]  weight [6];
 
   logic [127:0] sample_buffer [ENTRIES][6];
   logic [5:0]   entry_view [ENTRIES];
@@ -54,14 +82,14 @@ module vpp_fusion_weighted_sum #(
   logic [1:0]   chosen_entry;
   logic [31:0]  chosen [6];
 
-  logic [26:0]  tree [4][TREE_LEVELS + 1][ROWS];
+  row_set_t     tree [4][TREE_LEVELS + 1];
 
   logic         partial_valid;
   logic [1:0]   partial_group;
   logic [1:0]   partial_entry;
   logic [26:0]  partial [4][PARTIAL_ROWS];
 
-  logic [26:0]  final_tree [4][4][PARTIAL_ROWS];
+  row_set_t     final_tree [4][5];
 
   logic         total_valid;
   logic [1:0]   total_group;
@@ -73,12 +101,59 @@ module vpp_fusion_weighted_sum #(
   logic [15:0]  assembly_index;
   logic [2:0]   assembly_views;
 
+  // WEIGHTS
+
+  // The twelve rows of e * RS are reduced to two in the first stage and added in the second.
+  always_comb begin
+    for (int view = 0; view < 6; view++) begin
+      for (int row = 0; row < ROWS; row++) begin
+        weight_tree[view][0][row] = (row < 12 && reciprocal[row % 12]) ? {11'd0, exponent[view]} << row : '0;
+      end
+      for (int level = 0; level < 5; level++) begin
+        weight_tree[view][level + 1] = reduce(weight_tree[view][level], rows_after(12, level));
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      product_valid <= 1'b0;
+    end else if (advance) begin
+      product_valid <= softmax_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance & softmax_valid) begin
+      for (int view = 0; view < 6; view++) begin
+        product_sum[view] <= weight_tree[view][5][0];
+        product_carry[view] <= weight_tree[view][5][1];
+      end
+    end
+  end
+
+  assign early_valid = product_valid;
+
+  // The weights stay in place until the next voxel, because the groups read them for four cycles.
+  always_ff @(posedge clk) begin
+    if (advance & product_valid) begin
+      for (int view = 0; view < 6; view++) begin
+        weight[view] <= 16'((product_sum[view] + product_carry[view]) >> 11);
+      end
+    end
+  end
+
   // SAMPLE BUFFER
 
+  // Three entries are just enough. A voxel's last group is read 12 cycles after its launch, which is
+  // the earliest cycle of the third launch after it, and that launch writes the entry only at the
+  // clock edge that ends the read. A deeper softmax needs a fourth entry.
   always_ff @(posedge clk) begin
     for (int entry = 0; entry < ENTRIES; entry++) begin
       if (write_enable && write_entry == 2'(entry)) begin
-        sample_buffer[entry] <= write_sample;
+        for (int view = 0; view < 6; view++) begin
+          sample_buffer[entry][view] <= write_sample[view];
+        end
         entry_view[entry] <= write_view;
         entry_index[entry] <= write_index;
         entry_views[entry] <= write_views;
@@ -126,14 +201,16 @@ module vpp_fusion_weighted_sum #(
     if (advance & select) begin
       chosen_group <= group;
       chosen_entry <= read_entry;
-      chosen <= selected;
+      for (int view = 0; view < 6; view++) begin
+        chosen[view] <= selected[view];
+      end
     end
   end
 
   // PARTIAL PRODUCTS
 
   // Every channel sums its 48 weight rows and the constant in one carry-save tree. The tree is cut
-  // after six levels of full adders, and the last levels and the carry add go in the next stage.
+  // after five levels of full adders, and the last four levels and the carry add go in the next stage.
   always_comb begin
     for (int channel = 0; channel < 4; channel++) begin
       for (int view = 0; view < 6; view++) begin
@@ -145,20 +222,7 @@ module vpp_fusion_weighted_sum #(
       tree[channel][0][ROWS - 1] = ROW_CONSTANT;
 
       for (int level = 0; level < TREE_LEVELS; level++) begin
-        for (int row = 0; row < ROWS; row++) begin
-          tree[channel][level + 1][row] = '0;
-        end
-        for (int group_index = 0; group_index < rows_after(level) / 3; group_index++) begin
-          tree[channel][level + 1][2 * group_index] = tree[channel][level][3 * group_index]
-                                                   ^ tree[channel][level][3 * group_index + 1]
-                                                   ^ tree[channel][level][3 * group_index + 2];
-          tree[channel][level + 1][2 * group_index + 1] = ((tree[channel][level][3 * group_index] & tree[channel][level][3 * group_index + 1])
-                                                        | (tree[channel][level][3 * group_index] & tree[channel][level][3 * group_index + 2])
-                                                        | (tree[channel][level][3 * group_index + 1] & tree[channel][level][3 * group_index + 2])) << 1;
-        end
-        for (int row = 0; row < rows_after(level) % 3; row++) begin
-          tree[channel][level + 1][2 * (rows_after(level) / 3) + row] = tree[channel][level][3 * (rows_after(level) / 3) + row];
-        end
+        tree[channel][level + 1] = reduce(tree[channel][level], rows_after(ROWS, level));
       end
     end
   end
@@ -185,18 +249,14 @@ module vpp_fusion_weighted_sum #(
 
   // TOTAL
 
-  // Five rows go to two in three levels (5, 4, 3, 2) before the carry add.
+  // Seven rows go to two in four levels (7, 5, 4, 3, 2) before the carry add.
   always_comb begin
     for (int channel = 0; channel < 4; channel++) begin
-      final_tree[channel][0] = partial[channel];
-      for (int level = 0; level < 3; level++) begin
-        final_tree[channel][level + 1][0] = final_tree[channel][level][0] ^ final_tree[channel][level][1] ^ final_tree[channel][level][2];
-        final_tree[channel][level + 1][1] = ((final_tree[channel][level][0] & final_tree[channel][level][1])
-                                          | (final_tree[channel][level][0] & final_tree[channel][level][2])
-                                          | (final_tree[channel][level][1] & final_tree[channel][level][2])) << 1;
-        final_tree[channel][level + 1][2] = final_tree[channel][level][3];
-        final_tree[channel][level + 1][3] = final_tree[channel][level][4];
-        final_tree[channel][level + 1][4] = '0;
+      for (int row = 0; row < ROWS; row++) begin
+        final_tree[channel][0][row] = (row < PARTIAL_ROWS) ? partial[channel][row % PARTIAL_ROWS] : '0;
+      end
+      for (int level = 0; level < 4; level++) begin
+        final_tree[channel][level + 1] = reduce(final_tree[channel][level], rows_after(PARTIAL_ROWS, level));
       end
     end
   end
@@ -214,7 +274,7 @@ module vpp_fusion_weighted_sum #(
       total_group <= partial_group;
       total_entry <= partial_entry;
       for (int channel = 0; channel < 4; channel++) begin
-        total[channel] <= final_tree[channel][3][0] + final_tree[channel][3][1];
+        total[channel] <= final_tree[channel][4][0] + final_tree[channel][4][1];
       end
     end
   end

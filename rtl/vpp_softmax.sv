@@ -1,4 +1,4 @@
-// Softmax weights over the scores of up to six views.
+// Softmax exponents over the scores of up to six views and the reciprocal of their sum.
 module vpp_softmax (
     input  logic        clk,
     input  logic        rst_n,
@@ -8,14 +8,41 @@ module vpp_softmax (
     input  logic [5:0]  in_view,
     input  logic [19:0] in_score [6],
 
-    output logic        early_valid,     // weights follow in the next cycle
-    output logic [15:0] out_weight [6]
+    output logic        out_valid,
+    output logic [15:0] out_exponent [6],
+    output logic [11:0] out_reciprocal   // 2^26 // S
 );
 
-  localparam logic [15:0] EXP [16] = '{
-      16'd32768, 16'd31379, 16'd30048, 16'd28774, 16'd27554, 16'd26386, 16'd25268, 16'd24196,
-      16'd23170, 16'd22188, 16'd21247, 16'd20347, 16'd19484, 16'd18658, 16'd17867, 16'd17109
-  };
+  // round(32768 * 2^(-fraction / 16))
+  function automatic logic [15:0] exp_table(input logic [3:0] fraction);
+    case (fraction)
+      4'd0:    return 16'd32768;
+      4'd1:    return 16'd31379;
+      4'd2:    return 16'd30048;
+      4'd3:    return 16'd28774;
+      4'd4:    return 16'd27554;
+      4'd5:    return 16'd26386;
+      4'd6:    return 16'd25268;
+      4'd7:    return 16'd24196;
+      4'd8:    return 16'd23170;
+      4'd9:    return 16'd22188;
+      4'd10:   return 16'd21247;
+      4'd11:   return 16'd20347;
+      4'd12:   return 16'd19484;
+      4'd13:   return 16'd18658;
+      4'd14:   return 16'd17867;
+      default: return 16'd17109;
+    endcase
+  endfunction
+
+  // Three rows in, their sum and carry out
+  function automatic logic [35:0] compress(input logic [17:0] first, input logic [17:0] second, input logic [17:0] third);
+    logic [17:0] sum;
+    logic [17:0] carry;
+    sum = first ^ second ^ third;
+    carry = ((first & second) | (first & third) | (second & third)) << 1;
+    return {carry, sum};
+  endfunction
 
   logic        beats [6][6];
   logic [5:0]  winner_next;
@@ -36,17 +63,14 @@ module vpp_softmax (
   logic [15:0] exponent [6];
   logic [15:0] exponent_next [6];
 
+  logic [17:0] sum_rows [4][6];
   logic        sum_valid;
   logic [17:0] sum;
-  logic [95:0] sum_exponent;
+  logic        store_entry;
+  logic        sum_entry;
+  logic [15:0] exponent_store [2][6];
 
-  logic        reciprocal_valid;
-  logic [11:0] reciprocal;
-  logic [95:0] reciprocal_exponent;
-
-  logic        product_valid;
-  logic [21:0] product_low [6];
-  logic [21:0] product_high [6];
+  logic        reciprocal_entry;
 
   // LARGEST SCORE
 
@@ -85,7 +109,9 @@ module vpp_softmax (
     if (advance & in_valid) begin
       winner_view <= in_view;
       winner <= winner_next;
-      winner_score <= in_score;
+      for (int view = 0; view < 6; view++) begin
+        winner_score[view] <= in_score[view];
+      end
     end
   end
 
@@ -124,7 +150,7 @@ module vpp_softmax (
   always_comb begin
     for (int view = 0; view < 6; view++) begin
       if (distance_view[view] && distance[view][16:8] == '0) begin
-        exponent_next[view] = EXP[distance[view][3:0]] >> distance[view][7:4];
+        exponent_next[view] = exp_table(distance[view][3:0]) >> distance[view][7:4];
       end else begin
         exponent_next[view] = '0;
       end
@@ -141,11 +167,23 @@ module vpp_softmax (
 
   always_ff @(posedge clk) begin
     if (advance & distance_valid) begin
-      exponent <= exponent_next;
+      for (int view = 0; view < 6; view++) begin
+        exponent[view] <= exponent_next[view];
+      end
     end
   end
 
   // SUM
+
+  always_comb begin
+    for (int view = 0; view < 6; view++) begin
+      sum_rows[0][view] = 18'(exponent[view]);
+    end
+    {sum_rows[1][1], sum_rows[1][0]} = compress(sum_rows[0][0], sum_rows[0][1], sum_rows[0][2]);
+    {sum_rows[1][3], sum_rows[1][2]} = compress(sum_rows[0][3], sum_rows[0][4], sum_rows[0][5]);
+    {sum_rows[2][1], sum_rows[2][0]} = compress(sum_rows[1][0], sum_rows[1][1], sum_rows[1][2]);
+    {sum_rows[3][1], sum_rows[3][0]} = compress(sum_rows[2][0], sum_rows[2][1], sum_rows[1][3]);
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -157,56 +195,48 @@ module vpp_softmax (
 
   always_ff @(posedge clk) begin
     if (advance & exponent_valid) begin
-      sum <= 18'(exponent[0]) + 18'(exponent[1]) + 18'(exponent[2]) + 18'(exponent[3]) + 18'(exponent[4]) + 18'(exponent[5]);
-      sum_exponent <= {exponent[5], exponent[4], exponent[3], exponent[2], exponent[1], exponent[0]};
+      sum <= sum_rows[3][0] + sum_rows[3][1];
+      sum_entry <= store_entry;
+    end
+  end
+
+  // The exponents wait in one of two entries while the reciprocal is formed. Launches are at least four
+  // cycles apart, so an entry is written again only after it has been read.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      store_entry <= 1'b0;
+    end else if (advance & exponent_valid) begin
+      store_entry <= !store_entry;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance & exponent_valid) begin
+      for (int view = 0; view < 6; view++) begin
+        exponent_store[store_entry][view] <= exponent[view];
+      end
     end
   end
 
   // RECIPROCAL
 
   vpp_softmax_reciprocal #(
-      .PASSENGER_WIDTH(96)
+      .PASSENGER_WIDTH(1)
   ) u_reciprocal (
       .clk           (clk),
       .rst_n         (rst_n),
       .advance       (advance),
       .in_valid      (sum_valid),
       .in_sum        (sum),
-      .in_passenger  (sum_exponent),
-      .out_valid     (reciprocal_valid),
-      .out_reciprocal(reciprocal),
-      .out_passenger (reciprocal_exponent)
+      .in_passenger  (sum_entry),
+      .out_valid     (out_valid),
+      .out_reciprocal(out_reciprocal),
+      .out_passenger (reciprocal_entry)
   );
 
-  // WEIGHTS
-
-  // The product e * RS is split on the six-bit halves of RS, so each stage holds a 16 x 6 multiply or
-  // the add that joins the halves.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      product_valid <= 1'b0;
-    end else if (advance) begin
-      product_valid <= reciprocal_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (advance & reciprocal_valid) begin
-      for (int view = 0; view < 6; view++) begin
-        product_low[view] <= 22'(reciprocal_exponent[16 * view +: 16]) * 22'(reciprocal[5:0]);
-        product_high[view] <= 22'(reciprocal_exponent[16 * view +: 16]) * 22'(reciprocal[11:6]);
-      end
-    end
-  end
-
-  assign early_valid = product_valid;
-
-  // The weights stay in place until the next voxel, because the weighted sum reads them for four cycles.
-  always_ff @(posedge clk) begin
-    if (advance & product_valid) begin
-      for (int view = 0; view < 6; view++) begin
-        out_weight[view] <= 16'(({product_high[view], 6'd0} + {6'd0, product_low[view]}) >> 11);
-      end
+  always_comb begin
+    for (int view = 0; view < 6; view++) begin
+      out_exponent[view] = exponent_store[reciprocal_entry][view];
     end
   end
 

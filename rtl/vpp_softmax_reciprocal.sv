@@ -48,10 +48,10 @@ module vpp_softmax_reciprocal #(
   endfunction
 
   logic        stage_valid [4];
-  logic [17:0] single [3];
-  logic [19:0] triple [3];
-  logic [20:0] quintuple [3];
-  logic [20:0] septuple [3];
+  logic [17:0] single;
+  logic [19:0] triple;
+  logic [20:0] quintuple;
+  logic [20:0] septuple;
   logic [17:0] remainder [3];
   logic [8:0]  quotient [3];
   logic [PASSENGER_WIDTH-1:0] passenger [3];
@@ -108,12 +108,14 @@ module vpp_softmax_reciprocal #(
 
   // STAGE 1
 
+  // Launches are at least four cycles apart, so the divider holds one sum at a time and its multiples
+  // are kept once for all three steps.
   always_ff @(posedge clk) begin
     if (advance & in_valid) begin
-      single[0] <= in_sum;
-      triple[0] <= {2'b00, in_sum} + {1'b0, in_sum, 1'b0};
-      quintuple[0] <= {3'd0, in_sum} + {1'b0, in_sum, 2'b00};
-      septuple[0] <= {in_sum, 3'b000} - {3'd0, in_sum};
+      single <= in_sum;
+      triple <= {2'b00, in_sum} + {1'b0, in_sum, 1'b0};
+      quintuple <= {3'd0, in_sum} + {1'b0, in_sum, 2'b00};
+      septuple <= {in_sum, 3'b000} - {3'd0, in_sum};
       remainder[0] <= leading_remainder[17:0];
       quotient[0] <= {6'd0, leading_digit};
       passenger[0] <= in_passenger;
@@ -123,16 +125,12 @@ module vpp_softmax_reciprocal #(
   // STAGES 2 AND 3
 
   for (genvar stage = 0; stage < 3; stage++) begin : g_step
-    assign step[stage] = divide_step(remainder[stage], single[stage], triple[stage], quintuple[stage], septuple[stage]);
+    assign step[stage] = divide_step(remainder[stage], single, triple, quintuple, septuple);
   end
 
   for (genvar stage = 1; stage < 3; stage++) begin : g_stage
     always_ff @(posedge clk) begin
       if (advance & stage_valid[stage - 1]) begin
-        single[stage] <= single[stage - 1];
-        triple[stage] <= triple[stage - 1];
-        quintuple[stage] <= quintuple[stage - 1];
-        septuple[stage] <= septuple[stage - 1];
         remainder[stage] <= step[stage - 1][17:0];
         quotient[stage] <= {quotient[stage - 1][5:0], step[stage - 1][20:18]};
         passenger[stage] <= passenger[stage - 1];
