@@ -11,6 +11,7 @@ STAGE := flow/scripts/stage.sh
 SLICE_REVISION ?= base
 ifeq ($(SLICE_REVISION),final)
 SLICE_SOURCE := build/final/src
+SLICE_OUTLINE_FROM := build/slice/base/reports/asap7/vpp_slice/base/slice_outline.rpt
 else
 SLICE_SOURCE := .
 endif
@@ -30,12 +31,12 @@ SLICE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 SLICE_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(SLICE_CONFIG) FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(NUM_CORES) \
-  WORK_HOME=$(SLICE_WORK) SLICE_SOURCE=$(SLICE_SOURCE) \
+  WORK_HOME=$(SLICE_WORK) SLICE_SOURCE=$(SLICE_SOURCE) SLICE_OUTLINE_FROM=$(SLICE_OUTLINE_FROM) \
   DONT_USE_CELLS='$(SLICE_DONT_USE)'
 
 .PHONY: all ci ci-slice bench check early
 .PHONY: slice-synth slice-floorplan slice-place slice-place-check slice-cts slice-route slice-finish slice-abstract
-.PHONY: slice-synth-final final-source
+.PHONY: slice-synth-final slice-place-final final-source slice-image
 
 all: slice-place check early
 
@@ -55,6 +56,9 @@ final-source:
 slice-synth-final: final-source
 	$(MAKE) slice-synth SLICE_REVISION=final
 
+slice-place-final: final-source
+	$(MAKE) slice-place SLICE_REVISION=final
+
 # SLICE SYNTHESIS
 slice-synth:
 	$(STAGE) $(SLICE_STAMPS)/synth $(addprefix $(SLICE_SOURCE)/rtl/,$(SLICE_RTL_FILES)) \
@@ -67,7 +71,7 @@ slice-synth:
 slice-floorplan: slice-synth
 	cp $(SLICE_SOURCE)/constraints/vpp_slice_func.sdc $(SLICE_RESULTS)/1_2_yosys.sdc
 	$(STAGE) $(SLICE_STAMPS)/floorplan $(SLICE_RESULTS)/1_2_yosys.v $(SLICE_RESULTS)/1_2_yosys.sdc \
-	  $(SLICE_HOOKS) $(SLICE_CONFIG) -- \
+	  $(SLICE_HOOKS) $(SLICE_CONFIG) $(SLICE_OUTLINE_FROM) -- \
 	  $(SLICE_ORFS) do-1_synth do-floorplan
 
 # SLICE PLACEMENT
@@ -107,21 +111,35 @@ SLICE_ABSTRACT := $(SLICE_WORK)/abstract
 
 slice-abstract:
 	mkdir -p $(SLICE_ABSTRACT)
-	grep -v set_driving_cell constraints/vpp_slice_func.sdc > $(SLICE_ABSTRACT)/vpp_slice_abstract.sdc
+	grep -v set_driving_cell $(SLICE_SOURCE)/constraints/vpp_slice_func.sdc > $(SLICE_ABSTRACT)/vpp_slice_abstract.sdc
 	for corner in slow fast; do \
 	  $(STAGE) $(SLICE_STAMPS)/abstract_$$corner $(SLICE_RESULTS)/$(SLICE_ABSTRACT_SOURCE).odb \
 	    $(SLICE_ABSTRACT)/vpp_slice_abstract.sdc flow/scripts/abstract.tcl -- \
 	    env ABSTRACT_ODB=$(SLICE_RESULTS)/$(SLICE_ABSTRACT_SOURCE).odb \
 	      ABSTRACT_SDC=$(SLICE_ABSTRACT)/vpp_slice_abstract.sdc \
-	      ABSTRACT_CORNER=$$corner ABSTRACT_OUT=$(SLICE_ABSTRACT) \
 	      ABSTRACT_SPEF=$(SLICE_RESULTS)/6_final.spef \
-	      openroad -no_init -exit -threads $(NUM_CORES) flow/scripts/abstract.tcl; \
+	      ABSTRACT_CORNER=$$corner ABSTRACT_OUT=$(SLICE_ABSTRACT) \
+	      $(SLICE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/abstract.tcl \
+	      RUN_LOG_NAME_STEM=abstract_$$corner; \
 	done
+
+# PICTURE
+SLICE_IMAGE_SOURCE ?= 3_place
+SLICE_LEFS := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/, asap7_tech_1x_201209.lef \
+  asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef \
+  fakeram_256x128.lef fakeram7_64x256.lef)
+
+slice-image:
+	mkdir -p $(SLICE_WORK)/image
+	echo "read_db $(SLICE_RESULTS)/$(SLICE_IMAGE_SOURCE).odb; write_def $(SLICE_WORK)/image/vpp_slice.def" | \
+	  openroad -no_init -exit -threads $(NUM_CORES)
+	$${PYTHON_EXE:-python3} flow/scripts/slice_image.py $(SLICE_WORK)/image/vpp_slice.def \
+	  $(SLICE_WORK)/image/vpp_slice.png $(SLICE_LEFS)
 
 # CHECKS
 check:
 	openroad -python -exit -threads $(NUM_CORES) flow/check_floorplan.py \
-	  $(SLICE_RESULTS)/3_place.odb $(SLICE_CONFIG)
+	  $(SLICE_RESULTS)/2_floorplan.odb $(SLICE_RESULTS)/3_place.odb $(SLICE_CONFIG)
 
 early:
 	signoff run signoff/vpp_slice.toml -j $(NUM_CORES) \

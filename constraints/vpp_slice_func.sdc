@@ -19,11 +19,15 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_64x256]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_64x256]
 
 # MODE
-# Functional mode holds the test controls low.
+# Functional mode holds test_mode low.
 set_case_analysis 0 [get_ports test_mode]
-# The flow leaves scan_en free so that the shift paths into SI get hold repair.
+# Functional mode holds scan_en low. The flow leaves it free so that the shift
+# paths into SI get hold repair, and drops setup from scan_en there because the
+# shift mode times it against the 10 ns tester clock.
 if {![info exists ::env(SLICE_SCAN_EN_FREE)]} {
   set_case_analysis 0 [get_ports scan_en]
+} else {
+  set_false_path -setup -from [get_ports scan_en]
 }
 
 # DRIVERS AND LOADS

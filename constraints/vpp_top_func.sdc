@@ -13,9 +13,14 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # MODE
-set_case_analysis 0 [get_ports test_mode]
-# The flow leaves scan_en free so that the shift paths into the scan inputs get hold repair.
-if {![info exists ::env(TOP_SCAN_EN_FREE)]} {
+if {[info exists ::env(TOP_TEST_PINS_FREE)]} {
+  # The flow cuts the test pins instead of holding them. Repair then buffers their nets, which it
+  # skips while they are constant, and the shift paths between scan flops still get hold repair.
+  set_false_path -from [get_ports {scan_en test_mode}]
+} else {
+  # Functional mode holds test_mode low, so the reset synchronizers and clock gates work normally.
+  set_case_analysis 0 [get_ports test_mode]
+  # Functional mode holds scan_en low, so every scan flop takes its functional input.
   set_case_analysis 0 [get_ports scan_en]
 }
 
@@ -48,7 +53,8 @@ set_input_delay {*}$core_clock -max 365 [get_ports fused_ready]
 set_input_delay {*}$core_clock -min 0 [get_ports fused_ready]
 
 # CLK_CORE: RESET AND TEST
-set core_inputs [get_ports {rst_core_n scan_en test_mode scan_in* scan_top_in[0] scan_top_in[1] scan_top_in[2]}]
+set core_inputs [get_ports {rst_core_n scan_en test_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3]
+  scan_in[4] scan_in[5] scan_in[6] scan_top_in[0] scan_top_in[1] scan_top_in[2]}]
 set_input_delay {*}$core_clock -max 300 $core_inputs
 set_input_delay {*}$core_clock -min 0 $core_inputs
 set core_outputs [get_ports {scan_out_*[0] scan_out_*[1] scan_out_*[2] scan_out_*[3] scan_out_*[4]
@@ -66,7 +72,7 @@ set_output_delay {*}$ring_clock -min 0 $ring_outputs
 
 # CLK_RING: RESET AND TEST
 # Slice chain 7 and top chain 3 hold the ring-domain registers.
-set ring_test_inputs [get_ports {rst_ring_n scan_top_in[3]}]
+set ring_test_inputs [get_ports {rst_ring_n scan_in[7] scan_top_in[3]}]
 set_input_delay {*}$ring_clock -max 300 $ring_test_inputs
 set_input_delay {*}$ring_clock -min 0 $ring_test_inputs
 set ring_test_outputs [get_ports {scan_out_*[7] scan_top_out[3]}]

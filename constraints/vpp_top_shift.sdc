@@ -13,7 +13,9 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # MODE
+# Shift holds test_mode high, which opens every clock gate and hands the resets to the pins.
 set_case_analysis 1 [get_ports test_mode]
+# Shift holds scan_en high, so every scan flop takes its scan input.
 set_case_analysis 1 [get_ports scan_en]
 
 # DRIVERS AND LOADS
@@ -24,8 +26,10 @@ set core_clock [at_mean_arrival clk_core]
 set ring_clock [at_mean_arrival clk_ring]
 
 # CLK_CORE PORTS
-set core_inputs [get_ports {voxel_valid voxel_x* voxel_y* voxel_z* voxel_index* voxel_query* feat_valid feat_camera* feat_addr* feat_data* fused_ready rst_core_n
-  scan_en test_mode scan_in* scan_top_in[0] scan_top_in[1] scan_top_in[2]}]
+set core_inputs [get_ports {voxel_valid voxel_x* voxel_y* voxel_z* voxel_index* voxel_query*
+  feat_valid feat_camera* feat_addr* feat_data* fused_ready rst_core_n scan_en test_mode
+  scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]
+  scan_top_in[0] scan_top_in[1] scan_top_in[2]}]
 set_input_delay {*}$core_clock -max 3000 $core_inputs
 set_input_delay {*}$core_clock -min 0 $core_inputs
 set core_outputs [get_ports {voxel_ready feat_ready fused_valid fused_index* fused_views* fused_data*
@@ -35,7 +39,7 @@ set_output_delay {*}$core_clock -max 3000 $core_outputs
 set_output_delay {*}$core_clock -min 0 $core_outputs
 
 # CLK_RING PORTS
-set ring_inputs [get_ports {ring_in_valid ring_in_data* rst_ring_n scan_top_in[3]}]
+set ring_inputs [get_ports {ring_in_valid ring_in_data* rst_ring_n scan_in[7] scan_top_in[3]}]
 set_input_delay {*}$ring_clock -max 3000 $ring_inputs
 set_input_delay {*}$ring_clock -min 0 $ring_inputs
 set ring_outputs [get_ports {ring_in_ready ring_out_valid ring_out_data* scan_out_*[7] scan_top_out[3]}]

@@ -112,7 +112,8 @@ A run marked planned does not exist yet.
      - With the samples held in the return registers until the weighted sum has read them, a return register is busy for about 11 cycles a voxel.
        Fusion then takes one voxel every 11 cycles, about 600 us a frame.
      - high
-     - A four-entry sample buffer per view between the return registers and the weighted sum, counted in the top's cells and spine.
+     - A sample buffer per view between the return registers and the weighted sum, counted in the top's cells and spine.
+       The review asked for four entries, and the retimed fusion needs exactly three, which the specification derives.
      - Bench run ``test=workload`` (``cycles_per_voxel`` at most 4.0).
        Bench run ``test=backpressure``.
 

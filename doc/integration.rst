@@ -1,7 +1,8 @@
 Wallaby-VPP integration notes
 =============================
 
-Wallaby-VPP is delivered as the hardened block ``vpp_top``, 548 x 334 um (first cut), which contains six placed copies of the hardened slice ``vpp_slice``.
+Wallaby-VPP is delivered as the hardened block ``vpp_top``, which contains six placed copies of the hardened slice ``vpp_slice``.
+Its die is 591.4 x 357.2 um in the first top floorplan, against 548 x 334 um in the first cut, and is frozen with the slice outline at RTL freeze.
 The SoC sees only ``vpp_top``.
 Its ports, registers and reset rules are given in the note "Wallaby-VPP interface", and these notes add what the SoC needs to place, power, time and drive it.
 
@@ -10,7 +11,7 @@ Edges and port timing
 
 Every budget below is a delay outside the unit, counted from the mean arrival of the clock at the unit's port registers.
 The SoC's clock tree must therefore be balanced to that point, using the clock insertion delay given in the unit's Liberty view.
-The unit's share of each cycle is the period less the outside delay, and the setup uncertainty of 27 ps (8 ps for hold) comes out of that share.
+The unit's share of each cycle is the period less the outside delay and the setup uncertainty of 27 ps (8 ps for hold).
 
 .. list-table::
    :header-rows: 1
@@ -24,22 +25,22 @@ The unit's share of each cycle is the period less the outside delay, and the set
      - west
      - ``clk_core``
      - 590 ps
-     - 319 ps
+     - 292 ps
    * - ``feat_``
      - west
      - ``clk_core``
      - 410 ps
-     - 499 ps
+     - 472 ps
    * - ``fused_``
      - east
      - ``clk_core``
      - 365 ps
-     - 544 ps
+     - 517 ps
    * - ``ring_in_``, ``ring_out_``
      - south
      - ``clk_ring``
      - 2.0 ns
-     - 3.0 ns
+     - 2.97 ns
    * - ``rst_core_n``, ``rst_ring_n``
      - south
      - none
@@ -49,12 +50,12 @@ The unit's share of each cycle is the period less the outside delay, and the set
      - south
      - ``clk_core``
      - 300 ps, held static
-     - 609 ps
+     - 582 ps
    * - scan ports in the shift mode
      - south
      - both, at 100 MHz
      - 3.0 ns
-     - 7.0 ns
+     - 6.97 ns
 
 West and east pins are on M4 within the spine band, the only stretch of those edges that the slices leave free.
 South pins are on M5 at the mouths of the two channels of the south row.
@@ -90,7 +91,7 @@ The reset pins must be free of glitches, since a pulse of one cycle can reset pa
 
 After reset:
 
-- ``voxel_ready`` and ``feat_ready`` rise within a few core cycles, once every slice is out of reset.
+- ``voxel_ready`` rises within a few core cycles, and ``feat_ready`` (during a map load) only once every slice is out of reset.
 - ``ring_in_ready`` rises when the live bit has passed every ring stop, about 12 ring cycles after ``rst_ring_n`` is released (derived).
   It also waits for an apply still running in the core, so the SoC must wait for it rather than count cycles.
 - A core reset alone disables every camera until the next apply.
@@ -102,7 +103,7 @@ Power
 -----
 
 The unit has one supply pair, ``VDD`` and ``VSS``.
-Its supply pins are its M7 straps, which run north to south at most 20 um apart on a pitch that divides the pitch of the slice columns (18.624 um on the first-cut outline).
+Its supply pins are its M7 straps, which run north to south at most 20 um apart on a pitch that divides the pitch of the slice columns (18.24 um in the first top floorplan).
 The SoC's M8 straps run east to west across them, and every crossing is a via stack and a source of the unit's supply.
 
 The unit's static IR drop of 3% per rail is shared as 1.0% inside a slice and 2.0% at the top, and both are computed with the sources at these crossings.
@@ -165,7 +166,9 @@ We hand over both revisions of both levels.
    * - SDC
      - constraints of each mode (``func``, ``shift``)
 
-``make`` builds every view from a clean checkout into ``build/`` (the target and folder names are planned).
+``make`` builds every view from a clean checkout into ``build/``.
+The slice's LEF and Liberty already come from ``make slice-abstract``, in ``build/slice/base/abstract/`` (``final`` for the final revision), where the top's build reads them.
+The target that collects the top's views for hand-off is planned.
 The SRAM macros have a typical timing view only, so every timing figure through them is an estimate.
 
 Revisions
@@ -208,10 +211,9 @@ Applying camera matrices:
 
 1. Write ``MATRIX`` (registers 0x00 to 0x0B) and ``ENABLE`` (0x10) of each camera at stops 0 to 5, and in the final revision ``BIAS`` (0x20 to 0x3F).
 2. Write ``APPLY`` at stop 7.
-   ``ring_in_ready`` falls from that packet's acceptance until the apply is complete, so later packets simply wait.
+   ``ring_in_ready`` falls from that packet's acceptance until the apply is complete, so later packets simply wait, and its rise shows that the apply is complete.
 3. Voxels can flow throughout.
    The switch falls between two voxels in acceptance order, and each voxel uses the old or the new configuration in all six slices alike.
-4. Optionally read ``STATUS`` until bit 0 is clear.
 
 After power-up the shadow registers and the feature maps are undefined.
 Software must write every camera's registers, apply them and load every map before the first voxel.

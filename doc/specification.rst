@@ -52,6 +52,7 @@ Every crossing goes through the two-flop wrapper ``vpp_sync`` or is qualified by
 - The core's view of ``map_load``, its apply-busy flag and its acknowledge return to the ring through ``vpp_sync`` in the top's ring stop.
 - The shadow matrix, enable and bias are sampled by the core without a synchronizer, only as the apply marker passes.
   They cannot change then, because ``ring_in_ready`` is low from the acceptance of the ``APPLY`` write until the acknowledge, and a shadow register changes only by a ring write.
+  The core acknowledges 24 cycles after it issues the marker, and the last copy (``ENABLE``, 13 cycles after the marker reaches the slice pins) falls about eight cycles before that (derived).
 
 Resets
 ------
@@ -86,8 +87,7 @@ No port takes a transfer while the logic behind it is in reset:
 - ``voxel_ready``, ``feat_ready`` and ``ring_in_ready`` are registers that reset low.
 - The top issues nothing until every slice's ``full_flag`` is low.
   Both the flag and the top's copy of their OR reset to 1, so a slice still in reset holds issue.
-- ``feat_ready`` rises no earlier than the second cycle after the top's reset ends, and a word then needs three more cycles to reach a slice.
-  Every slice is out of reset by then.
+- ``feat_ready`` waits for the same flags, so it stays low until every slice is out of reset.
 - ``ring_in_ready`` waits for the live bit, which a stop passes on only when it is out of reset and its predecessor's live bit is set.
 
 Modes, scan and clock gating
@@ -160,11 +160,11 @@ The stage counts are derived from the RTL, in which the top wires each column st
      - 5
    * - 3x4 multiply-add
      - slice
-     - 3
-     - 8
-   * - depth normalization and reciprocal
+     - 4
+     - 9
+   * - depth normalization and radix-4 reciprocal
      - slice
-     - 6
+     - 5
      - 14
    * - image coordinates
      - slice
@@ -198,15 +198,15 @@ The stage counts are derived from the RTL, in which the top wires each column st
      - slice
      - 1
      - 33
-   * - return register, launch into the softmax
+   * - return register, largest score
      - top
      - 2
      - 35
-   * - softmax: pair maxima, maximum, exponents, sum, reciprocal (4), weights
+   * - softmax: distances, exponents, sum, reciprocal (4), weight products, weights
      - top
      - 9
      - 44
-   * - weighted sum: products, sum of views, three further groups, output register
+   * - weighted sum: partial products, sum of views, three further groups, output register
      - top
      - 6
      - 50
@@ -237,7 +237,7 @@ The bench's workload run measures the figure from the edge that takes the voxel 
 Throughput follows from three rules:
 
 - The top issues at most one voxel every ``ceil(16 / LANES)`` cycles, four at the planned four lanes, which is the rate at which a slice samples.
-  An apply marker takes an issue slot of its own.
+  An apply marker takes an issue slot of its own, and is issued even while the flags hold voxels back, because it adds nothing to any queue.
   The interval is a parameter of the top's ingress (``ISSUE_INTERVAL``), which must match the slices' ``LANES``, and both default to four.
 - The hit-list is a single-port macro.
   A write takes priority, and the sampler reads in any cycle without one, so a voxel seen by every camera costs one write cycle in four and the reads never fall behind.
@@ -358,13 +358,13 @@ Queues and their margins
      - 4
    * - sample buffer
      - top
-     - 4 per view
+     - 3 per view
      - launch spacing
      - 3
 
 Hit-list flag.
 A voxel popped for issue in cycle ``p`` reaches the slice pins at ``p + 3`` and is written at ``p + 17``.
-The flag is registered from the next occupancy, and the top registers the OR of the six flags again before it stops issue.
+The flag is registered from the next occupancy, and the top registers the OR of the six flags (with the view FIFO's flag) again before it stops issue.
 So when the occupancy first reaches 56 in cycle ``c``, issue stops from ``c + 2``, and the voxels still on their way are those popped in the 18 cycles from ``c - 16`` to ``c + 1``.
 At one voxel in four cycles that is at most five, so the hit-list holds at most 61 of its 64 entries.
 The three spare entries cover two more spine registers on the flag or the broadcast.
@@ -373,15 +373,17 @@ View FIFO.
 With ``fused_ready`` low and every camera seeing every voxel, the hit-list flags stop issue first.
 A slice then holds at most 61 voxels in its hit-list, 4 in its sampler and result buffer and 1 in the top's return register, so the view FIFO holds at most 66.
 The nearly-full level of 72 lies above that, so the FIFO never limits what the hit-lists can hold, and its own flag matters only for voxels that few cameras see.
-A voxel is pushed 19 cycles after its pop and the flag acts one cycle after the count, so at most five voxels arrive after the flag is raised.
+A voxel is pushed 19 cycles after its pop, and issue stops two cycles after the count reaches 72, because the flag and the OR with the hit-list flags are both registered.
+So at most five voxels arrive after the count reaches 72.
 That gives 77 at most, and 80 leaves three spare.
 
 Sample buffer.
-Launch copies the samples of the six views from the return registers into an entry, which frees the return registers for the next voxel.
-The weighted sum reads the entry's four channel groups 9 to 12 cycles after launch.
-Launches are at least four cycles apart, so three entries are in use at once.
-A fourth stands in for the return registers, which would otherwise hold their results until the last read and limit fusion to one voxel in about 11 cycles (review finding R14).
-The buffer is 4 x 6 x 128 bits (3,072 flops, about 1,100 um2 as scan flops, derived) and is counted in the top's cells and placed in the spine at the centre column.
+Without a buffer the samples stay in the return registers until the weighted sum has read them, which limits fusion to one voxel in about 11 cycles (review finding R14).
+Launch therefore copies the samples of the six views into a buffer entry and frees the return registers for the next voxel.
+The weighted sum reads the entry's four channel groups 9 to 12 cycles after launch, and launches are at least four cycles apart, so three entries are in use at once.
+The third launch after a voxel writes that voxel's entry on the edge that ends its last read, so three entries are exactly enough, and a deeper softmax would need a fourth.
+The review's fix counted four entries, and the retimed fusion needs three.
+The buffer is 3 x 6 x 128 bits (2,304 flops, about 840 um2 as scan flops, derived), counted in the top's cells and placed in the spine at the centre column.
 
 Index queue.
 An index is pushed at issue and popped when the hit bits return 17 cycles later, so at most five are waiting.
@@ -407,6 +409,34 @@ It grows the die at 1.2:1 until the utilization is 51%, and each channel is a qu
 - If the netlist is smaller, the macro row sets the outline at its narrowest, a core 165.8 um wide with 8 um channels, and the utilization falls short of 51%.
   We record the miss with both figures and never add cells to reach it.
 
+The first synthesis at four lanes (run record "Slice size and the choice of LANES") gives 53,483 cells and 6,871 um2 without the macros, 2.4 times the estimate.
+The first floorplan of that netlist (``make slice-floorplan``, report ``slice_outline.rpt``) counts 7,357 um2 with the scan flops and 156 um2 of taps.
+Its figures are below.
+The outline grows as planned, and the macro row does not bind.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - first cut (derived)
+     - first floorplan
+   * - die (um)
+     - 176 x 147
+     - 190.0 x 158.5
+   * - core (um)
+     - 173.9 x 145.0
+     - 187.9 x 156.3
+   * - channel (um)
+     - 10
+     - 10
+   * - area in rows (um2)
+     - 11,470
+     - 14,738
+   * - utilization
+     - 51%
+     - 51.0%
+
+The final revision's 8% more logic would put 7,950 um2 of cells into the same 14,738 um2, which is 55% (derived).
 The outline is frozen at RTL freeze, and the top's die follows from it.
 
 Channel widths.
@@ -421,6 +451,7 @@ Top outline
   The slice pitch is then rounded up to a whole number of M7 strap pitches on the M5 and M7 track grids, which gives 186.24 um and channels of 10.24 um.
 - Die height is 2 x 147 + 40 = 334 um, with a spine of 40 um as the first cut, rounded to a pair of cell rows.
 - Both grow with the slice outline that the first synthesis fixes.
+  The top's floorplan on the first slice floorplan (``make top-floorplan``, report ``top_outline.rpt``) has a die of 591.4 x 357.2 um, channels of 10.61 um and a spine of 40.23 um.
 
 Spine height.
 The busiest cross-section of the spine lies between the centre and east columns.
@@ -437,7 +468,7 @@ Power counts 3.5 mW per ``fakeram_256x128`` and 2.0 mW per ``fakeram7_64x256``, 
   The slice's supply pins are its M6 straps.
 - The top has the same rails and straps in the spine and the channels, and M7 (vertical) straps over everything that join the slices' M6 straps.
   M7 straps are at most 20 um apart, on a pitch that divides the pitch of the slice columns, so that every slice sees the same crossings.
-  On the first-cut slice that is ten straps in 186.24 um, 18.624 um apart.
+  On the first-cut slice that is ten straps in 186.24 um, 18.624 um apart, and on the first slice floorplan eleven straps in 200.64 um, 18.24 um apart.
 - The top's supply is fed where the SoC's M8 straps cross the M7 straps.
   The integration notes give the M8 pitch.
 - The slice's IR run is fed only at the points where the top's M7 straps cross its M6 straps.
@@ -485,6 +516,9 @@ Cells, threshold voltages and layers
    * - cells, planned size in the sign-off limits
      - 44,000
      - 32,000
+   * - cells, first synthesis
+     - 53,483 each
+     - in the run table
    * - SLVT share of cells
      - 28% at most
      - 28% at most
@@ -495,7 +529,8 @@ Cells, threshold voltages and layers
      - 1.0%
      - 2.0%
 
-With six slices the unit holds about 148,000 cells and 54 macros.
+The estimate for the whole unit is about 148,000 cells and 54 macros.
+At the count of the first slice synthesis the six slices alone hold about 321,000 cells (derived).
 
 Final revision
 --------------

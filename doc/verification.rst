@@ -1,7 +1,7 @@
 Wallaby-VPP verification plan
 =============================
 
-The unit is verified against a reference model of the note "Wallaby-VPP interface", by one self-checking bench of ``vpp_top``.
+The unit is verified by one self-checking bench of ``vpp_top`` against a reference model written from the note "Wallaby-VPP interface".
 The slices are tested where they stand inside the top, so every copy is exercised and ``dut.u_slice_0`` gives the slice's activity for power.
 Sign-off runs the bench on the RTL, on the synthesized netlist and on the final netlist, and measures coverage and mutants on it.
 
@@ -71,47 +71,47 @@ The bench uses all twelve runs that the sign-off command allows, with random tra
        Prints ``FIGURE cycles_per_voxel`` and ``FIGURE latency_cycles`` and fails above 4.0 or 52.
        Its activity gives the power figures.
      - R1, R7, R14
-     - not run
+     - passed, outside sign-off
    * - ``test=random,seed=1`` and ``test=random,seed=2``
      - Random traffic with equal numbers of voxels seen by zero to six cameras, random voxel gaps and ``fused_ready`` in random bursts.
      - R1
-     - not run
+     - passed, outside sign-off
    * - ``test=backpressure``
      - Holds ``fused_ready`` low until issue stops with at least 56 voxels held (the hit-lists full), releases it in bursts, and fills them again.
      - R1, R14
-     - not run
+     - passed, outside sign-off
    * - ``test=edges``
      - Voxels on every edge and corner of the image, beside them and just outside, behind the camera, at negative depth, at a disabled camera and in every depth bin.
      - R3, R12
-     - not run
+     - passed, outside sign-off
    * - ``test=map,seed=3``
      - Sets ``map_load`` while voxels are still offered, writes the next map, then releases a voxel whose taps the last writes cover.
      - R2, R11
-     - not run
+     - passed, outside sign-off
    * - ``test=apply,seed=4``
      - Applies a new configuration in mid-traffic, then writes slice 5's matrix and applies it back to back, and reads the matrices back.
      - R6, R10
-     - not run
+     - passed, outside sign-off
    * - ``test=core_reset,seed=5``
      - Core resets in mid-traffic with a voxel offered in the first cycle after, with results held at the output, catching an apply, and during a map load with a feature write offered in the first cycle after.
      - R4, R5, R11, R13
-     - not run
+     - passed, outside sign-off
    * - ``test=ring_reset,seed=6``
      - Ring resets in mid-traffic with a ring read offered in the first cycle after, during a map load, in each of the first 12 ring cycles of an apply, and with packets in flight to every stop.
      - R5, R13
-     - not run
+     - passed, outside sign-off
    * - ``test=resets,seed=7``
      - Core reset alone, ring reset alone and both together, each 8 cycles long from an arbitrary instant, in mid-traffic and during a map load.
      - R5
-     - not run
+     - passed, outside sign-off
    * - ``test=sweep``
      - A minimum-length reset of each kind on every core cycle of an apply (84 offsets) and of a ``map_load`` change (30 offsets), which covers each cycle of a transfer from the ring to the core.
      - R11, R13
-     - not run
+     - passed, outside sign-off
    * - ``test=ring``
      - Every ring register, back to back and with gaps, unmapped registers, stop 6, ``REVISION`` written, ``CONTROL`` and ``STATUS``, and a packet waiting behind an ``APPLY``.
      - R5, R10
-     - not run
+     - passed, outside sign-off
 
 Every run passes only when its last line is ``BENCH PASS``.
 
@@ -139,5 +139,9 @@ Status
 ------
 
 The model's self test has been run and passes (figures above).
-No bench run has been made under sign-off yet, so none of the twelve runs, the gate-level runs, mutants or coverage has a result.
+
+The bench has been built with Verilator outside sign-off, with the same timescale and plusargs as the sign-off configuration, and all twelve runs pass on the RTL of commit 51fd1fd.
+Bench run ``test=workload`` of that build printed ``cycles_per_voxel`` 4.000 and ``latency_cycles`` 49 (counted from the edge that takes a voxel to the edge that sets ``fused_valid``).
+
+Sign-off has not yet run the bench, so none of the twelve runs has a sign-off result, and the gate-level runs, mutants and coverage have not been run.
 The four-state reset run and the scan shift simulation are not yet written.

@@ -18,7 +18,9 @@ module vpp_tb;
   localparam int SEGMENT_AFTER_MAP = 7;
   localparam int SEGMENT_ROUNDING = 8;
   localparam int SEGMENT_SENSITIVE = 9;
-  localparam int WRITES_LAYOUT = 40;       // second map's writes, then the fence tail
+  localparam int SEGMENT_FULL_RANGE = 10;
+  localparam int SEGMENT_ACCUMULATE = 11;
+  localparam int WRITES_LAYOUT = 48;       // second map's writes, then the fence tail
 
   localparam int CONFIG_A = 0;
   localparam int CONFIG_B = 1;
@@ -26,6 +28,8 @@ module vpp_tb;
   localparam int CONFIG_EDGE = 3;
   localparam int CONFIG_RING = 4;
   localparam int CONFIG_ROUND = 5;
+  localparam int CONFIG_FULL = 6;
+  localparam int CONFIG_CROSS = 7;
 
   localparam int TOP_STOP = 7;
   localparam int NOBODY_STOP = 6;
@@ -36,13 +40,13 @@ module vpp_tb;
   localparam int ENABLE = 'h10;
   localparam int BIAS = 'h20;
 
-  logic [19:0]  configs [6 * CAMERAS * SLICE_REGISTERS];
+  logic [19:0]  configs [8 * CAMERAS * SLICE_REGISTERS];
   logic [127:0] map_table [MAP_WORDS];
-  logic [179:0] voxels [2048];
+  logic [179:0] voxels [4096];
   logic [141:0] writes [1024];
-  logic [146:0] expected_base [2048];
-  logic [146:0] expected_final [2048];
-  logic [31:0]  layout [44];
+  logic [146:0] expected_base [4096];
+  logic [146:0] expected_final [4096];
+  logic [31:0]  layout [52];
 
   // PORTS
 
@@ -329,6 +333,7 @@ module vpp_tb;
   int applies_taken = 0;
   int apply_phase = 0;               // 0 before the APPLY packet, 1 in flight, 2 complete
   longint apply_take_ring_cycle = 0;
+  realtime core_reset_start = 0;
   int switch_context = 0;
   bit apply_reverse = 0;           // the new configuration is context 0
   bit apply_loose = 0;             // voxels taken before the APPLY may still be buffered behind the marker
@@ -391,6 +396,10 @@ module vpp_tb;
     end
     results_checked++;
     views_seen[seen[130:128]]++;
+    if (verbose && entry.zero_ok && entry.low <= entry.high && matched != -2) begin
+      $display("core cycle %0d: voxel %0d after a disturbed apply sees %s", core_cycle, entry.voxel,
+               matched == -1 ? "no camera" : "the configuration");
+    end
     if (matched == -2) begin
       fail($sformatf("voxel %0d: fused {index, views, data} %h, expected %h%s",
                      entry.voxel, seen,
@@ -461,7 +470,8 @@ module vpp_tb;
     end
     if (!rst_core_n) begin
       if (core_low_edges == 0) begin
-        apply_caught = apply_outstanding && ring_cycle - apply_take_ring_cycle <= 5;
+        apply_caught = apply_outstanding;
+        core_reset_start = $realtime;
       end
       core_low_edges++;
     end else if (core_low_edges != 0) begin
@@ -614,6 +624,7 @@ module vpp_tb;
   int ring_release_edges = 100;
   longint ring_last_reset = -100;
   bit apply_taken_last = 0;
+  bit ring_ready_seen = 0;
   int ring_taken_count = 0;
 
   task automatic ring_expect(ring_job_t job, output ring_pending_t entry);
@@ -735,16 +746,24 @@ module vpp_tb;
       fail("ring_in_ready high within three ring cycles of the ring reset's end");
     end
 
+    if (verbose && ring_in_ready != ring_ready_seen) begin
+      $display("ring cycle %0d: ring_in_ready %0d", ring_cycle, ring_in_ready);
+    end
+    ring_ready_seen = ring_in_ready;
+
     // apply
     if (apply_taken_last && ring_in_ready) begin
       fail("ring_in_ready high in the cycle after an APPLY write was taken");
     end
-    if (apply_caught && core_low_edges >= 8 && ring_in_ready) begin
+    // An acknowledge already on its way when the core reset began may still raise ring_in_ready, so the
+    // check starts once the reset has acted and such an acknowledge has crossed (25 ns, five ring cycles).
+    if (apply_caught && !rst_core_n && $realtime - core_reset_start > 8.0 * period_ns + 25.0 && ring_in_ready) begin
       fail("ring_in_ready high during a core reset that caught an apply");
     end
     if (apply_outstanding && !apply_taken_last && ring_in_ready && rst_ring_n) begin
       if (verbose) $display("ring cycle %0d: apply complete", ring_cycle);
       apply_outstanding = 0;
+      apply_caught = 0;
       if (apply_phase == 1) begin
         apply_phase = 2;
       end
@@ -969,6 +988,8 @@ module vpp_tb;
   // The accesses are offered late in each reset, so that they are pending in the first cycle after it.
   task automatic minimum_resets(bit core, bit ring, int voxel_member);
     #(pick(0, 4999) / 1000.0);
+    if (verbose) $display("ring cycle %0d, core cycle %0d: minimum resets, core %0d ring %0d", ring_cycle, core_cycle,
+                          core, ring);
     if (core) rst_core_n = 0;
     if (ring) rst_ring_n = 0;
     fork
@@ -1096,11 +1117,25 @@ module vpp_tb;
     push_voxels(SEGMENT_ROUNDING, 0, segment_size(SEGMENT_ROUNDING));
     drain();
 
+    // U, V and W just either side of a step, through every coefficient
+    load_configuration(CONFIG_CROSS);
+    wait_ring_idle();
+    apply_configuration();
+    push_voxels(SEGMENT_ACCUMULATE, 0, segment_size(SEGMENT_ACCUMULATE));
+    drain();
+
     // samples and fused channels close to their rounding steps
     load_configuration(CONFIG_A);
     wait_ring_idle();
     apply_configuration();
     push_voxels(SEGMENT_SENSITIVE, 0, segment_size(SEGMENT_SENSITIVE));
+    drain();
+
+    // random matrices over the whole coefficient range
+    load_configuration(CONFIG_FULL);
+    wait_ring_idle();
+    apply_configuration();
+    push_voxels(SEGMENT_FULL_RANGE, 0, segment_size(SEGMENT_FULL_RANGE));
     drain();
   endtask
 
@@ -1162,7 +1197,16 @@ module vpp_tb;
     push_voxels(SEGMENT_APPLY, 0, segment_size(SEGMENT_APPLY), 1);
     wait_accepted(voxels_accepted + 40);
     apply_configuration();
+
+    // Shadow writes right after the acknowledge must wait for the next APPLY.
+    for (int camera = 0; camera < CAMERAS; camera++) begin
+      for (int register = 0; register < 12; register++) begin
+        ring_write(camera, register, configs[(CONFIG_A * CAMERAS + camera) * SLICE_REGISTERS + register]);
+      end
+    end
     drain();
+    load_configuration(CONFIG_B);
+    wait_ring_idle();
     $display("apply: %0d results under the old configuration, %0d under the new", context_count[0],
              context_count[1]);
     if (context_count[0] == 0 || context_count[1] == 0) begin
@@ -1247,15 +1291,16 @@ module vpp_tb;
     apply_configuration();
     drain();
 
-    // an apply caught in flight
-    push_voxels(SEGMENT_RANDOM, 180, 40);
-    wait_accepted(voxels_accepted + 10);
-    ring_write(TOP_STOP, APPLY, 0);
-    while (!apply_outstanding) @(negedge clk_ring);
-    wait_ring(pick(0, 2));
-    core_reset(8);
-    recover(CONFIG_A);
-    drain();
+    // an apply caught in each of its ring cycles by a long core reset
+    for (int offset = 0; offset < 16; offset++) begin
+      push_voxels(SEGMENT_RANDOM, 180 + offset * 4, 4);
+      ring_write(TOP_STOP, APPLY, 0);
+      while (!apply_outstanding) @(negedge clk_ring);
+      wait_ring(offset);
+      core_reset(60);
+      recover(CONFIG_A);
+      drain();
+    end
 
     // a map load, with a feature write offered in the first cycle after
     set_map_load(1);

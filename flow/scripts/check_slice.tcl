@@ -25,6 +25,12 @@ foreach line [split $sdc_log \n] {
 }
 
 # UNCONSTRAINED ENDPOINTS
+# OpenSTA passes no clock edge through an ICG whose SE is held at 1, which
+# would leave every gated register of the shift mode unclocked here. The shift
+# check therefore releases test_mode.
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports test_mode]
+}
 check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops \
   -generated_clocks > $out/${mode}_check_setup.log
 set setup_log [read [set channel [open $out/${mode}_check_setup.log]]]
@@ -107,7 +113,7 @@ foreach path_end [find_timing_paths -path_delay max -group_path_count 2000 \
   foreach side {startpoint endpoint} {
     set pin [get_property $path_end $side]
     set name [get_full_name $pin]
-    regexp {^([^./]+)} $name -> unit
+    regexp {^([^./]+(\.u_[^./]+)?)} $name -> unit
     lappend ends $unit
   }
   dict incr units [join $ends " -> "]

@@ -43,6 +43,7 @@ export MACRO_PLACEMENT_TCL = $(SLICE_HOOKS)/macros.tcl
 export MACRO_ROWS_HALO_X = 2.0
 export MACRO_ROWS_HALO_Y = 1.0
 export PDN_TCL = $(SLICE_HOOKS)/pdn.tcl
+export SLICE_SUPPLY_PIN_LAYER = M6
 export FOOTPRINT_TCL = $(SLICE_HOOKS)/pins.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6

@@ -37,11 +37,24 @@ while {$high - $low > 0.01} {
 set core [core_size [expr {$aspect * $high}] $high]
 set utilization_outline $core
 
+# FROZEN OUTLINE
+# The final revision keeps the base outline, read from the base run's report.
+set frozen [expr {[info exists ::env(SLICE_OUTLINE_FROM)] && $::env(SLICE_OUTLINE_FROM) ne ""}]
+if {$frozen} {
+  set channel [open $::env(SLICE_OUTLINE_FROM)]
+  foreach line [split [read $channel] \n] {
+    if {[lindex $line 0] eq "core_um"} {
+      set core [lrange $line 1 2]
+    }
+  }
+  close $channel
+}
+
 # MACRO ROW LIMIT
 # The eight SRAMs and their four channels of at least 8 um set the narrowest core.
 set row_minimum [expr {8 * $::slice::sram_width + 4 * $::slice::channel_minimum}]
 set macros_set_outline [expr {[lindex $core 0] < $row_minimum}]
-if {$macros_set_outline} {
+if {$macros_set_outline && !$frozen} {
   set core [core_size [expr {$row_minimum + 2 * $::slice::margin}] \
     [expr {($row_minimum + 2 * $::slice::margin) / $aspect}]]
 }

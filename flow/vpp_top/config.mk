@@ -14,7 +14,7 @@ export VERILOG_FILES = $(addprefix $(CURDIR)/rtl/, \
   vpp_fusion_output.sv vpp_fusion.sv vpp_top.sv)
 export SDC_FILE = $(CURDIR)/constraints/vpp_top_func.sdc
 export TOP_SDC = $(SDC_FILE)
-export TOP_SCAN_EN_FREE = 1
+export TOP_TEST_PINS_FREE = 1
 
 # SLICE ABSTRACT
 export ADDITIONAL_LEFS = $(TOP_SLICE_LEF)
@@ -59,6 +59,7 @@ export TNS_END_PERCENT = 100
 
 # CLOCK TREE AND REPAIR
 export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(TOP_HOOKS)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 0
 

@@ -56,17 +56,20 @@ place_row [concat $voxel $feature] west $spine_low $spine_high
 place_row [port_names {fused_valid fused_ready fused_index* fused_views* fused_data*}] east $spine_low $spine_high
 
 # SOUTH: RING AT THE WEST CHANNEL
-# The ring enters and leaves beside slices 0 and 5, which share the west column.
+# The ring enters and leaves beside slices 0 and 5, which share the west column, and their scan
+# outputs leave here too.
 set ring [port_names {ring_in_valid ring_in_ready ring_in_data* ring_out_valid ring_out_data*}]
 set half [expr {[llength $ring] / 2}]
-set ring_ports [concat [lrange $ring 0 $half-1] clk_ring rst_ring_n [lrange $ring $half end]]
-place_row $ring_ports south [expr {$slice_width + 1.0}] [expr {$pitch_x - 1.0}]
+set west_ports [concat [port_names {scan_out_0* scan_out_5*}] [lrange $ring 0 $half-1] \
+  clk_ring rst_ring_n [lrange $ring $half end]]
+place_row $west_ports south [expr {$slice_width + 1.0}] [expr {$pitch_x - 1.0}]
 
 # SOUTH: CORE CLOCK AND TEST AT THE EAST CHANNEL
-set test [port_names {scan_en test_mode scan_in* scan_top_in* scan_top_out* scan_out_*}]
+set test [port_names {scan_en test_mode scan_in* scan_top_in* scan_top_out* scan_out_1* scan_out_4*}]
 set half [expr {[llength $test] / 2}]
-set test_ports [concat [lrange $test 0 $half-1] clk_core rst_core_n [lrange $test $half end]]
-place_row $test_ports south [expr {$pitch_x + $slice_width + 1.0}] [expr {2 * $pitch_x - 1.0}]
+set east_ports [concat [lrange $test 0 $half-1] clk_core rst_core_n [lrange $test $half end] \
+  [port_names {scan_out_3* scan_out_2*}]]
+place_row $east_ports south [expr {$pitch_x + $slice_width + 1.0}] [expr {2 * $pitch_x - 1.0}]
 
 # Every port must have a place.
 foreach bterm [$block getBTerms] {

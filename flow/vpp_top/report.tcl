@@ -1,7 +1,8 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(TOP_STAGE).odb $::env(TOP_STAGE).sdc
 
-# The flow leaves scan_en free for hold repair. The functional mode holds it low.
+# The flow leaves the test pins free. The functional mode holds them low.
+set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 estimate_parasitics -placement
 
@@ -31,15 +32,15 @@ puts $report [format "top_cell_area_um2 %.1f" $cell_area]
 
 # SLACK BY CORNER
 foreach corner {slow fast} {
-  puts $report [format "setup_wns_%s_ps %.1f" $corner [expr {1e12 * [sta::worst_slack_corner [sta::find_corner $corner] max]}]]
-  puts $report [format "setup_tns_%s_ps %.1f" $corner [expr {1e12 * [sta::total_negative_slack_corner_cmd [sta::find_corner $corner] max]}]]
-  puts $report [format "hold_wns_%s_ps %.1f" $corner [expr {1e12 * [sta::worst_slack_corner [sta::find_corner $corner] min]}]]
+  puts $report [format "setup_wns_%s_ps %.1f" $corner [expr {1e12 * [sta::worst_slack_scene [sta::find_scene $corner] max]}]]
+  puts $report [format "setup_tns_%s_ps %.1f" $corner [expr {1e12 * [sta::total_negative_slack_scene_cmd [sta::find_scene $corner] max]}]]
+  puts $report [format "hold_wns_%s_ps %.1f" $corner [expr {1e12 * [sta::worst_slack_scene [sta::find_scene $corner] min]}]]
 }
 
 # WORST PATHS BY UNIT
 # A unit is the instance path up to the first register or cell name, so the RTL owner can find it.
 proc unit_of {pin} {
-  if {[sta::is_top_level_port $pin]} {
+  if {[llength [get_ports -quiet [get_full_name $pin]]]} {
     return "port [get_full_name $pin]"
   }
   set name [get_full_name [$pin instance]]
@@ -50,13 +51,13 @@ proc unit_of {pin} {
   return [lindex $parts 0]
 }
 
-set paths [find_timing_paths -path_delay max -corner slow -group_path_count 2000 -endpoint_path_count 1 -slack_max 0]
+set paths [find_timing_paths -path_delay max -scenes slow -group_path_count 2000 -endpoint_path_count 1 -slack_max 0]
 set pairs [dict create]
 foreach path $paths {
-  set key "[unit_of [$path startpoint]] -> [unit_of [$path endpoint]]"
+  set key "[unit_of [get_property $path startpoint]] -> [unit_of [get_property $path endpoint]]"
   set slack [expr {1e12 * [$path slack]}]
   if {![dict exists $pairs $key]} {
-    dict set pairs $key [list 0 $slack [get_full_name [$path endpoint]]]
+    dict set pairs $key [list 0 $slack [get_full_name [get_property $path endpoint]]]
   }
   lassign [dict get $pairs $key] count worst endpoint
   dict set pairs $key [list [incr count] [expr {min($worst, $slack)}] $endpoint]
@@ -73,5 +74,5 @@ foreach pair [lsort -real -index 0 $ranked] {
 }
 close $report
 
-report_checks -path_delay max -corner slow -group_path_count 5 -fields {fanout cap slew} -digits 1
-report_checks -path_delay min -corner fast -group_path_count 3 -digits 1
+report_checks -path_delay max -scenes slow -group_path_count 5 -fields {fanout cap slew} -digits 1
+report_checks -path_delay min -scenes fast -group_path_count 3 -digits 1

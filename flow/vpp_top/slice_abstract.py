@@ -17,21 +17,30 @@ PIN_ORDER = [
 
 CLOCKS = {"clk_core": 0.909, "clk_ring": 5.0}
 
-# Outside budget of each port in ns, as the slice constraints give it, and its clock. Bit 7 of the
-# scan ports belongs to the ring chain.
+# Outside budget in ns of each spine port, as the slice constraints give it, and its clock. The
+# slow and typical views charge the slice with the rest of the period.
 BUDGETS = [
-    (r"bcast_|fwr_|res_ready|scan_en|test_mode|scan_in\[[0-6]\]", "clk_core", 0.450),
+    (r"bcast_|fwr_|res_ready", "clk_core", 0.450),
     (r"hit_|full_flag", "clk_core", 0.600),
     (r"res_", "clk_core", 0.450),
-    (r"scan_out\[[0-6]\]", "clk_core", 0.450),
-    (r"ring_|scan_in\[7\]|scan_out\[7\]", "clk_ring", 2.000),
 ]
 
-# The fast view assumes a register beside the pin, which is where the slice floorplan puts its
-# port registers. The slow and typical views charge the slice with its whole budget.
+# Ring and scan ports go straight to or from a register beside the pin. Their slice budgets would
+# leave less than a period between two slices on the ring, so the first cut times them as pin
+# registers instead, with about 200 ps of slice clock insertion in the clock-to-output. Bit 7 of
+# the scan ports is on the ring chain.
+PIN_REGISTERS = [
+    (r"scan_en|test_mode|scan_in\[[0-6]\]|scan_out\[[0-6]\]", "clk_core"),
+    (r"ring_|scan_in\[7\]|scan_out\[7\]", "clk_ring"),
+]
+PIN_SETUP_NS = 0.050
+PIN_CLOCK_TO_OUT_NS = 0.250
+
+# The fast view assumes a register beside every pin, which is where the slice floorplan puts its
+# port registers.
 FAST_SETUP_NS = 0.020
 FAST_CLOCK_TO_OUT_NS = 0.040
-OUTPUT_OHMS_PER_PF = 1.2  # ns per pF, about a BUFx4 at the slow corner
+DRIVE_KOHM = 1.2  # about a BUFx4 at the slow corner
 INPUT_CAP_PF = 0.001
 CLOCK_CAP_PF = 0.002
 
@@ -43,7 +52,7 @@ PIN_LENGTH = 0.5
 STRAP_WIDTH = 0.288
 STRAP_SPACING = 0.096
 STRAP_PITCH = 5.4
-STRAP_START = 3.0
+STRAP_START = 1.593
 
 
 def read_ports(rtl):
@@ -60,11 +69,20 @@ def bits(name, width):
     return [name] if width == 1 else [f"{name}[{index}]" for index in range(width)]
 
 
-def budget(bit):
-    for pattern, clock, value in BUDGETS:
+# Clock, setup and clock-to-output of a port bit, or None for a pin without arcs.
+def arc_times(bit, corner):
+    for pattern, clock, outside in BUDGETS:
         if re.match(pattern, bit):
-            return clock, value
-    return None, None
+            if corner == "fast":
+                return clock, FAST_SETUP_NS, FAST_CLOCK_TO_OUT_NS
+            inside = CLOCKS[clock] - outside
+            return clock, inside, inside
+    for pattern, clock in PIN_REGISTERS:
+        if re.match(pattern, bit):
+            if corner == "fast":
+                return clock, FAST_SETUP_NS, FAST_CLOCK_TO_OUT_NS
+            return clock, PIN_SETUP_NS, PIN_CLOCK_TO_OUT_NS
+    return None
 
 
 def write_lef(path, ports, width, height):
@@ -146,11 +164,10 @@ def write_liberty(path, ports, corner, width, height):
                 body += ["direction : input;", f"capacitance : {INPUT_CAP_PF};"]
             else:
                 body += ["direction : output;", "max_capacitance : 0.1;"]
-            clock, outside = budget(bit)
-            if clock:
-                inside = CLOCKS[clock] - outside
+            times = arc_times(bit, corner)
+            if times:
+                clock, setup, delay = times
                 if direction == "input":
-                    setup = FAST_SETUP_NS if corner == "fast" else inside
                     body += ["timing() {", f"  related_pin : \"{clock}\";", "  timing_type : setup_rising;"]
                     body += (scalar_table("rise_constraint", setup))
                     body += (scalar_table("fall_constraint", setup))
@@ -159,12 +176,11 @@ def write_liberty(path, ports, corner, width, height):
                     body += (scalar_table("fall_constraint", 0.0))
                     body.append("}")
                 else:
-                    delay = FAST_CLOCK_TO_OUT_NS if corner == "fast" else inside
                     body += ["timing() {", f"  related_pin : \"{clock}\";", "  timing_type : rising_edge;"]
                     for kind in ("cell_rise", "cell_fall"):
-                        body += (load_table(kind, delay, OUTPUT_OHMS_PER_PF))
+                        body += (load_table(kind, delay, DRIVE_KOHM))
                     for kind in ("rise_transition", "fall_transition"):
-                        body += (load_table(kind, 0.010, 2 * OUTPUT_OHMS_PER_PF))
+                        body += (load_table(kind, 0.010, 2 * DRIVE_KOHM))
                     body.append("}")
             lines.append(f"{indent}pin({bit}) {{")
             lines += [f"{indent}  {line}" for line in body]

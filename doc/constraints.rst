@@ -1,0 +1,172 @@
+Slice constraints
+=================
+
+The slice is timed in two modes, each with its own file: ``constraints/vpp_slice_func.sdc`` for the functional mode and ``constraints/vpp_slice_shift.sdc`` for scan shift.
+Both are in ps and fF, as the ASAP7 libraries are.
+Both files are arranged by clock and then by interface, and every exception carries its reason in a comment beside it.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - ``func`` period (ps)
+     - ``shift`` period (ps)
+   * - ``clk_core``
+     - ``clk_core``
+     - 909
+     - 10000
+   * - ``clk_ring``
+     - ``clk_ring``
+     - 5000
+     - 10000
+
+Every clock has a setup uncertainty of 27 ps and a hold uncertainty of 8 ps.
+Cells and nets are derated by 5% early and late.
+The two SRAMs have a typical timing view only, so their cells carry 10% instead.
+
+The two clocks are asynchronous.
+We do not declare clock groups, because a group would remove the bound on the crossing.
+The only crossing inside the slice runs from the ring-domain shadow registers to the core's active configuration, and it is bounded instead (see the exceptions below).
+The ring stop takes nothing from the core domain, so no path runs from ``clk_core`` to ``clk_ring``.
+
+Mode settings
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - ``func``
+     - ``shift``
+   * - ``scan_en``
+     - 0
+     - 1
+   * - ``test_mode``
+     - 0
+     - 1
+
+In shift, ``test_mode`` opens every clock gate through its test enable and hands each reset to its pin.
+
+The flow reads the functional file with ``SLICE_SCAN_EN_FREE`` set.
+It then leaves ``scan_en`` free, so that the shift paths into the scan inputs get hold repair, and drops setup from ``scan_en`` because the shift mode times that fan-out against the 10 ns tester clock.
+Sign-off never sets the variable.
+
+Port budgets
+------------
+
+Every port of the slice lies on its spine edge and meets a register of the top at the other end.
+The spine stages of the top are registered, so each port path runs from a register to a register within one cycle, and the budget is a split of that cycle.
+The delays are given against the mean clock arrival at the slice's registers (``at_mean_arrival``), so that the top can balance its own clock to the slice's insertion delay.
+Before the clock tree is built the delays count from the ideal clock.
+The flow reads the file again after the tree is built, which moves every budget to the mean arrival.
+
+Inputs and outputs alike have a minimum delay of 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - direction
+     - ``func`` max (ps)
+     - left to the slice (ps)
+   * - ``bcast_*``, ``fwr_*``
+     - ``clk_core``
+     - in
+     - 450
+     - 432
+   * - ``res_ready``
+     - ``clk_core``
+     - in
+     - 450
+     - 432
+   * - ``res_valid``, ``res_data``, ``res_score``, ``res_view``
+     - ``clk_core``
+     - out
+     - 450
+     - 432
+   * - ``hit_valid``, ``hit_view``, ``full_flag``
+     - ``clk_core``
+     - out
+     - 600
+     - 282
+   * - ``ring_in_*``, ``ring_out_*``
+     - ``clk_ring``
+     - both
+     - 2000
+     - 2973
+   * - ``scan_en``, ``test_mode``, ``scan_in[6:0]``, ``scan_out[6:0]``
+     - ``clk_core``
+     - both
+     - 450
+     - 432
+   * - ``scan_in[7]``, ``scan_out[7]``
+     - ``clk_ring``
+     - both
+     - 2000
+     - 2973
+
+The budgets were derived as follows:
+
+- The broadcast and feature-write stage of each slice column sits in the spine under the column, so a bit travels at most half a slice width and half the spine (about 115 um) to reach a pin.
+  Its register is beside the pin on the slice side as well.
+  We split the cycle evenly, which gives each side 450 ps less its share of the 27 ps uncertainty, about 2.5 times what the clock-to-output and the wire need.
+- The result goes from the egress register to the top's return register at the same column, so it takes the same even split.
+  So does ``res_ready``, which comes from that return register.
+- The flags are the critical pair.
+  ``full_flag`` from the farthest slice has to reach the issue logic at the west end of the spine, be ORed with the other flags and enable the issue register in the same cycle, and ``hit_`` has to reach the view FIFO at the centre column.
+  We give the top 600 ps and leave the slice 282 ps, which covers the clock-to-output of a flag register placed beside its pin and the pin buffer.
+  The top budget for these paths must be checked first at the top level.
+- Ring stops are registered at both ends, and a hop between neighbouring stops is about one slice width.
+  The slice takes the top's ring budget of 2.0 ns each way.
+- In the functional mode the test ports only need a bound, and they take the even split of the core cycle (chain 7 runs on ``clk_ring``).
+  In shift every port is held to 3000 ps each way, the tester's budget at the top.
+
+Inputs are driven by ``BUFx2_ASAP7_75t_R`` and outputs see 5 fF.
+The abstract views are written from a copy of the functional file without the driving cell, because ``write_timing_model`` would otherwise add the clock port's driver to every arc.
+
+Exceptions
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - exception
+     - modes
+     - reason
+   * - ``set_max_delay 909 -ignore_clock_latency`` and ``set_false_path -hold`` from ``rst_core_n`` and ``rst_ring_n``
+     - ``func``
+     - The reset pins are asynchronous and meet only the first stage of their synchronizer, so the path is bounded to one core cycle and has no hold check.
+       In shift the pins drive the resets through the bypass and are timed as inputs.
+   * - ``set_max_delay 909 -ignore_clock_latency`` and ``set_false_path -hold`` from ``slice_id``
+     - both
+     - The top ties ``slice_id`` per instance and it never changes.
+   * - ``set_max_delay 909 -ignore_clock_latency`` and ``set_false_path -hold`` from ``clk_ring`` to ``clk_core``
+     - both
+     - The core loads the shadow matrix and enable into its active configuration only when the apply marker passes.
+       The top synchronizes the apply request once and holds the shadow registers still from the request to the acknowledge, so the word is stable when it is sampled.
+       The bound keeps the sampled bits within one core cycle of each other.
+   * - ``set_case_analysis`` on ``scan_en`` and ``test_mode``
+     - both
+     - Mode settings, as tabled above.
+   * - ``set_false_path -setup`` from ``scan_en``
+     - flow only
+     - See the mode settings.
+
+Checks in the flow
+------------------
+
+``make slice-place`` ends with ``make slice-place-check``, which reads each committed file as sign-off does on the placed slice and fails on any of these:
+
+- a warning while the file is read, such as a name that matches nothing,
+- an endpoint that ``check_setup`` reports as unconstrained or unclocked,
+- a macro that is not fixed, lies outside the core or overlaps another,
+- a supply pin that is not on a supply net of its kind, or a supply net that fails ``check_power_grid``,
+- a placement that fails ``check_placement``.
+
+OpenSTA passes no clock edge through an ICG whose test enable is held at 1, so in shift every gated register would read as unclocked.
+The shift check therefore releases ``test_mode`` before it looks for unconstrained endpoints.
