@@ -83,7 +83,8 @@
   "model": "model/vpp_model.py",
   "macros": [
     "fakeram_256x128",
-    "fakeram7_64x256"
+    "fakeram7_64x256",
+    "vpp_slice"
   ],
   "platform": "asap7",
   "flow": {

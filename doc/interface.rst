@@ -211,7 +211,7 @@ Register ring (south edge)
 
 All ring ports are on ``clk_ring``.
 The packet is ``{stop[2:0], write, register[7:0], value[19:0]}``.
-A packet passes the top's stop, slices 0 to 5 in order and then the top's tail, and leaves on ``ring_out`` exactly 8 ring cycles after it was taken, whatever it addressed.
+A packet passes the top's stop, slices 0 to 5 in order and then the top's tail, and leaves on ``ring_out`` exactly 8 ring cycles after it was taken, whatever it addressed: a packet taken at a rising edge of ``clk_ring`` is seen on ``ring_out`` at the eighth rising edge after it.
 ``ring_out`` has no ready, so the receiver must take a packet in every cycle.
 
 At the stop that the packet names, a write (``write`` = 1) stores ``value`` in the register, and a read (``write`` = 0) replaces ``value`` with the register's contents, zero-extended.
@@ -277,7 +277,8 @@ Slice registers (stops 0 to 5)
 
 These are shadow registers in the ring domain.
 They take no reset.
-``ENABLE`` stores bit 0 of ``value`` and ``BIAS`` bits 7:0; the other bits are ignored and read back as 0.
+``ENABLE`` stores bit 0 of ``value`` and ``BIAS`` bits 7:0; the other bits are ignored and read back as 0, so ``BIAS`` reads zero-extended (-1 reads 0x000FF).
+``CONTROL`` at the top stores bit 0 alike.
 The slice uses the active copy, which changes only at an apply.
 
 Apply
@@ -286,7 +287,7 @@ Apply
 An apply makes the shadow registers of every slice the active configuration, between two voxels, in all slices alike.
 
 1. Software writes the shadow registers, then writes ``APPLY``.
-2. The top's head stop takes the ``APPLY`` packet and drops ``ring_in_ready``.
+2. The top's head stop takes the ``APPLY`` packet, and ``ring_in_ready`` is low from the next ring cycle.
 3. The packet travels round the ring behind every earlier write, so when the top's tail sees it come back from slice 5, every earlier write has landed.
    The tail then raises the apply request towards the core.
 4. The core synchronizes the request and sends an apply marker down the broadcast in an issue slot of its own.
@@ -299,6 +300,12 @@ The shadow registers must therefore stay unchanged for at least 13 core cycles a
 Packets taken before the ``APPLY`` write are handled before it, so a read among them sees the shadow values.
 No packet is taken while the apply is pending.
 Voxels held in the input buffer during an apply are issued after the marker.
+The boundary is issue order: a voxel issued before the marker uses the old configuration and one issued after it the new one.
+A voxel taken after ``ring_in_ready`` has risen again always uses the new one.
+
+A core reset that catches an apply in flight clears the active configuration.
+After it ends, the apply either completes with the shadow set or is abandoned, and software then repeats the ``APPLY`` write.
+A ring reset loses an ``APPLY`` packet that is still on the ring, and an apply request that has already reached the core completes.
 
 Projection
 ----------
@@ -374,7 +381,7 @@ Throughput and latency
 ----------------------
 
 - With every voxel seen by all six cameras and ``fused_ready`` held high, the unit takes one voxel every 4 core cycles in steady state.
-- Without contention, ``fused_valid`` rises at most 52 core cycles after the cycle in which the voxel was taken on ``voxel_``.
+- Without contention, ``fused_valid`` rises at most 52 core cycles after the cycle in which the voxel was taken on ``voxel_``: a voxel taken at rising edge ``t`` has ``fused_valid`` high after edge ``t + 52`` at the latest.
 
 Slice ports
 -----------

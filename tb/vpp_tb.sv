@@ -1101,6 +1101,14 @@ module vpp_tb;
     drain();
   endtask
 
+  task automatic run_segment(int configuration, int segment);
+    load_configuration(configuration);
+    wait_ring_idle();
+    apply_configuration();
+    push_voxels(segment, 0, segment_size(segment));
+    drain();
+  endtask
+
   task automatic test_edges();
     setup(CONFIG_EDGE);
     voxel_gap_percent = 20;
@@ -1111,32 +1119,16 @@ module vpp_tb;
     drain();
 
     // coordinates just either side of a 1/64 pixel step, in every camera
-    load_configuration(CONFIG_ROUND);
-    wait_ring_idle();
-    apply_configuration();
-    push_voxels(SEGMENT_ROUNDING, 0, segment_size(SEGMENT_ROUNDING));
-    drain();
+    run_segment(CONFIG_ROUND, SEGMENT_ROUNDING);
 
     // U, V and W just either side of a step, through every coefficient
-    load_configuration(CONFIG_CROSS);
-    wait_ring_idle();
-    apply_configuration();
-    push_voxels(SEGMENT_ACCUMULATE, 0, segment_size(SEGMENT_ACCUMULATE));
-    drain();
+    run_segment(CONFIG_CROSS, SEGMENT_ACCUMULATE);
 
     // samples and fused channels close to their rounding steps
-    load_configuration(CONFIG_A);
-    wait_ring_idle();
-    apply_configuration();
-    push_voxels(SEGMENT_SENSITIVE, 0, segment_size(SEGMENT_SENSITIVE));
-    drain();
+    run_segment(CONFIG_A, SEGMENT_SENSITIVE);
 
     // random matrices over the whole coefficient range
-    load_configuration(CONFIG_FULL);
-    wait_ring_idle();
-    apply_configuration();
-    push_voxels(SEGMENT_FULL_RANGE, 0, segment_size(SEGMENT_FULL_RANGE));
-    drain();
+    run_segment(CONFIG_FULL, SEGMENT_FULL_RANGE);
   endtask
 
   task automatic test_map();
