@@ -34,11 +34,11 @@ SLICE_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   WORK_HOME=$(SLICE_WORK) SLICE_SOURCE=$(SLICE_SOURCE) SLICE_OUTLINE_FROM=$(SLICE_OUTLINE_FROM) \
   DONT_USE_CELLS='$(SLICE_DONT_USE)'
 
-.PHONY: all ci ci-slice bench check early
+.PHONY: all ci ci-function ci-slice ci-top-early bench check early
 .PHONY: slice-synth slice-floorplan slice-place slice-place-check slice-cts slice-route slice-finish slice-abstract
 .PHONY: slice-synth-final slice-place-final final-source slice-image
 
-all: slice-place check early
+all: ci-slice
 
 # BENCH
 bench:
@@ -47,8 +47,7 @@ bench:
 
 # FINAL SOURCES
 final-source:
-	$(STAGE) build/final/stamps/source $(addprefix rtl/,$(SLICE_RTL_FILES)) \
-	  constraints/vpp_slice_func.sdc constraints/vpp_slice_shift.sdc eco/final.patch -- \
+	$(STAGE) build/final/stamps/source $(wildcard rtl/*.sv constraints/*.sdc) eco/final.patch -- \
 	  bash -c 'rm -rf build/final/src && mkdir -p build/final/src && \
 	    cp -r rtl constraints build/final/src/ && \
 	    patch -p1 -d build/final/src < eco/final.patch'
@@ -84,10 +83,12 @@ slice-place: slice-floorplan
 # endpoint, an illegal macro or an unconnected supply.
 slice-place-check:
 	for mode in func shift; do \
-	  env CHECK_MODE=$$mode CHECK_SDC=$(SLICE_SOURCE)/constraints/vpp_slice_$$mode.sdc \
-	    CHECK_ODB=$(SLICE_RESULTS)/3_place.odb CHECK_OUT=$(SLICE_REPORTS)/checks \
-	    $(SLICE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/check_slice.tcl \
-	    RUN_LOG_NAME_STEM=check_$$mode; \
+	  $(STAGE) $(SLICE_STAMPS)/check_$$mode $(SLICE_RESULTS)/3_place.odb \
+	    $(SLICE_SOURCE)/constraints/vpp_slice_$$mode.sdc flow/scripts/check_slice.tcl -- \
+	    env CHECK_MODE=$$mode CHECK_SDC=$(SLICE_SOURCE)/constraints/vpp_slice_$$mode.sdc \
+	      CHECK_ODB=$(SLICE_RESULTS)/3_place.odb CHECK_OUT=$(SLICE_REPORTS)/checks \
+	      $(SLICE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/check_slice.tcl \
+	      RUN_LOG_NAME_STEM=check_$$mode; \
 	done
 
 # SLICE CLOCK TREE, ROUTING AND FINISH
@@ -137,17 +138,30 @@ slice-image:
 	  $(SLICE_WORK)/image/vpp_slice.png $(SLICE_LEFS)
 
 # CHECKS
-check:
+check: slice-place
 	openroad -python -exit -threads $(NUM_CORES) flow/check_floorplan.py \
 	  $(SLICE_RESULTS)/2_floorplan.odb $(SLICE_RESULTS)/3_place.odb $(SLICE_CONFIG)
 
-early:
+early: slice-place
 	signoff run signoff/vpp_slice.toml -j $(NUM_CORES) \
 	  --early $(SLICE_RESULTS)/3_place.odb --out build/slice/early
 
 ci-slice: slice-place check early
 
-ci: ci-slice
-	signoff run signoff/vpp_slice.toml --only lock,design,bench
+# CONTINUOUS INTEGRATION
+# The bench with its mutants, the slice through placement with its checks, and
+# the early sign-off run of each level (the top on its synthesized netlist).
+ci: ci-function ci-slice ci-top-early
+
+ci-function:
+	signoff lock
+	signoff run signoff/vpp_top.toml -j $(NUM_CORES) --only lock,design,bench,mutants --out build/ci/top_function
+	signoff run signoff/vpp_slice.toml -j $(NUM_CORES) --only lock,design,bench --out build/ci/slice_function
 
 -include flow/vpp_top/top.mk
+
+# A fresh make sees the placed slice, so the top synthesizes on views written
+# from it.
+ci-top-early: ci-slice
+	$(MAKE) --no-print-directory top-synth
+	signoff run signoff/vpp_top.toml -j $(NUM_CORES) --early $(TOP_RESULTS)/1_2_yosys.v --out build/ci/top_early

@@ -106,7 +106,7 @@ The unit has one supply pair, ``VDD`` and ``VSS``.
 Its supply pins are its M7 straps, which run north to south at most 20 um apart on a pitch that divides the pitch of the slice columns (18.24 um in the first top floorplan).
 The SoC's M8 straps run east to west across them, and every crossing is a via stack and a source of the unit's supply.
 
-The unit's static IR drop of 3% per rail is shared as 1.0% inside a slice and 2.0% at the top, and both are computed with the sources at these crossings.
+The unit's static IR drop of 3% per rail is shared as 1.0% inside a slice and 2.0% at the top, and both are to be computed with the sources at these crossings (planned, not yet set in the sign-off configurations).
 The drop above M8 belongs to the SoC.
 The SoC's M8 straps must therefore cross the unit's M7 straps at the pitch that the unit's IR run assumed (planned, to be given from the top's power grid script), or closer.
 
@@ -140,7 +140,8 @@ In the functional mode both must be 0.
      - bit 3
 
 The same pattern is shifted into all six slices at once, and the tester compares the six ``scan_out_`` words with each other and with the expected response.
-Chain lengths are fixed when scan is stitched in the layout and are given in the hand-off netlist.
+Chain lengths are fixed when scan is stitched in the layout.
+In the first slice placement each slice chain holds at most 911 flops, so a load takes 911 shift cycles (9.1 us at 100 MHz), and the top's chains are not yet stitched.
 ``test_mode`` also bypasses the reset synchronizers, so the reset pins act directly during test.
 
 Hand-off views

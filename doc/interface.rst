@@ -504,7 +504,7 @@ All its ports lie on its spine-facing edge and run on ``clk_core`` unless listed
 - Without back-pressure, ``res_valid`` rises 29 core cycles after ``bcast_valid`` with four lanes (31 with three, 33 with two).
   A slice starts one hit every ``ceil(16 / LANES)`` cycles.
 - ``full_flag`` is set when the hit-list holds 56 entries or more.
-  Eight further voxels can then still arrive behind the issue point, which the 64 entries absorb.
+  At most five further voxels can then still arrive behind the issue point, so at most 61 of the 64 entries are used.
 - A slice in ring reset passes no packet and drives ``ring_out_live`` low.
   Out of reset, ``ring_out_live`` follows ``ring_in_live`` by one ring cycle.
 - A slice stop delays a packet by exactly one ring cycle.

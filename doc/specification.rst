@@ -124,15 +124,16 @@ Every flop but the first stage of each reset synchronizer is on a chain, and cha
 Because the six slices are identical, one set of inputs loads all of them and a tester compares the six responses.
 Chains are stitched in the layout, where the plain flops become scan flops.
 Until then every scan output is driven low.
+In the first slice placement (``make slice-place``, report ``slice_scan_chains.rpt``) the seven core chains hold 910 or 911 flops and the ring chain 277, so a full load takes 911 shift cycles.
 
 Clock gates are inserted by Yosys in synthesis as ``ICGx1`` cells, one per bank of four or more registers that share an enable.
 RTL registers are written with a synchronous reset ahead of the enable, so the reset becomes part of each enable and opens the gate of every bank it clears.
-The gate's test enable is connected to ``test_mode`` when scan is stitched (planned), because synthesis ties it low.
+Synthesis connects the test enable of every gate to ``test_mode``, so every gate is open in the shift mode.
 
 Pipeline
 --------
 
-Cycles count from the edge at which ``voxel_`` takes a voxel.
+Each row counts registers on the path, starting with the one that the edge taking the voxel loads.
 The stage counts are derived from the RTL, in which the top wires each column stage straight to the slice pins and ``res_`` straight to the return registers.
 
 .. list-table::
@@ -140,8 +141,8 @@ The stage counts are derived from the RTL, in which the top wires each column st
 
    * - step
      - level
-     - cycles
-     - end cycle
+     - registers
+     - registers so far
    * - skid buffer entry
      - top
      - 1
@@ -215,8 +216,8 @@ The stage counts are derived from the RTL, in which the top wires each column st
    :header-rows: 1
 
    * - segment
-     - budget
-     - derived
+     - budget (registers)
+     - derived (registers)
    * - acceptance to ``bcast_`` at the slice pins
      - 4
      - 4
@@ -227,12 +228,13 @@ The stage counts are derived from the RTL, in which the top wires each column st
      - 17
      - 17
    * - acceptance to ``fused_valid``
-     - 52
+     - 50
      - 50
 
-There are 50 registers on the path from the voxel pins to ``fused_valid``, so ``fused_valid`` rises 50 cycles after the cycle in which the voxel was taken.
-That leaves two cycles of the 52-cycle bound, and a spine register on ``res_`` or on the broadcast would take one of them.
-The bench's workload run measures the figure from the edge that takes the voxel to the edge that sets ``fused_valid``, and by that count reads 49 (derived).
+There are 50 registers on the path from the voxel pins to ``fused_valid``, and the first of them (the skid buffer entry) is loaded by the edge that takes the voxel.
+A voxel taken at edge ``t`` therefore has ``fused_valid`` high after edge ``t + 49``, which is the latency as the interface note counts it, three cycles inside the bound of 52.
+A spine register on ``res_`` or on the broadcast would take one of the three.
+The sign-off run of the bench measures 49 (``bench_latency_cycles``).
 
 Throughput follows from three rules:
 
@@ -468,7 +470,7 @@ Power counts 3.5 mW per ``fakeram_256x128`` and 2.0 mW per ``fakeram7_64x256``, 
   The slice's supply pins are its M6 straps.
 - The top has the same rails and straps in the spine and the channels, and M7 (vertical) straps over everything that join the slices' M6 straps.
   M7 straps are at most 20 um apart, on a pitch that divides the pitch of the slice columns, so that every slice sees the same crossings.
-  On the first-cut slice that is ten straps in 186.24 um, 18.624 um apart, and on the first slice floorplan eleven straps in 200.64 um, 18.24 um apart.
+  On the first-cut slice that is ten straps in 186.24 um, 18.624 um apart, and on the first slice floorplan eleven straps in 200.66 um, 18.24 um apart.
 - The top's supply is fed where the SoC's M8 straps cross the M7 straps.
   The integration notes give the M8 pitch.
 - The slice's IR run is fed only at the points where the top's M7 straps cross its M6 straps.
@@ -546,4 +548,5 @@ Bin, bias and drop are decided at the reject stage, under the same configuration
 The base revision already has the view-valid bit, the ring addresses of the table and the room in the hit-list entry, so the final needs no new pin.
 It adds about 8% logic on the score path and keeps the outline, the pins and the macro placement of the base, under the same targets and the same 52-cycle bound.
 ``REVISION`` reads 0 in the base and 1 in the final.
-The final is built as a patch on the frozen base RTL, with its own sign-off configuration that holds outline, pins and macros to the base layout.
+The final is built from a copy of the frozen base RTL with ``eco/final.patch`` applied, and its floorplan takes the base's core outline from the base floorplan report.
+Its own sign-off configuration, which holds outline, pins and macros to the base layout, is planned.

@@ -71,47 +71,47 @@ The bench uses all twelve runs that the sign-off command allows, with random tra
        Prints ``FIGURE cycles_per_voxel`` and ``FIGURE latency_cycles`` and fails above 4.0 or 52.
        Its activity gives the power figures.
      - R1, R7, R14
-     - passed, outside sign-off
+     - passes
    * - ``test=random,seed=1`` and ``test=random,seed=2``
      - Random traffic with equal numbers of voxels seen by zero to six cameras, random voxel gaps and ``fused_ready`` in random bursts.
      - R1
-     - passed, outside sign-off
+     - passes
    * - ``test=backpressure``
      - Holds ``fused_ready`` low until issue stops with at least 56 voxels held (the hit-lists full), releases it in bursts, and fills them again.
      - R1, R14
-     - passed, outside sign-off
+     - passes
    * - ``test=edges``
      - Voxels on every edge and corner of the image, beside them and just outside, behind the camera, at negative depth, at a disabled camera and in every depth bin.
      - R3, R12
-     - passed, outside sign-off
+     - passes
    * - ``test=map,seed=3``
      - Sets ``map_load`` while voxels are still offered, writes the next map, then releases a voxel whose taps the last writes cover.
      - R2, R11
-     - passed, outside sign-off
+     - passes
    * - ``test=apply,seed=4``
      - Applies a new configuration in mid-traffic, then writes slice 5's matrix and applies it back to back, and reads the matrices back.
      - R6, R10
-     - passed, outside sign-off
+     - passes
    * - ``test=core_reset,seed=5``
      - Core resets in mid-traffic with a voxel offered in the first cycle after, with results held at the output, catching an apply, and during a map load with a feature write offered in the first cycle after.
      - R4, R5, R11, R13
-     - passed, outside sign-off
+     - passes
    * - ``test=ring_reset,seed=6``
      - Ring resets in mid-traffic with a ring read offered in the first cycle after, during a map load, in each of the first 12 ring cycles of an apply, and with packets in flight to every stop.
      - R5, R13
-     - passed, outside sign-off
+     - passes
    * - ``test=resets,seed=7``
      - Core reset alone, ring reset alone and both together, each 8 cycles long from an arbitrary instant, in mid-traffic and during a map load.
      - R5
-     - passed, outside sign-off
+     - passes
    * - ``test=sweep``
      - A minimum-length reset of each kind on every core cycle of an apply (84 offsets) and of a ``map_load`` change (30 offsets), which covers each cycle of a transfer from the ring to the core.
      - R11, R13
-     - passed, outside sign-off
+     - passes
    * - ``test=ring``
      - Every ring register, back to back and with gaps, unmapped registers, stop 6, ``REVISION`` written, ``CONTROL`` and ``STATUS``, and a packet waiting behind an ``APPLY``.
      - R5, R10
-     - passed, outside sign-off
+     - passes
 
 Every run passes only when its last line is ``BENCH PASS``.
 
@@ -140,8 +140,35 @@ Status
 
 The model's self test has been run and passes (figures above).
 
-The bench has been built with Verilator outside sign-off, with the same timescale and plusargs as the sign-off configuration, and all twelve runs pass on the RTL of commit 51fd1fd.
-Bench run ``test=workload`` of that build printed ``cycles_per_voxel`` 4.000 and ``latency_cycles`` 49 (counted from the edge that takes a voxel to the edge that sets ``fused_valid``).
+Sign-off has run the CI set of checks (lock, design, bench, coverage and mutants) on the RTL of commit 97cbb13, and all of them pass.
 
-Sign-off has not yet run the bench, so none of the twelve runs has a sign-off result, and the gate-level runs, mutants and coverage have not been run.
+.. list-table::
+   :header-rows: 1
+
+   * - figure (sign-off run of the CI set)
+     - result
+     - bar
+   * - bench runs passing
+     - 12 of 12
+     - 12 of 12
+   * - ``bench_cycles_per_voxel``
+     - 4.0
+     - 4.0 at most
+   * - ``bench_latency_cycles``
+     - 49
+     - 52 at most
+   * - lines covered
+     - 99.2%
+     - 90%
+   * - branches covered
+     - 98.6%
+     - 90%
+   * - mutants caught, all modules
+     - 28 of 30
+     - 26 of 30
+   * - mutants caught, control logic
+     - 20 of 20
+     - 14 of 20
+
+Not yet run: the gate-level runs on the synthesized and final netlists, and therefore the power figures from the workload.
 The four-state reset run and the scan shift simulation are not yet written.

@@ -2,6 +2,7 @@ namespace eval ::top {
   variable site_width 0.054
   variable row_height 0.27
   variable row_pair 0.54
+  variable edge_margin 0.54   ;# keeps the outer rails and their vias inside the die
   variable track_lcm 0.192    ;# 4 M5 tracks, 3 M7 tracks
   variable strap_spacing_maximum 20.0
   variable columns 3
@@ -41,7 +42,7 @@ proc slice_pitch {slice_width slice_height} {
   if {$pitch_x - $slice_width > $::env(TOP_CHANNEL_MAXIMUM) + 1e-6} {
     error [format "channel of %.3f um is over the limit" [expr {$pitch_x - $slice_width}]]
   }
-  set north_y [snap_up [expr {$slice_height + $::env(TOP_SPINE_HEIGHT)}] $::top::row_pair]
+  set north_y [expr {$::top::edge_margin + [snap_up [expr {$slice_height + $::env(TOP_SPINE_HEIGHT)}] $::top::row_pair]}]
   return [list [format %.3f $pitch_x] [format %.3f $north_y]]
 }
 
@@ -56,5 +57,5 @@ proc slice_place {index pitch_x north_y} {
     return [list [expr {$index * $pitch_x}] $north_y R0]
   }
   set column [expr {2 * $::top::columns - 1 - $index}]
-  return [list [expr {$column * $pitch_x}] 0.0 MX]
+  return [list [expr {$column * $pitch_x}] $::top::edge_margin MX]
 }

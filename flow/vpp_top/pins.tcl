@@ -31,7 +31,7 @@ proc place_row {names side low high} {
     error "[llength $names] pins do not fit on the $side edge between $low and $high"
   }
   set first [expr {ceil(($low - $offset) / $track) + int(($tracks - $step * ([llength $names] - 1)) / 2)}]
-  set die_width [expr {double([[[ord::get_db_block] getDieArea] xMax]) / [[ord::get_db_tech] getDbUnitsPerMicron]}]
+  set die_width [ord::dbu_to_microns [[[ord::get_db_block] getDieArea] xMax]]
   foreach name $names {
     set along [format %.3f [expr {$offset + $first * $track}]]
     switch $side {
@@ -46,7 +46,7 @@ proc place_row {names side low high} {
 
 # WEST: VOXEL AND FEATURE INPUTS
 # The spine band between the rows is the only free stretch of the west and east edges.
-set spine_low [expr {$slice_height + 1.0}]
+set spine_low [expr {$::top::edge_margin + $slice_height + 1.0}]
 set spine_high [expr {$north_y - 1.0}]
 set voxel [port_names {voxel_valid voxel_ready voxel_x* voxel_y* voxel_z* voxel_index* voxel_query*}]
 set feature [port_names {feat_valid feat_ready feat_camera* feat_addr* feat_data*}]

@@ -76,3 +76,8 @@ close $report
 
 report_checks -path_delay max -scenes slow -group_path_count 5 -fields {fanout cap slew} -digits 1
 report_checks -path_delay min -scenes fast -group_path_count 3 -digits 1
+
+# SUPPLY CONNECTIVITY
+# Every rail segment and cell supply pin must reach the grid. A failure stops the report with an error.
+check_power_grid -net VDD
+check_power_grid -net VSS

@@ -260,6 +260,58 @@ def accumulate_voxels(source, configuration):
     return voxels
 
 
+def solve_row(rng, row, target):
+    """A voxel whose accumulator in the matrix row is exactly target, with every coordinate 1024 or more."""
+    m = [model.to_signed(value, 20) for value in row]
+    for _ in range(40000):
+        free, first_axis, second_axis = rng.sample(range(3), 3)
+        a, b = m[first_axis], m[second_axis]
+        if a == 0 or b == 0:
+            continue
+        g = math.gcd(a, b)
+        centre = [0, 0, 0]
+        centre[free] = 2 * rng.randrange(1024, 4096) + 1
+        rest = target - m[free] * centre[free] - (m[3] << 9)
+        if rest % g:
+            continue
+        step = abs(b // g)
+        for first in range(rest // g * pow(a // g, -1, step) % step, 8192, step):
+            second, remainder = divmod(rest - a * first, b)
+            if first >= 2049 and first % 2 and not remainder and 2049 <= second < 8192 and second % 2:
+                centre[first_axis] = first
+                centre[second_axis] = second
+                return tuple(value // 2 for value in centre)
+    return None
+
+
+def hit_at_zero(matrix, voxel, axis):
+    """The view would be a hit if U (axis 0) or V (axis 1) were exactly 0."""
+    big = model.homogeneous(matrix, *voxel)
+    big[axis] = 0
+    if big[2] < 64 or min(big) < 0:
+        return False
+    n, r = model.reciprocal(big[2])
+    return (big[0] * r) >> (n + 7) < 4096 and (big[1] * r) >> (n + 7) < 2048
+
+
+def step_voxels(source, configuration, per_target):
+    """Voxels whose U or V accumulator lies within two of zero, from each side, in every camera."""
+    voxels = []
+    for camera in range(model.CAMERAS):
+        matrix = configuration.matrix[camera]
+        for axis in (0, 1):
+            for target in (-2, -1, 0, 1):
+                found = 0
+                while found < per_target:
+                    position = solve_row(source.rng, matrix[4 * axis:4 * axis + 4], target)
+                    if position is None:
+                        raise SystemExit("no voxel at accumulator %d in camera %d" % (target, camera))
+                    if hit_at_zero(matrix, position, axis):
+                        voxels.append(source.make(*position))
+                        found += 1
+    return voxels
+
+
 def boundary_distance(value, step):
     residue = value % step
     return min(residue, step - residue)
