@@ -94,7 +94,10 @@ module vpp_fusion_weighted_sum #(
   logic         total_valid;
   logic [1:0]   total_group;
   logic [1:0]   total_entry;
-  logic [26:0]  total [4];
+  logic [15:0]  lower_total [4];
+  logic         lower_carry [4];
+  logic [11:0]  upper_sum [4];
+  logic [11:0]  upper_carry [4];
   logic [31:0]  rounded;
 
   logic [95:0]  assembly;
@@ -210,7 +213,7 @@ module vpp_fusion_weighted_sum #(
   // PARTIAL PRODUCTS
 
   // Every channel sums its 48 weight rows and the constant in one carry-save tree. The tree is cut
-  // after five levels of full adders, and the last four levels and the carry add go in the next stage.
+  // after five levels of full adders, and the last four levels go in the next stage.
   always_comb begin
     for (int channel = 0; channel < 4; channel++) begin
       for (int view = 0; view < 6; view++) begin
@@ -249,7 +252,10 @@ module vpp_fusion_weighted_sum #(
 
   // TOTAL
 
-  // Seven rows go to two in four levels (7, 5, 4, 3, 2) before the carry add.
+  // Seven rows go to two in four levels (7, 5, 4, 3, 2). The carry add of the two is split at bit 15,
+  // where rounding starts. Only the carry out of the low bits is found here, and the high bits are added
+  // in the next cycle ahead of the clamp. The whole 27-bit add behind the tree missed the clock by about
+  // 100 ps at SS.
   always_comb begin
     for (int channel = 0; channel < 4; channel++) begin
       for (int row = 0; row < ROWS; row++) begin
@@ -258,6 +264,8 @@ module vpp_fusion_weighted_sum #(
       for (int level = 0; level < 4; level++) begin
         final_tree[channel][level + 1] = reduce(final_tree[channel][level], rows_after(PARTIAL_ROWS, level));
       end
+      lower_total[channel] = {1'b0, final_tree[channel][4][0][14:0]}
+                           + {1'b0, final_tree[channel][4][1][14:0]};
     end
   end
 
@@ -274,7 +282,9 @@ module vpp_fusion_weighted_sum #(
       total_group <= partial_group;
       total_entry <= partial_entry;
       for (int channel = 0; channel < 4; channel++) begin
-        total[channel] <= final_tree[channel][4][0] + final_tree[channel][4][1];
+        lower_carry[channel] <= lower_total[channel][15];
+        upper_sum[channel] <= final_tree[channel][4][0][26:15];
+        upper_carry[channel] <= final_tree[channel][4][1][26:15];
       end
     end
   end
@@ -284,7 +294,7 @@ module vpp_fusion_weighted_sum #(
   always_comb begin
     for (int channel = 0; channel < 4; channel++) begin
       logic [11:0] shifted;
-      shifted = total[channel][26:15];
+      shifted = upper_sum[channel] + upper_carry[channel] + 12'(lower_carry[channel]);
       if (!shifted[11] && shifted[10:7] != '0) begin
         rounded[8 * channel +: 8] = 8'd127;
       end else if (shifted[11] && shifted[10:7] != '1) begin

@@ -25,7 +25,9 @@ module vpp_softmax_reciprocal #(
   );
     logic [20:0] multiple [8];
     logic [21:0] difference [8];
+    logic [7:0]  fits;
     logic [2:0]  digit;
+    logic [17:0] next_remainder;
 
     multiple[0] = '0;
     multiple[1] = {3'd0, single};
@@ -36,15 +38,23 @@ module vpp_softmax_reciprocal #(
     multiple[6] = {triple, 1'b0};
     multiple[7] = septuple;
 
-    digit = 3'd0;
     for (int m = 0; m < 8; m++) begin
       difference[m] = {1'b0, remainder, 3'b000} - {1'b0, multiple[m]};
-      if (!difference[m][21]) begin
-        digit = 3'(m);
+      fits[m] = !difference[m][21];
+    end
+
+    // The multiples that fit always run up from 0. The remainder is selected by the one-hot edge of
+    // that run rather than by the encoded digit, to keep the encoder out of the remainder path.
+    digit = 3'd0;
+    next_remainder = '0;
+    for (int m = 0; m < 8; m++) begin
+      if (fits[m] && (m == 7 || !fits[(m + 1) % 8])) begin
+        digit = digit | 3'(m);
+        next_remainder = next_remainder | difference[m][17:0];
       end
     end
 
-    return {digit, difference[digit][17:0]};
+    return {digit, next_remainder};
   endfunction
 
   logic        stage_valid [4];

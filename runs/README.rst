@@ -1,0 +1,109 @@
+Runs
+====
+
+Each run that decided something has a line here and a short record beside this file.
+Figures at SS rest on the SRAMs' typical-only views and, at the top, on slice views written from the placed slice, so they are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS SS (ps)
+     - TNS SS (ns)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area
+     - record
+   * - slice synthesis, ``LANES`` 2, 3 and 4
+     - 8fc2f68
+     - synthesis
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - 47,987 / 51,775 / 53,483 cells
+     - lanes.rst
+   * - slice placement, first repair
+     - working tree before fb149ca
+     - placement
+     - -322
+     - -83.2
+     - not read
+     - not run
+     - not run
+     - 190.0 x 158.5 um
+     - slice_place.rst
+   * - slice placement, ``scan_en`` left to shift
+     - working tree before fb149ca
+     - placement
+     - -50.4
+     - -1.64
+     - not read
+     - not run
+     - not run
+     - 190.0 x 158.5 um
+     - slice_place.rst
+   * - slice placement, second repair pass
+     - working tree before 4efd29f
+     - placement
+     - -37.5
+     - -0.89
+     - -11.0 (before the tree)
+     - not run
+     - not run
+     - 190.0 x 158.5 um, 55.7%
+     - slice_place.rst
+   * - top placement ``first_cut``
+     - working tree before 2db3d6f
+     - placement
+     - -88.5
+     - -3.37
+     - 0.1 (FF)
+     - not run
+     - not run
+     - 548.5 x 334.5 um
+     - top_place.rst
+   * - top placement ``preliminary``
+     - working tree before fb149ca
+     - placement
+     - -48.1
+     - -0.43
+     - 0.1 (FF)
+     - not run
+     - not run
+     - 587.8 x 354.8 um
+     - top_place.rst
+   * - top placement ``test_pins_free``
+     - working tree before 97cbb13
+     - placement
+     - -135.1
+     - -1.73
+     - -0.3 (FF)
+     - not run
+     - not run
+     - 591.4 x 357.2 um
+     - top_place.rst
+   * - top placement ``test_pins_cut``
+     - working tree before 97cbb13
+     - placement
+     - -96.8
+     - -1.54
+     - -0.3 (FF)
+     - not run
+     - not run
+     - 591.4 x 357.2 um
+     - top_place.rst
+   * - top placement ``edge_margin``
+     - working tree before 4efd29f
+     - placement
+     - -101.2
+     - -1.28
+     - -0.2 (FF)
+     - not run
+     - not run
+     - 591.4 x 358.3 um
+     - top_place.rst
