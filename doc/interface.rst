@@ -506,6 +506,7 @@ All its ports lie on its spine-facing edge and run on ``clk_core`` unless listed
 - ``full_flag`` is set when the hit-list holds 56 entries or more.
   At most five further voxels can then still arrive behind the issue point, so at most 61 of the 64 entries are used.
 - A slice in ring reset passes no packet and drives ``ring_out_live`` low.
+  It ignores every packet, so a write that reaches it during the reset does not land.
   Out of reset, ``ring_out_live`` follows ``ring_in_live`` by one ring cycle.
 - A slice stop delays a packet by exactly one ring cycle.
 

@@ -46,8 +46,9 @@ It checks on every cycle:
 - ``fused_`` held stable until taken, and no result without a voxel outstanding.
 - ``voxel_ready`` and ``feat_ready`` never high together, and ``feat_ready`` never high while a voxel is not yet fused.
 - Every ring packet leaving exactly 8 ring cycles after it was taken, with the expected read data.
-- ``ring_in_ready`` low in the cycle after an ``APPLY`` is taken, during a core reset that catches an apply, and for three ring cycles after a ring reset.
-- Every ready and valid output low after 8 cycles of its domain's reset.
+- ``ring_in_ready`` low from the ring cycle after an ``APPLY`` is taken until at least the eighth ring cycle after it, during a core reset that catches an apply, and for three ring cycles after a ring reset.
+- ``voxel_ready``, ``feat_ready`` and ``fused_valid`` low from the fourth core cycle of a core reset, and ``ring_in_ready`` and ``ring_out_valid`` low from the fourth ring cycle of a ring reset.
+- At most 52 core cycles from the edge at which a spaced workload voxel is taken to the edge after which ``fused_valid`` is high.
 
 A watchdog fails the run when no port moves for 40,000 core cycles.
 The SRAMs are simulated by the bench's own behavioural models, which put random data on the read port after every cycle without a read, so a design that reads late fails.
@@ -82,6 +83,8 @@ The bench uses all twelve runs that the sign-off command allows, with random tra
      - passes
    * - ``test=edges``
      - Voxels on every edge and corner of the image, beside them and just outside, behind the camera, at negative depth, at a disabled camera and in every depth bin.
+       Then coordinates at a 1/64-pixel step, accumulators at a step of 2^-6, samples and fused channels near their rounding steps, six-view voxels whose exponent sum puts 2^26 / S close to a whole number, and random full-range matrices.
+       Last, in every camera, U and V accumulators just either side of zero with full-range odd coefficients and every coordinate at 1024 or more, and W just either side of 64.
      - R3, R12
      - passes
    * - ``test=map,seed=3``
@@ -140,35 +143,78 @@ Status
 
 The model's self test has been run and passes (figures above).
 
-Sign-off has run the CI set of checks (lock, design, bench, coverage and mutants) on the RTL of commit 97cbb13, and all of them pass.
+Sign-off has run the CI set of checks (lock, design, bench, coverage and mutants) on the RTL of commit c601128 at the default draw and at seeds 2 and 3, and all of them pass.
 
 .. list-table::
    :header-rows: 1
 
-   * - figure (sign-off run of the CI set)
-     - result
+   * - figure
+     - default draw
+     - seed 2
+     - seed 3
      - bar
    * - bench runs passing
      - 12 of 12
      - 12 of 12
+     - 12 of 12
+     - 12 of 12
    * - ``bench_cycles_per_voxel``
+     - 4.0
+     - 4.0
      - 4.0
      - 4.0 at most
    * - ``bench_latency_cycles``
      - 49
+     - 49
+     - 49
      - 52 at most
    * - lines covered
+     - 99.2%
+     - 99.2%
      - 99.2%
      - 90%
    * - branches covered
      - 98.6%
+     - 98.6%
+     - 98.6%
      - 90%
    * - mutants caught, all modules
+     - 29 of 30
+     - 26 of 30
      - 28 of 30
      - 26 of 30
    * - mutants caught, control logic
      - 20 of 20
+     - 19 of 20
+     - 18 of 20
      - 14 of 20
+
+The twelve runs take about 12 s together.
+
+Surviving mutants
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - verdict
+   * - top broadcast, ``spine_write_valid`` stuck at 1 where it enables the column word (default draw)
+     - Not visible at the ports. The column word then differs only while every column valid is low, after a core reset has caught a loaded spine word.
+   * - slice 2 ring reset synchronizer stage stuck at 1 (seed 2), slice 0 ring reset output stuck at 1 (seed 3)
+     - Only a write that reaches the slice in its first reset cycle is affected. The interface note now says that such a write does not land, but no run yet sends one. Open.
+   * - slice 1 image coordinate, ``product_low[5]`` inverted (seed 2)
+     - Equivalent, because the bit never carries into the bits that are kept.
+   * - ingress ``apply_busy`` stuck at 0 (seed 2)
+     - Not visible. The core ends an apply about 35 core cycles after it sees the request, long before ``ring_in_ready`` can rise after a ring reset (about 104 core cycles).
+   * - slice 0 matrix multiply-add, ``sum_0`` bit 0 stuck at 0 (seed 3)
+     - Equivalent, because clearing bit 0 of an odd accumulator never crosses a multiple of 128.
+   * - softmax entry select without reset (seed 2)
+     - Not visible, because the entry index travels with each sum.
+   * - slice 3 sampler, view bit loaded in the wrong cycle (seed 3)
+     - Not visible in the base revision, where every hit carries view-valid 1. To be rerun on the final revision.
+   * - softmax reciprocal ``quintuple[2]`` stuck at 1 (seed 2), weighted-sum tree bit stuck at 0 (seed 3)
+     - Not caught. Open.
 
 Not yet run: the gate-level runs on the synthesized and final netlists, and therefore the power figures from the workload.
 The four-state reset run and the scan shift simulation are not yet written.

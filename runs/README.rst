@@ -107,3 +107,23 @@ Figures at SS rest on the SRAMs' typical-only views and, at the top, on slice vi
      - not run
      - 591.4 x 358.3 um
      - top_place.rst
+   * - top placement ``split_add``
+     - c601128
+     - placement
+     - -40.6
+     - -0.09
+     - 0.1 (FF)
+     - not run
+     - not run
+     - 591.4 x 358.3 um, 49,210 top cells
+     - top_place.rst
+   * - CI, clean clone with an empty HOME
+     - 4efd29f
+     - slice placement, early sign-off of both levels
+     - -37.5 (slice)
+     - -0.89 (slice)
+     - -11.0 (slice, before the tree)
+     - not run
+     - not run
+     - 190.0 x 158.5 um slice
+     - this table; 42.5 minutes in all

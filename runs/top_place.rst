@@ -49,6 +49,13 @@ Those views rest on ideal clocks and the SRAMs' typical-only views, so every fig
      - -101.2
      - -1,280
      - 11.4 / -0.2
+   * - ``split_add`` (commit c601128)
+     - same
+     - 591.4 x 358.3
+     - 51,602
+     - -40.6
+     - -89
+     - 11.5 / 0.1
 
 The top RTL changed between these runs (the fusion was shrunk and retimed at commit 51fd1fd), so the runs compare flow settings only where the RTL stayed the same.
 
@@ -64,7 +71,18 @@ Lines from the ``edge_margin`` report::
       -101.2 ps    27 endpoints  u_fusion.u_weighted_sum -> u_fusion.u_weighted_sum
        -11.7 ps     1 endpoints  port scan_in[0] -> u_slice_0
 
-The remaining miss is one RTL stage: the weighted sum's compressor tree and its 27-bit final add sit in one cycle (about 29 logic levels).
-The top's own cells are 48,488 after synthesis, three times the estimate of 16,000.
+The miss of ``edge_margin`` was one RTL stage: the weighted sum's compressor tree and its 27-bit final add sat in one cycle (about 29 logic levels).
+Commit c601128 keeps only the carry out of the low 15 bits in that cycle and adds the upper 12 bits in the next one, which only rounding reads, so latency stays at 49 cycles.
+It also takes the digit encoder out of the softmax divider's remainder path.
+The ``split_add`` run (``make top-place`` at that commit, on the same slice views) then came within the target of -45 ps::
+
+    setup_wns_slow_ps -40.6
+    setup_tns_slow_ps -88.6
+    hold_wns_fast_ps 0.1
+    failing_endpoints_slow 6
+       -40.6 ps     6 endpoints  u_fusion.u_weighted_sum -> u_fusion.u_weighted_sum
+
+The top's own cells are 49,210 after synthesis in that run, three times the estimate of 16,000 and above the 48,000 that the size check allows (1.5 times the locked 32,000).
+The size check itself has not been run.
 
 Not run: clock tree, routing, IR drop and DRC. The top's scan chains are not stitched yet.

@@ -20,7 +20,9 @@ module vpp_tb;
   localparam int SEGMENT_SENSITIVE = 9;
   localparam int SEGMENT_FULL_RANGE = 10;
   localparam int SEGMENT_ACCUMULATE = 11;
-  localparam int WRITES_LAYOUT = 48;       // second map's writes, then the fence tail
+  localparam int SEGMENT_STEPS = 12;
+  localparam int SEGMENT_DEPTH_STEPS = 13;
+  localparam int WRITES_LAYOUT = 56;       // second map's writes, then the fence tail
 
   localparam int CONFIG_A = 0;
   localparam int CONFIG_B = 1;
@@ -30,6 +32,8 @@ module vpp_tb;
   localparam int CONFIG_ROUND = 5;
   localparam int CONFIG_FULL = 6;
   localparam int CONFIG_CROSS = 7;
+  localparam int CONFIG_STEP = 8;
+  localparam int CONFIG_DEPTH = 9;
 
   localparam int TOP_STOP = 7;
   localparam int NOBODY_STOP = 6;
@@ -40,13 +44,13 @@ module vpp_tb;
   localparam int ENABLE = 'h10;
   localparam int BIAS = 'h20;
 
-  logic [19:0]  configs [8 * CAMERAS * SLICE_REGISTERS];
+  logic [19:0]  configs [10 * CAMERAS * SLICE_REGISTERS];
   logic [127:0] map_table [MAP_WORDS];
   logic [179:0] voxels [4096];
   logic [141:0] writes [1024];
   logic [146:0] expected_base [4096];
   logic [146:0] expected_final [4096];
-  logic [31:0]  layout [52];
+  logic [31:0]  layout [60];
 
   // PORTS
 
@@ -465,8 +469,9 @@ module vpp_tb;
     core_cycle++;
 
     // reset
-    if (core_low_edges >= 8 && (voxel_ready || feat_ready || fused_valid)) begin
-      fail("voxel_ready, feat_ready or fused_valid high after 8 cycles of core reset");
+    if (core_low_edges >= 4 && (voxel_ready || feat_ready || fused_valid)) begin
+      fail($sformatf("voxel_ready %0d, feat_ready %0d, fused_valid %0d in core cycle %0d of a core reset, expected low from the fourth",
+                     voxel_ready, feat_ready, fused_valid, core_low_edges));
     end
     if (!rst_core_n) begin
       if (core_low_edges == 0) begin
@@ -728,8 +733,9 @@ module vpp_tb;
     ring_cycle++;
 
     // reset
-    if (ring_low_edges >= 8 && (ring_in_ready || ring_out_valid)) begin
-      fail("ring_in_ready or ring_out_valid high after 8 cycles of ring reset");
+    if (ring_low_edges >= 4 && (ring_in_ready || ring_out_valid)) begin
+      fail($sformatf("ring_in_ready %0d, ring_out_valid %0d in ring cycle %0d of a ring reset, expected low from the fourth",
+                     ring_in_ready, ring_out_valid, ring_low_edges));
     end
     if (!rst_ring_n) begin
       ring_low_edges++;
@@ -754,6 +760,12 @@ module vpp_tb;
     // apply
     if (apply_taken_last && ring_in_ready) begin
       fail("ring_in_ready high in the cycle after an APPLY write was taken");
+    end
+    // The request is raised only when the APPLY packet reaches the tail, so ready stays low at least that long.
+    if (apply_outstanding && ring_in_ready && ring_cycle <= apply_take_ring_cycle + 8
+        && ring_last_reset < apply_take_ring_cycle) begin
+      fail($sformatf("ring_in_ready high %0d ring cycles after an APPLY write was taken, before it came round the ring",
+                     ring_cycle - apply_take_ring_cycle));
     end
     // An acknowledge already on its way when the core reset began may still raise ring_in_ready, so the
     // check starts once the reset has acted and such an acknowledge has crossed (25 ns, five ring cycles).
@@ -1129,6 +1141,12 @@ module vpp_tb;
 
     // random matrices over the whole coefficient range
     run_segment(CONFIG_FULL, SEGMENT_FULL_RANGE);
+
+    // U and V accumulators just either side of zero, with full-range rows and far voxels
+    run_segment(CONFIG_STEP, SEGMENT_STEPS);
+
+    // W just either side of 64, with U and V kept on the image
+    run_segment(CONFIG_DEPTH, SEGMENT_DEPTH_STEPS);
   endtask
 
   task automatic test_map();
