@@ -73,4 +73,4 @@ Open, each listed in `signoff/pending`:
 - two mutant survivors without a test,
 - the locked cells setting, which is twice the requirements' estimate.
 
-The figures in this file come from commits 4efd29f (slice, from a clean clone through `.ci/run`) c601128 (top placement) and e3a1ea6 (bench).
+The figures in this file come from commit 4efd29f (slice, from a clean clone through `.ci/run`), commit c601128 (top placement) and commit e3a1ea6 (bench).
