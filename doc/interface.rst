@@ -507,6 +507,7 @@ All its ports lie on its spine-facing edge and run on ``clk_core`` unless listed
   At most five further voxels can then still arrive behind the issue point, so at most 61 of the 64 entries are used.
 - A slice in ring reset passes no packet and drives ``ring_out_live`` low.
   It ignores every packet, so a write that reaches it during the reset does not land.
+  A write that reaches a slice from the fourth ring edge after ``rst_ring_n`` falls does not land; one that reaches it on the second or third edge may land or not, because the synchronizer decides the cycle.
   Out of reset, ``ring_out_live`` follows ``ring_in_live`` by one ring cycle.
 - A slice stop delays a packet by exactly one ring cycle.
 

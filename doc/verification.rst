@@ -84,7 +84,8 @@ The bench uses all twelve runs that the sign-off command allows, with random tra
    * - ``test=edges``
      - Voxels on every edge and corner of the image, beside them and just outside, behind the camera, at negative depth, at a disabled camera and in every depth bin.
        Then coordinates at a 1/64-pixel step, accumulators at a step of 2^-6, samples and fused channels near their rounding steps, six-view voxels whose exponent sum puts 2^26 / S close to a whole number, and random full-range matrices.
-       Last, in every camera, U and V accumulators just either side of zero with full-range odd coefficients and every coordinate at 1024 or more, and W just either side of 64.
+       Then, in every camera, U and V accumulators just either side of zero with full-range odd coefficients and every coordinate at 1024 or more, and W just either side of 64.
+       Last, three-view voxels whose exponent sum meets a radix-8 divider fault, and six-view voxels whose weights sit just above a step of the weight product.
      - R3, R12
      - passes
    * - ``test=map,seed=3``
@@ -101,6 +102,8 @@ The bench uses all twelve runs that the sign-off command allows, with random tra
      - passes
    * - ``test=ring_reset,seed=6``
      - Ring resets in mid-traffic with a ring read offered in the first cycle after, during a map load, in each of the first 12 ring cycles of an apply, and with packets in flight to every stop.
+       Last, new matrix words timed to reach each slice in the ring cycles around the start of a reset, read back after it.
+       A write that reaches its slice from the fourth ring edge of the reset must not land, and one that reaches it on the second or third edge may hold either value.
      - R5, R13
      - passes
    * - ``test=resets,seed=7``
@@ -144,6 +147,7 @@ Status
 The model's self test has been run and passes (figures above).
 
 Sign-off has run the CI set of checks (lock, design, bench, coverage and mutants) on the RTL of commit c601128 at the default draw and at seeds 2 and 3, and all of them pass.
+The mutant figures below come from later runs of lock, design, bench and mutants with the bench as it was landed with this table (coverage was not rerun).
 
 .. list-table::
    :header-rows: 1
@@ -180,13 +184,13 @@ Sign-off has run the CI set of checks (lock, design, bench, coverage and mutants
      - 90%
    * - mutants caught, all modules
      - 29 of 30
-     - 26 of 30
      - 28 of 30
+     - 29 of 30
      - 26 of 30
    * - mutants caught, control logic
      - 20 of 20
      - 19 of 20
-     - 18 of 20
+     - 19 of 20
      - 14 of 20
 
 The twelve runs take about 12 s together.
@@ -202,7 +206,7 @@ Surviving mutants
    * - top broadcast, ``spine_write_valid`` stuck at 1 where it enables the column word (default draw)
      - Not visible at the ports. The column word then differs only while every column valid is low, after a core reset has caught a loaded spine word.
    * - slice 2 ring reset synchronizer stage stuck at 1 (seed 2), slice 0 ring reset output stuck at 1 (seed 3)
-     - Only a write that reaches the slice in its first reset cycle is affected. The interface note now says that such a write does not land, but no run yet sends one. Open.
+     - Caught by ``test=ring_reset,seed=6``, which sends new matrix words that reach each slice in the ring cycles around the first edge of a ring reset and reads them back after it.
    * - slice 1 image coordinate, ``product_low[5]`` inverted (seed 2)
      - Equivalent, because the bit never carries into the bits that are kept.
    * - ingress ``apply_busy`` stuck at 0 (seed 2)
@@ -214,7 +218,7 @@ Surviving mutants
    * - slice 3 sampler, view bit loaded in the wrong cycle (seed 3)
      - Not visible in the base revision, where every hit carries view-valid 1. To be rerun on the final revision.
    * - softmax reciprocal ``quintuple[2]`` stuck at 1 (seed 2), weighted-sum tree bit stuck at 0 (seed 3)
-     - Not caught. Open.
+     - Caught by ``test=edges``. Its three-view voxels have exponent sums at which a wrong multiple 5S changes 2^26 // S. In its six-view voxels every view has a product e * RS whose weight drops by one when that partial-product bit is lost.
 
 Not yet run: the gate-level runs on the synthesized and final netlists, and therefore the power figures from the workload.
 The four-state reset run and the scan shift simulation are not yet written.

@@ -178,19 +178,32 @@ def exponent(d):
     return EXP[(d >> 4) & 15] >> (d >> 8)
 
 
-def fuse(views):
-    """views is a list of (score, samples); returns the 16 fused channels."""
-    if not views:
-        return [0] * CHANNELS
+def exponents(views):
     largest = max(view_score for view_score, _ in views)
-    exponents = [exponent(largest - view_score) for view_score, _ in views]
-    reciprocal_sum = (1 << 26) // sum(exponents)
-    weights = [(e * reciprocal_sum) >> 11 for e in exponents]
+    return [exponent(largest - view_score) for view_score, _ in views]
+
+
+def softmax_weights(views, reciprocal_sum=None):
+    """The view weights, from the exact 2^26 // S unless another reciprocal is given."""
+    values = exponents(views)
+    if reciprocal_sum is None:
+        reciprocal_sum = (1 << 26) // sum(values)
+    return [(e * reciprocal_sum) >> 11 for e in values]
+
+
+def weighted_sum(weights, views):
     fused = []
     for k in range(CHANNELS):
         acc = sum(w * samples[k] for w, (_, samples) in zip(weights, views))
         fused.append(max(-128, min(127, (acc + (1 << 14)) >> 15)))
     return fused
+
+
+def fuse(views):
+    """views is a list of (score, samples); returns the 16 fused channels."""
+    if not views:
+        return [0] * CHANNELS
+    return weighted_sum(softmax_weights(views), views)
 
 
 def process_voxel(configuration, maps, voxel, revision):

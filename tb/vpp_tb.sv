@@ -619,15 +619,25 @@ module vpp_tb;
     logic [31:0] mask;
     longint      taken;
     bit          revision_read;
+    bit          shadow_write;
+    logic [19:0] old_value;         // shadow before a write, restored if it cannot have landed
+    bit          old_known;
+    bit          old_either;
+    logic [19:0] old_other;
+    bit          either;            // a read that may also return other
+    logic [19:0] other;
   } ring_pending_t;
 
   ring_pending_t ring_pending[$];
   logic [19:0] shadow [CAMERAS][64];
   bit shadow_known [CAMERAS][64];
+  bit shadow_either [CAMERAS][64];          // holds shadow or shadow_other
+  logic [19:0] shadow_other [CAMERAS][64];
   logic control_value = 0;
   int ring_low_edges = 0;
   int ring_release_edges = 100;
   longint ring_last_reset = -100;
+  longint ring_reset_first_edge = -100;
   bit apply_taken_last = 0;
   bit ring_ready_seen = 0;
   int ring_taken_count = 0;
@@ -645,6 +655,8 @@ module vpp_tb;
     entry.mask = 32'hffff_ffff;
     entry.revision_read = 0;
     entry.taken = ring_cycle;
+    entry.shadow_write = 0;
+    entry.either = 0;
 
     if (stop == NOBODY_STOP) begin
       return;
@@ -686,12 +698,21 @@ module vpp_tb;
       endcase
     end else begin
       if (write) begin
-        if (register < 12 || register == ENABLE) begin
-          shadow[stop][register] = register == ENABLE ? {19'd0, value[0]} : value;
+        if (register < 12 || register == ENABLE || (register >= BIAS && register < BIAS + 32)) begin
+          entry.shadow_write = 1;
+          entry.old_value = shadow[stop][register];
+          entry.old_known = shadow_known[stop][register];
+          entry.old_either = shadow_either[stop][register];
+          entry.old_other = shadow_other[stop][register];
           shadow_known[stop][register] = 1;
+          shadow_either[stop][register] = 0;
+        end
+        if (register < 12) begin
+          shadow[stop][register] = value;
+        end else if (register == ENABLE) begin
+          shadow[stop][register] = {19'd0, value[0]};
         end else if (register >= BIAS && register < BIAS + 32) begin
           shadow[stop][register] = {12'd0, value[7:0]};
-          shadow_known[stop][register] = 1;
         end
         return;
       end
@@ -703,6 +724,8 @@ module vpp_tb;
           entry.expect_out[19:0] = 20'd0;
         end else if (shadow_known[stop][register]) begin
           entry.expect_out[19:0] = shadow[stop][register];
+          entry.either = shadow_either[stop][register];
+          entry.other = shadow_other[stop][register];
         end else begin
           entry.mask[19:0] = 20'd0;
         end
@@ -714,12 +737,34 @@ module vpp_tb;
     end
   endtask
 
+  // A slice in ring reset ignores writes. Its reset acts from edge E1 + 2 or E1 + 3 (E1 is the first edge that
+  // sees rst_ring_n low), and a packet taken at edge T reaches slice n at T + 1 + n or T + 2 + n, because the
+  // note fixes neither the counting to within one nor the split of two cycles between the top's head and tail.
+  // A write that reaches its slice from E1 + 3 under every count is undone, one that may have met the reset
+  // leaves the old or the new value, and later writes are undone first.
   task automatic flush_ring();
     ring_pending_t entry;
+    int stop;
+    int register;
+    longint arrival;
     while (ring_pending.size() != 0) begin
-      entry = ring_pending.pop_front();
-      if (entry.expect_out[28] && entry.expect_out[31:29] < 6 && entry.expect_out[27:20] < 64) begin
-        shadow_known[entry.expect_out[31:29]][entry.expect_out[25:20]] = 0;
+      entry = ring_pending.pop_back();
+      stop = int'(entry.expect_out[31:29]);
+      register = int'(entry.expect_out[27:20]);
+      arrival = entry.taken + 1 + stop;
+      if (!entry.shadow_write || arrival <= ring_reset_first_edge) begin
+        continue;
+      end
+      if (arrival >= ring_reset_first_edge + 3) begin
+        shadow[stop][register] = entry.old_value;
+        shadow_known[stop][register] = entry.old_known;
+        shadow_either[stop][register] = entry.old_either;
+        shadow_other[stop][register] = entry.old_other;
+      end else if (entry.old_known && !entry.old_either && !shadow_either[stop][register]) begin
+        shadow_either[stop][register] = 1;
+        shadow_other[stop][register] = entry.old_value;
+      end else begin
+        shadow_known[stop][register] = 0;
       end
     end
     control_value = 0;
@@ -740,6 +785,9 @@ module vpp_tb;
     if (!rst_ring_n) begin
       ring_low_edges++;
       ring_last_reset = ring_cycle;
+      if (ring_low_edges == 1) begin
+        ring_reset_first_edge = ring_cycle;
+      end
     end else begin
       if (ring_low_edges != 0) begin
         flush_ring();
@@ -797,8 +845,14 @@ module vpp_tb;
           fail($sformatf("ring packet %h left %0d ring cycles after it was taken", ring_out_data,
                          ring_cycle - entry.taken));
         end
-        if (((ring_out_data ^ entry.expect_out) & entry.mask) != 0) begin
-          fail($sformatf("ring_out %h, expected %h", ring_out_data, entry.expect_out));
+        if (((ring_out_data ^ entry.expect_out) & entry.mask) != 0
+            && !(entry.either && ((ring_out_data ^ {entry.expect_out[31:20], entry.other}) & entry.mask) == 0)) begin
+          if (entry.either) begin
+            fail($sformatf("ring_out %h, expected %h or value %h, written around a ring reset", ring_out_data,
+                           entry.expect_out, entry.other));
+          end else begin
+            fail($sformatf("ring_out %h, expected %h", ring_out_data, entry.expect_out));
+          end
         end
         if (entry.revision_read) begin
           if (ring_out_data[19:1] != 0) begin
@@ -930,16 +984,22 @@ module vpp_tb;
     end
   endtask
 
+  function automatic bit settled(int camera, int register, logic [19:0] value);
+    logic [19:0] stored;
+    stored = register == ENABLE ? {19'd0, value[0]} : register >= BIAS ? {12'd0, value[7:0]} : value;
+    return shadow_known[camera][register] && !shadow_either[camera][register] && shadow[camera][register] == stored;
+  endfunction
+
   task automatic restore_unknown(int number);
     int base;
     for (int camera = 0; camera < CAMERAS; camera++) begin
       base = (number * CAMERAS + camera) * SLICE_REGISTERS;
       for (int register = 0; register < 12; register++) begin
-        if (!shadow_known[camera][register]) ring_write(camera, register, configs[base + register]);
+        if (!settled(camera, register, configs[base + register])) ring_write(camera, register, configs[base + register]);
       end
-      if (!shadow_known[camera][ENABLE]) ring_write(camera, ENABLE, configs[base + 12]);
+      if (!settled(camera, ENABLE, configs[base + 12])) ring_write(camera, ENABLE, configs[base + 12]);
       for (int bin = 0; bin < 32; bin++) begin
-        if (!shadow_known[camera][BIAS + bin]) ring_write(camera, BIAS + bin, configs[base + 13 + bin]);
+        if (!settled(camera, BIAS + bin, configs[base + 13 + bin])) ring_write(camera, BIAS + bin, configs[base + 13 + bin]);
       end
     end
   endtask
@@ -1389,6 +1449,23 @@ module vpp_tb;
     recover(CONFIG_A);
     read_back_matrices();
     wait_ring_idle();
+
+    // new matrix words reaching the slices around the first edge of a reset
+    for (int offset = 0; offset < 12; offset++) begin
+      first = ring_taken_count;
+      for (int number = 0; number < 24; number++) begin
+        ring_write(number % CAMERAS, number / CAMERAS + 4 * (offset % 3), 20'(next_random(test_random)));
+      end
+      while (ring_taken_count == first) @(negedge clk_ring);
+      wait_ring(offset);
+      ring_reset(8);
+      wait_ring_ready();
+      read_back_matrices();
+      wait_ring_idle();
+    end
+    recover(CONFIG_A);
+    read_back_matrices();
+    wait_ring_idle();
   endtask
 
   task automatic test_resets();
@@ -1546,6 +1623,7 @@ module vpp_tb;
     ring_random ^= seed << 20;
     foreach (shadow_known[camera, register]) begin
       shadow_known[camera][register] = 0;
+      shadow_either[camera][register] = 0;
     end
     $display("run %s, seed %0d, core period %.3f ns", test_name, seed, period_ns);
 

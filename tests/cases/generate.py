@@ -383,6 +383,108 @@ def reciprocal_voxels(source, configuration, maps, centre, count):
     return voxels
 
 
+def faulty_reciprocal(total):
+    """2^26 // S from a radix-8 divider whose multiple 5S reads 4 too high when its bit 2 is clear."""
+    multiples = [m * total for m in range(8)]
+    multiples[5] |= 4
+    quotient, remainder = divmod(1 << 17, total)
+    for _ in range(3):
+        digit = max(m for m in range(8) if multiples[m] <= 8 * remainder)
+        quotient = 8 * quotient + digit
+        remainder = 8 * remainder - multiples[digit]
+    return quotient
+
+
+def exponent_distances():
+    """A distance d for every exponent value, in the middle of its step of 16."""
+    distances = {}
+    for shift in range(16):
+        for fraction in range(16):
+            distances.setdefault(model.EXP[fraction] >> shift, 256 * shift + 16 * fraction + 8)
+    return distances
+
+
+def view_samples(configuration, maps, voxel):
+    return [model.sample(maps[camera], hit)
+            for camera, hit in enumerate(model.project_all(configuration, *voxel[:3], model.BASE)) if hit is not None]
+
+
+def tune_query(rng, samples, distances, tries=40):
+    """A query that puts view 0 highest and view i exactly distances[i - 1] below it, or None."""
+    for _ in range(tries):
+        query = random_query(rng)
+        for _ in range(200):
+            scores = [sum(s * q for s, q in zip(view, query)) for view in samples]
+            errors = [scores[0] - scores[i] - distances[i - 1] for i in range(1, len(samples))]
+            if all(abs(error) <= 7 for error in errors):
+                return query
+            k = rng.randrange(model.CHANNELS)
+            slopes = [samples[0][k] - samples[i][k] for i in range(1, len(samples))]
+            bases = [error - slope * query[k] for error, slope in zip(errors, slopes)]
+            query[k] = min(range(-128, 128), key=lambda value: sum(abs(base + slope * value)
+                                                                   for base, slope in zip(bases, slopes)))
+    return None
+
+
+def divider_voxels(source, configuration, maps, centre, per_sum):
+    """Three-view voxels whose exponent sum S is one where a fault in 5S changes 2^26 // S and the fused result."""
+    distances = exponent_distances()
+    plans = []
+    for total in range(32769, 65536):
+        if faulty_reciprocal(total) == (1 << 26) // total:
+            continue
+        pairs = [(a, total - 32768 - a) for a in sorted(distances) if 0 < a <= total - 32768 - a
+                 and total - 32768 - a in distances]
+        if pairs:
+            plans.append((total, pairs[0]))
+
+    voxels = []
+    for total, pair in plans:
+        found = 0
+        while found < per_sum:
+            voxel = source.near(centre, source.rng.choice([600, 1500]))
+            samples = view_samples(configuration, maps, voxel)
+            if len(samples) != 3:
+                continue
+            query = tune_query(source.rng, samples, [distances[e] for e in pair])
+            if query is None:
+                continue
+            views = [(model.score(view, query), view) for view in samples]
+            if sum(model.exponents(views)) != total:
+                continue
+            if model.fuse(views) == model.weighted_sum(model.softmax_weights(views, faulty_reciprocal(total)), views):
+                continue
+            voxels.append(voxel[:4] + (query,))
+            found += 1
+    return voxels
+
+
+def partial_product_voxels(source, configuration, maps, centre, per_view):
+    """Six-view voxels in which one view's weight drops by one, and a fused channel with it, if the partial
+    product row of RS bit 4 loses exponent bit 5 from its sum."""
+    voxels = []
+    for view in range(model.CAMERAS):
+        found = 0
+        while found < per_view:
+            voxel = workload_voxels(source, configuration, centre, 1)[0]
+            samples = view_samples(configuration, maps, voxel)
+            for _ in range(400):
+                query = random_query(source.rng)
+                views = [(model.score(view_sample, query), view_sample) for view_sample in samples]
+                values = model.exponents(views)
+                reciprocal_sum = (1 << 26) // sum(values)
+                product = values[view] * reciprocal_sum
+                if not (reciprocal_sum >> 4) & 1 or not (values[view] >> 5) & 1 or product % 2048 >= 512:
+                    continue
+                weights = model.softmax_weights(views)
+                weights[view] -= 1
+                if model.weighted_sum(weights, views) != model.fuse(views):
+                    voxels.append(voxel[:4] + (query,))
+                    found += 1
+                    break
+    return voxels
+
+
 def boundary_distance(value, step):
     residue = value % step
     return min(residue, step - residue)
@@ -507,6 +609,9 @@ def generate(out):
     steps = [step_source.make(*position) for position in step_positions]
     depth_steps = [step_source.make(*position) for position in depth_positions]
     reciprocals = reciprocal_voxels(VoxelSource(random.Random(SEED + 2)), config_a, map0, centre, 96)
+    divider_source = VoxelSource(random.Random(SEED + 3))
+    dividers = divider_voxels(divider_source, config_a, map0, centre, 2)
+    dividers += partial_product_voxels(divider_source, config_a, map0, centre, 2)
     full_range = []
     while len(full_range) < 600:
         voxel = source.make(*[rng.choice([rng.randrange(4096), rng.randrange(64), 4095 - rng.randrange(64)])
@@ -554,7 +659,7 @@ def generate(out):
         "fence": ([fence], [(config_a, apply_writes(map1, tail[:count])) for count in range(FENCE_WRITES + 1)]),
         "after_map": (after_map, [(config_a, map_final)]),
         "rounding": (rounding, [(config_round, map0)]),
-        "sensitive": (sensitive + reciprocals, [(config_a, map0)]),
+        "sensitive": (sensitive + reciprocals + dividers, [(config_a, map0)]),
         "full_range": (full_range, [(config_full, map0)]),
         "accumulate": (accumulate, [(config_cross, map0)]),
         "steps": (steps, [(config_step, map0)]),

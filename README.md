@@ -70,7 +70,7 @@ Open, each listed in `signoff/pending`:
 - the slice's trial clock tree, which fell to -108.9 ps of setup,
 - scan chains of the top's own flops, and the four-state reset run and scan shift simulation,
 - cell counts well above the estimates at both levels, and the top above the size check's bar,
-- two mutant survivors without a test,
+- one mutant survivor that only the final revision can show (the others are caught or shown equivalent in `doc/verification.rst`),
 - the locked cells setting, which is twice the requirements' estimate.
 
 The figures in this file come from commit 4efd29f (slice, from a clean clone through `.ci/run`), commit c601128 (top placement) and commit e3a1ea6 (bench).
