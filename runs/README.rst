@@ -127,3 +127,13 @@ Figures at SS rest on the SRAMs' typical-only views and, at the top, on slice vi
      - not run
      - 190.0 x 158.5 um slice
      - this table; 42.5 minutes in all
+   * - CI, clean clone with an empty HOME
+     - 94a372c
+     - slice placement, early sign-off of both levels
+     - -37.5 (slice)
+     - -0.89 (slice)
+     - -11.0 (slice, before the tree)
+     - not run
+     - not run
+     - 190.0 x 158.5 um slice
+     - this table; 45.8 minutes in all, exit 0

@@ -37,21 +37,22 @@ The top's figures also rest on slice views written from the placed slice.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, slice | 0.909 ns at SS; WNS no worse than -45 ps at placement | WNS -37.5 ps, TNS -0.89 ns | CI clone at 4efd29f |
+| core clock, slice | 0.909 ns at SS; WNS no worse than -45 ps at placement | WNS -37.5 ps, TNS -0.89 ns | `.ci/run` on clean clones at 4efd29f and 94a372c |
 | core clock, top | as above | WNS -40.6 ps, TNS -0.09 ns | top placement `split_add`, c601128 |
 | hold at FF | met after the clock tree | not run (no clock tree yet) | |
 | throughput | 4.0 core cycles a voxel at most | 4.0 | bench `test=workload`, e3a1ea6 |
 | latency | 52 core cycles at most | 49 | bench `test=workload`, e3a1ea6 |
 | frame time | 220 us at most | 218 us (4.0 x 60,000 x 0.909 ns) | from the bench figure |
-| slice outline | 1:1.2, 51% utilization on the base netlist | 190.0 x 158.5 um, 51.0% at the floorplan, 55.7% after placement | CI clone at 4efd29f |
+| slice outline | 1:1.2, 51% utilization on the base netlist | 190.0 x 158.5 um, 51.0% at the floorplan, 55.7% after placement | `.ci/run` on a clean clone at 94a372c |
 | top die | two mirrored rows of three, channels 12 um at most | 591.4 x 358.3 um, channels 10.6 um, spine 40.2 um | top placement `split_add` |
 | cells a slice | estimate 22,000 | 53,492 at LANES 4 | slice synthesis, 8fc2f68 |
 | cells at the top | estimate 16,000 | 49,210 | top placement `split_add` |
 | SLVT share | 28% of cells at most | slice 19.2% after placement; top not measured | slice placement |
 | layers | slice M1 to M6, top M1 to M7 | set in the flows; routing not run | |
 | IR drop | 3% a rail (1.0% slice, 2.0% top) | not run | |
-| bench and mutants | bench passes; mutants caught 26 of 30 and 14 of 20 | 12 of 12 runs pass; 29 of 30 and 20 of 20; lines 99.2%, branches 98.6% | `signoff --only lock,design,bench,coverage,mutants`, e3a1ea6 |
-| early sign-off | lock, sdc, constrained, exceptions, taps | SIGNOFF PARTIAL with every judged check passing at both levels | CI clone at 4efd29f |
+| bench and mutants | bench passes; mutants caught 26 of 30 and 14 of 20 | 12 of 12 runs pass; 29 of 30 and 20 of 20 | `make ci-function` on a clean clone at e0d9400 |
+| coverage (from RTL freeze) | 90% of lines and branches | 99.2% lines, 98.6% branches | `signoff --only lock,design,bench,coverage,mutants`, e3a1ea6 |
+| early sign-off | lock, sdc, constrained, exceptions, taps | SIGNOFF PARTIAL with every judged check passing at both levels | `.ci/run` on a clean clone at 94a372c |
 
 ## Status
 
@@ -70,7 +71,8 @@ Open, each listed in `signoff/pending`:
 - the slice's trial clock tree, which fell to -108.9 ps of setup,
 - scan chains of the top's own flops, and the four-state reset run and scan shift simulation,
 - cell counts well above the estimates at both levels, and the top above the size check's bar,
-- one mutant survivor that only the final revision can show (the others are caught or shown equivalent in `doc/verification.rst`),
+- one mutant survivor that only the final revision can show (the others are caught, shown equivalent or argued unobservable at the ports in `doc/verification.rst`),
 - the locked cells setting, which is twice the requirements' estimate.
 
-The figures in this file come from commit 4efd29f (slice, from a clean clone through `.ci/run`), commit c601128 (top placement) and commit e3a1ea6 (bench).
+The figures in this file come from `.ci/run` on clean clones at commits 4efd29f and 94a372c (slice, 42 and 46 minutes with an empty HOME), `make top-place` at commit c601128 (top), `make ci-function` on a clean clone at e0d9400 (bench and mutants) and a coverage run at e3a1ea6.
+Later commits change only the bench's vectors, documents and this file.
