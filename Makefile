@@ -23,7 +23,11 @@ SLICE_RESULTS := $(SLICE_WORK)/results/asap7/vpp_slice/base
 SLICE_REPORTS := $(SLICE_WORK)/reports/asap7/vpp_slice/base
 SLICE_STAMPS := $(SLICE_WORK)/stamps
 SLICE_CONFIG := flow/vpp_slice/config.mk
-SLICE_HOOKS := $(wildcard flow/vpp_slice/*.tcl)
+SLICE_PLACE_CONFIG := $(SLICE_CONFIG) flow/vpp_slice/place.mk
+SLICE_LAYOUT_CONFIG := $(SLICE_PLACE_CONFIG) flow/vpp_slice/layout.mk
+SLICE_FLOORPLAN_HOOKS := $(addprefix flow/vpp_slice/,geometry.tcl outline.tcl macros.tcl pdn.tcl pins.tcl scan_swap.tcl)
+SLICE_PLACE_HOOKS := $(addprefix flow/vpp_slice/,scan_stitch.tcl post_place.tcl)
+SLICE_CTS_HOOKS := $(addprefix flow/vpp_slice/,pre_cts.tcl sram_clock.tcl post_cts.tcl)
 
 # The platform sets DONT_USE_CELLS itself, so it is given on the command line.
 # DFFHQx4 has no scan twin.
@@ -70,12 +74,12 @@ slice-synth:
 slice-floorplan: slice-synth
 	cp $(SLICE_SOURCE)/constraints/vpp_slice_func.sdc $(SLICE_RESULTS)/1_2_yosys.sdc
 	$(STAGE) $(SLICE_STAMPS)/floorplan $(SLICE_RESULTS)/1_2_yosys.v $(SLICE_RESULTS)/1_2_yosys.sdc \
-	  $(SLICE_HOOKS) $(SLICE_CONFIG) $(SLICE_OUTLINE_FROM) -- \
+	  $(SLICE_FLOORPLAN_HOOKS) $(SLICE_PLACE_CONFIG) $(SLICE_OUTLINE_FROM) -- \
 	  $(SLICE_ORFS) do-1_synth do-floorplan
 
 # SLICE PLACEMENT
 slice-place: slice-floorplan
-	$(STAGE) $(SLICE_STAMPS)/place $(SLICE_RESULTS)/2_floorplan.odb $(SLICE_HOOKS) $(SLICE_CONFIG) -- \
+	$(STAGE) $(SLICE_STAMPS)/place $(SLICE_RESULTS)/2_floorplan.odb $(SLICE_PLACE_HOOKS) $(SLICE_PLACE_CONFIG) -- \
 	  $(SLICE_ORFS) do-place
 	$(MAKE) slice-place-check
 
@@ -93,15 +97,15 @@ slice-place-check:
 
 # SLICE CLOCK TREE, ROUTING AND FINISH
 slice-cts: slice-place
-	$(STAGE) $(SLICE_STAMPS)/cts $(SLICE_RESULTS)/3_place.odb $(SLICE_HOOKS) $(SLICE_CONFIG) -- \
+	$(STAGE) $(SLICE_STAMPS)/cts $(SLICE_RESULTS)/3_place.odb $(SLICE_CTS_HOOKS) $(SLICE_LAYOUT_CONFIG) -- \
 	  $(SLICE_ORFS) do-cts
 
 slice-route: slice-cts
-	$(STAGE) $(SLICE_STAMPS)/route $(SLICE_RESULTS)/4_cts.odb $(SLICE_CONFIG) -- \
+	$(STAGE) $(SLICE_STAMPS)/route $(SLICE_RESULTS)/4_cts.odb $(SLICE_LAYOUT_CONFIG) -- \
 	  $(SLICE_ORFS) do-route
 
 slice-finish: slice-route
-	$(STAGE) $(SLICE_STAMPS)/finish $(SLICE_RESULTS)/5_route.odb $(SLICE_CONFIG) -- \
+	$(STAGE) $(SLICE_STAMPS)/finish $(SLICE_RESULTS)/5_route.odb $(SLICE_LAYOUT_CONFIG) -- \
 	  $(SLICE_ORFS) do-finish
 
 # SLICE ABSTRACT
@@ -110,19 +114,19 @@ slice-finish: slice-route
 SLICE_ABSTRACT_SOURCE ?= 6_final
 SLICE_ABSTRACT := $(SLICE_WORK)/abstract
 
-slice-abstract:
+slice-abstract: slice-finish
 	mkdir -p $(SLICE_ABSTRACT)
 	grep -v set_driving_cell $(SLICE_SOURCE)/constraints/vpp_slice_func.sdc > $(SLICE_ABSTRACT)/vpp_slice_abstract.sdc
-	for corner in slow fast; do \
+	for corner in slow typical fast; do \
 	  $(STAGE) $(SLICE_STAMPS)/abstract_$$corner $(SLICE_RESULTS)/$(SLICE_ABSTRACT_SOURCE).odb \
-	    $(SLICE_ABSTRACT)/vpp_slice_abstract.sdc flow/scripts/abstract.tcl -- \
-	    env ABSTRACT_ODB=$(SLICE_RESULTS)/$(SLICE_ABSTRACT_SOURCE).odb \
-	      ABSTRACT_SDC=$(SLICE_ABSTRACT)/vpp_slice_abstract.sdc \
-	      ABSTRACT_SPEF=$(SLICE_RESULTS)/6_final.spef \
+	    $(SLICE_RESULTS)/6_final.spef $(SLICE_ABSTRACT)/vpp_slice_abstract.sdc flow/scripts/abstract.tcl -- \
+	    env FLOW_HOME=$(FLOW_HOME) ABSTRACT_ODB=$(SLICE_RESULTS)/$(SLICE_ABSTRACT_SOURCE).odb \
+	      ABSTRACT_SDC=$(SLICE_ABSTRACT)/vpp_slice_abstract.sdc ABSTRACT_SPEF=$(SLICE_RESULTS)/6_final.spef \
 	      ABSTRACT_CORNER=$$corner ABSTRACT_OUT=$(SLICE_ABSTRACT) \
-	      $(SLICE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/abstract.tcl \
-	      RUN_LOG_NAME_STEM=abstract_$$corner; \
+	      openroad -no_init -exit -threads $(NUM_CORES) flow/scripts/abstract.tcl; \
 	done
+	cp $(SLICE_RESULTS)/6_final.gds $(SLICE_ABSTRACT)/vpp_slice.gds
+	cp $(SLICE_RESULTS)/6_final.spef $(SLICE_ABSTRACT)/vpp_slice.spef
 
 # PICTURE
 SLICE_IMAGE_SOURCE ?= 3_place
@@ -155,7 +159,7 @@ ci: ci-function ci-slice ci-top-early
 
 ci-function:
 	signoff lock
-	signoff run signoff/vpp_top.toml -j $(NUM_CORES) --only lock,design,bench,mutants --out build/ci/top_function
+	signoff run signoff/vpp_top.toml -j $(NUM_CORES) --only lock,design,bench,coverage,mutants --out build/ci/top_function
 	signoff run signoff/vpp_slice.toml -j $(NUM_CORES) --only lock,design,bench --out build/ci/slice_function
 
 -include flow/vpp_top/top.mk

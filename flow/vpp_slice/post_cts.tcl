@@ -1,3 +1,5 @@
+source $::env(SLICE_HOOKS)/sram_clock.tcl
+
 # PORT BUDGETS AFTER THE TREE
 # The budgets count from the mean clock arrival, which exists only once the
 # tree is built, so the constraints are read again before timing repair.

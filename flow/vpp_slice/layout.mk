@@ -1,0 +1,13 @@
+# CLOCK TREE AND REPAIR
+export PRE_CTS_TCL = $(SLICE_HOOKS)/pre_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(SLICE_HOOKS)/post_cts.tcl
+export HOLD_SLACK_MARGIN = 15
+export SETUP_SLACK_MARGIN = 0
+
+# FINISH
+# The SRAM views have no layout, so their cells stay empty in the GDS.
+export GDS_ALLOW_EMPTY = fakeram.*
+
+# REPORTS
+export SKIP_REPORT_METRICS = 1
