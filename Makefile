@@ -38,7 +38,7 @@ SLICE_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   WORK_HOME=$(SLICE_WORK) SLICE_SOURCE=$(SLICE_SOURCE) SLICE_OUTLINE_FROM=$(SLICE_OUTLINE_FROM) \
   DONT_USE_CELLS='$(SLICE_DONT_USE)'
 
-.PHONY: all ci ci-function ci-slice ci-top-early bench check early
+.PHONY: all ci ci-function ci-slice ci-top-early bench check early reset-x
 .PHONY: slice-synth slice-floorplan slice-place slice-place-check slice-cts slice-route slice-finish slice-abstract
 .PHONY: slice-synth-final slice-place-final final-source slice-image
 
@@ -157,10 +157,16 @@ ci-slice: slice-place check early
 # the early sign-off run of each level (the top on its synthesized netlist).
 ci: ci-function ci-slice ci-top-early
 
-ci-function:
+ci-function: reset-x
 	signoff lock
 	signoff run signoff/vpp_top.toml -j $(NUM_CORES) --only lock,design,bench,coverage,mutants --out build/ci/top_function
 	signoff run signoff/vpp_slice.toml -j $(NUM_CORES) --only lock,design,bench --out build/ci/slice_function
+
+# FOUR-STATE RESET RUN
+reset-x:
+	mkdir -p build/checks_sim/reset_x
+	iverilog -g2012 -o build/checks_sim/reset_x/sim -s vpp_reset_x_tb tb/vpp_reset_x_tb.sv tb/models/*.sv rtl/*.sv
+	vvp -n build/checks_sim/reset_x/sim
 
 -include flow/vpp_top/top.mk
 

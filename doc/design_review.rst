@@ -46,7 +46,7 @@ A run marked planned does not exist yet.
      - high
      - The domain's reset is part of every clock gate's enable.
      - Sign-off gate-level runs of every bench run from three random starts and from all ones (not yet run).
-       Four-state reset run, in which no control output is unknown after reset (planned).
+       Four-state reset run, in which no control output is unknown after reset (``make reset-x``).
    * - R5
      - The ring takes packets while its stops are in reset, so a write in the first ring cycle after ``rst_ring_n`` rises is dropped without a sign.
        Slices also leave reset on different cycles.

@@ -59,6 +59,8 @@ A ring reset alone:
 - leaves the core pipelines, the active configuration and the feature maps as they are,
 - holds ``ring_in_ready`` low until every stop is out of reset and no apply is in flight in the core.
 
+The core sees ``map_load`` clear from the third core cycle after ``rst_ring_n`` falls until the ring reset has cleared ``CONTROL``, because ``CONTROL`` is unknown at power-up until the ring reset reaches it.
+
 From the fourth core cycle after ``rst_core_n`` falls, ``voxel_ready``, ``feat_ready`` and ``fused_valid`` are low.
 From the fourth ring cycle after ``rst_ring_n`` falls, ``ring_in_ready`` and ``ring_out_valid`` are low.
 A transfer in the cycles before that is lost with the reset.

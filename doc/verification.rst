@@ -136,10 +136,16 @@ Sign-off checks on the bench
 The project's own simulations
 -----------------------------
 
-- Four-state reset run (planned).
-  A short Icarus simulation starts with every register unknown, asserts both resets for their minimum length and checks that no control output is unknown afterwards (R4).
-- Scan shift simulation (planned).
-  In the shift mode, a pattern is shifted through every chain of the final netlist, the six slice outputs are compared with each other and with the pattern, and the top's chains are checked alike.
+- Four-state reset run (``tb/vpp_reset_x_tb.sv``, ``make reset-x``).
+  An Icarus simulation of the top's RTL starts with every register unknown, every data input unknown and every valid low.
+  Both resets fall at time zero and rise after exactly their minimum length.
+  From the fourth edge after a reset falls, every valid and ready at the top's ports and at each slice's ports must be known, and the top's valids and readies must be low until the reset pin rises.
+  The run lasts 2,000 core cycles and takes about three seconds.
+- Scan shift simulation (``flow/checks/scan_shift.py``, ``make scan-slice`` and ``make scan-top``).
+  It traces every chain in the netlist from ``scan_out`` back to ``scan_in`` and holds the lengths, ends and clocks to the flow's chain reports.
+  Icarus then shifts a flush pattern and at least 256 random bits through all chains at once, with ``scan_en`` and ``test_mode`` at 1 and every functional input unknown, and each output must return its input exactly one chain length later, with the chain's inversion and no unknown bit.
+  Cell models are built at run time from the kit's Liberty, and the clock gate's model is written by the script.
+  At the top, the six slices' outputs come from the broadcast ``scan_in``.
 
 Status
 ------
@@ -221,4 +227,8 @@ Surviving mutants
      - Caught by ``test=edges``. Its three-view voxels have exponent sums at which a wrong multiple 5S changes 2^26 // S. In its six-view voxels every view has a product e * RS whose weight drops by one when that partial-product bit is lost.
 
 Not yet run: the gate-level runs on the synthesized and final netlists, and therefore the power figures from the workload.
-The four-state reset run and the scan shift simulation are not yet written.
+The four-state reset run first failed on the RTL of commit 7b28af5: ``voxel_ready`` was unknown from core cycle 12 and ``feat_ready`` from cycle 14 to cycle 21.
+At power-up the core reset ends before the ring reset has reached ``CONTROL``, and ``map_load`` passed its unknown value through the core's synchronizer.
+The ring reset pin is now synchronized into the core and holds ``map_load`` clear there, and the run passes.
+Each check was seen to fail on a damaged copy: the reset run on a view FIFO whose count takes no reset and on a ``ring_in_ready`` that resets to 1, and the scan simulation on two swapped SI pins, a cut chain, a flop with its scan enable tied low, a clock gate held closed, an unparsed line and a chain report from an older stitch.
+Not checked: later resets and other reset orders in four states, data outputs, capture mode, and shift timing (which sign-off times).

@@ -145,6 +145,7 @@ module vpp_top (
       .full_flag         (full_flag),
       .view_nearly_full  (view_nearly_full),
       .fused_taken       (fused_taken),
+      .ring_reset_n      (rst_ring_n),
       .ring_map_load     (map_load_ring),
       .ring_apply_request(apply_request),
       .map_load          (map_load_core),

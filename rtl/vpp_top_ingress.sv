@@ -17,6 +17,7 @@ module vpp_top_ingress #(
     input  logic         view_nearly_full,
     input  logic         fused_taken,
 
+    input  logic         ring_reset_n,          // the ring reset pin
     input  logic         ring_map_load,         // clk_ring
     input  logic         ring_apply_request,    // clk_ring
     output logic         map_load,
@@ -44,6 +45,8 @@ module vpp_top_ingress #(
 
   logic                  apply_request;
   logic                  map_load_sync;
+  logic                  map_load_seen;
+  logic                  ring_reset_sync_n;
   logic [179:0]          voxel_entry [2];
   logic [1:0]            voxel_count;
   logic [1:0]            voxel_count_next;
@@ -68,8 +71,19 @@ module vpp_top_ingress #(
   vpp_sync u_sync_map_load (
       .clk     (clk),
       .data_in (ring_map_load),
-      .data_out(map_load_sync)
+      .data_out(map_load_seen)
   );
+
+  // CONTROL is unknown until the ring reset has reached it, which at power-up can be
+  // after the core reset ends. The ring reset pin, seen in the core, holds map_load
+  // clear until then, so neither ready takes an unknown value.
+  vpp_sync u_sync_ring_reset (
+      .clk     (clk),
+      .data_in (ring_reset_n),
+      .data_out(ring_reset_sync_n)
+  );
+
+  assign map_load_sync = map_load_seen & ring_reset_sync_n;
 
   // map_load as the core sees it changes in the same cycle as voxel_ready and feat_ready respond.
   always_ff @(posedge clk) begin
