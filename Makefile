@@ -38,7 +38,7 @@ SLICE_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   WORK_HOME=$(SLICE_WORK) SLICE_SOURCE=$(SLICE_SOURCE) SLICE_OUTLINE_FROM=$(SLICE_OUTLINE_FROM) \
   DONT_USE_CELLS='$(SLICE_DONT_USE)'
 
-.PHONY: all ci ci-function ci-slice ci-top-early bench check early reset-x
+.PHONY: all ci ci-function ci-slice ci-top-early bench check early reset-x scan-slice scan-top
 .PHONY: slice-synth slice-floorplan slice-place slice-place-check slice-cts slice-route slice-finish slice-abstract
 .PHONY: slice-synth-final slice-place-final final-source slice-image
 
@@ -167,6 +167,21 @@ reset-x:
 	mkdir -p build/checks_sim/reset_x
 	iverilog -g2012 -o build/checks_sim/reset_x/sim -s vpp_reset_x_tb tb/vpp_reset_x_tb.sv tb/models/*.sv rtl/*.sv
 	vvp -n build/checks_sim/reset_x/sim
+
+# SCAN SHIFT SIMULATION
+# Each chain of the final netlists shifts a pattern; the top's run takes the
+# slice's netlist for its six slices.
+SCAN_SLICE_DB ?= $(SLICE_RESULTS)/6_final.odb
+SCAN_TOP_DB ?= $(TOP_RESULTS)/6_final.odb
+
+scan-slice:
+	python3 flow/checks/scan_shift.py --slice $(SCAN_SLICE_DB) \
+	  --slice-chains $(SLICE_REPORTS)/slice_scan_chains.rpt --out build/checks_sim/scan_slice
+
+scan-top:
+	python3 flow/checks/scan_shift.py --slice $(SCAN_SLICE_DB) \
+	  --slice-chains $(SLICE_REPORTS)/slice_scan_chains.rpt \
+	  --top $(SCAN_TOP_DB) --top-chains $(TOP_REPORTS)/top_scan_chains.rpt --out build/checks_sim/scan_top
 
 -include flow/vpp_top/top.mk
 
