@@ -40,7 +40,7 @@ SLICE_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 .PHONY: all ci ci-function ci-slice ci-top-early bench check early reset-x scan-slice scan-top
 .PHONY: slice-synth slice-floorplan slice-place slice-place-check slice-cts slice-route slice-finish slice-abstract
-.PHONY: slice-synth-final slice-place-final final-source slice-image
+.PHONY: slice-synth-final slice-place-final final-source slice-image slice-power-sources
 
 all: ci-slice
 
@@ -106,7 +106,7 @@ slice-route: slice-cts
 
 slice-finish: slice-route
 	$(STAGE) $(SLICE_STAMPS)/finish $(SLICE_RESULTS)/5_route.odb $(SLICE_LAYOUT_CONFIG) -- \
-	  $(SLICE_ORFS) do-finish
+	  $(SLICE_ORFS) do-finish do-gds
 
 # SLICE ABSTRACT
 # Each corner is written in its own session, because with several corners
@@ -127,6 +127,14 @@ slice-abstract: slice-finish
 	done
 	cp $(SLICE_RESULTS)/6_final.gds $(SLICE_ABSTRACT)/vpp_slice.gds
 	cp $(SLICE_RESULTS)/6_final.spef $(SLICE_ABSTRACT)/vpp_slice.spef
+
+# SUPPLY SOURCES
+# The points where the top's M7 straps cross the slice's M6 straps, written for
+# the [power] table of signoff/vpp_slice.toml.
+slice-power-sources:
+	TOP_ODB=$(TOP_RESULTS)/2_floorplan.odb SLICE_ODB=$(SLICE_RESULTS)/6_final.odb \
+	  SLICE_SOURCES=$(SLICE_WORK)/slice_power_sources.toml \
+	  openroad -python -exit -threads 1 flow/scripts/slice_power_sources.py
 
 # PICTURE
 SLICE_IMAGE_SOURCE ?= 3_place
