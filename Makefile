@@ -38,7 +38,7 @@ SLICE_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   WORK_HOME=$(SLICE_WORK) SLICE_SOURCE=$(SLICE_SOURCE) SLICE_OUTLINE_FROM=$(SLICE_OUTLINE_FROM) \
   DONT_USE_CELLS='$(SLICE_DONT_USE)'
 
-.PHONY: all ci ci-function ci-slice ci-top-early bench check early reset-x scan-slice scan-top
+.PHONY: all ci ci-function ci-slice ci-top-early bench check early reset-x scan-slice scan-top signoff-checks
 .PHONY: slice-synth slice-floorplan slice-place slice-place-check slice-cts slice-route slice-finish slice-abstract
 .PHONY: slice-synth-final slice-place-final final-source slice-image slice-power-sources
 
@@ -190,6 +190,25 @@ scan-top:
 	python3 flow/checks/scan_shift.py --slice $(SCAN_SLICE_DB) \
 	  --slice-chains $(SLICE_REPORTS)/slice_scan_chains.rpt \
 	  --top $(SCAN_TOP_DB) --top-chains $(TOP_REPORTS)/top_scan_chains.rpt --out build/checks_sim/scan_top
+
+# FLAT TIMING AND TARGETS
+# Flat timing of the unit and the targets that the sign-off command does not
+# measure, read from both levels' full sign-off runs. Both scripts run, and the
+# target fails if either does.
+SIGNOFF_SLICE_OUT ?= build/signoff/vpp_slice
+SIGNOFF_TOP_OUT ?= build/signoff/vpp_top
+CHECKS_WORK := build/checks/$(SLICE_REVISION)
+
+signoff-checks:
+	status=0; \
+	FLAT_JOBS=2 FLAT_THREADS=4 flow/checks/flat_sta.sh $(SIGNOFF_TOP_OUT) $(SIGNOFF_SLICE_OUT) \
+	  $(CHECKS_WORK)/flat || status=1; \
+	openroad -python -exit -threads 4 flow/checks/targets.py \
+	  --slice-floorplan build/slice/base/results/asap7/vpp_slice/base/2_floorplan.odb \
+	  --slice $(SLICE_RESULTS)/6_final.odb --top $(TOP_RESULTS)/6_final.odb \
+	  --slice-run $(SIGNOFF_SLICE_OUT) --top-run $(SIGNOFF_TOP_OUT) \
+	  --flat $(CHECKS_WORK)/flat || status=1; \
+	exit $$status
 
 -include flow/vpp_top/top.mk
 
