@@ -38,7 +38,7 @@ SLICE_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   WORK_HOME=$(SLICE_WORK) SLICE_SOURCE=$(SLICE_SOURCE) SLICE_OUTLINE_FROM=$(SLICE_OUTLINE_FROM) \
   DONT_USE_CELLS='$(SLICE_DONT_USE)'
 
-.PHONY: all ci ci-function ci-slice ci-top-early bench check early reset-x scan-slice scan-top signoff-checks
+.PHONY: all ci ci-function ci-slice ci-top-early bench check early signoff reset-x scan-slice scan-top signoff-checks
 .PHONY: slice-synth slice-floorplan slice-place slice-place-check slice-cts slice-route slice-finish slice-abstract
 .PHONY: slice-synth-final slice-place-final final-source slice-image slice-power-sources
 
@@ -169,6 +169,22 @@ ci-function: reset-x
 	signoff lock
 	signoff run signoff/vpp_top.toml -j $(NUM_CORES) --only lock,design,bench,coverage,mutants --out build/ci/top_function
 	signoff run signoff/vpp_slice.toml -j $(NUM_CORES) --only lock,design,bench --out build/ci/slice_function
+
+# SIGN-OFF
+# Both levels from a clean checkout to GDS, the sign-off command at each level,
+# then the project's own checks. Every step after the layouts runs, and the
+# target fails at the end if any of them failed.
+signoff:
+	$(MAKE) --no-print-directory slice-abstract
+	$(MAKE) --no-print-directory top-gds
+	status=0; \
+	signoff run signoff/vpp_slice.toml -j $(NUM_CORES) || status=1; \
+	signoff run signoff/vpp_top.toml -j $(NUM_CORES) || status=1; \
+	$(MAKE) --no-print-directory reset-x || status=1; \
+	$(MAKE) --no-print-directory scan-slice || status=1; \
+	$(MAKE) --no-print-directory scan-top || status=1; \
+	$(MAKE) --no-print-directory signoff-checks || status=1; \
+	exit $$status
 
 # FOUR-STATE RESET RUN
 reset-x:
