@@ -39,7 +39,7 @@ SLICE_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DONT_USE_CELLS='$(SLICE_DONT_USE)'
 
 .PHONY: all ci ci-function ci-slice ci-top-early bench check early signoff reset-x scan-slice scan-top signoff-checks
-.PHONY: slice-synth slice-floorplan slice-place slice-place-check slice-cts slice-route slice-finish slice-abstract
+.PHONY: slice-synth slice-floorplan slice-place slice-place-check slice-cts slice-route slice-finish slice-eco slice-abstract
 .PHONY: slice-synth-final slice-place-final final-source slice-image slice-power-sources
 
 all: ci-slice
@@ -108,31 +108,56 @@ slice-finish: slice-route
 	$(STAGE) $(SLICE_STAMPS)/finish $(SLICE_RESULTS)/5_route.odb $(SLICE_LAYOUT_CONFIG) -- \
 	  $(SLICE_ORFS) do-finish do-gds
 
+# SLICE ECO
+# The last misses of the routed slice are repaired on its database: functional
+# repairs first, then hold in the shift mode, then the changed nets are routed
+# again. The result is the flow's eco variant, which the finish steps complete.
+SLICE_ECO := $(SLICE_WORK)/results/asap7/vpp_slice/eco
+SLICE_ECO_RUN := env ECO_SPEF=$(SLICE_RESULTS)/6_final.spef ECO_SIGNATURES=$(SLICE_ECO)/signatures.txt
+
+slice-eco: slice-finish
+	mkdir -p $(SLICE_ECO)
+	$(STAGE) $(SLICE_STAMPS)/eco_func $(SLICE_RESULTS)/6_final.odb $(SLICE_RESULTS)/6_final.spef \
+	  flow/vpp_slice/eco_repair.tcl $(SLICE_SOURCE)/constraints/vpp_slice_func.sdc -- \
+	  $(SLICE_ECO_RUN) ECO_MODE=func ECO_INPUT=$(SLICE_RESULTS)/6_final.odb \
+	    ECO_SDC=$(SLICE_SOURCE)/constraints/vpp_slice_func.sdc ECO_OUTPUT=$(SLICE_ECO)/eco_func.odb \
+	    $(SLICE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/vpp_slice/eco_repair.tcl RUN_LOG_NAME_STEM=eco_func
+	$(STAGE) $(SLICE_STAMPS)/eco_shift $(SLICE_ECO)/eco_func.odb \
+	  flow/vpp_slice/eco_repair.tcl $(SLICE_SOURCE)/constraints/vpp_slice_shift.sdc -- \
+	  $(SLICE_ECO_RUN) ECO_MODE=shift ECO_INPUT=$(SLICE_ECO)/eco_func.odb \
+	    ECO_SDC=$(SLICE_SOURCE)/constraints/vpp_slice_shift.sdc ECO_OUTPUT=$(SLICE_ECO)/eco_shift.odb \
+	    $(SLICE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/vpp_slice/eco_repair.tcl RUN_LOG_NAME_STEM=eco_shift
+	$(STAGE) $(SLICE_STAMPS)/eco_route $(SLICE_ECO)/eco_shift.odb flow/vpp_slice/eco_route.tcl -- \
+	  $(SLICE_ECO_RUN) ECO_INPUT=$(SLICE_ECO)/eco_shift.odb ECO_OUTPUT=$(SLICE_ECO)/6_1_fill.odb \
+	    $(SLICE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/vpp_slice/eco_route.tcl RUN_LOG_NAME_STEM=eco_route
+	cp $(SLICE_RESULTS)/6_1_fill.sdc $(SLICE_ECO)/6_1_fill.sdc
+	$(STAGE) $(SLICE_STAMPS)/eco_finish $(SLICE_ECO)/6_1_fill.odb -- \
+	  $(SLICE_ORFS) FLOW_VARIANT=eco do-6_report do-gds
+
 # SLICE ABSTRACT
 # Each corner is written in its own session, because with several corners
 # loaded every view gets the slow clock-to-output.
-SLICE_ABSTRACT_SOURCE ?= 6_final
 SLICE_ABSTRACT := $(SLICE_WORK)/abstract
 
-slice-abstract: slice-finish
+slice-abstract: slice-eco
 	mkdir -p $(SLICE_ABSTRACT)
 	grep -v set_driving_cell $(SLICE_SOURCE)/constraints/vpp_slice_func.sdc > $(SLICE_ABSTRACT)/vpp_slice_abstract.sdc
 	for corner in slow typical fast; do \
-	  $(STAGE) $(SLICE_STAMPS)/abstract_$$corner $(SLICE_RESULTS)/$(SLICE_ABSTRACT_SOURCE).odb \
-	    $(SLICE_RESULTS)/6_final.spef $(SLICE_ABSTRACT)/vpp_slice_abstract.sdc flow/scripts/abstract.tcl -- \
-	    env FLOW_HOME=$(FLOW_HOME) ABSTRACT_ODB=$(SLICE_RESULTS)/$(SLICE_ABSTRACT_SOURCE).odb \
-	      ABSTRACT_SDC=$(SLICE_ABSTRACT)/vpp_slice_abstract.sdc ABSTRACT_SPEF=$(SLICE_RESULTS)/6_final.spef \
+	  $(STAGE) $(SLICE_STAMPS)/abstract_$$corner $(SLICE_ECO)/6_final.odb \
+	    $(SLICE_ECO)/6_final.spef $(SLICE_ABSTRACT)/vpp_slice_abstract.sdc flow/scripts/abstract.tcl -- \
+	    env FLOW_HOME=$(FLOW_HOME) ABSTRACT_ODB=$(SLICE_ECO)/6_final.odb \
+	      ABSTRACT_SDC=$(SLICE_ABSTRACT)/vpp_slice_abstract.sdc ABSTRACT_SPEF=$(SLICE_ECO)/6_final.spef \
 	      ABSTRACT_CORNER=$$corner ABSTRACT_OUT=$(SLICE_ABSTRACT) \
 	      openroad -no_init -exit -threads $(NUM_CORES) flow/scripts/abstract.tcl; \
 	done
-	cp $(SLICE_RESULTS)/6_final.gds $(SLICE_ABSTRACT)/vpp_slice.gds
-	cp $(SLICE_RESULTS)/6_final.spef $(SLICE_ABSTRACT)/vpp_slice.spef
+	cp $(SLICE_ECO)/6_final.gds $(SLICE_ABSTRACT)/vpp_slice.gds
+	cp $(SLICE_ECO)/6_final.spef $(SLICE_ABSTRACT)/vpp_slice.spef
 
 # SUPPLY SOURCES
 # The points where the top's M7 straps cross the slice's M6 straps, written for
 # the [power] table of signoff/vpp_slice.toml.
 slice-power-sources:
-	TOP_ODB=$(TOP_RESULTS)/2_floorplan.odb SLICE_ODB=$(SLICE_RESULTS)/6_final.odb \
+	TOP_ODB=$(TOP_RESULTS)/2_floorplan.odb SLICE_ODB=$(SLICE_ECO)/6_final.odb \
 	  SLICE_SOURCES=$(SLICE_WORK)/slice_power_sources.toml \
 	  openroad -python -exit -threads 1 flow/scripts/slice_power_sources.py
 
@@ -195,7 +220,7 @@ reset-x:
 # SCAN SHIFT SIMULATION
 # Each chain of the final netlists shifts a pattern; the top's run takes the
 # slice's netlist for its six slices.
-SCAN_SLICE_DB ?= $(SLICE_RESULTS)/6_final.odb
+SCAN_SLICE_DB ?= $(SLICE_ECO)/6_final.odb
 SCAN_TOP_DB ?= $(TOP_RESULTS)/6_final.odb
 
 scan-slice:
@@ -221,7 +246,7 @@ signoff-checks:
 	  $(CHECKS_WORK)/flat || status=1; \
 	openroad -python -exit -threads 4 flow/checks/targets.py \
 	  --slice-floorplan build/slice/base/results/asap7/vpp_slice/base/2_floorplan.odb \
-	  --slice $(SLICE_RESULTS)/6_final.odb --top $(TOP_RESULTS)/6_final.odb \
+	  --slice $(SLICE_ECO)/6_final.odb --top $(TOP_RESULTS)/6_final.odb \
 	  --slice-run $(SIGNOFF_SLICE_OUT) --top-run $(SIGNOFF_TOP_OUT) \
 	  --flat $(CHECKS_WORK)/flat || status=1; \
 	exit $$status

@@ -53,7 +53,7 @@ set_input_delay {*}$core_clock -max 365 [get_ports fused_ready]
 set_input_delay {*}$core_clock -min 0 [get_ports fused_ready]
 
 # CLK_CORE: RESET AND TEST
-set core_inputs [get_ports {rst_core_n scan_en test_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3]
+set core_inputs [get_ports {scan_en test_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3]
   scan_in[4] scan_in[5] scan_in[6] scan_top_in[0] scan_top_in[1] scan_top_in[2]}]
 set_input_delay {*}$core_clock -max 300 $core_inputs
 set_input_delay {*}$core_clock -min 0 $core_inputs
@@ -72,7 +72,7 @@ set_output_delay {*}$ring_clock -min 0 $ring_outputs
 
 # CLK_RING: RESET AND TEST
 # Slice chain 7 and top chain 3 hold the ring-domain registers.
-set ring_test_inputs [get_ports {rst_ring_n scan_in[7] scan_top_in[3]}]
+set ring_test_inputs [get_ports {scan_in[7] scan_top_in[3]}]
 set_input_delay {*}$ring_clock -max 300 $ring_test_inputs
 set_input_delay {*}$ring_clock -min 0 $ring_test_inputs
 set ring_test_outputs [get_ports {scan_out_*[7] scan_top_out[3]}]
@@ -81,7 +81,13 @@ set_output_delay {*}$ring_clock -min 0 $ring_test_outputs
 
 # RESETS
 # Both reset pins are asynchronous here and meet only the first stage of a synchronizer, at the
-# top or inside a slice. Bound them to one core cycle and drop the hold check.
+# top or inside a slice. Bound them to one core cycle and drop the hold check. Their input delay
+# counts from the clock edge, because the bound would still count a reference pin's latency into
+# the arrival and lose the depth of the tree.
+set_input_delay -clock clk_core -max 300 [get_ports rst_core_n]
+set_input_delay -clock clk_core -min 0 [get_ports rst_core_n]
+set_input_delay -clock clk_ring -max 300 [get_ports rst_ring_n]
+set_input_delay -clock clk_ring -min 0 [get_ports rst_ring_n]
 set_max_delay 909 -ignore_clock_latency -from [get_ports {rst_core_n rst_ring_n}]
 set_false_path -hold -from [get_ports {rst_core_n rst_ring_n}]
 

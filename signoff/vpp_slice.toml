@@ -3,8 +3,8 @@ design = "designs/vpp_slice.json"
 
 [files]
 synth = "build/slice/base/results/asap7/vpp_slice/base/1_2_yosys.v"
-odb = "build/slice/base/results/asap7/vpp_slice/base/6_final.odb"
-gds = "build/slice/base/results/asap7/vpp_slice/base/6_final.gds"
+odb = "build/slice/base/results/asap7/vpp_slice/eco/6_final.odb"
+gds = "build/slice/base/results/asap7/vpp_slice/eco/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -836,7 +836,9 @@ module vpp_tb;
     apply_taken_last = 0;
 
     // packets out
-    if (ring_out_valid) begin
+    // In the first three ring cycles of a ring reset the output is not yet defined, and from the
+    // fourth it must be low (checked above), so packets are only checked out of reset.
+    if (ring_out_valid && rst_ring_n) begin
       if (ring_pending.size() == 0) begin
         fail($sformatf("ring_out packet %h with none in flight", ring_out_data));
       end else begin

@@ -56,12 +56,13 @@ export MIN_CLK_ROUTING_LAYER = M4
 # PLACEMENT
 export PLACE_DENSITY = 0.45
 export TNS_END_PERCENT = 100
-
-# CLOCK TREE AND REPAIR
-export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(TOP_HOOKS)/post_cts.tcl
-export HOLD_SLACK_MARGIN = 15
-export SETUP_SLACK_MARGIN = 0
+export POST_GLOBAL_PLACE_TCL = $(TOP_HOOKS)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(TOP_HOOKS)/post_place.tcl
 
 # REPORTS
 export SKIP_REPORT_METRICS = 1
+
+# LATER STAGES
+# Clock tree and routing settings live apart, so that a change there reruns only those stages.
+include $(dir $(DESIGN_CONFIG))cts.mk
+include $(dir $(DESIGN_CONFIG))route.mk

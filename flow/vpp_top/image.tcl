@@ -1,13 +1,17 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(TOP_STAGE).odb $::env(TOP_STAGE).sdc
 
-# Placement view without the grid, so the spine logic stands out between the slice rows.
+# Placement view without the grid, so the spine logic stands out between the slice rows. A routed
+# stage shows its signal wires too, still without the supply straps.
+set routed [string match {[56]_*} $::env(TOP_STAGE)]
 gui::set_display_controls "*" visible false
 gui::set_display_controls "Layers/*" visible true
 gui::set_display_controls "Instances/*" visible true
 gui::set_display_controls "Instances/Physical/*" visible false
 gui::set_display_controls "Shape Types/*" visible true
-gui::set_display_controls "Shape Types/Routing/*" visible false
+gui::set_display_controls "Shape Types/Routing/*" visible $routed
+gui::set_display_controls "Nets/Power" visible false
+gui::set_display_controls "Nets/Ground" visible false
 gui::set_display_controls "Misc/Instances/Names" visible true
 gui::set_display_controls "Misc/Detailed view" visible true
 

@@ -5,6 +5,8 @@ namespace eval ::top {
   variable edge_margin 0.54   ;# keeps the outer rails and their vias inside the die
   variable track_lcm 0.192    ;# 4 M5 tracks, 3 M7 tracks
   variable strap_spacing_maximum 20.0
+  variable soc_strap_pitch 21.6       ;# the SoC's M8 straps, a VDD and a VSS in each pitch
+  variable soc_strap_offset {VDD 5.4 VSS 16.2}
   variable columns 3
 }
 

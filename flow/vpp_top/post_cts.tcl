@@ -1,8 +1,28 @@
+source $::env(TOP_HOOKS)/layout.tcl
+source $::env(TOP_HOOKS)/summary.tcl
+
 # PORT BUDGETS AFTER THE TREE
 # The budgets count from the mean clock arrival, which exists only once the tree is built, so the
-# constraints are read again before timing repair.
+# constraints are read again before the tree is balanced and timing is repaired.
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 estimate_parasitics -placement
+
+# SLICES AGAINST THE TOP REGISTERS
+source $::env(TOP_HOOKS)/balance.tcl
+detailed_placement
+
+# SCAN CHAINS BY CLOCK LEAF
+source $::env(TOP_HOOKS)/scan_restitch.tcl
+estimate_parasitics -placement
+read_sdc $::env(TOP_SDC)
+
+set report [open $::env(REPORTS_DIR)/top_clock.rpt w]
+puts $report "balance_buffers $::top_balance_added"
+::top_clock_summary $report
+close $report
+
+# REPAIR
 repair_timing_helper
 detailed_placement
+global_connect

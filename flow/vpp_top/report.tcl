@@ -1,10 +1,28 @@
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design $::env(TOP_STAGE).odb $::env(TOP_STAGE).sdc
+source $::env(TOP_HOOKS)/summary.tcl
+set stage $::env(TOP_STAGE)
+load_design $stage.odb $stage.sdc
 
 # The flow leaves the test pins free. The functional mode holds them low.
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
-estimate_parasitics -placement
+
+# PARASITICS
+# The final database has its own extraction. Earlier stages are estimated from placement, with
+# the clock wires on M5 as the tree was built.
+set tree_built [expr {$stage ne "3_place"}]
+if {$tree_built} {
+  set_wire_rc -clock -layer M5
+  set_propagated_clock [all_clocks]
+}
+set spef $::env(RESULTS_DIR)/$stage.spef
+if {[file exists $spef]} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+} else {
+  estimate_parasitics -placement
+}
 
 # CELLS AND AREA
 set block [ord::get_db_block]
@@ -14,7 +32,7 @@ set cell_area 0.0
 set flops 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isBlock] || [string match TAPCELL* [$master getName]]} {
+  if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
     continue
   }
   incr cells
@@ -30,11 +48,9 @@ puts $report "top_cells $cells"
 puts $report "top_sequential_cells $flops"
 puts $report [format "top_cell_area_um2 %.1f" $cell_area]
 
-# SLACK BY CORNER
-foreach corner {slow fast} {
-  puts $report [format "setup_wns_%s_ps %.1f" $corner [expr {1e12 * [sta::worst_slack_scene [sta::find_scene $corner] max]}]]
-  puts $report [format "setup_tns_%s_ps %.1f" $corner [expr {1e12 * [sta::total_negative_slack_scene_cmd [sta::find_scene $corner] max]}]]
-  puts $report [format "hold_wns_%s_ps %.1f" $corner [expr {1e12 * [sta::worst_slack_scene [sta::find_scene $corner] min]}]]
+::top_slack_summary $report
+if {$tree_built} {
+  ::top_clock_summary $report
 }
 
 # WORST PATHS BY UNIT

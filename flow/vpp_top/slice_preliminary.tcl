@@ -15,10 +15,18 @@ foreach vt {L R SL} {
 read_liberty $kit/lib/NLDM/fakeram_256x128.lib
 read_liberty $kit/lib/NLDM/fakeram7_64x256.lib
 
-# PLACED SLICE
+# SLICE
+# Once the slice has a clock tree, its views carry the real insertion delay, which the top's tree
+# is balanced against. The placed slice gives ideal clocks only.
 read_db $::env(SLICE_ODB)
+set tree [expr {[string match *4_cts* $::env(SLICE_ODB)] ? 1 : 0}]
+set ::clock_tree_built $tree
 read_sdc $::env(SLICE_SDC)
 source $kit/setRC.tcl
+if {$tree} {
+  set_wire_rc -clock -layer M5
+  set_propagated_clock [all_clocks]
+}
 estimate_parasitics -placement
 
 # VIEWS

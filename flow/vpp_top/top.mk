@@ -4,8 +4,17 @@ TOP_REPORTS := $(TOP_WORK)/reports/asap7/vpp_top/base
 TOP_LOGS := $(TOP_WORK)/logs/asap7/vpp_top/base
 TOP_STAMPS := $(TOP_WORK)/stamps
 TOP_CONFIG := flow/vpp_top/config.mk
-TOP_HOOK_FILES := $(addprefix flow/vpp_top/,layout.tcl outline.tcl pins.tcl slices.tcl pdn.tcl) \
+
+# HOOKS BY STAGE
+# Each stage hashes the settings and hooks it reads, so a change reruns the flow from that stage.
+TOP_FLOORPLAN_HOOKS := $(addprefix flow/vpp_top/,layout.tcl outline.tcl pins.tcl slices.tcl pdn.tcl) \
   flow/vpp_slice/scan_swap.tcl flow/vpp_slice/geometry.tcl
+TOP_PLACE_HOOKS := $(TOP_FLOORPLAN_HOOKS) flow/vpp_top/scan_stitch.tcl flow/vpp_top/scan_order.tcl \
+  flow/vpp_top/post_place.tcl
+TOP_CTS_HOOKS := flow/vpp_top/cts.mk flow/vpp_top/pre_cts.tcl flow/vpp_top/post_cts.tcl \
+  flow/vpp_top/balance.tcl flow/vpp_top/summary.tcl flow/vpp_top/layout.tcl flow/vpp_top/scan_restitch.tcl \
+  flow/vpp_top/scan_order.tcl
+TOP_GRT_HOOKS := flow/vpp_top/route.mk flow/vpp_top/post_grt.tcl flow/vpp_top/summary.tcl
 TOP_CORES := 4
 
 TOP_RTL_FILES := vpp_sync.sv vpp_reset_sync.sv vpp_top_ring_stop.sv vpp_top_fifo.sv \
@@ -14,10 +23,11 @@ TOP_RTL_FILES := vpp_sync.sv vpp_reset_sync.sv vpp_top_ring_stop.sv vpp_top_fifo
 
 # SLICE ABSTRACT
 # The slice flow's abstract is used once it exists. Before that the top runs on views written from
-# the slice's placed database, and before that on a first cut drawn from the planned outline and
-# the slice's port budgets.
+# the slice's clock tree or placement, and before that on a first cut drawn from the planned
+# outline and the slice's port budgets.
 TOP_FIRST_CUT := $(TOP_WORK)/slice_first_cut
 TOP_PRELIMINARY := $(TOP_WORK)/slice_preliminary
+TOP_PRELIMINARY_ODB := $(firstword $(wildcard $(SLICE_RESULTS)/4_cts.odb) $(SLICE_RESULTS)/3_place.odb)
 ifneq ($(wildcard $(SLICE_ABSTRACT)/vpp_slice.lef),)
 TOP_SLICE_VIEWS := $(SLICE_ABSTRACT)
 TOP_VIEWS_STEP :=
@@ -32,13 +42,17 @@ TOP_SLICE_LEF := $(TOP_SLICE_VIEWS)/vpp_slice.lef
 TOP_SLICE_SLOW_LIB := $(TOP_SLICE_VIEWS)/vpp_slice_slow.lib
 TOP_SLICE_FAST_LIB := $(TOP_SLICE_VIEWS)/vpp_slice_fast.lib
 
+# The slice's layout joins the top's GDS only together with the views written from it.
+TOP_SLICE_GDS := $(if $(filter $(SLICE_ABSTRACT),$(TOP_SLICE_VIEWS)),$(wildcard $(SLICE_ABSTRACT)/vpp_slice.gds))
+
 TOP_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(TOP_CONFIG) FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(TOP_CORES) \
   WORK_HOME=$(TOP_WORK) DONT_USE_CELLS='$(SLICE_DONT_USE)' \
   TOP_SLICE_LEF=$(abspath $(TOP_SLICE_LEF)) TOP_SLICE_SLOW_LIB=$(abspath $(TOP_SLICE_SLOW_LIB)) \
-  TOP_SLICE_FAST_LIB=$(abspath $(TOP_SLICE_FAST_LIB))
+  TOP_SLICE_FAST_LIB=$(abspath $(TOP_SLICE_FAST_LIB)) TOP_SLICE_GDS=$(abspath $(TOP_SLICE_GDS))
 
-.PHONY: top-first-cut top-slice-preliminary top-synth top-floorplan top-place top-report top-image top-early ci-top
+.PHONY: top-first-cut top-slice-preliminary top-synth top-floorplan top-place top-cts top-grt top-route
+.PHONY: top-finish top-gds top-report top-image top-power-sources top-early top-signoff ci-top
 
 top-first-cut:
 	$(STAGE) $(TOP_STAMPS)/first_cut rtl/vpp_slice.sv flow/vpp_top/slice_abstract.py -- \
@@ -48,46 +62,107 @@ top-slice-preliminary:
 	mkdir -p $(TOP_PRELIMINARY)
 	grep -v set_driving_cell constraints/vpp_slice_func.sdc > $(TOP_PRELIMINARY)/vpp_slice_abstract.sdc
 	for corner in slow typical fast; do \
-	  $(STAGE) $(TOP_STAMPS)/preliminary_$$corner $(SLICE_RESULTS)/3_place.odb \
+	  $(STAGE) $(TOP_STAMPS)/preliminary_$$corner $(TOP_PRELIMINARY_ODB) \
 	    $(TOP_PRELIMINARY)/vpp_slice_abstract.sdc flow/vpp_top/slice_preliminary.tcl -- \
 	    env FLOW_HOME=$(FLOW_HOME) SLICE_CORNER=$$corner SLICE_VIEWS=$(TOP_PRELIMINARY) \
-	      SLICE_ODB=$(SLICE_RESULTS)/3_place.odb SLICE_SDC=$(TOP_PRELIMINARY)/vpp_slice_abstract.sdc \
+	      SLICE_ODB=$(TOP_PRELIMINARY_ODB) SLICE_SDC=$(TOP_PRELIMINARY)/vpp_slice_abstract.sdc \
 	      openroad -no_init -exit -threads $(TOP_CORES) flow/vpp_top/slice_preliminary.tcl; \
 	done
 
 # SYNTHESIS
 top-synth: $(TOP_VIEWS_STEP)
-	$(STAGE) $(TOP_STAMPS)/synth $(addprefix rtl/,$(TOP_RTL_FILES)) constraints/vpp_top_func.sdc \
+	$(STAGE) $(TOP_STAMPS)/synth $(addprefix rtl/,$(TOP_RTL_FILES)) \
 	  flow/scripts/synth.tcl $(TOP_CONFIG) $(TOP_SLICE_SLOW_LIB) -- \
-	  $(TOP_ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	  $(TOP_ORFS) do-yosys-canonicalize do-yosys
 	grep -E " cells$$|Chip area" $(TOP_REPORTS)/synth_stat.txt | tail -2
 
 # FLOORPLAN
+# The constraints join the netlist here, so a change to them reruns no synthesis.
 top-floorplan: top-synth
-	$(STAGE) $(TOP_STAMPS)/floorplan $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_synth.sdc \
-	  $(TOP_HOOK_FILES) $(TOP_CONFIG) $(TOP_SLICE_LEF) $(TOP_SLICE_FAST_LIB) -- \
-	  $(TOP_ORFS) do-floorplan
+	cp constraints/vpp_top_func.sdc $(TOP_RESULTS)/1_2_yosys.sdc
+	$(STAGE) $(TOP_STAMPS)/floorplan $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.sdc \
+	  $(TOP_FLOORPLAN_HOOKS) $(TOP_CONFIG) $(TOP_SLICE_LEF) $(TOP_SLICE_FAST_LIB) -- \
+	  $(TOP_ORFS) do-1_synth do-floorplan
 
 # PLACEMENT
 top-place: top-floorplan
-	$(STAGE) $(TOP_STAMPS)/place $(TOP_RESULTS)/2_floorplan.odb $(TOP_HOOK_FILES) $(TOP_CONFIG) -- \
-	  $(TOP_ORFS) do-place do-3_6_place_repair_timing
-	$(MAKE) --no-print-directory top-report
+	$(STAGE) $(TOP_STAMPS)/place $(TOP_RESULTS)/2_floorplan.odb $(TOP_RESULTS)/2_floorplan.sdc \
+	  $(TOP_PLACE_HOOKS) $(TOP_CONFIG) -- \
+	  $(MAKE) --no-print-directory top-run-place
+
+.PHONY: top-run-place top-run-cts top-run-grt top-run-route top-run-finish
+top-run-place:
+	$(TOP_ORFS) do-place
+	$(MAKE) --no-print-directory top-report TOP_STAGE=3_place
+
+# CLOCK TREE
+top-cts: top-place
+	$(STAGE) $(TOP_STAMPS)/cts $(TOP_RESULTS)/3_place.odb $(TOP_CTS_HOOKS) constraints/vpp_top_func.sdc -- \
+	  $(MAKE) --no-print-directory top-run-cts
+
+top-run-cts:
+	$(TOP_ORFS) do-cts
+	$(MAKE) --no-print-directory top-report TOP_STAGE=4_cts
+
+# GLOBAL ROUTE
+# Judged on its own report before detailed routing starts.
+top-grt: top-cts
+	$(STAGE) $(TOP_STAMPS)/grt $(TOP_RESULTS)/4_cts.odb $(TOP_GRT_HOOKS) -- \
+	  $(MAKE) --no-print-directory top-run-grt
+
+top-run-grt:
+	$(TOP_ORFS) do-5_1_grt
+	cat $(TOP_REPORTS)/top_5_1_grt.rpt
+
+# DETAILED ROUTE
+top-route: top-grt
+	$(STAGE) $(TOP_STAMPS)/route $(TOP_RESULTS)/5_1_grt.odb flow/vpp_top/route.mk -- \
+	  $(MAKE) --no-print-directory top-run-route
+
+top-run-route:
+	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# FILL, EXTRACTION AND GDS
+top-finish: top-route
+	$(STAGE) $(TOP_STAMPS)/finish $(TOP_RESULTS)/5_route.odb flow/vpp_top/route.mk $(TOP_SLICE_GDS) -- \
+	  $(MAKE) --no-print-directory top-run-finish
+
+top-run-finish:
+	$(TOP_ORFS) do-finish do-gds
+	$(MAKE) --no-print-directory top-report TOP_STAGE=6_final
+
+top-gds: top-finish
 
 top-report:
-	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/vpp_top/report.tcl RUN_LOG_NAME_STEM=top_3_place \
-	  TOP_STAGE=3_place
-	cat $(TOP_REPORTS)/top_3_place.rpt
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/vpp_top/report.tcl RUN_LOG_NAME_STEM=top_$(TOP_STAGE) \
+	  TOP_STAGE=$(TOP_STAGE)
+	cat $(TOP_REPORTS)/top_$(TOP_STAGE).rpt
 
-TOP_IMAGE_STAGE ?= 3_place
+TOP_STAGE ?= 3_place
+TOP_IMAGE_STAGE ?= 6_final
 
 top-image:
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/vpp_top/image.tcl RUN_LOG_NAME_STEM=top_image \
 	  OPENROAD_CMD="env QT_QPA_PLATFORM=offscreen openroad -no_init -exit -gui -threads $(TOP_CORES)" \
-	  TOP_STAGE=$(TOP_IMAGE_STAGE) TOP_IMAGE=$(abspath $(TOP_WORK))/vpp_top_place.png
+	  TOP_STAGE=$(TOP_IMAGE_STAGE) TOP_IMAGE=$(abspath $(TOP_WORK))/vpp_top_$(TOP_IMAGE_STAGE).png
+
+# SUPPLY SOURCES
+# The crossings of the SoC's M8 straps with the top's M7 straps, for the sign-off drop run.
+top-power-sources:
+	TOP_ODB=$(TOP_RESULTS)/2_floorplan.odb TOP_SOURCES=$(TOP_REPORTS)/top_power_sources.toml \
+	  openroad -no_init -exit -threads 1 flow/scripts/top_power_sources.tcl
 
 # EARLY SIGN-OFF
 top-early:
 	signoff run signoff/vpp_top.toml -j $(TOP_CORES) --early $(TOP_RESULTS)/3_place.odb --out $(TOP_WORK)/early
+
+# LAYOUT SIGN-OFF
+# Decks are left out until the rest passes, because they take most of a top run.
+TOP_SIGNOFF_CHECKS := placement,macros,grid,routing,antenna,slack,clocks,electrical,sdc,constrained
+
+top-signoff: top-finish
+	signoff run signoff/vpp_top.toml -D slice_views=$(TOP_SLICE_VIEWS) -D results=$(TOP_RESULTS) \
+	  --only $(TOP_SIGNOFF_CHECKS) \
+	  --out $(TOP_WORK)/signoff_trial -j $(TOP_CORES)
 
 ci-top: top-place top-early

@@ -1,0 +1,8 @@
+# CLOCK TREE
+export PRE_CTS_TCL = $(TOP_HOOKS)/pre_cts.tcl
+export POST_CTS_TCL = $(TOP_HOOKS)/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# REPAIR AFTER THE TREE
+export HOLD_SLACK_MARGIN = 15
+export SETUP_SLACK_MARGIN = 0
