@@ -108,7 +108,7 @@ The SoC's M8 straps run east to west across them, and every crossing is a via st
 
 The unit's static IR drop of 3% per rail is shared as 1.0% inside a slice and 2.0% at the top, and both are to be computed with the sources at these crossings (planned, not yet set in the sign-off configurations).
 The drop above M8 belongs to the SoC.
-The SoC's M8 straps must therefore cross the unit's M7 straps at the pitch that the unit's IR run assumed (planned, to be given from the top's power grid script), or closer.
+The SoC's M8 straps must therefore cross the unit's M7 straps at the pitch that the unit's IR run assumed, or closer: a VDD and a VSS strap every 21.6 um, VDD at y = 5.4 + 21.6k um and VSS at y = 16.2 + 21.6k um from the unit's south edge.
 
 The unit uses M1 to M7 for routing, and the slices inside it use M1 to M6.
 M8 and above are free over the whole block apart from the supply straps.

@@ -413,8 +413,10 @@ It grows the die at 1.2:1 until the utilization is 51%, and each channel is a qu
 
 The first synthesis at four lanes (run record "Slice size and the choice of LANES") gives 53,483 cells and 6,871 um2 without the macros, 2.4 times the estimate.
 The first floorplan of that netlist (``make slice-floorplan``, report ``slice_outline.rpt``) counts 7,357 um2 with the scan flops and 156 um2 of taps.
-Its figures are below.
+Synthesis then moved to Booth multipliers and adder trees, which met the clock at placement (run record "Slice from synthesis to GDS").
+That netlist has 59,346 cells, and its floorplan counts 7,908 um2 of cells and 159 um2 of taps.
 The outline grows as planned, and the macro row does not bind.
+The outline of the last column is the one frozen with the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -422,21 +424,27 @@ The outline grows as planned, and the macro row does not bind.
    * - figure
      - first cut (derived)
      - first floorplan
+     - Booth netlist (frozen)
    * - die (um)
      - 176 x 147
      - 190.0 x 158.5
+     - 193.482 x 161.460
    * - core (um)
      - 173.9 x 145.0
      - 187.9 x 156.3
+     - 191.322 x 159.300
    * - channel (um)
+     - 10
      - 10
      - 10
    * - area in rows (um2)
      - 11,470
      - 14,738
+     - 15,846
    * - utilization
      - 51%
      - 51.0%
+     - 50.9%
 
 The final revision's 8% more logic would put 7,950 um2 of cells into the same 14,738 um2, which is 55% (derived).
 The outline is frozen at RTL freeze, and the top's die follows from it.
@@ -454,6 +462,7 @@ Top outline
 - Die height is 2 x 147 + 40 = 334 um, with a spine of 40 um as the first cut, rounded to a pair of cell rows.
 - Both grow with the slice outline that the first synthesis fixes.
   The top's floorplan on the first slice floorplan (``make top-floorplan``, report ``top_outline.rpt``) has a die of 591.4 x 357.2 um, channels of 10.61 um and a spine of 40.23 um.
+  On the frozen slice outline of 193.482 x 161.460 um the die is 603.234 x 364.500 um (219,879 um2), with channels of 11.38 um, a spine of 40.5 um and M7 straps every 18.624 um, eleven to a slice pitch.
 
 Spine height.
 The busiest cross-section of the spine lies between the centre and east columns.
@@ -521,6 +530,9 @@ Cells, threshold voltages and layers
    * - cells, first synthesis
      - 53,483 each
      - in the run table
+   * - cells, frozen RTL
+     - 59,346 each
+     - 49,618
    * - SLVT share of cells
      - 28% at most
      - 28% at most

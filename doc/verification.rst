@@ -226,7 +226,11 @@ Surviving mutants
    * - softmax reciprocal ``quintuple[2]`` stuck at 1 (seed 2), weighted-sum tree bit stuck at 0 (seed 3)
      - Caught by ``test=edges``. Its three-view voxels have exponent sums at which a wrong multiple 5S changes 2^26 // S. In its six-view voxels every view has a product e * RS whose weight drops by one when that partial-product bit is lost.
 
-Not yet run: the gate-level runs on the synthesized and final netlists, and therefore the power figures from the workload.
+The slice's full sign-off run (run record "Slice from synthesis to GDS") ran the gate-level runs on the slice's synthesized and final netlists inside the top's RTL.
+Every run from a random start failed at core cycle 18, when the bench took a packet on ``ring_out`` in the third ring cycle of the ring reset.
+The interface leaves ``ring_out_valid`` undefined until the fourth ring cycle of a ring reset, so the fault was the bench's, and it now checks ring packets only out of reset.
+The gate-level runs have not been repeated since.
+The power figure of that run (81.1 mW a slice at TT on ``test=workload``) rests on the SRAMs' typical-only views and is an estimate.
 The four-state reset run first failed on the RTL of commit 7b28af5: ``voxel_ready`` was unknown from core cycle 12 and ``feat_ready`` from cycle 14 to cycle 21.
 At power-up the core reset ends before the ring reset has reached ``CONTROL``, and ``map_load`` passed its unknown value through the core's synchronizer.
 The ring reset pin is now synchronized into the core and holds ``map_load`` clear there, and the run passes.

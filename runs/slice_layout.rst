@@ -1,0 +1,148 @@
+Slice from synthesis to GDS
+===========================
+
+This is the first pass of ``vpp_slice`` through the whole flow, from the RTL of commit 7b28af5 with the flow of commit 1fa106b (``make slice-abstract``, eight threads).
+Timing figures before sign-off come from the flow's own estimates with the SRAMs' typical-only views, so they are estimates.
+
+Synthesis
+---------
+
+The slice's worst placed paths ran through the partial products of ``u_matrix_mac`` and the tap products of the sampler lanes, about 30 logic levels of ripple adders.
+Yosys's ``-booth`` and ``-arith_tree`` options map the multipliers to Booth-encoded trees and the adder chains to carry-save trees.
+We compared the two netlists with ideal clocks and no wires at SS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - synthesis
+     - cells
+     - area with macros (um2)
+     - slowest path (ps)
+   * - ``-noabc`` (before)
+     - 53,492
+     - 19,397
+     - 885 (``tap_product``)
+   * - ``-noabc -booth -arith_tree``
+     - 59,355
+     - 19,948
+     - 756 (``product_high`` of the image coordinate)
+
+The outline follows the netlist at 51%, so it grew from 190.0 x 158.5 um to 193.5 x 161.5 um.
+
+Placement
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - before (run of ``slice_place.rst``)
+     - after
+   * - setup WNS at SS (ps)
+     - -37.5
+     - +8.1
+   * - setup TNS at SS (ns)
+     - -0.89
+     - 0.0
+   * - hold WNS before the tree (ps)
+     - -11.0
+     - -9.5
+   * - utilization after placement
+     - 55.7%
+     - 52.3%
+
+Clock tree
+----------
+
+A trial tree on the old placement had put the nine SRAMs on a macro tree of their own with delay buffers.
+The clock stage now takes the SRAMs' clock pins off the net before the tree is built and puts each on the nearest leaf of the register tree afterwards (35 to 83 um away).
+The platform's clock wire estimate of 51 ohm/um is replaced by M5's 19 ohm/um, since the tree is routed on M4 to M6.
+
+We tried two changes against the same placed database, each a tree alone without repair, and read the clock arrival at the 6,378 ``clk_core`` scan flops at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree
+     - earliest (ps)
+     - 5th percentile
+     - median
+     - 95th percentile
+     - latest
+     - WNS (ps)
+   * - stock options
+     - 349
+     - 372
+     - 394
+     - 409
+     - 428
+     - -45
+   * - each clock gate cloned for every 16 registers
+     - 337
+     - 370
+     - 396
+     - 411
+     - 425
+     - -488
+   * - ``-balance_levels``
+     - same tree as the stock options
+     -
+     -
+     -
+     -
+     -
+
+Cloning the gates did not narrow the arrivals and left 329 gate enables unbuffered, and ``-balance_levels`` built an identical tree, so the flow keeps the stock options.
+The skew that the trial tree reported (293 ps) had counted the clock gates' own clock pins, which sit one level up.
+After the tree and its repair the flow read -13.5 ps of setup at SS and -15.8 ps of hold at FF, with the hold misses on scan inputs between neighbouring chain flops.
+
+Routing
+-------
+
+Global routing had no overflow (M2 42%, M3 34%, M4 25%, M6 18% used) and its repair left setup at -19.9 ps with 11 endpoints failing and hold clean after 759 hold buffers.
+Detailed routing took one hour on eight threads and 22 GB, and ended with no violation (21,090 after the first pass, 3,098 after the second).
+Fill, extraction and the GDS followed.
+
+Sign-off of the routed slice
+----------------------------
+
+``signoff run signoff/vpp_slice.toml --record`` on the database of commit b7a675d took 31 minutes and ended in SIGNOFF FAIL, with 23 checks passing.
+Figures at SS rest on the SRAMs' typical-only views, so they are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - setup WNS, func, SS
+     - -29.7 ps (``bcast_x[4]`` into ``u_matrix_mac``), 30 endpoints, -0.30 ns in all
+   * - hold WNS, func, FF
+     - +6.1 ps
+   * - hold WNS, shift
+     - -45.8 ps at SS, -31.0 ps at FF (``rst_core_n`` into the first stage of its synchronizer)
+   * - clock latency and skew, ``clk_core`` at SS
+     - 342 ps mean, 76 ps of skew; port registers within 24 ps of the mean
+   * - clock pin slew at TT
+     - 80.2 ps on 18 pins (limit 60)
+   * - slew
+     - 73 pins over at SS, worst 875 ps on the clock gates' ``SE`` pins (limit 320)
+   * - port buffers
+     - ``scan_out[1]`` to ``scan_out[7]`` driven straight from a flop
+   * - static IR drop
+     - 0.77% on VDD, 0.74% on VSS (limit 1.0%), fed at the top's M7 crossings only
+   * - power on the workload at TT
+     - 81.1 mW, 58.1 mW of it in the SRAMs (estimate)
+   * - DRC and LVS
+     - 0 violations, LVS clean
+   * - utilization, placed cells
+     - 72.8% of the core with fill and taps, 72,701 placed cells, 59,346 after synthesis
+   * - mutants, coverage
+     - 96.7% and 90%, lines 100% and branches 99.3% (through the top's bench)
+
+The gate-level runs failed from every random start: the bench took a packet on ``ring_out`` in the third ring cycle of the ring reset, where the interface leaves the output undefined.
+The bench now checks ring packets only out of reset.
+
+The clock gates' test enables were never buffered because the flow holds ``test_mode`` by case analysis, and the scan outputs have no port buffer because the chains are stitched after the flow buffers the ports.
+The ECO stage (``make slice-eco``) repairs these on the routed database, with ``test_mode`` released for slew repair, and adds hold buffers in the shift mode.
+The next full build should leave ``test_mode`` free in the flow, as it does ``scan_en``, and buffer the scan outputs when the chains are stitched.
+The clock pin slew comes from a branch net of the gated tree that drives eight sinks over 43 x 40 um, which the ECO does not repair.
