@@ -137,3 +137,103 @@ Figures at SS rest on the SRAMs' typical-only views and, at the top, on slice vi
      - not run
      - 190.0 x 158.5 um slice
      - this table; 45.8 minutes in all, exit 0
+   * - slice synthesis, Booth multipliers and adder trees
+     - 1fa106b
+     - synthesis
+     - slowest path 756 ps with ideal clocks and no wires (885 before)
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - 59,355 cells
+     - slice_layout.rst
+   * - slice placement on the Booth netlist
+     - 1fa106b
+     - placement
+     - +8.1
+     - 0.0
+     - -9.5 (before the tree)
+     - not run
+     - not run
+     - 193.5 x 161.5 um, 52.3%
+     - slice_layout.rst
+   * - slice clock tree trials: stock, gates cloned for 16 registers, ``-balance_levels``
+     - working tree of 1fa106b
+     - clock tree, no repair
+     - -45 / -488 / as stock
+     - not read
+     - not read
+     - not run
+     - not run
+     - clk_core flops 349 to 428 ps at SS (stock)
+     - slice_layout.rst
+   * - slice clock tree with repair
+     - 1fa106b
+     - clock tree
+     - -13.5
+     - -0.18
+     - -15.8 (FF)
+     - not run
+     - not run
+     - 193.5 x 161.5 um
+     - slice_layout.rst
+   * - slice routing
+     - b7a675d
+     - GDS
+     - -19.9 (at global route)
+     - -0.07 (at global route)
+     - 0 at global route, margin 15 ps
+     - 0
+     - 0 router violations
+     - 193.5 x 161.5 um
+     - slice_layout.rst
+   * - slice sign-off, ``--record``
+     - b7a675d
+     - sign-off (SIGNOFF FAIL, 23 checks pass)
+     - -29.7
+     - -0.30
+     - +6.1 (func FF), -45.8 (shift SS)
+     - 0
+     - 0 DRC, LVS clean
+     - 31,240 um2, 72.8% of the core
+     - slice_layout.rst, signoff.csv
+   * - slice ECO, first route
+     - be2db8e
+     - ECO route stopped on DRT-1231
+     - +5.0 (estimate after repair)
+     - not read
+     - +5.0 margin met in both modes
+     - not run
+     - route not finished
+     - 1,880 nets changed
+     - slice_layout.rst
+   * - top on trial slice views
+     - be2db8e
+     - detailed route, stopped
+     - -34.5 (at global route)
+     - -0.45
+     - -29.2 (FF)
+     - 0
+     - 19,917 after the first pass
+     - 591.4 x 358.3 um
+     - top_layout.rst
+   * - top on the routed slice's views
+     - be2db8e
+     - global route
+     - -45.7
+     - -0.82
+     - -31.3 (FF)
+     - 0
+     - detailed route running
+     - 603.2 x 364.5 um, 52,157 cells placed
+     - top_layout.rst
+   * - CI, clean clone with an empty HOME
+     - be2db8e
+     - slice placement, early sign-off of both levels
+     - +8.1 (slice)
+     - 0.0 (slice)
+     - -9.5 (slice, before the tree)
+     - not run
+     - not run
+     - 193.5 x 161.5 um slice
+     - this table; 57.5 minutes at low priority beside two routing runs, exit 0
