@@ -219,12 +219,12 @@ Figures at SS rest on the SRAMs' typical-only views and, at the top, on slice vi
      - top_layout.rst
    * - top on the routed slice's views
      - be2db8e
-     - global route
-     - -45.7
+     - detailed route, stopped in the second pass
+     - -45.7 (at global route)
      - -0.82
      - -31.3 (FF)
      - 0
-     - detailed route running
+     - 21,311 after the first pass, 10,101 at 60% of the second (63 minutes, ten threads)
      - 603.2 x 364.5 um, 52,157 cells placed
      - top_layout.rst
    * - CI, clean clone with an empty HOME

@@ -128,4 +128,5 @@ The hold misses at global route are the voxel inputs into ``u_ingress.voxel_entr
 Global routing's hold repair added 1,975 buffers and stopped at -31.3 ps (RSZ-0064).
 
 The detailed route of the trial series left 19,917 violations after its first pass, mostly on M2 (end-of-line keep-out 5,286, shorts 2,097), and was stopped when its second pass was heading for 90 minutes on four threads.
-The routed-view series was detailed-routed on ten threads; its outcome is in ``runs/README.rst``.
+The routed-view series was detailed-routed on ten threads and stopped in its second pass after 63 minutes, with 21,311 violations after the first pass and 10,101 at 60% of the second, so the top has no routed database, GDS or full sign-off run yet.
+The top's routing is the next work: less M2 demand in the spine (a global-route adjustment on M2 and M3, judged at global route) and a hold margin that leaves fewer buffers for the router.

@@ -52,7 +52,7 @@ Every figure that rests on the SRAMs' typical-only views, or at the top on the s
 |---|---|---|---|
 | core clock, slice | 0.909 ns at SS, setup slack 0 or better | -29.7 ps (30 endpoints, port paths into `u_matrix_mac`) | slice sign-off, b7a675d |
 | hold, slice | 0 or better in every mode at SS and FF | func +6.1 ps at FF; shift -45.8 ps (`rst_core_n` into its synchronizer) | slice sign-off, b7a675d |
-| core clock, top | as for the slice | -45.7 ps at global route, detailed route running | top flow on the routed slice's views, be2db8e |
+| core clock, top | as for the slice | -45.7 ps at global route; detailed route stopped in its second pass | top flow on the routed slice's views, be2db8e |
 | port registers, slice | within 30 ps (45 ps at 0.909 ns) of the mean clock arrival | 24 ps | slice sign-off, b7a675d |
 | clock pin slew | 60 ps at TT | 80.2 ps on 18 slice pins | slice sign-off, b7a675d |
 | throughput | 4.0 core cycles a voxel at most | 4.0 | bench `test=workload` |
