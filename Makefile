@@ -27,7 +27,7 @@ SLICE_PLACE_CONFIG := $(SLICE_CONFIG) flow/vpp_slice/place.mk
 SLICE_LAYOUT_CONFIG := $(SLICE_PLACE_CONFIG) flow/vpp_slice/layout.mk
 SLICE_FLOORPLAN_HOOKS := $(addprefix flow/vpp_slice/,geometry.tcl outline.tcl macros.tcl pdn.tcl pins.tcl scan_swap.tcl)
 SLICE_PLACE_HOOKS := $(addprefix flow/vpp_slice/,scan_stitch.tcl post_place.tcl)
-SLICE_CTS_HOOKS := $(addprefix flow/vpp_slice/,pre_cts.tcl sram_clock.tcl post_cts.tcl)
+SLICE_CTS_HOOKS := $(addprefix flow/vpp_slice/,pre_cts.tcl sram_clock.tcl clock_slew.tcl post_cts.tcl)
 
 # The platform sets DONT_USE_CELLS itself, so it is given on the command line.
 # DFFHQx4 has no scan twin.
@@ -97,7 +97,8 @@ slice-place-check:
 
 # SLICE CLOCK TREE, ROUTING AND FINISH
 slice-cts: slice-place
-	$(STAGE) $(SLICE_STAMPS)/cts $(SLICE_RESULTS)/3_place.odb $(SLICE_CTS_HOOKS) $(SLICE_LAYOUT_CONFIG) -- \
+	$(STAGE) $(SLICE_STAMPS)/cts $(SLICE_RESULTS)/3_place.odb $(SLICE_CTS_HOOKS) $(SLICE_LAYOUT_CONFIG) \
+	  $(SLICE_SOURCE)/constraints/vpp_slice_func.sdc -- \
 	  $(SLICE_ORFS) do-cts
 
 slice-route: slice-cts
@@ -118,7 +119,8 @@ SLICE_ECO_RUN := env ECO_SPEF=$(SLICE_RESULTS)/6_final.spef ECO_SIGNATURES=$(SLI
 slice-eco: slice-finish
 	mkdir -p $(SLICE_ECO)
 	$(STAGE) $(SLICE_STAMPS)/eco_func $(SLICE_RESULTS)/6_final.odb $(SLICE_RESULTS)/6_final.spef \
-	  flow/vpp_slice/eco_repair.tcl $(SLICE_SOURCE)/constraints/vpp_slice_func.sdc -- \
+	  flow/vpp_slice/eco_repair.tcl flow/vpp_slice/clock_slew.tcl flow/vpp_slice/clock_split.tcl \
+	  $(SLICE_SOURCE)/constraints/vpp_slice_func.sdc -- \
 	  $(SLICE_ECO_RUN) ECO_MODE=func ECO_INPUT=$(SLICE_RESULTS)/6_final.odb \
 	    ECO_SDC=$(SLICE_SOURCE)/constraints/vpp_slice_func.sdc ECO_OUTPUT=$(SLICE_ECO)/eco_func.odb \
 	    $(SLICE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/vpp_slice/eco_repair.tcl RUN_LOG_NAME_STEM=eco_func

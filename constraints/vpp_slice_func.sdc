@@ -19,8 +19,15 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_64x256]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_64x256]
 
 # MODE
-# Functional mode holds test_mode low.
-set_case_analysis 0 [get_ports test_mode]
+# Functional mode holds test_mode low. The flow leaves it free so that
+# repair_design buffers its fan-out to every clock gate's SE pin; it is a static
+# pin held by case analysis in both sign-off modes, so the flow times no path
+# from it.
+if {![info exists ::env(SLICE_TEST_MODE_FREE)]} {
+  set_case_analysis 0 [get_ports test_mode]
+} else {
+  set_false_path -from [get_ports test_mode]
+}
 # Functional mode holds scan_en low. The flow leaves it free so that the shift
 # paths into SI get hold repair, and drops setup from scan_en there because the
 # shift mode times it against the 10 ns tester clock.

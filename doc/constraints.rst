@@ -51,9 +51,10 @@ Mode settings
 
 In shift, ``test_mode`` opens every clock gate through its test enable and hands each reset to its pin.
 
-The flow reads the functional file with ``SLICE_SCAN_EN_FREE`` set.
+The flow reads the functional file with ``SLICE_SCAN_EN_FREE`` and ``SLICE_TEST_MODE_FREE`` set.
 It then leaves ``scan_en`` free, so that the shift paths into the scan inputs get hold repair, and drops setup from ``scan_en`` because the shift mode times that fan-out against the 10 ns tester clock.
-Sign-off never sets the variable.
+With ``SLICE_TEST_MODE_FREE`` set it leaves ``test_mode`` free as well, with no timed path from it, so that repair_design buffers its fan-out to the test enable of every clock gate; ``test_mode`` is static in both modes, held by case analysis, so no path from it is timed at sign-off either.
+Sign-off never sets either variable.
 
 Port budgets
 ------------

@@ -11,8 +11,9 @@ set failures {}
 
 # CONSTRAINTS AS SIGNED OFF
 # Every warning that reading the SDC gives (an object not found above all) fails.
-# The flow's own reading leaves scan_en free, which signoff does not.
+# The flow's own reading leaves scan_en and test_mode free, which signoff does not.
 unset -nocomplain ::env(SLICE_SCAN_EN_FREE)
+unset -nocomplain ::env(SLICE_TEST_MODE_FREE)
 sta::redirect_file_begin $out/${mode}_sdc.log
 read_sdc $::env(CHECK_SDC)
 sta::redirect_file_end

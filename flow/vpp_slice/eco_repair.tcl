@@ -57,11 +57,25 @@ if {$mode eq "func"} {
   }
 
   # TEST MODE FAN-OUT
-  # The flow held test_mode at 0, so its net to every clock gate's SE pin was
-  # never buffered. It is released here for slew repair.
-  unset_case_analysis [get_ports test_mode]
+  # A flow that held test_mode at 0 never buffered its net to every clock
+  # gate's SE pin, so it is released here for slew repair.
+  # The flow leaves it free from the placement on (SLICE_TEST_MODE_FREE), and
+  # then this repair finds the fan-out already buffered.
+  if {![info exists ::env(SLICE_TEST_MODE_FREE)]} {
+    unset_case_analysis [get_ports test_mode]
+  }
   repair_design -slew_margin 10
-  set_case_analysis 0 [get_ports test_mode]
+  if {![info exists ::env(SLICE_TEST_MODE_FREE)]} {
+    set_case_analysis 0 [get_ports test_mode]
+  }
+
+  # CLOCK PIN SLEW
+  # Sign-off holds clock pins to 60 ps at TT. The bound here is the same
+  # 60 ps at SS on the routed wires, which leaves room for the new nets that
+  # the SPEF does not hold yet.
+  source $::env(SLICE_HOOKS)/clock_slew.tcl
+  source $::env(SLICE_HOOKS)/clock_split.tcl
+  ::clock_split 60 BUFx12f_ASAP7_75t_L
 
   repair_timing -setup -setup_margin 5 -repair_tns 100
   repair_timing -hold -hold_margin 5

@@ -1,6 +1,9 @@
 # CLOCK TREE AND REPAIR
 export PRE_CTS_TCL = $(SLICE_HOOKS)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
+# Clock pin slew bound at the slow corner before routing (ps), under sign-off's
+# 60 ps at TT; the flow loads no TT view, and SS slews lie above TT's.
+export SLICE_CLOCK_SLEW = 65
 export POST_CTS_TCL = $(SLICE_HOOKS)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 0

@@ -1,3 +1,9 @@
+# CONSTRAINTS IN THE FLOW
+# The flow reads the functional SDC with scan_en and test_mode free, so that the
+# shift paths get hold repair and the test_mode fan-out gets slew repair; the
+# constraints join at the floorplan, so these rerun no synthesis.
+export SLICE_TEST_MODE_FREE = 1
+
 # FLOORPLAN
 export SLICE_UTILIZATION = 0.51
 export SLICE_ASPECT = 1.2

@@ -5,6 +5,8 @@ source $::env(SLICE_HOOKS)/sram_clock.tcl
 # tree is built, so the constraints are read again before timing repair.
 set ::clock_tree_built 1
 read_sdc $::env(SLICE_SDC)
+source $::env(SLICE_HOOKS)/clock_slew.tcl
+::clock_slew_repair $::env(SLICE_CLOCK_SLEW)
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement

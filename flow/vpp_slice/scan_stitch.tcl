@@ -115,4 +115,31 @@ foreach order $chains {
   incr chain
 }
 close $report
+
+# SCAN OUTPUT BUFFERS
+# The flow buffered the ports before this stitch, so each scan output would come
+# straight from its last flop: it gets its port buffer here, in the core beside
+# its pin, and the detailed placement legalizes it.
+set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+set core [$block getCoreArea]
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {![string match "scan_out*" $name]} {
+    continue
+  }
+  lassign [$bterm getFirstPinLocation] found x y
+  set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$buffer_master getWidth])}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$buffer_master getHeight])}]
+  set stem [string map {[ _ ] {}} $name]
+  set buffer [odb::dbInst_create $block $buffer_master ${stem}_port_buffer]
+  set port_net [odb::dbNet_create $block ${stem}_port]
+  set chain_net [$bterm getNet]
+  $bterm disconnect
+  $bterm connect $port_net
+  [$buffer findITerm A] connect $chain_net
+  [$buffer findITerm Y] connect $port_net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+global_connect
 puts "Scan stitch: [llength $core_flops] core and [llength $ring_flops] ring flops on 8 chains"
