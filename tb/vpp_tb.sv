@@ -494,11 +494,15 @@ module vpp_tb;
     end
 
     // ready rules
-    if (voxel_ready && feat_ready) begin
-      fail("voxel_ready and feat_ready high together");
-    end
-    if (feat_ready && pending.size() != 0) begin
-      fail($sformatf("feat_ready high with %0d voxels not yet fused", pending.size()));
+    // The interface leaves voxel_ready and feat_ready undefined in the first
+    // core cycles of a core reset, and low from the fourth, as checked above.
+    if (core_low_edges == 0 || core_low_edges > 4) begin
+      if (voxel_ready && feat_ready) begin
+        fail("voxel_ready and feat_ready high together");
+      end
+      if (feat_ready && pending.size() != 0) begin
+        fail($sformatf("feat_ready high with %0d voxels not yet fused", pending.size()));
+      end
     end
 
     // fused output
