@@ -237,3 +237,83 @@ Figures at SS rest on the SRAMs' typical-only views and, at the top, on slice vi
      - not run
      - 193.5 x 161.5 um slice
      - this table; 57.5 minutes at low priority beside two routing runs, exit 0
+   * - slice rebuilt on a new machine, placement
+     - 0979b75
+     - placement
+     - +15.0
+     - 0.0
+     - not read (before the tree)
+     - not run
+     - not run
+     - 193.5 x 161.5 um, 52.5% placed
+     - slice_layout.rst
+   * - slice rebuilt, clock tree and global route
+     - 0979b75
+     - global route
+     - -16.9 (-7.1 after the tree)
+     - -0.15
+     - +15.0 margin met (2,449 buffers at the tree, 803 at global route)
+     - 0
+     - not run
+     - 193.5 x 161.5 um
+     - slice_layout.rst
+   * - slice rebuilt, detailed route
+     - 0979b75
+     - GDS
+     - not read
+     - not read
+     - not read
+     - 0
+     - 0 router violations (21,687 after the first pass; 46 minutes, eight threads, 23 GB)
+     - 193.5 x 161.5 um
+     - slice_layout.rst
+   * - slice ECO: clock split, setup and hold repair, route
+     - 0979b75
+     - GDS and views
+     - +5.1 (ECO estimate)
+     - 0.0 (ECO estimate)
+     - +5.6 func, +9.3 shift (ECO estimate)
+     - 0
+     - 0 router violations (16,332 after the first pass; 1,773 nets changed, 14,063 around them)
+     - 15 clock buffers, 70 cells resized, 9 hold buffers
+     - slice_layout.rst
+   * - slice sign-off of the ECO database, ``--record``
+     - 0979b75
+     - sign-off (SIGNOFF OPEN, 23 checks pass)
+     - -83.7
+     - -0.69
+     - -22.9 (func FF)
+     - 0
+     - 0 DRC, LVS clean
+     - 31,240 um2, 73.2% of the core
+     - slice_layout.rst, signoff.csv
+   * - slice gate-level runs again, ``--only gatesim``
+     - f7709b0
+     - gatesim
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - 24 of 24 runs pass
+     - slice_layout.rst
+   * - top on preliminary views from the rebuilt slice's clock tree
+     - 0979b75
+     - GDS
+     - -9.7 (at global route)
+     - -0.03 (at global route)
+     - -28.9 (FF, at global route)
+     - 0
+     - 0 router violations (20,694 after the first pass; seven threads, 12 GB)
+     - 603.2 x 364.5 um, 62,578 cells placed
+     - top_layout.rst
+   * - top sign-off on the routed slice's views, ``--record``
+     - 0979b75
+     - sign-off (SIGNOFF FAIL, 20 checks pass)
+     - -74.4
+     - -1.52
+     - -23.6 (FF)
+     - 0
+     - 0 DRC; LVS 1 short
+     - 219,879 um2
+     - top_layout.rst, signoff.csv

@@ -146,3 +146,78 @@ The clock gates' test enables were never buffered because the flow holds ``test_
 The ECO stage (``make slice-eco``) repairs these on the routed database, with ``test_mode`` released for slew repair, and adds hold buffers in the shift mode.
 The next full build should leave ``test_mode`` free in the flow, as it does ``scan_en``, and buffer the scan outputs when the chains are stitched.
 The clock pin slew comes from a branch net of the gated tree that drives eight sinks over 43 x 40 um, which the ECO does not repair.
+
+Rebuild on a new machine, with the flow of 0979b75
+--------------------------------------------------
+
+The machine that held the first build was replaced, so every result was built again from the committed files (``make slice-abstract``, eight threads).
+The flow now leaves ``test_mode`` free, buffers each scan output at the stitch, and upsizes a clock driver whose clock pins are over 65 ps at SS after the tree; the ECO splits clock nets over 60 ps at SS.
+Figures before sign-off are the flow's own estimates, with the SRAMs' typical-only views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup WNS at SS
+     - hold
+     - notes
+   * - placement
+     - +15.0 ps
+     - not timed before the tree
+     - 52.5% of the core, chains of 911 and 277 flops with their port buffers (``check_floorplan.py`` passes)
+   * - clock tree and repair
+     - -7.1 ps
+     - 15 ps margin met with 2,449 hold buffers
+     - one net over 65 ps at SS, already driven by a BUFx24
+   * - global route and repair
+     - -16.9 ps, 7 endpoints, -0.15 ns
+     - margin met with 803 more hold buffers
+     - no overflow (M2 43%, M3 35%, M4 26%, M6 19%)
+   * - detailed route
+     - not read
+     - not read
+     - 0 violations after six passes (21,687, 3,152, 2,603, 114, 1, 0); 46 minutes, 23 GB
+   * - ECO
+     - +5.1 ps (ECO estimate)
+     - +5.6 ps func, +9.3 ps shift (ECO estimate)
+     - 15 clock buffers in 15 nets, 70 cells resized, 9 hold buffers; 1,773 nets changed and 14,063 around the 1,073 moved cells routed again, 0 violations after five passes
+
+The ECO's clock split took the SRAMs' leaf nets (74 to 157 ps at SS on the routed wires) and six register branches (60 to 89 ps) behind new buffers halfway to their pins.
+
+Sign-off of the ECO database
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+``signoff run signoff/vpp_slice.toml -j 8 --record`` on the ECO database of commit 0979b75 ended in SIGNOFF OPEN: 23 checks pass, and gatesim, slack, clocks and electrical are open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - setup WNS, func, SS
+     - -83.7 ps, 25 endpoints, -0.69 ns in all: ``write_data`` of one feature bank into another bank's SRAM ``wd_in``, through five BUFx2 hold buffers that each drive 27 to 33 fF (220 to 280 ps slews)
+   * - hold WNS
+     - -22.9 ps at FF, -12.2 ps at TT, on scan-input paths (83 endpoints at FF)
+   * - clock pin slew at TT
+     - 116.6 ps on 62 of 6,657 pins (limit 60); worst on a BUFx24 branch to 12 registers about 30 um away, which the ECO route routed again
+   * - port registers
+     - within 40.8 ps of the mean arrival at SS (limit 45.5)
+   * - slew
+     - 37 pins over at SS, worst 532 ps (the clock gates' SE pins and the scan outputs pass now)
+   * - static IR drop
+     - 0.78% on VDD, 0.94% on VSS (limit 1.0%)
+   * - power on the workload at TT
+     - 81.4 mW, 58.1 mW of it in the SRAMs (estimate)
+   * - DRC, LVS, routing
+     - 0 violations, LVS clean, 427,511 um of wire
+   * - area
+     - 73.2% of the core with fill and taps, 73,962 placed cells
+   * - mutants, coverage
+     - 96.7% and 90%; lines 100%, branches 99.3%
+
+The ECO's own timing read +5 ps of setup and hold, and sign-off read -83.7 and -22.9 ps.
+The ECO edited nets after reading the routed SPEF, and the timer used wire-load estimates for those nets (EST-0027), so its repair was judged on parasitics that the route then changed.
+The next ECO should estimate the edited nets from an incremental global route, as the flow's global route stage does, and route fewer neighbours.
+
+The gate-level runs failed only from the all-ones start, at core cycle 1, on the bench's rule that ``voxel_ready`` and ``feat_ready`` are never high together; the interface leaves both undefined in the first core cycles of a core reset.
+The bench now applies the rule out of reset and from the fifth core cycle of a reset (f7709b0), and ``signoff run --only gatesim`` then passed all 24 runs.

@@ -130,3 +130,88 @@ Global routing's hold repair added 1,975 buffers and stopped at -31.3 ps (RSZ-00
 The detailed route of the trial series left 19,917 violations after its first pass, mostly on M2 (end-of-line keep-out 5,286, shorts 2,097), and was stopped when its second pass was heading for 90 minutes on four threads.
 The routed-view series was detailed-routed on ten threads and stopped in its second pass after 63 minutes, with 21,311 violations after the first pass and 10,101 at 60% of the second, so the top has no routed database, GDS or full sign-off run yet.
 The top's routing is the next work: less M2 demand in the spine (a global-route adjustment on M2 and M3, judged at global route) and a hold margin that leaves fewer buffers for the router.
+
+Routed top on preliminary views of the rebuilt slice
+----------------------------------------------------
+
+After the machine was replaced, the top was built again while the slice was still being routed, on views written from the rebuilt slice's clock-tree database (``build/top/slice_preliminary``, insertion delay estimated from placement), with the flow of commit 0979b75 on seven threads.
+It was routed to GDS and merged with the routed slice's GDS, and signed off on the routed slice's own views (``build/slice/base/abstract``).
+Figures before sign-off are the flow's own estimates; those at SS rest on the SRAMs' typical-only views and so are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup WNS SS (ps)
+     - setup TNS SS (ns)
+     - hold WNS FF (ps)
+     - notes
+   * - placement
+     - -1.5
+     - 0.0
+     - -35.1 (no tree)
+     - 52,163 cells, 7,960 um2
+   * - clock tree
+     - -166.0
+     - -6.66
+     - -17.9
+     - skew 168 ps at SS; the slices' registers 37 to 54 ps after the top's mean
+   * - global route
+     - -9.7
+     - -0.03
+     - -28.9
+     - no overflow (M2 30%, M3 20%, M4 31%, M5 8%, M6 30%, M7 0.05%)
+   * - detailed route
+     - not read
+     - not read
+     - not read
+     - 0 violations (20,694 after the first pass, 2,792 after the second); about 80 minutes, 12 GB
+   * - final
+     - -67.1
+     - -0.85
+     - -23.4
+     - 62,578 cells, 9,250 um2; worst ``u_slice_3/scan_out[0]`` to ``scan_out_3[0]``
+
+The misses after the tree are the enables of the weighted sum's cloned clock gates, from ``u_fusion.u_output.hold_valid``.
+That register sits on the latest leaf (862 ps at SS, behind a wire repeater with a 195 ps slew at its clock pin), while the gates it enables are clocked at about 530 ps, and its enable net crosses the spine through a 173 ps repeater.
+The balance stage had delayed the register tree by ten buffers (about 230 ps) to meet the gated branches, which leaves the clock gates early against the registers that drive their enables.
+Global route repair brought setup to -9.7 ps.
+
+Sign-off
+^^^^^^^^
+
+``signoff run signoff/vpp_top.toml -j 7 --record`` on commit 0979b75 ended in SIGNOFF FAIL, with 20 checks passing; the bench's reset rule of f7709b0 was changed while it ran.
+Each miss is a row of ``signoff/pending``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - setup WNS, func, SS
+     - -74.4 ps, ``column_word`` into ``u_slice_2/bcast_query`` (102 endpoints, -1.52 ns in all)
+   * - hold WNS, func
+     - -23.6 ps at FF, ``voxel_query`` into ``u_ingress.voxel_entry`` (184 endpoints)
+   * - shift setup
+     - -2.84 ns, ``rst_ring_n`` into the core's ring-reset synchronizer against the clock-to-clock bound of 909 ps; the shift SDC now bounds that input to one tester cycle
+   * - port registers
+     - 110 ps from the mean arrival at SS (limit 45 ps), ``u_fusion.u_output.hold_valid``
+   * - clock pin slew at TT
+     - 162.9 ps on 326 of 8,845 pins (limit 60)
+   * - static IR drop
+     - 4.67% on VDD, 6.08% on VSS (limit 2%)
+   * - power on the workload at TT
+     - 504.9 mW with six slices at 81.4 mW each (estimate)
+   * - DRC
+     - 0 violations on the deck's windows
+   * - LVS
+     - one short among four nets, in the GDS with the slice merged
+   * - macros
+     - the slice's LEF that the top was laid out with differs from the routed slice's abstract in 12 places (obstructions)
+   * - gate-level runs
+     - the synthesized netlist passes; the final netlist times out on the REVISION ring read at core cycle 2826 from every start
+   * - crossings
+     - five synchronized level signals and the reset pins into the slices had no entry; the entries are added and ``--only crossings`` passes
+
+The preliminary views explain the macro and LVS misses: the top's router saw the slice's obstructions as they stood after the slice's clock tree.
+The top is next built on the routed slice's abstract, which ``make signoff`` does.

@@ -1150,6 +1150,13 @@ stage = "layout"
 reason = "the top's scan flops replace its plain flops at the floorplan and are stitched after global placement, and each slice's chains are stitched in the slice's layout; the RTL drives every scan output low"
 
 [[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_ring_n"]
+to = ["u_slice_*"]
+modes = ["func"]
+reason = "each slice takes the raw reset at its pin into its own three-stage reset synchronizer, which the slice's own run judges"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "rst_ring_n"]
 modes = ["func"]
@@ -1160,3 +1167,8 @@ scheme = "other"
 from = ["rst_core_n", "rst_ring_n"]
 modes = ["shift"]
 reason = "test_mode hands each reset to its pin, which the tester drives in step with the shift clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["apply_ack", "apply_busy", "apply_request", "map_load_core", "map_load_ring"]
+reason = "single level signals between the ring and core domains (apply request, busy and acknowledge, and map load), each into a two-flop synchronizer, as the specification's clocking section plans"

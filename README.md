@@ -4,7 +4,9 @@ Wallaby-VPP is the voxel projection and view-fusion unit of a camera-lidar SoC.
 It takes lidar voxels on a 180-bit valid/ready stream, projects each one into six cameras, samples each camera's feature map where the voxel lands, scores every view against the voxel's lidar query and returns one 147-bit fused feature vector per voxel.
 It is built in ASAP7 for a 1.1 GHz core clock as two levels: `vpp_slice`, one hardened camera slice with eight 256x128 feature SRAMs and a 64x256 hit-list SRAM, placed six times, and `vpp_top`, which holds the voxel input, the broadcast spine, the view FIFO, the softmax and the weighted sum.
 
-![vpp_slice after routing and fill](runs/pictures/vpp_slice_route.png)
+![vpp_slice after its ECO, routing and fill](runs/pictures/vpp_slice_route.png)
+
+![vpp_top after routing, with the six slices as black boxes](runs/pictures/vpp_top_route.png)
 
 The specification is in doc/ (reStructuredText): `doc/specification.rst` (the plan, with floorplan and clocking), `doc/interface.rst` (ports, registers and arithmetic), `doc/constraints.rst`, `doc/integration.rst`, `doc/verification.rst` and `doc/design_review.rst`.
 Nothing is signed off yet.
@@ -39,37 +41,40 @@ From here an RTL change needs a reason from a report, a review finding or a fail
 
 | item | slice | top |
 |---|---|---|
-| cells after synthesis | 59,346 | 49,618 |
+| cells after synthesis | 59,346 | 49,612 |
 | outline | 193.482 x 161.460 um (31,240 um2), 50.9% utilization at the floorplan | die 603.234 x 364.500 um (219,879 um2), channels 11.38 um, spine 40.5 um |
-| after routing | 72.8% of the core with taps and fill (sign-off's figure), 72,701 placed cells | not routed yet |
+| after routing | 73.2% of the core with taps and fill (sign-off's figure), 73,962 placed cells | 62,578 cells placed beside the six slices (routed on preliminary slice views) |
 
 ## Targets
 
 Figures come from the runs named in the last column, recorded in `runs/README.rst` and `runs/signoff.csv`.
 Every figure that rests on the SRAMs' typical-only views, or at the top on the slice's views, is an estimate.
+The figures of this table come from the rebuild on a new machine: the slice's sign-off of its ECO database and the top's sign-off, both at commit 0979b75, and the project's checks on those two runs.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, slice | 0.909 ns at SS, setup slack 0 or better | -29.7 ps (30 endpoints, port paths into `u_matrix_mac`) | slice sign-off, b7a675d |
-| hold, slice | 0 or better in every mode at SS and FF | func +6.1 ps at FF; shift -45.8 ps (`rst_core_n` into its synchronizer) | slice sign-off, b7a675d |
-| core clock, top | as for the slice | -45.7 ps at global route; detailed route stopped in its second pass | top flow on the routed slice's views, be2db8e |
-| port registers, slice | within 30 ps (45 ps at 0.909 ns) of the mean clock arrival | 24 ps | slice sign-off, b7a675d |
-| clock pin slew | 60 ps at TT | 80.2 ps on 18 slice pins | slice sign-off, b7a675d |
+| core clock, slice | 0.909 ns at SS, setup slack 0 or better | -83.7 ps (25 endpoints, SRAM write data behind hold buffers) | slice sign-off, 0979b75 |
+| hold, slice | 0 or better in every mode at SS and FF | -22.9 ps at FF on scan-input paths, both modes | slice sign-off, 0979b75 |
+| core clock, top | as for the slice | -74.4 ps (102 endpoints, broadcast query into a slice) | top sign-off, 0979b75 |
+| hold, top | as for the slice | -23.6 ps at FF, voxel inputs | top sign-off, 0979b75 |
+| port registers | within 30 ps (45 ps at 0.909 ns) of the mean clock arrival | slice 40.8 ps; top 110 ps | both sign-off runs, 0979b75 |
+| clock pin slew | 60 ps at TT | slice 116.6 ps on 62 pins; top 162.9 ps on 326 pins | both sign-off runs, 0979b75 |
+| flat timing | setup and hold met in both modes at SS and FF | func: setup -139.6 ps at SS, hold -5.3 ps at SS and -21.9 ps at FF; shift: met at SS and FF (+5.3 ps hold at FF) | `make signoff-checks`, 0979b75 runs |
 | throughput | 4.0 core cycles a voxel at most | 4.0 | bench `test=workload` |
 | latency | 52 core cycles at most | 49 | bench `test=workload` |
-| frame time | 220 us at most | 218 us (4.0 x 60,000 x 0.909 ns) | from the bench figure |
-| slice outline | 1:1.2, 51% utilization on the base netlist | 193.5 x 161.5 um, 50.8% at the floorplan (`check_floorplan.py`), 52.3% after placement | `make slice-place`, 1fa106b |
-| top die | two mirrored rows of three, channels 12 um at most | 603.2 x 364.5 um, channels 11.38 um | top floorplan, be2db8e |
-| cells a slice | estimate 22,000 | 59,346 at LANES 4 | slice synthesis, 1fa106b |
-| cells at the top | estimate 16,000 | 49,618 | top synthesis, be2db8e |
-| SLVT share | 28% of cells at most | slice 16.9% routed, top 7.6% placed | `flow/checks/targets.py` |
-| layers | slice M1 to M6, top M1 to M7 | slice wires on M2 to M6 | slice sign-off, b7a675d |
-| IR drop | 3% a rail (1.0% slice, 2.0% top) | slice 0.77% VDD, 0.74% VSS, fed at the top's M7 crossings; top not run | slice sign-off, b7a675d |
-| DRC and LVS | no violation | slice 0 violations, LVS clean | slice sign-off, b7a675d |
-| bench, mutants | bench passes; mutants 26 of 30 and 14 of 20 | 12 of 12 runs; 96.7% and 90% | slice sign-off, b7a675d |
-| coverage | 90% of lines and branches | 100% lines, 99.3% branches | slice sign-off, b7a675d |
-| gate-level runs | bench passes on the netlists from random starts | failed from every random start (bench fault, fixed after the run) | slice sign-off, b7a675d |
-| power | workload at TT | 81.1 mW a slice, 58.1 mW in its SRAMs (estimate) | slice sign-off, b7a675d |
+| frame time | 220 us at most | 218.16 us | top sign-off, 0979b75 |
+| slice outline | 1:1.2, 51% utilization on the base netlist | 193.5 x 161.5 um, 50.8% at the floorplan, 52.5% after placement | `make slice-place`, 0979b75 |
+| top die | two mirrored rows of three, channels 12 um at most | 603.2 x 364.5 um, channels 11.38 um | top floorplan, 0979b75 |
+| cells a slice | estimate 22,000 | 59,346 at LANES 4 | slice sign-off, 0979b75 |
+| cells at the top | estimate 16,000 | 49,612 (46,678 without buffers and ties; size check passes at most 48,000) | top sign-off, 0979b75 |
+| SLVT share, layers, channels, IR sum, arrival across levels | as the plan gives them | SLVT 17.3% slice, 9.4% top, 16.3% unit; layers M1 to M6 and M1 to M7; channels 11.38 um; utilization 50.8% at floorplan, 60.1% routed: pass. IR sums 0.78 + 4.67% and 0.94 + 6.08% (limit 3%), clk_core insertion 634 ps at the top's registers against 707 ps in the slices at SS (45 ps allowed), port skew across levels 108.8 ps at SS and 62.8 ps at FF: fail | `flow/checks/targets.py`, 0979b75 runs |
+| IR drop | 3% a rail (1.0% slice, 2.0% top) | slice 0.78% VDD, 0.94% VSS; top 4.67% VDD, 6.08% VSS | both sign-off runs, 0979b75 |
+| DRC and LVS | no violation | slice 0 and clean; top 0 DRC, one LVS short | both sign-off runs, 0979b75 |
+| bench, mutants | bench passes; mutants 26 of 30 and 14 of 20 | 12 of 12 runs; 96.7% and 90% | slice sign-off, 0979b75 |
+| coverage | 90% of lines and branches | 100% lines, 99.3% branches | slice sign-off, 0979b75 |
+| gate-level runs | bench passes on the netlists from random starts | slice 24 of 24 (f7709b0); top final netlist fails every run (ring read timeout) | `signoff run --only gatesim`, f7709b0; top sign-off, 0979b75 |
+| scan shift | every chain shifts a pattern | slice 8 chains, 6,655 flops; top 52 chains, 48,773 flops: both pass | `make scan-slice`, `make scan-top`, 0979b75 |
+| power | workload at TT | 81.4 mW a slice, 58.1 mW in its SRAMs; 504.9 mW the unit (estimates) | both sign-off runs, 0979b75 |
 
 ## Status
 
@@ -78,17 +83,19 @@ Closed:
 - the bit-exact reference model of both revisions, the self-checking top-level bench of twelve runs, and coverage in CI,
 - the RTL of the base revision, frozen, and the final revision as `eco/final.patch`,
 - SDC for the `func` and `shift` modes at both levels,
-- the slice routed to GDS with its views, and its full `signoff run`,
-- scan chains at both levels, the four-state reset run and the scan shift simulation,
-- flat timing and the target checks as scripts in `make signoff`.
+- the slice routed to GDS through its ECO stage, with its views, and its full `signoff run` (SIGNOFF OPEN),
+- the top routed to GDS with the slice's GDS merged, and its full `signoff run` (SIGNOFF FAIL, every miss in `signoff/pending`),
+- scan chains at both levels and their shift simulation on the routed netlists, and the four-state reset run,
+- flat timing of the whole unit and the target checks, run on both sign-off runs.
 
 Open, each listed in `signoff/pending`:
-- the slice's last misses (setup on port paths, hold in the shift mode, clock gate test-enable slew, scan output buffers), for which `make slice-eco` is written and was run, and the clock pin slew of one gated branch,
-- the top's detailed route, finish, full `signoff run` and its timing closure,
-- flat timing and the targets that need the routed top,
-- cell counts well above the estimates, and the top above the size check's bar,
+- the slice's timing, clock pin slew and slew misses after its ECO, whose own estimate was too kind,
+- the top's timing, port skew, clock slew, slew, IR drop, one LVS short, the macro view mismatch and the final netlist's gate-level runs: the top was laid out on preliminary slice views and must be built again on the routed slice's abstract,
+- flat timing in the functional mode and the cross-level targets (IR sum, insertion delay and port skew),
+- `make signoff` in one piece from a clean checkout,
+- cell counts well above the estimates,
 - one mutant survivor that only the final revision can show,
 - the locked cells setting, which is twice the requirements' estimate,
 - the final revision's layout.
 
-The figures in this file come from the runs named in the table, at the commits given there.
+The figures in this file come from the runs named in the table, at the commits given there; `runs/README.rst` lists every run.
