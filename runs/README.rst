@@ -317,3 +317,13 @@ Figures at SS rest on the SRAMs' typical-only views and, at the top, on slice vi
      - 0 DRC; LVS 1 short
      - 219,879 um2
      - top_layout.rst, signoff.csv
+   * - CI, clean clone with an empty HOME
+     - f7709b0
+     - slice placement, early sign-off of both levels
+     - +15.0 (slice)
+     - 0.0 (slice)
+     - not read (slice, before the tree)
+     - not run
+     - not run
+     - 193.5 x 161.5 um slice
+     - this table; 19.8 minutes in all, exit 0
