@@ -42,7 +42,7 @@ From here an RTL change needs a reason from a report, a review finding or a fail
 | item | slice | top |
 |---|---|---|
 | cells after synthesis | 59,346 | 49,612 |
-| outline | 193.482 x 161.460 um (31,240 um2), 50.9% utilization at the floorplan | die 603.234 x 364.500 um (219,879 um2), channels 11.38 um, spine 40.5 um |
+| outline | 193.482 x 161.460 um (31,240 um2), 50.8% utilization at the floorplan | die 603.234 x 364.500 um (219,879 um2), channels 11.38 um, spine 40.5 um |
 | after routing | 73.2% of the core with taps and fill (sign-off's figure), 73,962 placed cells | 62,578 cells placed beside the six slices (routed on preliminary slice views) |
 
 ## Targets
