@@ -200,13 +200,16 @@ ci-function: reset-x
 # SIGN-OFF
 # Both levels from a clean checkout to GDS, the sign-off command at each level,
 # then the project's own checks. Every step after the layouts runs, and the
-# target fails at the end if any of them failed.
+# target fails at the end if any of them failed. SIGNOFF_ARGS=--record writes
+# the figures to runs/signoff.csv.
+SIGNOFF_ARGS ?=
+
 signoff:
 	$(MAKE) --no-print-directory slice-abstract
 	$(MAKE) --no-print-directory top-gds
 	status=0; \
-	signoff run signoff/vpp_slice.toml -j $(NUM_CORES) || status=1; \
-	signoff run signoff/vpp_top.toml -j $(NUM_CORES) || status=1; \
+	signoff run signoff/vpp_slice.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/vpp_top.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory reset-x || status=1; \
 	$(MAKE) --no-print-directory scan-slice || status=1; \
 	$(MAKE) --no-print-directory scan-top || status=1; \
