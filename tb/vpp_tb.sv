@@ -1019,9 +1019,12 @@ module vpp_tb;
     end
   endtask
 
-  // Both resets start low; the REVISION read is offered from the first ring cycle after.
+  // Both resets start low. ring_in_ready is undefined in the first three ring cycles of a ring reset, and a
+  // packet taken then is lost, so the REVISION read is queued once the reset holds ready low. It is then
+  // offered from the first ring cycle after the reset ends.
   task automatic power_up();
     int waited = 0;
+    wait (ring_low_edges >= 4);
     ring_read(TOP_STOP, REVISION);
     wait_core(20);
     rst_core_n = 1;
