@@ -327,3 +327,23 @@ Figures at SS rest on the SRAMs' typical-only views and, at the top, on slice vi
      - not run
      - 193.5 x 161.5 um slice
      - this table; 19.8 minutes in all, exit 0
+   * - ``make signoff`` from a clean clone, slice to its abstract
+     - 82d5e75 (started at 205e53b, see slice_layout.rst)
+     - sign-off (SIGNOFF OPEN, 23 checks pass)
+     - -83.7
+     - -0.69
+     - -22.9 (FF)
+     - 0
+     - 0 DRC, LVS clean
+     - 31,240 um2, 73,962 placed cells
+     - slice_layout.rst, signoff.csv
+   * - ``make signoff`` from a clean clone, top on the routed slice's abstract
+     - 82d5e75
+     - sign-off (SIGNOFF FAIL, 20 checks pass; the three failures are pending rows that nothing fails under)
+     - -47.3
+     - -1.79
+     - -9.0 (FF)
+     - 0
+     - 0 DRC, LVS clean
+     - 219,879 um2, 63,851 top cells placed
+     - top_layout.rst, signoff.csv

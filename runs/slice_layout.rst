@@ -221,3 +221,71 @@ The next ECO should estimate the edited nets from an incremental global route, a
 
 The gate-level runs failed only from the all-ones start, at core cycle 1, on the bench's rule that ``voxel_ready`` and ``feat_ready`` are never high together; the interface leaves both undefined in the first core cycles of a core reset.
 The bench now applies the rule out of reset and from the fifth core cycle of a reset (f7709b0), and ``signoff run --only gatesim`` then passed all 24 runs.
+
+``make signoff`` from a clean clone
+-----------------------------------
+
+``make signoff NUM_CORES=12 TOP_CORES=12 SIGNOFF_ARGS=--record`` ran in one piece from a clean clone with an empty HOME: both levels from synthesis to GDS, both sign-off runs and the project's checks, in 4 hours 28 minutes with a peak of 25.8 GB.
+The clone was made at 205e53b and moved to 82d5e75 while the slice was in global routing; that commit changes only the bench, which no flow stage reads, so the result is that of a clean clone at 82d5e75.
+The target ended with exit status 2, because both sign-off runs and two of the checks fail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - slice stage
+     - wall time on 12 threads
+     - notes
+   * - synthesis, floorplan, placement
+     - 9 minutes
+     - both placement checks pass
+   * - clock tree
+     - 6 minutes
+     -
+   * - global route
+     - 18 minutes
+     -
+   * - detailed route
+     - 27 minutes
+     - 0 violations, 23 GB
+   * - finish, ECO repair, ECO route, ECO finish, abstract
+     - 35 minutes
+     - ECO route 22 minutes and 25 GB; the same 1,773 changed nets and 14,063 neighbours as the 0979b75 build
+
+Every figure of the slice's sign-off equals that of the 0979b75 build on eight threads (setup -83.721 ps, hold -22.916 ps, 81.361 mW, 23 checks passing, SIGNOFF OPEN), so the flow repeats exactly at either thread count.
+The gate-level runs pass from all four starts.
+
+Where the ECO lost 89 ps
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+We timed the sign-off's worst path (``write_data[6]`` of bank 0_0 into ``wd_in[6]`` of bank 1_1) in OpenROAD on three databases of the 0979b75 build, each with the flow's own extraction.
+The ECO did not touch the path's cells, but the ECO route routed three of its hold buffers' nets again as neighbours of moved cells, and they came back at more than twice their capacitance.
+
+.. list-table::
+   :header-rows: 1
+
+   * - database
+     - ``hold19392``
+     - ``hold19375``
+     - ``hold19393``
+     - slack at SS
+   * - routed, before the ECO
+     - 12.1 fF
+     - 14.5 fF
+     - 23.7 fF
+     - +149.5 ps
+   * - ECO placement, routed wires kept
+     - 12.1 fF
+     - 14.5 fF
+     - 23.7 fF
+     - +153.7 ps
+   * - ECO routed
+     - 27.4 fF
+     - 33.3 fF
+     - 26.5 fF
+     - -83.7 ps
+
+OpenROAD's figure on the ECO route's own SPEF equals sign-off's (-83.72 ps), so the loss is in the route and not in the extraction.
+The ECO route took the nets of every cell within 2 um of a new or moved cell: 14,063 nets around 1,073 cells, with the clock leaf nets among them.
+The legalizer had moved 1,073 cells (391 um in all) to make room for 16 buffers and the resized cells.
+
+The next ECO should lock every cell that keeps its master during legalization, so that only new and resized cells move, and take far fewer neighbours' nets, leaving clock nets alone.

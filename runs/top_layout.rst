@@ -215,3 +215,106 @@ Each miss is a row of ``signoff/pending``.
 
 The preliminary views explain the macro and LVS misses: the top's router saw the slice's obstructions as they stood after the slice's clock tree.
 The top is next built on the routed slice's abstract, which ``make signoff`` does.
+
+Gate-level ring read timeout
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The gate-level runs of that sign-off failed from one start, not from every start as first read: 12 of the 48 runs (every test from the first random start) timed out on the REVISION read, and the all-ones start and the other two random starts passed.
+We traced the first random start on the final netlist with signoff's own Verilator command line and a waveform dump.
+
+.. list-table::
+   :header-rows: 1
+
+   * - time (ns)
+     - event
+   * - 0
+     - ``rst_ring_n`` and ``rst_core_n`` low, ``ring_in_ready`` low
+   * - 3.9
+     - the bench offers the REVISION read
+   * - 6.4 to 11.4
+     - ``ring_in_ready`` high from the random start, in ring cycles 2 and 3 of the reset
+   * - 11.4
+     - the read is taken; the reset reaches the top's ring stop and the packet is lost
+   * - 63.9
+     - ``rst_ring_n`` rises; the bench waits 500 ring cycles for a reply and stops
+
+The interface leaves ``ring_in_ready`` undefined in the first three ring cycles of a ring reset and loses a packet taken then, so the design behaved as specified and the bench was wrong to offer its power-up read that early.
+The bench now queues the read from the fourth ring cycle of the reset (82d5e75).
+Rebuilt with that bench, the same 48 runs on the same netlist all pass; the sign-off check itself is run again on the new top.
+
+Built on the routed slice's abstract (``make signoff`` at 82d5e75)
+------------------------------------------------------------------
+
+In ``make signoff`` the top was laid out for the first time on the abstract of the routed and ECO'd slice, on twelve threads, in 1 hour 45 minutes (detailed routing 60 minutes, 15.4 GB).
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup WNS SS (ps)
+     - TNS SS (ns)
+     - hold WNS FF (ps)
+     - notes
+   * - placement
+     - -0.1
+     - 0.0
+     - -39.1 (before the tree)
+     - 52,222 top cells
+   * - clock tree
+     - -40.2
+     - -0.66
+     - -12.3
+     - ``clk_core`` at the top's registers: mean 717.6 ps, skew 152.1 ps at SS
+   * - global route
+     - -30.9
+     - -0.90
+     - -13.3
+     - no overflow (M2 33%, M3 21%, M4 33%, M6 32%, M7 0.04%)
+   * - final
+     - -47.3
+     - -1.73
+     - -11.0
+     - 0 router violations; 63,851 top cells
+
+``signoff run signoff/vpp_top.toml --record`` in the same run ended in SIGNOFF FAIL with 20 checks passing.
+Its three failures (macros, LVS and the gate-level runs) each read "nothing fails under the pending row": on the routed abstract the macros match their LEF, LVS is clean, and all 96 gate-level runs pass (twelve tests, both netlists, four starts), so those rows are removed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - preliminary views (0979b75)
+     - routed abstract (82d5e75)
+   * - setup WNS, func, SS
+     - -74.4 ps
+     - -47.3 ps, ``u_weighted_sum.select_group`` into ``chosen`` (130 endpoints)
+   * - hold WNS
+     - -23.6 ps at FF
+     - -9.0 ps at FF, -4.4 ps at TT, voxel inputs into ``u_ingress.voxel_entry``
+   * - shift setup
+     - -2.84 ns
+     - -2.93 ns, ``rst_ring_n`` into the ring-reset synchronizer (unchanged cause)
+   * - port registers, SS
+     - 110 ps from the mean
+     - 68.6 ps (limit 45.5), 154 of 665 over
+   * - clock pin slew, TT
+     - 162.9 ps on 326 pins
+     - 155.2 ps on 227 pins
+   * - slew, SS
+     - 30 pins
+     - 38 pins, worst 408 ps
+   * - static IR drop
+     - 4.67% VDD, 6.08% VSS
+     - 4.66% VDD, 8.29% VSS (limit 2%)
+   * - DRC, LVS, macros
+     - 0 DRC, one short, 12 LEF differences
+     - 0 DRC, clean, no difference
+   * - gate-level runs
+     - 36 of 48
+     - all pass (four starts)
+
+The VDD drop is read at each slice's supply terminal.
+The solver joins that terminal to the centre of each of the slice's 30 M6 strap pins, so each strap's whole current (about 3.9 mA) runs along up to 9.3 um of 0.288 um M6 (0.38 ohm a square) to the nearest M7 crossing, about 23 of the 33 mV.
+Inside the slice that current is drawn along the whole strap, and the slice's own run counts that part.
+The VSS figure (58 mV) is at ``u_fusion.return_data[514]`` in the centre of the spine, which is the top's own grid.
+Both are open; denser M7 straps over the slices and a stronger spine grid are the next changes to try.

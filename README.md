@@ -6,7 +6,7 @@ It is built in ASAP7 for a 1.1 GHz core clock as two levels: `vpp_slice`, one ha
 
 ![vpp_slice after its ECO, routing and fill](runs/pictures/vpp_slice_route.png)
 
-![vpp_top after routing, with the six slices as black boxes](runs/pictures/vpp_top_route.png)
+![vpp_top after routing on the routed slice abstract (make signoff at 82d5e75), with the six slices as black boxes](runs/pictures/vpp_top_route.png)
 
 The specification is in doc/ (reStructuredText): `doc/specification.rst` (the plan, with floorplan and clocking), `doc/interface.rst` (ports, registers and arithmetic), `doc/constraints.rst`, `doc/integration.rst`, `doc/verification.rst` and `doc/design_review.rst`.
 Nothing is signed off yet.
@@ -43,38 +43,41 @@ From here an RTL change needs a reason from a report, a review finding or a fail
 |---|---|---|
 | cells after synthesis | 59,346 | 49,612 |
 | outline | 193.482 x 161.460 um (31,240 um2), 50.8% utilization at the floorplan | die 603.234 x 364.500 um (219,879 um2), channels 11.38 um, spine 40.5 um |
-| after routing | 73.2% of the core with taps and fill (sign-off's figure), 73,962 placed cells | 62,578 cells placed beside the six slices (routed on preliminary slice views) |
+| after routing | 73.2% of the core with taps and fill (sign-off's figure), 73,962 placed cells | 63,851 cells placed beside the six slices (make signoff at 82d5e75) |
 
 ## Targets
 
 Figures come from the runs named in the last column, recorded in `runs/README.rst` and `runs/signoff.csv`.
 Every figure that rests on the SRAMs' typical-only views, or at the top on the slice's views, is an estimate.
-The figures of this table come from the rebuild on a new machine: the slice's sign-off of its ECO database and the top's sign-off, both at commit 0979b75, and the project's checks on those two runs.
+Unless the row says otherwise, the figures come from one `make signoff` from a clean clone at commit 82d5e75 (both levels to GDS, both sign-off runs with `--record`, and the project's checks, in 4 hours 28 minutes on twelve threads).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, slice | 0.909 ns at SS, setup slack 0 or better | -83.7 ps (25 endpoints, SRAM write data behind hold buffers) | slice sign-off, 0979b75 |
-| hold, slice | 0 or better in every mode at SS and FF | -22.9 ps at FF on scan-input paths, both modes | slice sign-off, 0979b75 |
-| core clock, top | as for the slice | -74.4 ps (102 endpoints, broadcast query into a slice) | top sign-off, 0979b75 |
-| hold, top | as for the slice | -23.6 ps at FF, voxel inputs | top sign-off, 0979b75 |
-| port registers | within 30 ps (45 ps at 0.909 ns) of the mean clock arrival | slice 40.8 ps; top 110 ps | both sign-off runs, 0979b75 |
-| clock pin slew | 60 ps at TT | slice 116.6 ps on 62 pins; top 162.9 ps on 326 pins | both sign-off runs, 0979b75 |
-| flat timing | setup and hold met in both modes at SS and FF | func: setup -139.6 ps at SS, hold -5.3 ps at SS and -21.9 ps at FF; shift: met at SS and FF (+5.3 ps hold at FF) | `make signoff-checks`, 0979b75 runs |
+| core clock, slice | 0.909 ns at SS, setup slack 0 or better | -83.7 ps (25 endpoints, SRAM write data behind hold buffers that the ECO route lengthened) | slice sign-off |
+| hold, slice | 0 or better in every mode at SS and FF | -22.9 ps at FF on scan inputs, both modes | slice sign-off |
+| core clock, top | as for the slice | -47.3 ps (130 endpoints, weighted sum) | top sign-off |
+| hold, top | as for the slice | -9.0 ps at FF, voxel inputs | top sign-off |
+| shift, top | setup and hold met at 100 MHz | setup -2.93 ns on `rst_ring_n` into the core's ring-reset synchronizer; hold met | top sign-off |
+| port registers | within 30 ps (45 ps at 0.909 ns) of the mean clock arrival | slice 40.8 ps; top 68.6 ps | both sign-off runs |
+| clock pin slew | 60 ps at TT | slice 116.6 ps on 62 pins; top 155.2 ps on 227 pins | both sign-off runs |
+| flat timing | setup and hold met in both modes at SS and FF | func: setup -129.9 ps at SS, hold -21.9 ps at FF; shift: setup -2.97 ns (`rst_ring_n`), hold met | `make signoff-checks` |
 | throughput | 4.0 core cycles a voxel at most | 4.0 | bench `test=workload` |
 | latency | 52 core cycles at most | 49 | bench `test=workload` |
-| frame time | 220 us at most | 218.16 us | top sign-off, 0979b75 |
-| slice outline | 1:1.2, 51% utilization on the base netlist | 193.5 x 161.5 um, 50.8% at the floorplan, 52.5% after placement | `make slice-place`, 0979b75 |
-| top die | two mirrored rows of three, channels 12 um at most | 603.2 x 364.5 um, channels 11.38 um | top floorplan, 0979b75 |
-| cells a slice | estimate 22,000 | 59,346 at LANES 4 | slice sign-off, 0979b75 |
-| cells at the top | estimate 16,000 | 49,612 (46,678 without buffers and ties; size check passes at most 48,000) | top sign-off, 0979b75 |
-| SLVT share, layers, channels, IR sum, arrival across levels | as the plan gives them | SLVT 17.3% slice, 9.4% top, 16.3% unit; layers M1 to M6 and M1 to M7; channels 11.38 um; utilization 50.8% at floorplan, 60.1% routed: pass. IR sums 0.78 + 4.67% and 0.94 + 6.08% (limit 3%), clk_core insertion 634 ps at the top's registers against 707 ps in the slices at SS (45 ps allowed), port skew across levels 108.8 ps at SS and 62.8 ps at FF: fail | `flow/checks/targets.py`, 0979b75 runs |
-| IR drop | 3% a rail (1.0% slice, 2.0% top) | slice 0.78% VDD, 0.94% VSS; top 4.67% VDD, 6.08% VSS | both sign-off runs, 0979b75 |
-| DRC and LVS | no violation | slice 0 and clean; top 0 DRC, one LVS short | both sign-off runs, 0979b75 |
-| bench, mutants | bench passes; mutants 26 of 30 and 14 of 20 | 12 of 12 runs; 96.7% and 90% | slice sign-off, 0979b75 |
-| coverage | 90% of lines and branches | 100% lines, 99.3% branches | slice sign-off, 0979b75 |
-| gate-level runs | bench passes on the netlists from random starts | slice 24 of 24 (f7709b0); top final netlist fails every run (ring read timeout) | `signoff run --only gatesim`, f7709b0; top sign-off, 0979b75 |
-| scan shift | every chain shifts a pattern | slice 8 chains, 6,655 flops; top 52 chains, 48,773 flops: both pass | `make scan-slice`, `make scan-top`, 0979b75 |
-| power | workload at TT | 81.4 mW a slice, 58.1 mW in its SRAMs; 504.9 mW the unit (estimates) | both sign-off runs, 0979b75 |
+| frame time | 220 us at most | 218.16 us | top sign-off |
+| slice outline | 1:1.2, 51% utilization on the base netlist | 193.5 x 161.5 um, 50.8% at the floorplan, 60.1% routed (plan's reading) | `flow/checks/targets.py` |
+| top die | two mirrored rows of three, channels 12 um at most | 603.2 x 364.5 um, channels 11.38 um | `flow/checks/targets.py` |
+| cells a slice | estimate 22,000 | 59,346 at LANES 4 | slice sign-off |
+| cells at the top | estimate 16,000 | 49,612 (46,678 without buffers and ties; size check passes at most 48,000) | top sign-off |
+| SLVT share, layers, channels | as the plan gives them | SLVT 17.3% slice, 7.4% top, 16.0% unit; layers M1 to M6 and M1 to M7; channels 11.38 um: pass | `flow/checks/targets.py` |
+| IR drop | 3% a rail (1.0% slice, 2.0% top) | slice 0.78% VDD, 0.94% VSS; top 4.66% VDD (at the slices' lumped supply terminals), 8.29% VSS (spine centre); sums 5.44% and 9.23% | both sign-off runs, `flow/checks/targets.py` |
+| clock across levels | insertion within 45 ps, port registers within 45 ps of the common mean | clk_core insertion 645 ps at the top and 705 ps in the slices at SS; port skew 87.1 ps at SS, 54.9 ps at FF; clk_ring passes | `flow/checks/targets.py` |
+| DRC and LVS | no violation | slice 0 and clean; top 0 and clean | both sign-off runs |
+| bench, mutants | bench passes; mutants 26 of 30 and 14 of 20 | 12 of 12 runs; 96.7% and 90% (slice), 96.7% and 100% (top) | both sign-off runs |
+| coverage | 90% of lines and branches | 100% and 99.3% (slice), 99.2% and 98.6% (top) | both sign-off runs |
+| gate-level runs | bench passes on the netlists from random starts | slice 24 of 24; top 24 of 24, each from four starts | both sign-off runs |
+| scan shift | every chain shifts a pattern | slice 8 chains, 6,655 flops; top 52 chains, 48,773 flops: both pass | `make scan-slice`, `make scan-top` |
+| four-state reset run | no control output unknown after reset | pass | `make reset-x` |
+| power | workload at TT | 81.4 mW a slice, 504.6 mW the unit (estimates) | both sign-off runs |
 
 ## Status
 
@@ -83,16 +86,13 @@ Closed:
 - the bit-exact reference model of both revisions, the self-checking top-level bench of twelve runs, and coverage in CI,
 - the RTL of the base revision, frozen, and the final revision as `eco/final.patch`,
 - SDC for the `func` and `shift` modes at both levels,
-- the slice routed to GDS through its ECO stage, with its views, and its full `signoff run` (SIGNOFF OPEN),
-- the top routed to GDS with the slice's GDS merged, and its full `signoff run` (SIGNOFF FAIL, every miss in `signoff/pending`),
-- scan chains at both levels and their shift simulation on the routed netlists, and the four-state reset run,
-- flat timing of the whole unit and the target checks, run on both sign-off runs.
+- `make signoff` in one piece from a clean clone: both levels to GDS (the slice through its ECO stage, the top on the routed slice's abstract), both full `signoff run`s, the scan shift runs, the four-state reset run, flat timing and the target checks,
+- at the top on the routed abstract: DRC, LVS, the macro views and the gate-level runs.
 
 Open, each listed in `signoff/pending`:
-- the slice's timing, clock pin slew and slew misses after its ECO, whose own estimate was too kind,
-- the top's timing, port skew, clock slew, slew, IR drop, one LVS short, the macro view mismatch and the final netlist's gate-level runs: the top was laid out on preliminary slice views and must be built again on the routed slice's abstract,
-- flat timing in the functional mode and the cross-level targets (IR sum, insertion delay and port skew),
-- `make signoff` in one piece from a clean checkout,
+- the slice's timing, clock pin slew and slew misses after its ECO; the ECO route lengthened existing nets, and the ECO is being changed to move and route far less,
+- the top's timing, port skew, clock slew, slew and IR drop, and the shift-mode bound on `rst_ring_n`,
+- flat timing and the cross-level targets (IR sum, insertion delay and port skew),
 - cell counts well above the estimates,
 - one mutant survivor that only the final revision can show,
 - the locked cells setting, which is twice the requirements' estimate,
