@@ -347,3 +347,13 @@ Figures at SS rest on the SRAMs' typical-only views and, at the top, on slice vi
      - 0 DRC, LVS clean
      - 219,879 um2, 63,851 top cells placed
      - top_layout.rst, signoff.csv
+   * - CI, clean clone with an empty HOME
+     - afd18f9
+     - slice placement, early sign-off of both levels
+     - +15.0 (slice)
+     - 0.0 (slice)
+     - not read (slice, before the tree)
+     - not run
+     - not run
+     - 193.5 x 161.5 um slice
+     - this table; 22.6 minutes in all, exit 0

@@ -289,3 +289,18 @@ The ECO route took the nets of every cell within 2 um of a new or moved cell: 14
 The legalizer had moved 1,073 cells (391 um in all) to make room for 16 buffers and the resized cells.
 
 The next ECO should lock every cell that keeps its master during legalization, so that only new and resized cells move, and take far fewer neighbours' nets, leaving clock nets alone.
+
+ECO trials on the 0979b75 database
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+We tried the changes above by hand on the 0979b75 build, with the flow's own extraction and the functional SDC to judge them (on the unchanged ECO database this reading gives the sign-off path at -83.7 ps).
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - result
+   * - unmoved cells locked, placement estimates for edited nets
+     - repair ends at +5.3 ps as before; 230 cells move (214 um in all) in place of 1,073 (391 um); shift repair adds 7 hold buffers
+   * - route only the changed nets and the nets of the cells beside a moved cell (1 um, one row), clock nets kept
+     - 364 changed nets and 4,760 neighbours; DRT-1231 on ``u_sampler.query_shift[74]/SE`` 15 minutes in, so that cell's nets were routed again and the route started over; after 64 passes 6,399 violations were left (shorts on M2 and M4 against the kept wires); failed
