@@ -111,10 +111,10 @@ slice-finish: slice-route
 
 # SLICE ECO
 # The last misses of the routed slice are repaired on its database: functional
-# repairs first, then hold in the shift mode, then the changed nets are routed
+# repairs first, then hold in the shift mode, then every signal net is routed
 # again. The result is the flow's eco variant, which the finish steps complete.
 SLICE_ECO := $(SLICE_WORK)/results/asap7/vpp_slice/eco
-SLICE_ECO_RUN := env ECO_SPEF=$(SLICE_RESULTS)/6_final.spef ECO_SIGNATURES=$(SLICE_ECO)/signatures.txt
+SLICE_ECO_RUN := env ECO_SPEF=$(SLICE_RESULTS)/6_final.spef
 
 slice-eco: slice-finish
 	mkdir -p $(SLICE_ECO)

@@ -304,3 +304,8 @@ We tried the changes above by hand on the 0979b75 build, with the flow's own ext
      - repair ends at +5.3 ps as before; 230 cells move (214 um in all) in place of 1,073 (391 um); shift repair adds 7 hold buffers
    * - route only the changed nets and the nets of the cells beside a moved cell (1 um, one row), clock nets kept
      - 364 changed nets and 4,760 neighbours; DRT-1231 on ``u_sampler.query_shift[74]/SE`` 15 minutes in, so that cell's nets were routed again and the route started over; after 64 passes 6,399 violations were left (shorts on M2 and M4 against the kept wires); failed
+   * - locked legalization, then every signal net routed again from a new global route
+     - 75,041 nets; 0 violations after seven passes (20,584, 2,897, 2,198, 81, 8, 8, 0), 43 minutes on 11 threads, 23 GB; the sign-off path at +52.2 ps (was -83.7), hold +0.7 ps (was -20.1), worst slew 344 ps (was 532), worst setup -61.3 ps on ``bcast_valid`` into a clock gate's enable (was -100.8 on this reading, which sign-off read at -70.4)
+
+The last trial is what the ECO stage now does (``flow/vpp_slice/eco_repair.tcl`` and ``eco_route.tcl``).
+Its figures are the flow's own reading by hand on the 0979b75 database, not a sign-off run; the next ``make signoff`` gives that.

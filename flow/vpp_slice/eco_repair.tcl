@@ -7,34 +7,19 @@ set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
-read_spef $::env(ECO_SPEF)
 set block [ord::get_db_block]
 
 # Fillers leave no room for new cells, so they come out here and go back
 # after routing.
 remove_fillers
 
-# PIN SIGNATURES
-# Every net whose pins change is routed again, so the signature of each net is
-# written before the first edit.
-proc net_signatures {block} {
-  set signatures [dict create]
-  foreach net [$block getNets] {
-    set pins {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      lappend pins "[$inst getName] [[$inst getMaster] getName] [$inst getLocation] [[$iterm getMTerm] getName]"
-    }
-    dict set signatures [$net getName] [lsort $pins]
-  }
-  return $signatures
+# CELLS BEFORE THE EDITS
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
 if {$mode eq "func"} {
-  set channel [open $::env(ECO_SIGNATURES) w]
-  puts $channel [net_signatures $block]
-  close $channel
-
   # SCAN OUTPUT BUFFERS
   # The chains are stitched after the flow buffers its ports, so each scan
   # output still came straight from its last flop.
@@ -55,6 +40,13 @@ if {$mode eq "func"} {
         -buffer_name "[string map {[ _ ] {}} [$bterm getName]]_eco_buffer"
     }
   }
+
+  # PARASITICS
+  # Nets that the repairs below edit lose their extracted parasitics, and
+  # placement estimates stand in for them. Without the estimate they would
+  # time with no wire at all.
+  estimate_parasitics -placement
+  read_spef $::env(ECO_SPEF)
 
   # TEST MODE FAN-OUT
   # A flow that held test_mode at 0 never buffered its net to every clock
@@ -80,10 +72,28 @@ if {$mode eq "func"} {
   repair_timing -setup -setup_margin 5 -repair_tns 100
   repair_timing -hold -hold_margin 5
 } else {
+  estimate_parasitics -placement
+  read_spef $::env(ECO_SPEF)
   repair_timing -hold -hold_margin 5
 }
 
+# LEGALIZATION
+# Only new and resized cells may move. A routed run whose legalizer moved
+# 900 um of cells in all had their nets routed again, and three of them came
+# back at twice their length (slice run of 0979b75, -84 ps at an SRAM input).
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
+      && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement
 global_connect
 write_db $::env(ECO_OUTPUT)

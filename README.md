@@ -90,7 +90,7 @@ Closed:
 - at the top on the routed abstract: DRC, LVS, the macro views and the gate-level runs.
 
 Open, each listed in `signoff/pending`:
-- the slice's timing, clock pin slew and slew misses after its ECO; the ECO route lengthened existing nets, and the ECO is being changed to move and route far less,
+- the slice's timing, clock pin slew and slew misses after its ECO; the ECO route lengthened existing nets; the ECO stage now routes every signal net again, which a trial read at +52.2 ps on that path, still to run in `make signoff`,
 - the top's timing, port skew, clock slew, slew and IR drop, and the shift-mode bound on `rst_ring_n`,
 - flat timing and the cross-level targets (IR sum, insertion delay and port skew),
 - cell counts well above the estimates,
