@@ -17,6 +17,11 @@ set_timing_derate -late 1.05 -net_delay
 set_case_analysis 1 [get_ports test_mode]
 # Shift holds scan_en high, so every scan flop takes its scan input.
 set_case_analysis 1 [get_ports scan_en]
+# The tester holds both resets released while the chains shift, so no reset edge is timed in
+# this mode. The functional mode keeps the resets' bound of one core cycle. Without this the ring
+# reset's path into the core's synchronizer counted the tester's 3 ns input budget against that
+# one-cycle bound.
+set_case_analysis 1 [get_ports {rst_core_n rst_ring_n}]
 
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]

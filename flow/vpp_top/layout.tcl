@@ -48,8 +48,10 @@ proc slice_pitch {slice_width slice_height} {
   return [list [format %.3f $pitch_x] [format %.3f $north_y]]
 }
 
+# Two straps of each net in every 20 um: a slice draws its current at its M6 strap pins, and the
+# halved pitch halves the M6 run from any pin to the nearest M7 crossing.
 proc strap_pitch {pitch_x} {
-  return [format %.3f [expr {$pitch_x / [strap_count $pitch_x]}]]
+  return [format %.3f [expr {$pitch_x / (2 * [strap_count $pitch_x])}]]
 }
 
 # Slices 0 to 2 run west to east in the north row, 3 to 5 east to west in the mirrored south row,

@@ -29,5 +29,7 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # SLICE GRID
 # A slice's supply pins are its M6 straps, joined where the M7 straps cross them.
-define_pdn_grid -name slice -voltage_domains CORE -macro -cells vpp_slice -halo {1.0 1.0 1.0 1.0}
+# Its halo is half the rows' halo, so that the spine's M5 straps run past the outer rails and
+# reach them with vias: at the rows' halo they stopped 6 nm short and those rails had none.
+define_pdn_grid -name slice -voltage_domains CORE -macro -cells vpp_slice -halo {0.5 0.5 0.5 0.5}
 add_pdn_connect -grid slice -layers {M6 M7} -cut_pitch {0.34 0.08}

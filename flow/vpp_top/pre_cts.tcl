@@ -41,9 +41,15 @@ foreach gate [$block getInsts] {
     continue
   }
 
-  # Strips by x, each cut by y into groups.
+  # Strips by x, each cut by y into groups. The strip count follows the loads' aspect ratio, so
+  # that groups come out about square: the spine is ten times wider than it is tall, and square
+  # strip counts there gave groups over 150 um wide, whose leaves broke the clock slew limit.
   set groups [expr {int(ceil(double([llength $loads]) / $::top_gate_group))}]
-  set strips [expr {max(1, int(round(sqrt($groups))))}]
+  set xs [lmap load $loads {lindex $load 0}]
+  set ys [lmap load $loads {lindex $load 1}]
+  set width [expr {max(1, [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs])}]
+  set height [expr {max(1, [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
+  set strips [expr {min($groups, max(1, int(round(sqrt($groups * double($width) / $height)))))}]
   set sorted [lsort -integer -index 0 $loads]
   set count [llength $sorted]
   set buckets {}
