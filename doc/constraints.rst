@@ -154,6 +154,10 @@ Exceptions
    * - ``set_case_analysis`` on ``scan_en`` and ``test_mode``
      - both
      - Mode settings, as tabled above.
+   * - ``set_case_analysis 1`` on ``rst_core_n`` and ``rst_ring_n`` (``constraints/vpp_top_shift.sdc`` only)
+     - ``shift`` at the top
+     - The tester holds both resets released while the chains shift, so no reset edge is timed in that mode; the scan shift runs shift every chain with the resets unknown, so the chains do not depend on them.
+       Without it the ring reset's path into the core's synchronizer counted the tester's 3 ns input budget against the one-cycle bound, which the locked limit on ``set_max_delay`` (0.909 ns) cannot widen.
    * - ``set_false_path -setup`` from ``scan_en``
      - flow only
      - See the mode settings.

@@ -309,3 +309,49 @@ We tried the changes above by hand on the 0979b75 build, with the flow's own ext
 
 The last trial is what the ECO stage now does (``flow/vpp_slice/eco_repair.tcl`` and ``eco_route.tcl``).
 Its figures are the flow's own reading by hand on the 0979b75 database, not a sign-off run; the next ``make signoff`` gives that.
+
+The new ECO inside ``make signoff`` (2ad19af)
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The release clone of the run at 82d5e75 was brought to 1fc2859 and then to 2ad19af, and ``make signoff NUM_CORES=12 TOP_CORES=12 SIGNOFF_ARGS=--record`` was run in it with an empty HOME.
+The slice's stages through ``finish`` kept their stamps, since none of their inputs changed, and the ECO stage and everything after it ran again.
+A first start with ``NUM_CORES=10`` was stopped after a few seconds: the thread count is part of each stage's command, so every stage would have run again; its synthesis stamp, removed by that start before its outputs were touched, was written back with the hash of the unchanged command and inputs.
+The top changes of 2ad19af touch no slice stage, but they give the slice new supply points (the top's M7 pitch), so the slice's sign-off is of 2ad19af.
+
+ECO, on twelve threads: functional repair to +5.3 ps by its own estimate (16 buffers, 129 cells resized, 142 cells moved by legalization with the unmoved cells locked), the shift hold repair moved 7, and every signal net was routed again from a new global route: 0 violations, 32 minutes, 24.5 GB.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ECO at 82d5e75
+     - ECO at 2ad19af
+   * - setup WNS, func, SS
+     - -83.7 ps, SRAM write data (25 endpoints, -0.69 ns)
+     - -36.3 ps, ``bcast_valid`` into the enable of clock gate ``_109668_`` (29 endpoints, -0.49 ns)
+   * - hold WNS, FF
+     - -22.9 ps (83 endpoints)
+     - -0.25 ps, one endpoint, ``u_hit_queue.bypass_record[19]`` into ``head_record[19]``
+   * - clock pin slew, TT
+     - 116.6 ps on 62 pins
+     - 68.3 ps on 8 pins, worst ``u_sampler.address_query[89]``
+   * - slew, SS
+     - 37 pins, worst 532 ps
+     - 4 pins, worst 344 ps on ``_108664_/B``
+   * - port skew, SS
+     - 40.8 ps
+     - 42.3 ps (limit 45.5)
+   * - IR drop (supply points at the top's M7 crossings)
+     - 0.78% VDD, 0.94% VSS at 300 points a net
+     - 0.71% VDD, 0.88% VSS at 630 points a net
+   * - DRC, LVS, gate-level runs, mutants, coverage
+     - pass
+     - pass (24 of 24 runs; 96.7% and 90%; 100% lines, 99.3% branches)
+   * - power at TT
+     - 81.4 mW
+     - 81.3 mW (estimate)
+
+The setup miss left is a port budget against a clock gate.
+``bcast_valid`` has 450 ps after the mean register arrival (384 ps at SS), and the gate's clock pin is 150 ps ahead of that mean, on the trunk (``clkbuf_leaf_3_clk_core``).
+On its way the input passes two hold buffers (110 ps) that hold repair placed for the input's register loads, ahead of the branch to the gate's enable logic.
+The fix is for the next ECO round: the hold buffers behind that branch, on the register loads only.

@@ -318,3 +318,102 @@ The solver joins that terminal to the centre of each of the slice's 30 M6 strap 
 Inside the slice that current is drawn along the whole strap, and the slice's own run counts that part.
 The VSS figure (58 mV) is at ``u_fusion.return_data[514]`` in the centre of the spine, which is the top's own grid.
 Both are open; denser M7 straps over the slices and a stronger spine grid are the next changes to try.
+
+Clock gate groups, spine rails and M7 pitch (2ad19af)
+-----------------------------------------------------
+
+These changes were judged on the placed top of the run of ``make signoff`` at 82d5e75 (``3_place.odb`` and its routed ``6_final.odb``), in copies of the repository, before the next full run.
+
+Clock leaves.
+Read with the sign-off parasitics at TT, the 227 clock pins over 60 ps sit on 40 leaf nets, each driven by a ``BUFx24`` with 10 to 19 registers, whose registers lie up to 165 um apart.
+Two causes:
+
+- The clock gate clones cut a gate's registers into ``round(sqrt(groups))`` strips by x and then by y.
+  The spine is about ten times wider than it is tall, so the groups came out up to 150 um wide and 10 um tall, and each clone's subtree inherited that width.
+- The tree builder's H-tree halves a region by turns in x and y whatever its shape.
+  For the 140 ungated ``clk_core`` registers, spread over 330 x 17 um, its leaves are 82 x 4 um regions; the latest of them, behind a repair buffer (``wire13887``), holds the port registers ``hold_valid``, ``total_valid`` and ``partial_valid`` at 155 ps of slew.
+
+Clock tree stage only (``do-cts``), on that placement, four threads each; clock pin slew by placement estimate at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - setup WNS / TNS SS
+     - hold FF
+     - ``clk_core`` skew SS
+     - clock pins over 60 / 90 ps
+     - kept
+   * - as built at 82d5e75
+     - -40.2 ps / -0.26 ns
+     - -12.3 ps
+     - 152.1 ps
+     - 168 / 105
+     - 
+   * - A: strips by the loads' aspect ratio
+     - -19.6 ps / -0.11 ns
+     - -8.2 ps
+     - 153.7 ps
+     - 69 / 22
+     - yes (2ad19af)
+   * - B: A with ``CTS_CLUSTER_SIZE`` 12 and ``CTS_CLUSTER_DIAMETER`` 20
+     - as A
+     - as A
+     - as A
+     - as A
+     - no: the builder printed the setting and built the same tree
+   * - C: A, then each leaf wider than 25 um cut into groups of equal count, each with a copy of the leaf buffer on the same parent net
+     - -103.4 ps / -5.67 ns
+     - -62.8 ps
+     - 271.5 ps
+     - 27 / 2, worst 261 ps
+     - no: the long wire moved up to the parent net, which then drove up to five buffers 120 um apart, and one register left on it (``_87375_``) read 261 ps
+
+The ungated registers' tree is still the worst (port registers up to 210 ps by the same estimate); a tree of their own, clustered by location, is the next change to try.
+
+Spine rails.
+The VSS map of that sign-off run is 2 to 6 mV inside the spine and 32 to 58 mV only on its outermost rows (y = 160 to 164 um and 200 to 202 um).
+``u_fusion.return_data[514]`` (58 mV) lies on the top row of the spine, under the north slices, not in its middle as read before.
+That row's VSS rail at y = 201.42 um had no via at all: the slices' macro grid halo of 1.0 um stopped the spine's M5 straps at 201.443 um, and a via on the rail needs the strap to 201.449 um.
+With a halo of 0.5 um the straps run past both outer rails, and the floorplan has 15 via stacks on that rail within 250 to 330 um where it had none.
+
+M7 pitch.
+The slice pitch is 204.864 um, which is 1,067 tracks of 0.192 um, so the only strap counts on that grid are 11 and 97.
+The straps are now 22 to the pitch, 9.312 um apart (on the M5 grid, and half an M7 track off on every other strap, as the first strap already was).
+That doubles the crossings of M8 and M7 that feed the top (1,105 a net, from 544) and of M7 and the slices' M6 straps (21 a net on each M6 strap, from 10), and puts a VDD and a VSS strap within 1.1 um of each slice's centre, where the solver joins each M6 strap pin.
+
+Built with those changes (``make signoff`` at 2ad19af)
+------------------------------------------------------
+
+The top ran again from synthesis on the abstract of the slice's new ECO, twelve threads, in the release clone (about two hours; the slice's separate sign-off run and a CI run shared the machine for part of it).
+Detailed routing took 70 minutes and 15.6 GB and ended with 0 violations (21,468, 3,171, 1,990, 56, 5, 5, 0 by pass).
+Figures before sign-off are the flow's own estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup WNS SS (ps)
+     - setup TNS SS (ns)
+     - hold FF (ps)
+     - notes
+   * - placement
+     - +0.5
+     - 0.0
+     - not read (before the tree)
+     - 52,181 top cells
+   * - clock tree
+     - -25.0 (was -40.2)
+     - -0.28
+     - -18.0
+     - 98 gate clones; ``clk_core`` at the top's registers mean 733.7 ps, skew 148.3 ps at SS
+   * - global route
+     - -28.1 (was -30.9)
+     - -0.34
+     - -10.9
+     - no overflow (M2 32%, M3 22%, M4 31%, M6 30%, M7 0.02%)
+   * - final
+     - -26.1 (was -47.3)
+     - -0.57
+     - -8.2
+     - 0 router violations; 63,404 top cells; ``clk_core`` skew 126.4 ps at SS (was 147.5)
