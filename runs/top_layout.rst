@@ -417,3 +417,45 @@ Figures before sign-off are the flow's own estimates.
      - -0.57
      - -8.2
      - 0 router violations; 63,404 top cells; ``clk_core`` skew 126.4 ps at SS (was 147.5)
+
+Sign-off of that build.
+``signoff run signoff/vpp_top.toml --record`` inside ``make signoff`` read SIGNOFF FAIL with 22 checks passing, failing only ``crossings``: the configuration still listed a shift-mode crossing entry for the two resets, which the shift file now holds released, so the entry matched nothing.
+The entry was removed (fa9e49f). A second sign-off of the same build at fa9e49f was started, but the machine that held the build was replaced before it ended, so the figures below are the first run's, read from its reports; its ``--record`` rows were lost with the build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - routed abstract (82d5e75)
+     - 2ad19af build
+   * - setup WNS, func, SS
+     - -47.3 ps (130 endpoints, -1.79 ns)
+     - -26.1 ps, ``u_weighted_sum.weight`` into ``final_tree`` (55 endpoints, -0.57 ns)
+   * - hold WNS
+     - -9.0 ps at FF, -4.4 ps at TT, voxel inputs
+     - -6.7 ps at FF (78 endpoints, ``u_softmax.sum_entry`` into ``u_reciprocal.passenger``); met at SS and TT
+   * - shift setup
+     - -2.93 ns, ``rst_ring_n``
+     - met, +0.705 ns
+   * - port registers, SS
+     - 68.6 ps, 154 of 665 over
+     - 71.9 ps, 97 of 665 over (``hold_valid`` at 752.2 ps, mean 680.3 ps)
+   * - clock pin slew, TT
+     - 155.2 ps on 227 pins
+     - 174.0 ps on 77 pins, all on the ungated registers' leaves (worst ``u_view_queue.hit_view_held[2]``)
+   * - slew, SS
+     - 38 pins, worst 408 ps
+     - 57 pins, worst 426 ps (``place10408/A``)
+   * - static IR drop
+     - 4.66% VDD, 8.29% VSS
+     - 2.59% VDD (18.1 mV at ``u_slice_5``'s terminal), 2.43% VSS (17.0 mV at ``u_slice_3``'s); limit 2%
+   * - DRC, LVS, macros, gate-level runs
+     - pass
+     - pass
+   * - power at TT
+     - 504.6 mW
+     - 503.4 mW (estimate)
+
+The halved M7 pitch and the spine's outer rails took the top's drop from 4.66% and 8.29% to 2.59% and 2.43%; both worst points are now slice supply terminals, where the M6 run from each strap pin to the nearest M7 crossing still counts.
+The gate groups took the clock pins over the limit from 227 to 77, and what is left is the ungated registers' tree, whose leaves the tree builder cuts 82 um wide; its worst leaf got worse (174 ps), and so did the port registers on it (``hold_valid``).
+That tree is the next change: the ungated registers clustered by location under buffers of their own, judged at the clock tree stage as the trials above were.

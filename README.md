@@ -6,7 +6,7 @@ It is built in ASAP7 for a 1.1 GHz core clock as two levels: `vpp_slice`, one ha
 
 ![vpp_slice after its ECO, routing and fill](runs/pictures/vpp_slice_route.png)
 
-![vpp_top after routing on the routed slice abstract (make signoff at 82d5e75), with the six slices as black boxes](runs/pictures/vpp_top_route.png)
+![vpp_top after routing on the routed slice abstract (make signoff at 2ad19af), with the six slices as black boxes](runs/pictures/vpp_top_route.png)
 
 The specification is in doc/ (reStructuredText): `doc/specification.rst` (the plan, with floorplan and clocking), `doc/interface.rst` (ports, registers and arithmetic), `doc/constraints.rst`, `doc/integration.rst`, `doc/verification.rst` and `doc/design_review.rst`.
 Nothing is signed off yet.
@@ -49,18 +49,20 @@ From here an RTL change needs a reason from a report, a review finding or a fail
 
 Figures come from the runs named in the last column, recorded in `runs/README.rst` and `runs/signoff.csv`.
 Every figure that rests on the SRAMs' typical-only views, or at the top on the slice's views, is an estimate.
-Unless the row says otherwise, the figures come from one `make signoff` from a clean clone at commit 82d5e75 (both levels to GDS, both sign-off runs with `--record`, and the project's checks, in 4 hours 28 minutes on twelve threads).
+Unless the row says otherwise, the figures come from `make signoff NUM_CORES=12 TOP_CORES=12 SIGNOFF_ARGS=--record` at commit 2ad19af with an empty HOME, in the clone of the clean `make signoff` at 82d5e75 (4 hours 28 minutes on twelve threads): the slice's stages through `finish` kept their stamps, since no input of theirs changed, and the slice's ECO, its views, the whole top, both sign-off runs and the project's checks ran again (about 3 hours 40 minutes).
+The sign-off figures of that run were read from its reports; its `--record` rows, its flat timing and its target checks were lost with the machine that held the build, so those rows still name the clean run at 82d5e75.
+Its top sign-off failed only `crossings`, on a shift-mode crossing entry for the resets that the held resets left without a path; fa9e49f removed the entry.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, slice | 0.909 ns at SS, setup slack 0 or better | -83.7 ps (25 endpoints, SRAM write data behind hold buffers that the ECO route lengthened) | slice sign-off |
-| hold, slice | 0 or better in every mode at SS and FF | -22.9 ps at FF on scan inputs, both modes | slice sign-off |
-| core clock, top | as for the slice | -47.3 ps (130 endpoints, weighted sum) | top sign-off |
-| hold, top | as for the slice | -9.0 ps at FF, voxel inputs | top sign-off |
-| shift, top | setup and hold met at 100 MHz | setup -2.93 ns on `rst_ring_n` into the core's ring-reset synchronizer; hold met | top sign-off |
-| port registers | within 30 ps (45 ps at 0.909 ns) of the mean clock arrival | slice 40.8 ps; top 68.6 ps | both sign-off runs |
-| clock pin slew | 60 ps at TT | slice 116.6 ps on 62 pins; top 155.2 ps on 227 pins | both sign-off runs |
-| flat timing | setup and hold met in both modes at SS and FF | func: setup -129.9 ps at SS, hold -21.9 ps at FF; shift: setup -2.97 ns (`rst_ring_n`), hold met | `make signoff-checks` |
+| core clock, slice | 0.909 ns at SS, setup slack 0 or better | -36.3 ps (29 endpoints, `bcast_valid` into a clock gate's enable behind two hold buffers; -83.7 ps before the ECO was rewritten) | slice sign-off |
+| hold, slice | 0 or better in every mode at SS and FF | -0.25 ps at FF on one endpoint, both modes (was -22.9 ps) | slice sign-off |
+| core clock, top | as for the slice | -26.1 ps (55 endpoints, weighted sum; was -47.3 ps) | top sign-off |
+| hold, top | as for the slice | -6.7 ps at FF, softmax reciprocal (78 endpoints); SS and TT met | top sign-off |
+| shift, top | setup and hold met at 100 MHz | setup met (+0.705 ns), with both resets held released in shift; hold -6.7 ps at FF, as in func | top sign-off |
+| port registers | within 30 ps (45 ps at 0.909 ns) of the mean clock arrival | slice 42.3 ps; top 71.9 ps (97 of 665 over) | both sign-off runs |
+| clock pin slew | 60 ps at TT | slice 68.3 ps on 8 pins; top 174.0 ps on 77 pins (the ungated registers' leaves) | both sign-off runs |
+| flat timing | setup and hold met in both modes at SS and FF | func: setup -129.9 ps at SS, hold -21.9 ps at FF; shift: setup -2.97 ns (`rst_ring_n`), hold met | `make signoff-checks` at 82d5e75 |
 | throughput | 4.0 core cycles a voxel at most | 4.0 | bench `test=workload` |
 | latency | 52 core cycles at most | 49 | bench `test=workload` |
 | frame time | 220 us at most | 218.16 us | top sign-off |
@@ -69,15 +71,15 @@ Unless the row says otherwise, the figures come from one `make signoff` from a c
 | cells a slice | estimate 22,000 | 59,346 at LANES 4 | slice sign-off |
 | cells at the top | estimate 16,000 | 49,612 (46,678 without buffers and ties; size check passes at most 48,000) | top sign-off |
 | SLVT share, layers, channels | as the plan gives them | SLVT 17.3% slice, 7.4% top, 16.0% unit; layers M1 to M6 and M1 to M7; channels 11.38 um: pass | `flow/checks/targets.py` |
-| IR drop | 3% a rail (1.0% slice, 2.0% top) | slice 0.78% VDD, 0.94% VSS; top 4.66% VDD (at the slices' lumped supply terminals), 8.29% VSS (spine centre); sums 5.44% and 9.23% | both sign-off runs, `flow/checks/targets.py` |
-| clock across levels | insertion within 45 ps, port registers within 45 ps of the common mean | clk_core insertion 645 ps at the top and 705 ps in the slices at SS; port skew 87.1 ps at SS, 54.9 ps at FF; clk_ring passes | `flow/checks/targets.py` |
+| IR drop | 3% a rail (1.0% slice, 2.0% top) | slice 0.71% VDD, 0.88% VSS; top 2.59% VDD, 2.43% VSS (both at slices' supply terminals; were 4.66% and 8.29%); sums 3.30% VDD and 3.31% VSS, over the 3% (sum of the two sign-off figures) | both sign-off runs |
+| clock across levels | insertion within 45 ps, port registers within 45 ps of the common mean | clk_core insertion 645 ps at the top and 705 ps in the slices at SS; port skew 87.1 ps at SS, 54.9 ps at FF; clk_ring passes | `flow/checks/targets.py` at 82d5e75 |
 | DRC and LVS | no violation | slice 0 and clean; top 0 and clean | both sign-off runs |
 | bench, mutants | bench passes; mutants 26 of 30 and 14 of 20 | 12 of 12 runs; 96.7% and 90% (slice), 96.7% and 100% (top) | both sign-off runs |
 | coverage | 90% of lines and branches | 100% and 99.3% (slice), 99.2% and 98.6% (top) | both sign-off runs |
 | gate-level runs | bench passes on the netlists from random starts | slice 24 of 24; top 24 of 24, each from four starts | both sign-off runs |
 | scan shift | every chain shifts a pattern | slice 8 chains, 6,655 flops; top 52 chains, 48,773 flops: both pass | `make scan-slice`, `make scan-top` |
 | four-state reset run | no control output unknown after reset | pass | `make reset-x` |
-| power | workload at TT | 81.4 mW a slice, 504.6 mW the unit (estimates) | both sign-off runs |
+| power | workload at TT | 81.3 mW a slice, 503.4 mW the unit (estimates) | both sign-off runs |
 
 ## Status
 
@@ -90,8 +92,8 @@ Closed:
 - at the top on the routed abstract: DRC, LVS, the macro views and the gate-level runs.
 
 Open, each listed in `signoff/pending`:
-- the slice's timing, clock pin slew and slew misses after its ECO; the ECO route lengthened existing nets; the ECO stage now routes every signal net again, which a trial read at +52.2 ps on that path, still to run in `make signoff`,
-- the top's timing, port skew, clock slew, slew and IR drop, and the shift-mode bound on `rst_ring_n`,
+- the slice's timing (-36.3 ps setup, -0.25 ps hold), clock pin slew and slew misses after its ECO, which now routes every signal net again,
+- the top's timing (-26.1 ps setup, -6.7 ps hold at FF), port skew, clock slew on the ungated registers' leaves, slew and IR drop (2.59% and 2.43% against 2%),
 - flat timing and the cross-level targets (IR sum, insertion delay and port skew),
 - cell counts well above the estimates,
 - one mutant survivor that only the final revision can show,
