@@ -357,3 +357,63 @@ Figures at SS rest on the SRAMs' typical-only views and, at the top, on slice vi
      - not run
      - 193.5 x 161.5 um slice
      - this table; 22.6 minutes in all, exit 0
+   * - slice ECO trial by hand on the 0979b75 database: locked legalization, every signal net routed again
+     - working tree of 1fc2859
+     - ECO route
+     - +52.2 (flow's extraction, the earlier sign-off path)
+     - not read
+     - +0.7 (FF, flow's extraction)
+     - 0
+     - 0 router violations (43 minutes, 11 threads, 23 GB)
+     - 31,240 um2
+     - slice_layout.rst
+   * - top clock tree trials A, B and C on the 82d5e75 placement
+     - working tree of 1fc2859
+     - clock tree
+     - -19.6 (A), as A (B), -103.4 (C)
+     - -0.11 (A), -5.67 (C)
+     - -8.2 (A), -62.8 (C) (FF)
+     - not run
+     - not run
+     - 219,879 um2
+     - top_layout.rst
+   * - ``make signoff``, slice with the new ECO
+     - 2ad19af
+     - sign-off (SIGNOFF OPEN, 23 checks pass)
+     - -36.3
+     - -0.49
+     - -0.25 (FF)
+     - 0
+     - 0 DRC, LVS clean
+     - 31,240 um2
+     - slice_layout.rst; its ``--record`` rows were lost with the machine
+   * - ``make signoff``, top on the new slice abstract
+     - 2ad19af
+     - sign-off (SIGNOFF FAIL, 22 checks pass; ``crossings`` failed on an entry that matched nothing)
+     - -26.1
+     - -0.57
+     - -6.7 (FF)
+     - 0
+     - 0 DRC, LVS clean
+     - 219,879 um2, 63,404 top cells
+     - top_layout.rst; its ``--record`` rows, flat timing and target checks were lost with the machine
+   * - CI, clean clone with an empty HOME
+     - 2ad19af
+     - slice placement, early sign-off of both levels
+     - not recorded
+     - not recorded
+     - not recorded
+     - not run
+     - not run
+     - 193.5 x 161.5 um slice
+     - this table; 22.8 minutes in all, exit 0
+   * - CI, clean clone with an empty HOME
+     - b7831f0
+     - slice placement, early sign-off of both levels
+     - +7.9 (slice, the flow's placement check, func)
+     - not read
+     - -9.5 (slice, the same check, ideal clocks)
+     - not run
+     - not run
+     - 193.5 x 161.5 um slice
+     - this table; 21.9 minutes in all, exit 0
