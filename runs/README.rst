@@ -417,3 +417,23 @@ Figures at SS rest on the SRAMs' typical-only views and, at the top, on slice vi
      - not run
      - 193.5 x 161.5 um slice
      - this table; 21.9 minutes in all, exit 0
+   * - slice ECO trial: loads that miss setup moved ahead of hold buffers
+     - working tree of 7bf6a0c, on the b7831f0 build
+     - ECO functional repair (no route)
+     - +24.3 on ``bcast_valid`` by estimate (+17.1 without the step)
+     - -0.05 (estimate)
+     - +1.3 (FF, estimate)
+     - not run
+     - not run
+     - 31,240 um2
+     - slice_layout.rst
+   * - top clock tree trial D: ungated registers in groups under buffers
+     - working tree of 7bf6a0c, on the b7831f0 build
+     - clock tree
+     - -29.7 (-25.0 without)
+     - -0.20
+     - -34.1 (FF; -18.0 without)
+     - not run
+     - not run
+     - 219,879 um2
+     - top_layout.rst

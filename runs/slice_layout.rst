@@ -355,3 +355,33 @@ The setup miss left is a port budget against a clock gate.
 ``bcast_valid`` has 450 ps after the mean register arrival (384 ps at SS), and the gate's clock pin is 150 ps ahead of that mean, on the trunk (``clkbuf_leaf_3_clk_core``).
 On its way the input passes two hold buffers (110 ps) that hold repair placed for the input's register loads, ahead of the branch to the gate's enable logic.
 The fix is for the next ECO round: the hold buffers behind that branch, on the register loads only.
+
+Trial: loads moved ahead of hold buffers
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The 2ad19af miss on ``bcast_valid`` passes two hold buffers ahead of the input buffer, whose other loads are the clock gates' enable logic.
+We tried a step ahead of the ECO's setup repair that moves every load of a hold buffer back to the buffer's input when the load misses setup and keeps 10 ps of hold without that buffer's delay, and removes a buffer left without loads.
+It ran by hand as the ``eco_func`` stage, on three threads, on the routed slice of the clean ``make signoff`` at b7831f0, and was judged in OpenROAD on the routed SPEF with placement estimates for the edited nets, against that run's own ECO database after its shift stage (the trial has no shift stage); the ECO route and sign-off were not run on the trial.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ECO as committed
+     - with the step
+   * - loads moved, buffers removed
+     - none
+     - 9 loads, 8 hold buffers (one of the two on ``bcast_valid``)
+   * - setup repair
+     - 129 cells resized, 16 buffers, ends at +5.3 ps
+     - 116 cells resized, 16 buffers, ends at +5.3 ps
+   * - ``bcast_valid`` into ``_109668_/ENA``
+     - +17.1 ps (two hold buffers, 98 ps; the AND3 swapped to SLVT)
+     - +24.3 ps (one hold buffer, 52 ps; the AND3 left at RVT, 90 ps)
+   * - worst setup, hold, TNS
+     - -14.1 ps, +1.3 ps, -61.4 ps
+     - -14.1 ps, +1.3 ps, -51.7 ps
+
+Moving the loads took 45 ps off the path, but the repair then stopped at the same 5 ps margin with less effort, so the path gained only 7 ps.
+This reading gives the path at +17.1 ps where sign-off read -36.3 ps on the same ECO, so most of the miss is the gap between the ECO's estimate and the routed result, which the step does not touch.
+The step is not in the flow: the next change is a setup margin in the ECO's repair sized from that gap, with the step beside it.

@@ -459,3 +459,38 @@ The entry was removed (fa9e49f). A second sign-off of the same build at fa9e49f 
 The halved M7 pitch and the spine's outer rails took the top's drop from 4.66% and 8.29% to 2.59% and 2.43%; both worst points are now slice supply terminals, where the M6 run from each strap pin to the nearest M7 crossing still counts.
 The gate groups took the clock pins over the limit from 227 to 77, and what is left is the ungated registers' tree, whose leaves the tree builder cuts 82 um wide; its worst leaf got worse (174 ps), and so did the port registers on it (``hold_valid``).
 That tree is the next change: the ungated registers clustered by location under buffers of their own, judged at the clock tree stage as the trials above were.
+
+Trial D: the ungated registers under buffers of their own
+----------------------------------------------------------
+
+The gate clones' grouping by location was turned into a procedure and used a second time: the registers that hang straight on ``clk_core`` or ``clk_ring`` are cut into groups of at most 16 by location, each under a ``BUFx8`` at the group's centre, which the tree builder then treats as it treats a gate clone.
+It ran by hand as the clock tree stage on three threads, on the placement of the clean ``make signoff`` at b7831f0, and is compared with that run's own clock tree stage.
+Clock pin slew is the placement estimate at SS on every ``CLK`` pin (clock gates included), a reading of its own that the earlier trials did not use.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - clock tree stage at b7831f0
+     - trial D
+   * - register groups
+     - none
+     - 11 (``clk_core`` and ``clk_ring``)
+   * - ``clk_core`` latency at SS: mean, skew
+     - 733.7 ps, 148.3 ps
+     - 753.2 ps, 84.4 ps
+   * - ``clk_core`` skew at FF
+     - 107.2 ps
+     - 52.2 ps
+   * - clock pins over 60 / 90 ps, worst
+     - 94 / 44, 257.6 ps (``_87321__clone_42/CLK``)
+     - 79 / 17, 107.6 ps (``u_weighted_sum.chosen[4][17]``)
+   * - setup WNS / TNS SS
+     - -25.0 ps / -0.28 ns (clock gate enables behind ``u_output``)
+     - -29.7 ps / -0.20 ns (``voxel_valid`` into ``u_ingress.voxel_count``)
+   * - hold WNS FF after repair
+     - -18.0 ps (7,393 hold buffers)
+     - -34.1 ps (7,470 hold buffers), ``u_ingress.voxel_entry``
+
+The groups halved the skew and took the clock gate enables off the failing list, but the balance step that brings the ungated registers to the gated ones' mean no longer finds them (it looks for the tree builder's register net), so the ingress registers now sit away from the mean that the voxel port budgets count from, and their hold got worse.
+The trial is not in the flow. Next, the balance step must find the grouped registers, and the ingress port registers must be brought to the mean before it is judged again at global route.
