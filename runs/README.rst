@@ -437,3 +437,23 @@ Figures at SS rest on the SRAMs' typical-only views and, at the top, on slice vi
      - not run
      - 219,879 um2
      - top_layout.rst
+   * - ``make signoff`` from a clean clone, slice to its abstract
+     - b7831f0
+     - sign-off (SIGNOFF OPEN, 23 checks pass)
+     - -36.3
+     - -0.49
+     - -0.25 (FF)
+     - 0
+     - 0 DRC, LVS clean
+     - 31,240 um2, 73,975 placed cells
+     - slice_layout.rst, signoff.csv
+   * - ``make signoff`` from a clean clone, top on the routed slice's abstract
+     - b7831f0
+     - sign-off (SIGNOFF OPEN, 23 checks pass); flat timing and targets fail on the rows in pending
+     - -30.7
+     - -0.64
+     - -7.9 (FF)
+     - 0
+     - 0 DRC, LVS clean
+     - 219,879 um2, 63,404 top cells placed
+     - top_layout.rst, signoff.csv; 4 hours 53 minutes in all, exit 2

@@ -3,34 +3,34 @@ vpp_slice,bench_cycles_per_voxel,4
 vpp_slice,bench_latency_cycles,49
 vpp_slice,bench_workload_end_ns,14521.7
 vpp_slice,bench_workload_start_ns,13300
-vpp_slice,cell_area_um2,9380.13
+vpp_slice,cell_area_um2,9382.19
 vpp_slice,core_area_um2,30477.6
 vpp_slice,die_area_um2,31239.6
 vpp_slice,excepted_endpoints,1112
 vpp_slice,exceptions,14
-vpp_slice,hold_slack_ns,-0.022916
+vpp_slice,hold_slack_ns,-0.000247
 vpp_slice,max_delays_ns,0.909
 vpp_slice,period_ns,0.909
-vpp_slice,power_mw,81.3614
-vpp_slice,setup_slack_ns,-0.083721
+vpp_slice,power_mw,81.3468
+vpp_slice,setup_slack_ns,-0.03629
 vpp_slice,synth_cells,59346
 vpp_slice,timed_endpoints,29632
-vpp_slice,wire_length_um,427511
+vpp_slice,wire_length_um,423307
 vpp_top,bench_cycles_per_voxel,4
 vpp_top,bench_latency_cycles,49
 vpp_top,bench_workload_end_ns,14521.7
 vpp_top,bench_workload_start_ns,13300
-vpp_top,cell_area_um2,9342.57
+vpp_top,cell_area_um2,9314.59
 vpp_top,core_area_um2,219227
 vpp_top,die_area_um2,219879
-vpp_top,excepted_endpoints,58
-vpp_top,exceptions,14
+vpp_top,excepted_endpoints,56
+vpp_top,exceptions,15
 vpp_top,frame_time_us,218.16
-vpp_top,hold_slack_ns,-0.009001
+vpp_top,hold_slack_ns,-0.007852
 vpp_top,max_delays_ns,0.909
 vpp_top,period_ns,0.909
-vpp_top,power_mw,504.587
-vpp_top,setup_slack_ns,-2.93118
+vpp_top,power_mw,503.352
+vpp_top,setup_slack_ns,-0.030705
 vpp_top,synth_cells,49612
-vpp_top,timed_endpoints,40776
-vpp_top,wire_length_um,623384
+vpp_top,timed_endpoints,40724
+vpp_top,wire_length_um,615773

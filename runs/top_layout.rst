@@ -494,3 +494,44 @@ Clock pin slew is the placement estimate at SS on every ``CLK`` pin (clock gates
 
 The groups halved the skew and took the clock gate enables off the failing list, but the balance step that brings the ungated registers to the gated ones' mean no longer finds them (it looks for the tree builder's register net), so the ingress registers now sit away from the mean that the voxel port budgets count from, and their hold got worse.
 The trial is not in the flow. Next, the balance step must find the grouped registers, and the ingress port registers must be brought to the mean before it is judged again at global route.
+
+Clean ``make signoff`` at b7831f0
+---------------------------------
+
+The build that held the 2ad19af figures was lost with its machine before its own checks had ended, so ``make signoff NUM_CORES=12 TOP_CORES=12 SIGNOFF_ARGS=--record`` ran again from a clean clone at b7831f0 with an empty HOME: 4 hours 53 minutes, exit 2 because flat timing and the target checks fail.
+The slice came out with exactly the 2ad19af figures. The top's detailed route took another course (20,317, 3,003, 1,812, 64, 4, 4, 0 violations by pass), and its figures moved a little.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 2ad19af build
+     - clean run at b7831f0
+   * - top, final stage: setup WNS / TNS SS, hold FF
+     - -26.1 ps / -0.57 ns, -8.2 ps
+     - -30.7 ps / -0.64 ns, -7.9 ps
+   * - top sign-off
+     - SIGNOFF FAIL (``crossings`` on an entry that matched nothing)
+     - SIGNOFF OPEN, 23 checks pass; open ``slack``, ``clocks``, ``electrical``, ``ir`` and ``levels``
+   * - setup, SS
+     - -26.1 ps, 55 endpoints
+     - -30.7 ps, ``u_weighted_sum.chosen[5][18]`` into ``final_tree[12023]``, 61 endpoints
+   * - hold, FF
+     - -6.7 ps, 78 endpoints
+     - -7.9 ps, ``u_softmax.sum_entry`` into ``u_reciprocal.passenger[0]``, 79 endpoints
+   * - port registers, SS
+     - 71.9 ps
+     - 71.2 ps, 97 of 665 over
+   * - clock pin slew, TT
+     - 174.0 ps on 77 pins
+     - 180.6 ps on 87 pins
+   * - slew, SS
+     - 57 pins, worst 426 ps
+     - 47 pins, worst 432.5 ps
+   * - IR drop, power, DRC, LVS, gate-level runs
+     - 2.59% and 2.43%, 503.4 mW, pass
+     - the same
+
+Flat timing (``make signoff-checks``) now passes the ``shift`` mode at SS and FF, since both resets are held released there (it missed by 2.97 ns on ``rst_ring_n`` at 82d5e75).
+In ``func`` it reads setup -105.3 ps at SS into the slices' boundary (-6.99 ns in all) and hold -7.9 ps at FF.
+The target checks read the IR sums at 0.71 + 2.59% and 0.88 + 2.43%, ``clk_core`` insertion 652 ps at the top's registers against 701 ps in the slices at SS, and port skew across levels 69.5 ps at SS and 59.4 ps at FF; utilization, SLVT share (16.2% of the unit), channels, layers and ``clk_ring`` pass.

@@ -6,7 +6,7 @@ It is built in ASAP7 for a 1.1 GHz core clock as two levels: `vpp_slice`, one ha
 
 ![vpp_slice after its ECO, routing and fill](runs/pictures/vpp_slice_route.png)
 
-![vpp_top after routing on the routed slice abstract (make signoff at 2ad19af), with the six slices as black boxes](runs/pictures/vpp_top_route.png)
+![vpp_top after routing on the routed slice abstract (make signoff from a clean clone at b7831f0), with the six slices as black boxes](runs/pictures/vpp_top_route.png)
 
 The specification is in doc/ (reStructuredText): `doc/specification.rst` (the plan, with floorplan and clocking), `doc/interface.rst` (ports, registers and arithmetic), `doc/constraints.rst`, `doc/integration.rst`, `doc/verification.rst` and `doc/design_review.rst`.
 Nothing is signed off yet.
@@ -43,26 +43,25 @@ From here an RTL change needs a reason from a report, a review finding or a fail
 |---|---|---|
 | cells after synthesis | 59,346 | 49,612 |
 | outline | 193.482 x 161.460 um (31,240 um2), 50.8% utilization at the floorplan | die 603.234 x 364.500 um (219,879 um2), channels 11.38 um, spine 40.5 um |
-| after routing | 73.2% of the core with taps and fill (sign-off's figure), 73,962 placed cells | 63,851 cells placed beside the six slices (make signoff at 82d5e75) |
+| after routing | 73.2% of the core with taps and fill (sign-off's figure), 73,975 placed cells | 63,404 cells placed beside the six slices (make signoff at b7831f0) |
 
 ## Targets
 
 Figures come from the runs named in the last column, recorded in `runs/README.rst` and `runs/signoff.csv`.
 Every figure that rests on the SRAMs' typical-only views, or at the top on the slice's views, is an estimate.
-Unless the row says otherwise, the figures come from `make signoff NUM_CORES=12 TOP_CORES=12 SIGNOFF_ARGS=--record` at commit 2ad19af with an empty HOME, in the clone of the clean `make signoff` at 82d5e75 (4 hours 28 minutes on twelve threads): the slice's stages through `finish` kept their stamps, since no input of theirs changed, and the slice's ECO, its views, the whole top, both sign-off runs and the project's checks ran again (about 3 hours 40 minutes).
-The sign-off figures of that run were read from its reports; its `--record` rows, its flat timing and its target checks were lost with the machine that held the build, so those rows still name the clean run at 82d5e75.
-Its top sign-off failed only `crossings`, on a shift-mode crossing entry for the resets that the held resets left without a path; fa9e49f removed the entry.
+Unless the row says otherwise, the figures come from one `make signoff NUM_CORES=12 TOP_CORES=12 SIGNOFF_ARGS=--record` from a clean clone at commit b7831f0 with an empty HOME (both levels to GDS, both sign-off runs with `--record`, and the project's checks, in 4 hours 53 minutes on twelve threads; exit 2, because the checks below that miss fail).
+The slice's figures equal those of the earlier run at 2ad19af, whose build reused the slice's stages through `finish`; the top's differ slightly from it, since its detailed route took another course (20,317 violations after the first pass, against 21,468).
 
 | target | limit | measured | run |
 |---|---|---|---|
 | core clock, slice | 0.909 ns at SS, setup slack 0 or better | -36.3 ps (29 endpoints, `bcast_valid` into a clock gate's enable behind two hold buffers; -83.7 ps before the ECO was rewritten) | slice sign-off |
 | hold, slice | 0 or better in every mode at SS and FF | -0.25 ps at FF on one endpoint, both modes (was -22.9 ps) | slice sign-off |
-| core clock, top | as for the slice | -26.1 ps (55 endpoints, weighted sum; was -47.3 ps) | top sign-off |
-| hold, top | as for the slice | -6.7 ps at FF, softmax reciprocal (78 endpoints); SS and TT met | top sign-off |
-| shift, top | setup and hold met at 100 MHz | setup met (+0.705 ns), with both resets held released in shift; hold -6.7 ps at FF, as in func | top sign-off |
-| port registers | within 30 ps (45 ps at 0.909 ns) of the mean clock arrival | slice 42.3 ps; top 71.9 ps (97 of 665 over) | both sign-off runs |
-| clock pin slew | 60 ps at TT | slice 68.3 ps on 8 pins; top 174.0 ps on 77 pins (the ungated registers' leaves) | both sign-off runs |
-| flat timing | setup and hold met in both modes at SS and FF | func: setup -129.9 ps at SS, hold -21.9 ps at FF; shift: setup -2.97 ns (`rst_ring_n`), hold met | `make signoff-checks` at 82d5e75 |
+| core clock, top | as for the slice | -30.7 ps (61 endpoints, weighted sum; -47.3 ps on the first routed abstract) | top sign-off |
+| hold, top | as for the slice | -7.9 ps at FF, softmax reciprocal (79 endpoints); SS and TT met | top sign-off |
+| shift, top | setup and hold met at 100 MHz | setup met (+0.703 ns), with both resets held released in shift; hold -7.9 ps at FF, as in func | top sign-off |
+| port registers | within 30 ps (45 ps at 0.909 ns) of the mean clock arrival | slice 42.3 ps; top 71.2 ps (97 of 665 over) | both sign-off runs |
+| clock pin slew | 60 ps at TT | slice 68.3 ps on 8 pins; top 180.6 ps on 87 pins (the ungated registers' leaves) | both sign-off runs |
+| flat timing | setup and hold met in both modes at SS and FF | func: setup -105.3 ps at SS into the slices' boundary (-6.99 ns in all), hold -7.9 ps at FF (-5.1 ps into the slices' boundary); shift: setup and hold met at SS and FF (was -2.97 ns on `rst_ring_n`) | `make signoff-checks` |
 | throughput | 4.0 core cycles a voxel at most | 4.0 | bench `test=workload` |
 | latency | 52 core cycles at most | 49 | bench `test=workload` |
 | frame time | 220 us at most | 218.16 us | top sign-off |
@@ -70,9 +69,9 @@ Its top sign-off failed only `crossings`, on a shift-mode crossing entry for the
 | top die | two mirrored rows of three, channels 12 um at most | 603.2 x 364.5 um, channels 11.38 um | `flow/checks/targets.py` |
 | cells a slice | estimate 22,000 | 59,346 at LANES 4 | slice sign-off |
 | cells at the top | estimate 16,000 | 49,612 (46,678 without buffers and ties; size check passes at most 48,000) | top sign-off |
-| SLVT share, layers, channels | as the plan gives them | SLVT 17.3% slice, 7.4% top, 16.0% unit; layers M1 to M6 and M1 to M7; channels 11.38 um: pass | `flow/checks/targets.py` |
-| IR drop | 3% a rail (1.0% slice, 2.0% top) | slice 0.71% VDD, 0.88% VSS; top 2.59% VDD, 2.43% VSS (both at slices' supply terminals; were 4.66% and 8.29%); sums 3.30% VDD and 3.31% VSS, over the 3% (sum of the two sign-off figures) | both sign-off runs |
-| clock across levels | insertion within 45 ps, port registers within 45 ps of the common mean | clk_core insertion 645 ps at the top and 705 ps in the slices at SS; port skew 87.1 ps at SS, 54.9 ps at FF; clk_ring passes | `flow/checks/targets.py` at 82d5e75 |
+| SLVT share, layers, channels | as the plan gives them | SLVT 17.3% slice, 8.5% top, 16.2% unit; layers M1 to M6 and M1 to M7; channels 11.38 um: pass | `flow/checks/targets.py` |
+| IR drop | 3% a rail (1.0% slice, 2.0% top) | slice 0.71% VDD, 0.88% VSS; top 2.59% VDD, 2.43% VSS (both at slices' supply terminals; were 4.66% and 8.29%); sums 0.71 + 2.59% on VDD and 0.88 + 2.43% on VSS, over the 3% | both sign-off runs, `flow/checks/targets.py` |
+| clock across levels | insertion within 45 ps, port registers within 45 ps of the common mean | clk_core insertion at SS 652 ps at the top's registers and 701 ps in the slices (415 and 436 ps at FF, which passes); port skew 69.5 ps at SS and 59.4 ps at FF; clk_ring passes | `flow/checks/targets.py` |
 | DRC and LVS | no violation | slice 0 and clean; top 0 and clean | both sign-off runs |
 | bench, mutants | bench passes; mutants 26 of 30 and 14 of 20 | 12 of 12 runs; 96.7% and 90% (slice), 96.7% and 100% (top) | both sign-off runs |
 | coverage | 90% of lines and branches | 100% and 99.3% (slice), 99.2% and 98.6% (top) | both sign-off runs |
@@ -89,12 +88,13 @@ Closed:
 - the RTL of the base revision, frozen, and the final revision as `eco/final.patch`,
 - SDC for the `func` and `shift` modes at both levels,
 - `make signoff` in one piece from a clean clone: both levels to GDS (the slice through its ECO stage, the top on the routed slice's abstract), both full `signoff run`s, the scan shift runs, the four-state reset run, flat timing and the target checks,
-- at the top on the routed abstract: DRC, LVS, the macro views and the gate-level runs.
+- at the top on the routed abstract: DRC, LVS, the macro views, the crossings and the gate-level runs, and the shift mode's setup,
+- flat timing of the `shift` mode at SS and FF.
 
 Open, each listed in `signoff/pending`:
 - the slice's timing (-36.3 ps setup, -0.25 ps hold), clock pin slew and slew misses after its ECO, which now routes every signal net again,
-- the top's timing (-26.1 ps setup, -6.7 ps hold at FF), port skew, clock slew on the ungated registers' leaves, slew and IR drop (2.59% and 2.43% against 2%),
-- flat timing and the cross-level targets (IR sum, insertion delay and port skew),
+- the top's timing (-30.7 ps setup, -7.9 ps hold at FF), port skew, clock slew on the ungated registers' leaves, slew and IR drop (2.59% and 2.43% against 2%),
+- flat timing of the `func` mode (-105.3 ps setup at SS, -7.9 ps hold at FF) and the cross-level targets (IR sum, insertion delay and port skew at SS),
 - cell counts well above the estimates,
 - one mutant survivor that only the final revision can show,
 - the locked cells setting, which is twice the requirements' estimate,
