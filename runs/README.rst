@@ -457,3 +457,13 @@ Figures at SS rest on the SRAMs' typical-only views and, at the top, on slice vi
      - 0 DRC, LVS clean
      - 219,879 um2, 63,404 top cells placed
      - top_layout.rst, signoff.csv; 4 hours 53 minutes in all, exit 2
+   * - CI, clean clone with an empty HOME
+     - e2a49c6
+     - slice placement, early sign-off of both levels
+     - +7.9 (slice, the flow's placement check, func)
+     - not read
+     - -9.5 (slice, the same check, ideal clocks)
+     - not run
+     - not run
+     - 193.5 x 161.5 um slice
+     - this table; 27.0 minutes in all, exit 0
