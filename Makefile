@@ -261,6 +261,7 @@ signoff-checks:
 
 -include flow/vpp_top/top.mk
 -include flow/final.mk
+-include flow/views.mk
 
 # A fresh make sees the placed slice, so the top synthesizes on views written
 # from it.

@@ -14,9 +14,16 @@ foreach vt {L R SL} {
 }
 read_liberty $kit/lib/NLDM/fakeram_256x128.lib
 read_liberty $kit/lib/NLDM/fakeram7_64x256.lib
+# The top's views take the slice's view of the same corner.
+if {[info exists ::env(ABSTRACT_LIBS)]} {
+  foreach view $::env(ABSTRACT_LIBS) {
+    read_liberty $view
+  }
+}
 
-# SLICE
+# BLOCK
 read_db $::env(ABSTRACT_ODB)
+set design [[ord::get_db_block] getName]
 set ::env(SLICE_TIMING_VIEW) 1
 read_sdc $::env(ABSTRACT_SDC)
 source $kit/setRC.tcl
@@ -30,7 +37,7 @@ if {[info exists ::env(ABSTRACT_SPEF)]} {
 # VIEWS
 # The top adds its own source latency.
 set_clock_latency -source 0 [all_clocks]
-write_timing_model -library_name vpp_slice_$corner $out/vpp_slice_$corner.lib
+write_timing_model -library_name ${design}_$corner $out/${design}_$corner.lib
 
 # INPUT TRANSITION LIMITS
 # The model's setup and hold arcs are scalars taken at the constraints' input
@@ -44,7 +51,7 @@ foreach port [all_inputs -no_clocks] {
   }
   dict set limits [get_full_name $port] [format %.1f $slew]
 }
-set library [open $out/vpp_slice_$corner.lib]
+set library [open $out/${design}_$corner.lib]
 set lines [split [read $library] \n]
 close $library
 set pin ""
@@ -65,11 +72,11 @@ foreach line $lines {
 if {$limited != [dict size $limits]} {
   error "limits written on $limited of [dict size $limits] data inputs"
 }
-set library [open $out/vpp_slice_$corner.lib w]
+set library [open $out/${design}_$corner.lib w]
 puts -nonewline $library [join $text \n]
 close $library
 puts "abstract: max_transition on $limited data inputs"
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $out/vpp_slice.lef
-  write_verilog $out/vpp_slice.v
+  write_abstract_lef -bloat_occupied_layers $out/$design.lef
+  write_verilog $out/$design.v
 }
