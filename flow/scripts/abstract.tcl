@@ -78,5 +78,22 @@ close $library
 puts "abstract: max_transition on $limited data inputs"
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $out/$design.lef
-  write_verilog $out/$design.v
+
+  # The netlist leaves out taps, decaps and fill, which have only supply pins,
+  # as the flow's own final netlist does. The platform models only the RVT ones.
+  set physical {}
+  foreach lef_library [[ord::get_db] getLibs] {
+    foreach master [$lef_library getMasters] {
+      set signals 0
+      foreach term [$master getMTerms] {
+        if {[$term getSigType] ni {POWER GROUND}} {
+          incr signals
+        }
+      }
+      if {!$signals} {
+        lappend physical [$master getName]
+      }
+    }
+  }
+  write_verilog -remove_cells $physical $out/$design.v
 }
