@@ -11,6 +11,7 @@ Edges and port timing
 
 Every budget below is a delay outside the unit, counted from the mean arrival of the clock at the unit's port registers.
 The SoC's clock tree must therefore be balanced to that point, using the clock insertion delay given in the unit's Liberty view.
+The clock tree arcs of the present views cannot give that delay yet (see "Known problems" under "Hand-off views").
 The unit's share of each cycle is the period less the outside delay and the setup uncertainty of 27 ps (8 ps for hold).
 
 .. list-table::
@@ -152,30 +153,129 @@ In the first slice placement each slice chain holds at most 911 flops, so a load
 Hand-off views
 --------------
 
-We hand over both revisions of both levels.
+We hand over both revisions of both levels: ``vpp_top`` for the SoC, and ``vpp_slice`` for the top's own builds.
+Every view is written from the routed database, GDS and modes that the level's sign-off configuration names, so the views describe exactly the layout that sign-off judges.
+The slice's files carry the same names with ``vpp_slice``.
 
 .. list-table::
    :header-rows: 1
 
    * - view
+     - files
      - use
    * - GDS
-     - layout of ``vpp_top`` with the slices and SRAM macros in place
+     - ``vpp_top.gds``
+     - layout for the SoC's GDS merge, with the six slices and their SRAM macros in place
    * - LEF
-     - abstract of ``vpp_top`` for the SoC floorplan, and of ``vpp_slice`` for the top's own build
+     - ``vpp_top.lef``
+     - abstract for the SoC floorplan and router: outline, pins, and blockages over every layer the block uses
    * - Liberty
-     - timing view of each level at the slow and fast corners
+     - ``vpp_top_slow.lib``, ``vpp_top_typical.lib``, ``vpp_top_fast.lib``
+     - timing model of the functional mode, for the SoC's timing and repair
    * - netlist
-     - final Verilog netlist with scan stitched
+     - ``vpp_top.v``
+     - gate-level Verilog of the routed block with scan stitched, without taps, decaps and fill, for simulation and equivalence checks
    * - SPEF
-     - extracted parasitics of the final layout at each corner
+     - ``vpp_top.spef``
+     - parasitics of the routed block, for flat timing together with the netlist
    * - SDC
-     - constraints of each mode (``func``, ``shift``)
+     - ``vpp_top_func.sdc``, ``vpp_top_shift.sdc``
+     - the block's own constraints in each mode, for timing it alone and for deriving the SoC's budgets
 
-``make`` builds every view from a clean checkout into ``build/``.
-The slice's LEF and Liberty already come from ``make slice-abstract``, in ``build/slice/base/abstract/`` (``final`` for the final revision), where the top's build reads them.
-The target that collects the top's views for hand-off is planned.
-The SRAM macros have a typical timing view only, so every timing figure through them is an estimate.
+The top's netlist instantiates ``vpp_slice`` six times, and the slice's netlist is the slice's own view.
+The top's GDS contains the slice's layout.
+
+Building the views
+~~~~~~~~~~~~~~~~~~
+
+.. code-block:: sh
+
+   make views             # both revisions, both levels
+   make views-base        # the base revision, slice then top
+   make views-final-top   # one level of one revision (also views-base-slice, views-base-top, views-final-slice)
+
+Each level is written into ``build/views/<revision>/<level>/``, and its stamps and timing-view constraints into ``build/views/<revision>/work/<level>/``.
+The database is the ``odb`` entry of the ``[files]`` table of ``signoff/vpp_slice.toml``, ``vpp_top.toml``, ``vpp_slice_final.toml`` or ``vpp_top_final.toml``, read with that file's ``[vars]`` as sign-off reads it, and the GDS is its ``gds`` entry.
+A database can also be given on the command line (``VIEWS_SLICE_ODB``, ``VIEWS_TOP_ODB``, ``VIEWS_SLICE_FINAL_ODB``, ``VIEWS_TOP_FINAL_ODB``).
+The SPEF is the one that the flow writes beside the database.
+The top's views are written after the slice's of the same revision, because its Liberty reads them.
+
+A view is written again only when the content of its inputs or its command changes.
+The target fails when a database is missing, and at the end when any view is missing or empty.
+A stamp does not see its outputs, so a view that is deleted after its stage ran is reported there and written again only once its stamp is removed.
+The final revision has no routed database yet, so its targets stop at the slice with "no database".
+The base views were built and checked as the run record "Hand-off views of the base revision" describes.
+
+Corners and modes
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Liberty
+     - corner
+     - ASAP7 libraries
+     - mode
+   * - ``_slow``
+     - SS, 0.63 V, 100 C
+     - SS NLDM
+     - ``func``
+   * - ``_typical``
+     - TT, 0.70 V, 25 C
+     - TT NLDM
+     - ``func``
+   * - ``_fast``
+     - FF, 0.77 V, 0 C
+     - FF NLDM
+     - ``func``
+
+.. list-table::
+   :header-rows: 1
+
+   * - SDC
+     - mode
+     - clocks
+     - held by case analysis
+   * - ``_func``
+     - functional
+     - ``clk_core`` 1.1 GHz, ``clk_ring`` 200 MHz
+     - ``scan_en`` and ``test_mode`` at 0, and at the top the scan inputs at 0
+   * - ``_shift``
+     - scan shift
+     - both at 100 MHz
+     - ``scan_en`` and ``test_mode`` at 1, and at the top both resets at 1
+
+The SDC files are copies of those that the configuration lists for each mode: ``constraints/`` for the base, and the patched copies from ``make final-source`` for the final.
+Each sources the sign-off installation's ``/opt/signoff/sdc.tcl`` for ``at_mean_arrival``, so a tool that reads them needs that file.
+They must be read without the flow's switches (``SLICE_SCAN_EN_FREE``, ``SLICE_TEST_MODE_FREE``, ``TOP_TEST_PINS_FREE``, ``SLICE_TIMING_VIEW``), as sign-off reads them.
+
+Each Liberty corner is written in an OpenROAD session of its own, because with several corners loaded the fast view gets the slow clock-to-output.
+The views are written from the functional SDC with its driving cell taken out, since ``write_timing_model`` would add the cell's delay to every arc.
+The data inputs take a fixed edge instead: 100 ps at the slice, from its own SDC, and 115 ps at the top, the slowest edge that the SDC's ``BUFx2_ASAP7_75t_R`` gives at any top input at SS (113.6 ps at ``test_mode`` and 110.0 ps at ``fused_ready``, measured on the routed top of the clean build at b7831f0).
+Each data input carries its edge as ``max_transition``, so a slower edge from the SoC shows as a violation.
+The clock source latency is 0, and the insertion delay inside the block is part of every clock-to-output, setup and hold arc.
+The top's views are written with the slice's own views of the same revision and corner.
+
+Only the functional mode has a Liberty view.
+The scan inputs, ``scan_en`` and ``test_mode`` are constant there and have no arcs, so the shift paths at the SoC are timed from the budgets of the shift SDC (3.0 ns each way at 100 MHz).
+
+ASAP7 has one set of extraction rules, so one SPEF serves all three corners.
+For the top at b7831f0, sign-off's own extractions at SS, TT and FF are identical to the flow's SPEF below its header.
+
+Estimates
+~~~~~~~~~
+
+The SRAMs (``fakeram_256x128`` and ``fakeram7_64x256``) have a typical timing view only, which every corner's session reads with the constraints' 10% derate each way.
+Every figure and view that rests on it is therefore an estimate, at every corner.
+No port arc of the slice passes through an SRAM: at SS on the base slice of b7831f0 no path runs from an input to an SRAM, from an SRAM to an output, or from an input through an SRAM.
+The views are still written in sessions that carry the SRAMs' typical view, and the top's rest on the slice's, so we treat every Liberty view of both levels as an estimate until the SRAMs have views at SS and FF.
+
+Known problems
+~~~~~~~~~~~~~~
+
+The clock tree arcs of the top's views are not consistent.
+In every base view of the top, ``max_clock_tree_path`` of ``clk_core`` is below ``min_clock_tree_path`` (369.2 against 558.6 ps for a rising edge at SS), while the slice's are in order (397.0 and 260.8 ps).
+We have not found the cause, so the SoC must not balance its tree to those two arcs until it is known.
 
 Revisions
 ---------

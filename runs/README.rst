@@ -537,3 +537,13 @@ Figures at SS rest on the SRAMs' typical-only views and, at the top, on slice vi
      - not run
      - 4.0 cycles a voxel, latency 49; coverage 99.3% and 98.7%; mutants 28 of 30 and 20 of 20
      - final_layout.rst
+   * - hand-off views of the base revision (``make views``)
+     - 1c74bd1, on copies of the b7831f0 build
+     - views of both levels; the final revision stops with no database
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run (GDS copied unchanged)
+     - 508 MB of views in all
+     - views.rst

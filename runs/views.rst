@@ -1,0 +1,94 @@
+Hand-off views of the base revision
+===================================
+
+We built the hand-off views with ``make views`` at 1c74bd1 on two threads, from copies of the routed databases of the clean build at b7831f0.
+The copies are the slice after its ECO and the routed top (``6_final.odb`` with its GDS and SPEF each), at the paths that the sign-off configurations name.
+The constraints are those of 9546c59, which differ from b7831f0's only in the slice's timing-view switch and in the top's case analysis on the scan inputs.
+Both levels took 2 minutes 52 seconds, with 1.5 GB at the peak.
+The views are described in the integration notes, section "Hand-off views".
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - ``vpp_slice`` (bytes)
+     - ``vpp_top`` (bytes)
+   * - GDS
+     - 91,447,632
+     - 183,413,374
+   * - LEF
+     - 89,331
+     - 138,612
+   * - Liberty SS
+     - 444,645
+     - 487,967
+   * - Liberty TT
+     - 444,040
+     - 486,860
+   * - Liberty FF
+     - 443,720
+     - 486,534
+   * - netlist
+     - 8,440,135
+     - 7,318,976
+   * - SPEF
+     - 110,100,968
+     - 104,236,796
+   * - SDC ``func``
+     - 5,110
+     - 5,417
+   * - SDC ``shift``
+     - 2,926
+     - 3,073
+
+The final revision has no routed database, so ``make views`` stopped at its slice with exit 2, after the base views were written:
+
+.. code-block:: text
+
+   views: no database 'build/slice/final/results/asap7/vpp_slice/eco/6_final.odb' for the final slice
+
+Checks
+------
+
+- A second ``make views-base`` found all 14 stages unchanged and wrote nothing (5.4 s).
+- The view check failed (exit 2) on a copy of the top's views with the LEF removed and the fast Liberty emptied, and named both files. It failed the same way on the build folder with the top's LEF moved aside.
+- The slice's Liberty and LEF at SS equal byte for byte those that the abstract script of 9546c59 writes from the same database, so ``make slice-abstract`` keeps its views, and the top's stages that hash them do not rerun.
+- Both netlists equal the flow's ``6_final.v`` byte for byte (148,650 instances in the slice, 127,151 in the top).
+- OpenROAD read both LEFs (193.482 x 161.46 um with 574 pins, 603.234 x 364.5 um with 614 pins) and all six Liberty files, and linked the top's netlist with the slice's.
+- At SS on the base slice, ``report_checks`` found no path from an input to an SRAM, from an SRAM to an output, or from an input through an SRAM.
+- At SS on the routed top with its functional SDC, the ``BUFx2_ASAP7_75t_R`` gives a 113.6 ps edge at ``test_mode``, 110.0 ps at ``fused_ready`` and at most 54.2 ps at any other input. The top's views take 115 ps.
+- Sign-off's extractions of the top at SS, TT and FF in the clean run at b7831f0 equal the flow's SPEF below the header.
+
+Open
+----
+
+The top's clock tree arcs have the maximum below the minimum in every corner, while the slice's are in order.
+The cause was not looked for.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``clk_core``, rising edge
+     - slice min (ps)
+     - slice max (ps)
+     - top min (ps)
+     - top max (ps)
+   * - SS
+     - 260.8
+     - 397.0
+     - 558.6
+     - 369.2
+   * - TT
+     - 201.2
+     - 311.7
+     - 439.6
+     - 292.4
+   * - FF
+     - 167.5
+     - 263.9
+     - 368.4
+     - 247.6
+
+Not run: the final revision's views, a comparison of the top's Liberty against flat timing of the same top, and a read of the copied SDC files in any tool (the functional ones were read only as the timing-view constraints).
+The GDS files are the flow's own, copied unchanged, so sign-off's DRC and LVS of b7831f0 stand for them.
+Every Liberty view is an estimate, because the sessions carry the SRAMs' typical-only view and the top's views rest on the slice's.
