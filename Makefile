@@ -207,11 +207,17 @@ ci-function: reset-x
 # the figures to runs/signoff.csv.
 SIGNOFF_ARGS ?=
 
+# The slice's sign-off run needs only the slice, so it runs beside the top's
+# layout on SIGNOFF_SLICE_JOBS threads of its own; its lines carry a prefix.
+SIGNOFF_SLICE_JOBS ?= 4
+
 signoff:
 	$(MAKE) --no-print-directory slice-abstract
-	$(MAKE) --no-print-directory top-gds
 	status=0; \
-	signoff run signoff/vpp_slice.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
+	( signoff run signoff/vpp_slice.toml -j $(SIGNOFF_SLICE_JOBS) $(SIGNOFF_ARGS) 2>&1 | \
+	    sed -u 's/^/vpp_slice sign-off: /' ) & slice_run=$$!; \
+	$(MAKE) --no-print-directory top-gds || { wait $$slice_run; echo "signoff: the top's layout failed" >&2; exit 1; }; \
+	wait $$slice_run || status=1; \
 	signoff run signoff/vpp_top.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory reset-x || status=1; \
 	$(MAKE) --no-print-directory scan-slice || status=1; \

@@ -2,7 +2,7 @@ Wallaby-VPP integration notes
 =============================
 
 Wallaby-VPP is delivered as the hardened block ``vpp_top``, which contains six placed copies of the hardened slice ``vpp_slice``.
-Its die is 591.4 x 357.2 um in the first top floorplan, against 548 x 334 um in the first cut, and is frozen with the slice outline at RTL freeze.
+Its die is 603.2 x 364.5 um (219,879 um2) on the frozen slice outline, against 591.4 x 357.2 um in the first top floorplan and 548 x 334 um in the first cut.
 The SoC sees only ``vpp_top``.
 Its ports, registers and reset rules are given in the note "Wallaby-VPP interface", and these notes add what the SoC needs to place, power, time and drive it.
 
