@@ -537,6 +537,36 @@ Figures at SS rest on the SRAMs' typical-only views and, at the top, on slice vi
      - not run
      - 4.0 cycles a voxel, latency 49; coverage 99.3% and 98.7%; mutants 28 of 30 and 20 of 20
      - final_layout.rst
+   * - CI, clean clone with an empty HOME
+     - 9d48838
+     - slice placement, early sign-off of both levels
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - 193.5 x 161.5 um slice
+     - this table; 32.7 minutes in all, exit 0
+   * - CI, clean clone of main with an empty HOME
+     - 9546c59
+     - slice placement, early sign-off of both levels
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - 193.5 x 161.5 um slice
+     - this table; 28.3 minutes in all, exit 0
+   * - CI, clean clone with an empty HOME, at low priority beside the release build
+     - 49e1e00
+     - slice placement, early sign-off of both levels
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - 193.5 x 161.5 um slice
+     - this table; 54.7 minutes in all, exit 0
    * - hand-off views of the base revision (``make views``)
      - 1c74bd1, on copies of the b7831f0 build
      - views of both levels; the final revision stops with no database

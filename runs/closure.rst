@@ -219,3 +219,35 @@ The views are therefore written with ``set_input_transition -max 100`` and ``-mi
 That accounts for about 14 of the 30 ps between the two hold readings; no top has been built on such views yet.
 
 We keep the changes, because each one removes a cause that the sign-off model could not see or that the clock report showed, and the remaining misses are now visible where they were hidden. The top's next run needs its own ECO stage on the routed database, as the slice has.
+
+Clock latency by segment
+------------------------
+
+We split the clock paths of the routed top of the run above at SS (flat timing, ``boundary_into_setup.rpt`` of ``flow/checks/flat_sta.sh`` on that run and the trial slice).
+No run has yet tested a change to them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - segment
+     - top register branch
+     - slice branch (``u_slice_3``)
+   * - ``clk_core`` port, driven by the constraints' ``BUFx2`` into 7 loads (23 fF, 163 to 192 ps edge)
+     - 58 to 73 ps
+     - 58 to 73 ps
+   * - balance buffers placed by ``flow/vpp_top/balance.tcl``
+     - about 90 ps (two ``BUFx4``)
+     - about 100 ps (four ``BUFx4``)
+   * - channel chain to the slice's clock pin
+     - about 100 ps (three wire buffers)
+     - about 170 ps (three ``BUFx24``)
+   * - tree builder's tree
+     - about 400 ps (root, two delay buffers of 55 ps, three levels, leaf, clock gate, two levels)
+     - 287 ps inside the slice, of which about 100 ps in four delay buffers
+   * - register
+     - 642 ps
+     - about 700 ps
+
+About 290 ps of the top's latency and 200 ps of the slice's are buffers whose only task is delay (balance stages and the tree builder's delay buffers), and another 60 ps come from the weak driver that the constraints put on every input, the clock port among them.
+The slice's own tree, with the delay buffers that the tree builder adds to meet its target skew, is 356 ps at SS in its own sign-off, and every top register is then delayed to meet it.
+The port's driver is the locked ``BUFx2_ASAP7_75t_R`` of every functional port, so it stays. The fix we plan, in this order: one strong root buffer as the port's only load, a slice tree built without delay buffers, so the slices' clock pins are reached early, and then balance stages only for the difference that remains.
