@@ -22,7 +22,8 @@ module vpp_tb;
   localparam int SEGMENT_ACCUMULATE = 11;
   localparam int SEGMENT_STEPS = 12;
   localparam int SEGMENT_DEPTH_STEPS = 13;
-  localparam int WRITES_LAYOUT = 56;       // second map's writes, then the fence tail
+  localparam int SEGMENT_BINS = 14;
+  localparam int WRITES_LAYOUT = 60;       // second map's writes, then the fence tail
 
   localparam int CONFIG_A = 0;
   localparam int CONFIG_B = 1;
@@ -34,6 +35,7 @@ module vpp_tb;
   localparam int CONFIG_CROSS = 7;
   localparam int CONFIG_STEP = 8;
   localparam int CONFIG_DEPTH = 9;
+  localparam int CONFIG_BINS = 10;
 
   localparam int TOP_STOP = 7;
   localparam int NOBODY_STOP = 6;
@@ -44,13 +46,13 @@ module vpp_tb;
   localparam int ENABLE = 'h10;
   localparam int BIAS = 'h20;
 
-  logic [19:0]  configs [10 * CAMERAS * SLICE_REGISTERS];
+  logic [19:0]  configs [11 * CAMERAS * SLICE_REGISTERS];
   logic [127:0] map_table [MAP_WORDS];
   logic [179:0] voxels [4096];
   logic [141:0] writes [1024];
   logic [146:0] expected_base [4096];
   logic [146:0] expected_final [4096];
-  logic [31:0]  layout [60];
+  logic [31:0]  layout [64];
 
   // PORTS
 
@@ -1216,6 +1218,9 @@ module vpp_tb;
 
     // W just either side of 64, with U and V kept on the image
     run_segment(CONFIG_DEPTH, SEGMENT_DEPTH_STEPS);
+
+    // every depth bin of every camera, with the bin's bias deciding the fused result
+    run_segment(CONFIG_BINS, SEGMENT_BINS);
   endtask
 
   task automatic test_map();
