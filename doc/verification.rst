@@ -85,7 +85,9 @@ The bench uses all twelve runs that the sign-off command allows, with random tra
      - Voxels on every edge and corner of the image, beside them and just outside, behind the camera, at negative depth, at a disabled camera and in every depth bin.
        Then coordinates at a 1/64-pixel step, accumulators at a step of 2^-6, samples and fused channels near their rounding steps, six-view voxels whose exponent sum puts 2^26 / S close to a whole number, and random full-range matrices.
        Then, in every camera, U and V accumulators just either side of zero with full-range odd coefficients and every coordinate at 1024 or more, and W just either side of 64.
-       Last, three-view voxels whose exponent sum meets a radix-8 divider fault, and six-view voxels whose weights sit just above a step of the weight product.
+       Then three-view voxels whose exponent sum meets a radix-8 divider fault, and six-view voxels whose weights sit just above a step of the weight product.
+       Last, in every camera, a voxel in each depth bin from 0 to 32 beside at least one other view, under a configuration whose 32 biases differ within each camera.
+       The generator keeps a voxel only if its fused result in the final revision changes when that view takes any other entry of its camera's table or a bias of 0, or is dropped (for bin 32, when it is kept with any of them).
      - R3, R12
      - passes
    * - ``test=map,seed=3``
@@ -201,6 +203,68 @@ The mutant figures below come from later runs of lock, design, bench and mutants
 
 The twelve runs take about 12 s together.
 
+Final revision
+~~~~~~~~~~~~~~
+
+The final revision's configuration runs the same bench on the RTL with ``eco/final.patch`` applied (``make final-source``), and its mutants are drawn from that RTL.
+Its default draw left two survivors at 49e1e00: slice 4 reading bias entry 11 for depth bin 3, and the column word of the broadcast loading in every cycle (both in the table below).
+The first was a gap in the stimulus.
+Over all earlier segments of the bench, a view stood beside another view in 111 of the 192 pairs of camera and bin 0 to 31 (by the model), and camera 4 reached none of bins 1 to 6 beside another view, because the edge configuration gives it far bins only.
+The last segment of ``test=edges`` now covers every pair, and each of its voxels fails if the view's bias is taken from any other entry.
+
+Both runs below are ``signoff run CONFIG -j 2 --only lock,design,bench,coverage,mutants`` on two threads, with ``lock`` not applicable in the working copy.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - final, 49e1e00
+     - final, dfc4a31
+     - base, dfc4a31
+     - bar
+   * - bench runs passing
+     - 12 of 12
+     - 12 of 12
+     - 12 of 12
+     - 12 of 12
+   * - ``bench_cycles_per_voxel``, ``bench_latency_cycles``
+     - 4.0, 49
+     - 4.0, 49
+     - 4.0, 49
+     - 4.0, 52 at most
+   * - lines and branches covered
+     - 99.3%, 98.7%
+     - 99.3%, 98.7%
+     - 99.2%, 98.6%
+     - 90%
+   * - mutants caught, all modules
+     - 28 of 30
+     - 29 of 30
+     - 29 of 30
+     - 26 of 30
+   * - mutants caught, control logic
+     - 20 of 20
+     - 20 of 20
+     - 20 of 20
+     - 14 of 20
+   * - RTL simulation time of the twelve runs
+     - 15.8 s
+     - 17.3 s
+     - 17.9 s
+     - 40 s
+
+Each run at dfc4a31 took about 19 minutes of wall time.
+The base draw's one survivor is the broadcast mutant below, as before.
+Before the full runs, the bias survivor was applied by hand to a scratch copy of the final RTL (``shadow_bias`` entry 3 of the stop with ``slice_id`` 4 taken from ``bias[11]``), and ``test=edges`` (the bench built by Verilator with sign-off's options, run with ``+test=edges +period_ns=0.909``) failed there on voxel 2333, camera 4 in bin 3:
+
+.. code-block:: text
+
+   ERROR at 27881000 ps, core cycle 30673: voxel 2333: fused {index, views, data}
+   5db9eddb22fa512cddd167668616b2ff11704, expected 5db9e50e24134ee0cb803ce233ff2c8914fad
+
+Sign-off's own run of that mutant failed on the same line.
+Gate-level runs, and the other draws (seeds 2 and 3) on the new bench, were not run.
+
 Surviving mutants
 ~~~~~~~~~~~~~~~~~
 
@@ -209,8 +273,10 @@ Surviving mutants
 
    * - mutant
      - verdict
-   * - top broadcast, ``spine_write_valid`` stuck at 1 where it enables the column word (default draw)
-     - Not visible at the ports. The column word then differs only while every column valid is low, after a core reset has caught a loaded spine word.
+   * - top broadcast, ``spine_write_valid`` stuck at 1 where it enables the column word (default draw, both revisions)
+     - Equivalent at the ports of ``vpp_top``, as shown below the table. It stays a survivor because sign-off's proof cuts the slices out.
+   * - final revision, slice 4 ring stop, bit 3 of the read address of bias entry 3 inverted, so bin 3 takes entry 11 (default draw)
+     - Caught by ``test=edges`` since dfc4a31, whose last segment has a voxel in every depth bin of every camera with the bin's bias deciding the fused result.
    * - slice 2 ring reset synchronizer stage stuck at 1 (seed 2), slice 0 ring reset output stuck at 1 (seed 3)
      - Caught by ``test=ring_reset,seed=6``, which sends new matrix words that reach each slice in the ring cycles around the first edge of a ring reset and reads them back after it.
    * - slice 1 image coordinate, ``product_low[5]`` inverted (seed 2)
@@ -225,6 +291,20 @@ Surviving mutants
      - Not visible in the base revision, where every hit carries view-valid 1. To be rerun on the final revision.
    * - softmax reciprocal ``quintuple[2]`` stuck at 1 (seed 2), weighted-sum tree bit stuck at 0 (seed 3)
      - Caught by ``test=edges``. Its three-view voxels have exponent sums at which a wrong multiple 5S changes 2^26 // S. In its six-view voxels every view has a product e * RS whose weight drops by one when that partial-product bit is lost.
+
+The broadcast mutant loads the column word in every cycle, where the design loads it only while a spine valid is high.
+The spine word loads with every voxel or feature write that the ingress issues, and a spine valid rises with it unless the core reset clears it in that cycle.
+So the two column words differ only after a core reset has cleared the valid of a loaded spine word, and only until the next voxel or feature write loads both alike.
+In all those cycles every column valid and column write valid is low.
+The voxel before the reset was issued at least four cycles before the cleared word, so its hold cycle (the cycle after ``bcast_valid``) lies before the difference begins.
+No feature write is issued within a cycle of a voxel, because ``feat_ready`` is high only while every accepted voxel has been fused.
+The interface gives ``bcast_*`` a meaning only with ``bcast_valid`` and in the cycle after it, and ``fwr_*`` only with ``fwr_valid``, so no slice input that has a meaning changes and no port of ``vpp_top`` can.
+The argument rests on the top's own valids, so it holds whichever cycle each slice's reset synchronizer takes a reset in.
+Sign-off's proof cuts the slices out and sees the column word as an output of the top, so it cannot close the mutant.
+
+To check that the bench reaches the condition, a scratch copy of the final RTL (not committed) took the mutant and kept the unmutated column word beside it, counting the cycles in which they differ and those in which a slice reads the word.
+All twelve runs passed.
+``test=core_reset,seed=5`` loaded the spine word under reset three times and ``test=resets,seed=7`` once, and the two words differed in 1,713 column cycles, none of them a cycle in which a slice reads the word.
 
 The slice's full sign-off run (run record "Slice from synthesis to GDS") ran the gate-level runs on the slice's synthesized and final netlists inside the top's RTL.
 Every run from a random start failed at core cycle 18, when the bench took a packet on ``ring_out`` in the third ring cycle of the ring reset.

@@ -567,6 +567,16 @@ Figures at SS rest on the SRAMs' typical-only views and, at the top, on slice vi
      - not run
      - 193.5 x 161.5 um slice
      - this table; 54.7 minutes in all, exit 0
+   * - bench, coverage and mutants of both revisions after the depth-bin segment of ``test=edges`` (``signoff run signoff/vpp_top_final.toml -j 2`` and ``signoff/vpp_top.toml -j 2``, ``--only lock,design,bench,coverage,mutants``)
+     - dfc4a31
+     - bench
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - 4.0 cycles a voxel, latency 49; final: coverage 99.3% and 98.7%, mutants 29 of 30 and 20 of 20; base: 99.2% and 98.6%, 29 of 30 and 20 of 20
+     - verification plan, Final revision
    * - hand-off views of the base revision (``make views``)
      - 1c74bd1, on copies of the b7831f0 build
      - views of both levels; the final revision stops with no database

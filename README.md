@@ -100,7 +100,7 @@ Open, each listed in `signoff/pending` with its best figure:
 - the top's timing, port skew, clock slew and slew: its first build on the new slice views and clock groups read -60.4 ps setup, -16.0 ps hold and 180 slew pins, and the top has no ECO stage on its routed database yet,
 - the top's IR drop: 1.52% and 1.59% by estimate on the new grid, not yet from a full build,
 - flat timing of the `func` mode and the cross-level targets (IR sum, insertion delay and port skew at SS): the boundary's setup now agrees with the top's own reading, its hold does not yet,
-- the final revision past placement (setup -50.0 ps at placement, 52.8% at the floorplan against the plan's 55%), and two mutant survivors of its own draw.
+- the final revision past placement (setup -50.0 ps at placement, 52.8% at the floorplan against the plan's 55%), and one mutant survivor of its own draw (29 of 30 caught), which the verification plan (Surviving mutants) shows to be equivalent at the top's ports.
 
 The clock latency (about 650 to 735 ps at SS) costs about 100 ps of derate on every port path; `runs/closure.rst` gives the figures, and a shorter tree is the next work beside the top's ECO stage.
 
