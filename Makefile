@@ -149,7 +149,8 @@ slice-abstract: slice-eco
 	mkdir -p $(SLICE_ABSTRACT)
 	for corner in slow typical fast; do \
 	  $(STAGE) $(SLICE_STAMPS)/abstract_$$corner $(SLICE_ECO)/6_final.odb \
-	    $(SLICE_ECO)/6_final.spef $(SLICE_SOURCE)/constraints/vpp_slice_func.sdc flow/scripts/abstract.tcl -- \
+	    $(SLICE_ECO)/6_final.spef $(SLICE_SOURCE)/constraints/vpp_slice_func.sdc flow/scripts/abstract.tcl \
+	    flow/scripts/corner_libraries.tcl -- \
 	    env FLOW_HOME=$(FLOW_HOME) ABSTRACT_ODB=$(SLICE_ECO)/6_final.odb \
 	      ABSTRACT_SDC=$(SLICE_SOURCE)/constraints/vpp_slice_func.sdc ABSTRACT_SPEF=$(SLICE_ECO)/6_final.spef \
 	      ABSTRACT_CORNER=$$corner ABSTRACT_OUT=$(SLICE_ABSTRACT) \

@@ -245,9 +245,9 @@ Corners and modes
      - both at 100 MHz
      - ``scan_en`` and ``test_mode`` at 1, and at the top both resets at 1
 
-The SDC files are copies of those that the configuration lists for each mode: ``constraints/`` for the base, and the patched copies from ``make final-source`` for the final.
-Each sources the sign-off installation's ``/opt/signoff/sdc.tcl`` for ``at_mean_arrival``, so a tool that reads them needs that file.
-They must be read without the flow's switches (``SLICE_SCAN_EN_FREE``, ``SLICE_TEST_MODE_FREE``, ``TOP_TEST_PINS_FREE``, ``SLICE_TIMING_VIEW``), as sign-off reads them.
+The SDC of each mode is written by OpenSTA from the routed database and its SPEF at SS, after the mode's constraints (``constraints/`` for the base, the patched copies from ``make final-source`` for the final) have been read there without the flow's switches, as sign-off reads them.
+Each port budget in the source files counts from the register nearest the mean clock arrival (``at_mean_arrival``), and the written file names that register as the budget's ``-reference_pin``, so it reads in any SDC tool with no part of this flow.
+A different layout moves the mean, and the SDC must then be written again from that layout.
 
 Each Liberty corner is written in an OpenROAD session of its own, because with several corners loaded the fast view gets the slow clock-to-output.
 The views are written from the functional SDC with its driving cell taken out, since ``write_timing_model`` would add the cell's delay to every arc.

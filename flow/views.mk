@@ -86,7 +86,7 @@ endif
 # One corner a session, or every view gets the slow clock-to-output.
 	for corner in $(VIEWS_CORNERS); do \
 	  $(STAGE) $(VIEWS_WORK)/abstract_$$corner $(VIEWS_ODB) $(VIEWS_SPEF) $(VIEWS_TIMING_SDC) \
-	    flow/scripts/abstract.tcl $(VIEWS_SLICE_LIB) -- \
+	    flow/scripts/abstract.tcl flow/scripts/corner_libraries.tcl $(VIEWS_SLICE_LIB) -- \
 	    env FLOW_HOME=$(FLOW_HOME) ABSTRACT_ODB=$(VIEWS_ODB) ABSTRACT_SDC=$(VIEWS_TIMING_SDC) \
 	      ABSTRACT_SPEF=$(VIEWS_SPEF) ABSTRACT_LIBS=$(VIEWS_SLICE_LIB) ABSTRACT_CORNER=$$corner \
 	      ABSTRACT_OUT=$(VIEWS_OUT) openroad -no_init -exit -threads $(VIEWS_CORES) flow/scripts/abstract.tcl; \
@@ -95,10 +95,18 @@ endif
 # GDS, SPEF AND SDC
 	$(STAGE) $(VIEWS_WORK)/gds $(VIEWS_GDS) -- cp $(VIEWS_GDS) $(VIEWS_OUT)/$(VIEWS_DESIGN).gds
 	$(STAGE) $(VIEWS_WORK)/spef $(VIEWS_SPEF) -- cp $(VIEWS_SPEF) $(VIEWS_OUT)/$(VIEWS_DESIGN).spef
+
+# Each mode's constraints are read on the layout and written out resolved, with
+# the reference registers of the port budgets named, so that a reader needs no
+# part of this flow.
+	corner=slow; \
 	for mode in $(VIEWS_MODES); do \
 	  sdc=$$($(VIEWS_READ) $(VIEWS_CONFIG) sdc $$mode); \
-	  $(STAGE) $(VIEWS_WORK)/sdc_$$mode $$sdc -- \
-	    bash -c "cat $$sdc > $(VIEWS_OUT)/$(VIEWS_DESIGN)_$$mode.sdc"; \
+	  $(STAGE) $(VIEWS_WORK)/sdc_$$mode $(VIEWS_ODB) $(VIEWS_SPEF) $$sdc flow/scripts/mode_sdc.tcl \
+	    flow/scripts/corner_libraries.tcl $(VIEWS_SLICE_LIB) -- \
+	    env FLOW_HOME=$(FLOW_HOME) ABSTRACT_LIBS=$(VIEWS_SLICE_LIB) SDC_ODB=$(VIEWS_ODB) SDC_SPEF=$(VIEWS_SPEF) \
+	      SDC_INPUT="$$sdc" SDC_OUTPUT=$(VIEWS_OUT)/$(VIEWS_DESIGN)_$$mode.sdc \
+	      openroad -no_init -exit -threads $(VIEWS_CORES) flow/scripts/mode_sdc.tcl; \
 	done
 	$(MAKE) --no-print-directory views-check
 

@@ -92,3 +92,15 @@ The cause was not looked for.
 Not run: the final revision's views, a comparison of the top's Liberty against flat timing of the same top, and a read of the copied SDC files in any tool (the functional ones were read only as the timing-view constraints).
 The GDS files are the flow's own, copied unchanged, so sign-off's DRC and LVS of b7831f0 stand for them.
 Every Liberty view is an estimate, because the sessions carry the SRAMs' typical-only view and the top's views rest on the slice's.
+
+Resolved SDC
+------------
+
+The SDC views were copies of the constraint files, which source the sign-off installation's helper for ``at_mean_arrival``, so no tool outside this flow could read them.
+``make views`` now reads each mode's constraints on the layout (``flow/scripts/mode_sdc.tcl``) and writes them out with OpenSTA's ``write_sdc``, which names the register that each port budget counts from as its ``-reference_pin``.
+
+We tried the script at bf4f2e4 on a copy of the slice's clock tree database of the release build at 49e1e00, with placement parasitics in place of the SPEF (the only change to the script for this trial), on one thread in 42 seconds.
+It wrote 1,754 lines: both clocks with their uncertainty, the derates (10% on the two SRAMs), 377 driving cells, the loads, the false paths and maximum delays, and every port budget against ``u_project.active_matrix[174]$_DFF_P_/CLK``.
+Given a constraint file with no clock, the script stopped with ``mode_sdc: ... defines no clock`` and exit 1.
+No view has yet been written by ``make views`` with the new step, because no routed database of this build exists yet.
+The comments that give each exception's reason stay in the source files and in the constraints notes, since ``write_sdc`` drops them.
