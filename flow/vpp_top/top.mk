@@ -66,7 +66,8 @@ top-slice-preliminary:
 	grep -v set_driving_cell constraints/vpp_slice_func.sdc > $(TOP_PRELIMINARY)/vpp_slice_abstract.sdc
 	for corner in slow typical fast; do \
 	  $(STAGE) $(TOP_STAMPS)/preliminary_$$corner $(TOP_PRELIMINARY_ODB) \
-	    $(TOP_PRELIMINARY)/vpp_slice_abstract.sdc flow/vpp_top/slice_preliminary.tcl -- \
+	    $(TOP_PRELIMINARY)/vpp_slice_abstract.sdc flow/vpp_top/slice_preliminary.tcl \
+	    flow/scripts/corner_libraries.tcl -- \
 	    env FLOW_HOME=$(FLOW_HOME) SLICE_CORNER=$$corner SLICE_VIEWS=$(TOP_PRELIMINARY) \
 	      SLICE_ODB=$(TOP_PRELIMINARY_ODB) SLICE_SDC=$(TOP_PRELIMINARY)/vpp_slice_abstract.sdc \
 	      openroad -no_init -exit -threads $(TOP_CORES) flow/vpp_top/slice_preliminary.tcl; \
