@@ -62,3 +62,18 @@ final-floorplan-stages:
 	    FROZEN_OUTPUT=$(SLICE_RESULTS)/2_floorplan.odb \
 	    $(SLICE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/vpp_slice/frozen_floorplan.tcl \
 	    RUN_LOG_NAME_STEM=2_2_floorplan_frozen
+
+# FINAL REVISION TOP
+# The base top's stage rules run with SLICE_REVISION=final, which gives them the
+# patched sources, build/top_final and the final slice's views: its abstract
+# once make slice-final-abstract has written it, before that views written from
+# its clock tree or placement.
+FINAL_TOP_STAGES := synth floorplan place cts grt route finish gds
+
+.PHONY: $(addprefix top-final-,$(FINAL_TOP_STAGES)) top-final-early
+
+$(addprefix top-final-,$(FINAL_TOP_STAGES)): top-final-%: final-source
+	$(MAKE) --no-print-directory top-$* SLICE_REVISION=final
+
+top-final-early: top-final-place
+	$(MAKE) --no-print-directory top-early SLICE_REVISION=final

@@ -1,9 +1,24 @@
+# REVISION
+# The final revision's top builds from the patched copy of the sources, in a
+# work folder of its own, on the final slice's views.
+ifeq ($(SLICE_REVISION),final)
+TOP_WORK := build/top_final
+TOP_SOURCE := build/final/src/
+TOP_CONFIG := flow/vpp_top/config_final.mk
+TOP_CONFIG_FILES := flow/vpp_top/config.mk $(TOP_CONFIG)
+TOP_SIGNOFF_CONFIG := signoff/vpp_top_final.toml
+else
 TOP_WORK := build/top
+TOP_SOURCE :=
+TOP_CONFIG := flow/vpp_top/config.mk
+TOP_CONFIG_FILES := $(TOP_CONFIG)
+TOP_SIGNOFF_CONFIG := signoff/vpp_top.toml
+endif
+
 TOP_RESULTS := $(TOP_WORK)/results/asap7/vpp_top/base
 TOP_REPORTS := $(TOP_WORK)/reports/asap7/vpp_top/base
 TOP_LOGS := $(TOP_WORK)/logs/asap7/vpp_top/base
 TOP_STAMPS := $(TOP_WORK)/stamps
-TOP_CONFIG := flow/vpp_top/config.mk
 
 # HOOKS BY STAGE
 # Each stage hashes the settings and hooks it reads, so a change reruns the flow from that stage.
@@ -58,12 +73,12 @@ TOP_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 .PHONY: top-signoff ci-top
 
 top-first-cut:
-	$(STAGE) $(TOP_STAMPS)/first_cut rtl/vpp_slice.sv flow/vpp_top/slice_abstract.py -- \
-	  python3 flow/vpp_top/slice_abstract.py --rtl rtl/vpp_slice.sv --out $(TOP_FIRST_CUT)
+	$(STAGE) $(TOP_STAMPS)/first_cut $(TOP_SOURCE)rtl/vpp_slice.sv flow/vpp_top/slice_abstract.py -- \
+	  python3 flow/vpp_top/slice_abstract.py --rtl $(TOP_SOURCE)rtl/vpp_slice.sv --out $(TOP_FIRST_CUT)
 
 top-slice-preliminary:
 	mkdir -p $(TOP_PRELIMINARY)
-	grep -v set_driving_cell constraints/vpp_slice_func.sdc > $(TOP_PRELIMINARY)/vpp_slice_abstract.sdc
+	grep -v set_driving_cell $(TOP_SOURCE)constraints/vpp_slice_func.sdc > $(TOP_PRELIMINARY)/vpp_slice_abstract.sdc
 	for corner in slow typical fast; do \
 	  $(STAGE) $(TOP_STAMPS)/preliminary_$$corner $(TOP_PRELIMINARY_ODB) \
 	    $(TOP_PRELIMINARY)/vpp_slice_abstract.sdc flow/vpp_top/slice_preliminary.tcl \
@@ -75,23 +90,23 @@ top-slice-preliminary:
 
 # SYNTHESIS
 top-synth: $(TOP_VIEWS_STEP)
-	$(STAGE) $(TOP_STAMPS)/synth $(addprefix rtl/,$(TOP_RTL_FILES)) \
-	  flow/scripts/synth.tcl $(TOP_CONFIG) $(TOP_SLICE_SLOW_LIB) -- \
+	$(STAGE) $(TOP_STAMPS)/synth $(addprefix $(TOP_SOURCE)rtl/,$(TOP_RTL_FILES)) \
+	  flow/scripts/synth.tcl $(TOP_CONFIG_FILES) $(TOP_SLICE_SLOW_LIB) -- \
 	  $(TOP_ORFS) do-yosys-canonicalize do-yosys
 	grep -E " cells$$|Chip area" $(TOP_REPORTS)/synth_stat.txt | tail -2
 
 # FLOORPLAN
 # The constraints join the netlist here, so a change to them reruns no synthesis.
 top-floorplan: top-synth
-	cp constraints/vpp_top_func.sdc $(TOP_RESULTS)/1_2_yosys.sdc
+	cp $(TOP_SOURCE)constraints/vpp_top_func.sdc $(TOP_RESULTS)/1_2_yosys.sdc
 	$(STAGE) $(TOP_STAMPS)/floorplan $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.sdc \
-	  $(TOP_FLOORPLAN_HOOKS) $(TOP_CONFIG) $(TOP_SLICE_LEF) $(TOP_SLICE_FAST_LIB) -- \
+	  $(TOP_FLOORPLAN_HOOKS) $(TOP_CONFIG_FILES) $(TOP_SLICE_LEF) $(TOP_SLICE_FAST_LIB) -- \
 	  $(TOP_ORFS) do-1_synth do-floorplan
 
 # PLACEMENT
 top-place: top-floorplan
 	$(STAGE) $(TOP_STAMPS)/place $(TOP_RESULTS)/2_floorplan.odb $(TOP_RESULTS)/2_floorplan.sdc \
-	  $(TOP_PLACE_HOOKS) $(TOP_CONFIG) $(TOP_SLICE_LIBS) -- \
+	  $(TOP_PLACE_HOOKS) $(TOP_CONFIG_FILES) $(TOP_SLICE_LIBS) -- \
 	  $(MAKE) --no-print-directory top-run-place
 
 .PHONY: top-run-place top-run-cts top-run-grt top-run-route top-run-finish
@@ -101,7 +116,7 @@ top-run-place:
 
 # CLOCK TREE
 top-cts: top-place
-	$(STAGE) $(TOP_STAMPS)/cts $(TOP_RESULTS)/3_place.odb $(TOP_CTS_HOOKS) constraints/vpp_top_func.sdc \
+	$(STAGE) $(TOP_STAMPS)/cts $(TOP_RESULTS)/3_place.odb $(TOP_CTS_HOOKS) $(TOP_SOURCE)constraints/vpp_top_func.sdc \
 	  $(TOP_SLICE_LIBS) -- \
 	  $(MAKE) --no-print-directory top-run-cts
 
@@ -196,14 +211,14 @@ top-ir-map:
 
 # EARLY SIGN-OFF
 top-early:
-	signoff run signoff/vpp_top.toml -j $(TOP_CORES) --early $(TOP_RESULTS)/3_place.odb --out $(TOP_WORK)/early
+	signoff run $(TOP_SIGNOFF_CONFIG) -j $(TOP_CORES) --early $(TOP_RESULTS)/3_place.odb --out $(TOP_WORK)/early
 
 # LAYOUT SIGN-OFF
 # Decks are left out until the rest passes, because they take most of a top run.
 TOP_SIGNOFF_CHECKS := placement,macros,grid,routing,antenna,slack,clocks,electrical,sdc,constrained
 
 top-signoff: top-finish
-	signoff run signoff/vpp_top.toml -D slice_views=$(TOP_SLICE_VIEWS) -D results=$(TOP_RESULTS) \
+	signoff run $(TOP_SIGNOFF_CONFIG) -D slice_views=$(TOP_SLICE_VIEWS) -D results=$(TOP_RESULTS) \
 	  --only $(TOP_SIGNOFF_CHECKS) \
 	  --out $(TOP_WORK)/signoff_trial -j $(TOP_CORES)
 
