@@ -118,13 +118,13 @@ SLICE_ECO_RUN := env ECO_SPEF=$(SLICE_RESULTS)/6_final.spef
 slice-eco: slice-finish
 	mkdir -p $(SLICE_ECO)
 	$(STAGE) $(SLICE_STAMPS)/eco_func $(SLICE_RESULTS)/6_final.odb $(SLICE_RESULTS)/6_final.spef \
-	  flow/vpp_slice/eco_repair.tcl flow/vpp_slice/clock_slew.tcl flow/vpp_slice/clock_split.tcl \
-	  $(SLICE_SOURCE)/constraints/vpp_slice_func.sdc -- \
+	  flow/vpp_slice/eco_repair.tcl flow/vpp_slice/eco_settings.tcl flow/vpp_slice/clock_slew.tcl \
+	  flow/vpp_slice/clock_split.tcl $(SLICE_SOURCE)/constraints/vpp_slice_func.sdc -- \
 	  $(SLICE_ECO_RUN) ECO_MODE=func ECO_INPUT=$(SLICE_RESULTS)/6_final.odb \
 	    ECO_SDC=$(SLICE_SOURCE)/constraints/vpp_slice_func.sdc ECO_OUTPUT=$(SLICE_ECO)/eco_func.odb \
 	    $(SLICE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/vpp_slice/eco_repair.tcl RUN_LOG_NAME_STEM=eco_func
 	$(STAGE) $(SLICE_STAMPS)/eco_shift $(SLICE_ECO)/eco_func.odb \
-	  flow/vpp_slice/eco_repair.tcl $(SLICE_SOURCE)/constraints/vpp_slice_shift.sdc -- \
+	  flow/vpp_slice/eco_repair.tcl flow/vpp_slice/eco_settings.tcl $(SLICE_SOURCE)/constraints/vpp_slice_shift.sdc -- \
 	  $(SLICE_ECO_RUN) ECO_MODE=shift ECO_INPUT=$(SLICE_ECO)/eco_func.odb \
 	    ECO_SDC=$(SLICE_SOURCE)/constraints/vpp_slice_shift.sdc ECO_OUTPUT=$(SLICE_ECO)/eco_shift.odb \
 	    $(SLICE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/vpp_slice/eco_repair.tcl RUN_LOG_NAME_STEM=eco_shift
@@ -132,7 +132,7 @@ slice-eco: slice-finish
 	  $(SLICE_ECO_RUN) ECO_INPUT=$(SLICE_ECO)/eco_shift.odb ECO_OUTPUT=$(SLICE_ECO)/eco_route.odb \
 	    $(SLICE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/vpp_slice/eco_route.tcl RUN_LOG_NAME_STEM=eco_route
 	$(STAGE) $(SLICE_STAMPS)/eco_vt $(SLICE_ECO)/eco_route.odb flow/vpp_slice/eco_vt.tcl \
-	  $(SLICE_SOURCE)/constraints/vpp_slice_func.sdc -- \
+	  flow/vpp_slice/eco_settings.tcl $(SLICE_SOURCE)/constraints/vpp_slice_func.sdc -- \
 	  env ECO_INPUT=$(SLICE_ECO)/eco_route.odb ECO_SDC=$(SLICE_SOURCE)/constraints/vpp_slice_func.sdc \
 	    ECO_SPEF_OUTPUT=$(SLICE_ECO)/eco_route.spef ECO_OUTPUT=$(SLICE_ECO)/6_1_fill.odb \
 	    $(SLICE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/vpp_slice/eco_vt.tcl RUN_LOG_NAME_STEM=eco_vt

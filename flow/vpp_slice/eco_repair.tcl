@@ -8,6 +8,8 @@ read_sdc $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
+set hooks [file dirname [info script]]
+source $hooks/eco_settings.tcl
 
 # Fillers leave no room for new cells, so they come out here and go back
 # after routing.
@@ -23,41 +25,42 @@ if {$mode eq "func"} {
   # SCAN OUTPUT BUFFERS
   # The chains are stitched after the flow buffers its ports, so each scan
   # output still came straight from its last flop.
-  foreach bterm [$block getBTerms] {
-    if {[string match "scan_out*" [$bterm getName]]} {
-      set driver_master ""
-      foreach iterm [[$bterm getNet] getITerms] {
-        if {[$iterm isOutputSignal]} {
-          set driver_master [[[$iterm getInst] getMaster] getName]
-        }
+  foreach bterm [::eco_ports [::eco_setting ECO_SCAN_OUTPUTS scan_out*]] {
+    set driver_master ""
+    foreach iterm [[$bterm getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver_master [[[$iterm getInst] getMaster] getName]
       }
-      if {[string match BUF* $driver_master]} {
-        continue
-      }
-      lassign [$bterm getFirstPinLocation] found x y
-      insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [[$bterm getNet] getName] \
-        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-        -buffer_name "[string map {[ _ ] {}} [$bterm getName]]_eco_buffer"
     }
+    if {[string match BUF* $driver_master]} {
+      continue
+    }
+    lassign [$bterm getFirstPinLocation] found x y
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [[$bterm getNet] getName] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name "[string map {[ _ ] {}} [$bterm getName]]_eco_buffer"
   }
+}
 
-  # PARASITICS
-  # Nets that the repairs below edit lose their extracted parasitics, and
-  # placement estimates stand in for them. Without the estimate they would
-  # time with no wire at all.
-  estimate_parasitics -placement
-  read_spef $::env(ECO_SPEF)
+# PARASITICS
+# Nets that the repairs below edit lose their extracted parasitics, and
+# placement estimates stand in for them. Without the estimate they would
+# time with no wire at all.
+estimate_parasitics -placement
+::eco_read_spef [::eco_setting ECO_SPEF]
 
+if {$mode eq "func"} {
   # TEST MODE FAN-OUT
   # A flow that held test_mode at 0 never buffered its net to every clock
   # gate's SE pin, so it is released here for slew repair.
-  # The flow leaves it free from the placement on (SLICE_TEST_MODE_FREE), and
-  # then this repair finds the fan-out already buffered.
-  if {![info exists ::env(SLICE_TEST_MODE_FREE)]} {
+  # Both flows leave it free from the placement on (SLICE_TEST_MODE_FREE,
+  # TOP_TEST_PINS_FREE), and then this repair finds the fan-out already buffered.
+  set test_mode_free [expr {[info exists ::env(SLICE_TEST_MODE_FREE)] || [info exists ::env(TOP_TEST_PINS_FREE)]}]
+  if {!$test_mode_free} {
     unset_case_analysis [get_ports test_mode]
   }
   repair_design -slew_margin 10
-  if {![info exists ::env(SLICE_TEST_MODE_FREE)]} {
+  if {!$test_mode_free} {
     set_case_analysis 0 [get_ports test_mode]
   }
 
@@ -65,18 +68,17 @@ if {$mode eq "func"} {
   # Sign-off holds clock pins to 60 ps at TT. The bound here is the same
   # 60 ps at SS on the routed wires, which leaves room for the new nets that
   # the SPEF does not hold yet.
-  source $::env(SLICE_HOOKS)/clock_slew.tcl
-  source $::env(SLICE_HOOKS)/clock_split.tcl
-  ::clock_split 60 BUFx12f_ASAP7_75t_L
+  source $hooks/clock_slew.tcl
+  source $hooks/clock_split.tcl
+  ::clock_split 60 [::eco_setting ECO_CLOCK_SPLIT_CELL BUFx12f_ASAP7_75t_L]
 
-  # The route that follows replaces every wire, and on the b7831f0 slice it took
-  # 5% of the endpoints within 60 ps of their limit 43 ps or more below this
-  # repair's reading. The setup margin covers that share.
-  repair_timing -setup -setup_margin 45 -repair_tns 100
+  # The slice's route that follows replaces every wire, and on the b7831f0
+  # slice it took 5% of the endpoints within 60 ps of their limit 43 ps or more
+  # below this repair's reading. The 45 ps margin covers that share. A route of
+  # the changed nets alone keeps the other wires and sets its own margin.
+  repair_timing -setup -setup_margin [::eco_setting ECO_SETUP_MARGIN 45] -repair_tns 100
   repair_timing -hold -hold_margin 5
 } else {
-  estimate_parasitics -placement
-  read_spef $::env(ECO_SPEF)
   repair_timing -hold -hold_margin 5
 }
 

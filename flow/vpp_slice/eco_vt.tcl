@@ -7,6 +7,7 @@ read_sdc $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set db [ord::get_db]
+source [file dirname [info script]]/eco_settings.tcl
 
 # ROUTED PARASITICS
 # The route before this step replaced every wire, so the step reads its own
@@ -15,7 +16,7 @@ set db [ord::get_db]
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(ECO_SPEF_OUTPUT)
-read_spef $::env(ECO_SPEF_OUTPUT)
+::eco_read_spef $::env(ECO_SPEF_OUTPUT)
 
 # The master of the same cell in flavour, or "" where the cell has it already.
 proc ::vt_flavour {inst flavour} {
@@ -32,7 +33,7 @@ proc ::vt_flavour {inst flavour} {
 proc ::vt_report {label} {
   set clock_pins 0
   foreach pin [get_pins -hierarchical */CLK] {
-    if {[get_property $pin slew_max] > $::env(SLICE_CLOCK_SLEW)} {
+    if {[get_property $pin slew_max] > $::vt_clock_limit} {
       incr clock_pins
     }
   }
@@ -85,6 +86,11 @@ proc ::vt_swap {insts {flavour SL}} {
 # net from 170 to 429 ps at SS), so the drivers of pins over the limit less a
 # margin move to the SLVT flavour of the same cell.
 set ::vt_slew_limit 320.0
+if {[info exists ::env(ECO_CLOCK_SLEW)]} {
+  set ::vt_clock_limit $::env(ECO_CLOCK_SLEW)
+} else {
+  set ::vt_clock_limit $::env(SLICE_CLOCK_SLEW)
+}
 set slew_margin 20.0
 ::vt_report before
 for {set round 1} {$round <= 3} {incr round} {
@@ -124,12 +130,12 @@ puts "eco vt: slew loads, [::vt_swap [dict values $loads] R] cells to RVT"
 # CLOCK PIN SLEW
 # The route also replaced the clock wires, and sign-off then read 78.8 ps at TT
 # on 16 register clock pins against 60. A clock net whose register pins see more
-# than SLICE_CLOCK_SLEW at SS gets the SLVT flavour of its driver.
-set clock_limit $::env(SLICE_CLOCK_SLEW)
+# than the level's bound at SS (ECO_CLOCK_SLEW, else the slice's
+# SLICE_CLOCK_SLEW) gets the SLVT flavour of its driver.
 for {set round 1} {$round <= 2} {incr round} {
   set drivers {}
   foreach pin [get_pins -hierarchical */CLK] {
-    if {[get_property $pin slew_max] <= $clock_limit} {
+    if {[get_property $pin slew_max] <= $::vt_clock_limit} {
       continue
     }
     foreach iterm [[[sta::sta_to_db_pin $pin] getNet] getITerms] {
