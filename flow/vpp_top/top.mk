@@ -69,7 +69,7 @@ TOP_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   TOP_SLICE_FAST_LIB=$(abspath $(TOP_SLICE_FAST_LIB)) TOP_SLICE_GDS=$(abspath $(TOP_SLICE_GDS))
 
 .PHONY: top-first-cut top-slice-preliminary top-synth top-floorplan top-place top-cts top-grt top-route
-.PHONY: top-finish top-gds top-report top-image top-power-sources top-grid-ir top-ir-map top-early
+.PHONY: top-finish top-eco top-gds top-report top-image top-power-sources top-grid-ir top-ir-map top-early
 .PHONY: top-signoff ci-top
 
 top-first-cut:
@@ -151,18 +151,69 @@ top-run-finish:
 	$(TOP_ORFS) do-finish do-gds
 	$(MAKE) --no-print-directory top-report TOP_STAGE=6_final
 
-top-gds: top-finish
+# ECO
+# The routed top's last misses are repaired on its database by the slice's ECO
+# scripts, with the top's constraints and slice views: functional repairs,
+# hold in the shift mode, a route of the nets that changed, and Vt swaps on the
+# extraction of that route. The result is the flow's eco variant, which the
+# finish steps complete. Slice pins take part in both hold corners, because
+# the repairs load the slice's fast view with the kit's fast libraries.
+TOP_ECO := $(TOP_WORK)/results/asap7/vpp_top/eco
+TOP_ECO_SPEF := $(TOP_RESULTS)/6_final.spef
 
-top-report:
-	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/vpp_top/report.tcl RUN_LOG_NAME_STEM=top_$(TOP_STAGE) \
-	  TOP_STAGE=$(TOP_STAGE)
-	cat $(TOP_REPORTS)/top_$(TOP_STAGE).rpt
+# Only the changed nets are routed again here, so the setup margin covers the
+# gap between their placement estimates and their routes, not a new route of
+# every wire as on the slice.
+TOP_ECO_RUN := env ECO_SPEF_BY_CORNER=1 ECO_SCAN_OUTPUTS='scan_out_* scan_top_out*' \
+  ECO_SETUP_MARGIN=10 ECO_CLOCK_SLEW=65
+TOP_ECO_SCRIPTS := $(addprefix flow/vpp_slice/,eco_repair.tcl eco_settings.tcl clock_slew.tcl clock_split.tcl)
+
+top-eco: top-finish
+	mkdir -p $(TOP_ECO)
+	$(STAGE) $(TOP_STAMPS)/eco_func $(TOP_RESULTS)/6_final.odb $(TOP_ECO_SPEF) $(TOP_ECO_SCRIPTS) \
+	  constraints/vpp_top_func.sdc $(TOP_SLICE_LIBS) -- \
+	  $(TOP_ECO_RUN) ECO_MODE=func ECO_SPEF=$(TOP_ECO_SPEF) ECO_INPUT=$(TOP_RESULTS)/6_final.odb \
+	    ECO_SDC=$(CURDIR)/constraints/vpp_top_func.sdc ECO_OUTPUT=$(TOP_ECO)/eco_func.odb \
+	    $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/vpp_slice/eco_repair.tcl RUN_LOG_NAME_STEM=eco_func
+	$(STAGE) $(TOP_STAMPS)/eco_shift $(TOP_ECO)/eco_func.odb $(TOP_ECO_SPEF) $(TOP_ECO_SCRIPTS) \
+	  constraints/vpp_top_shift.sdc $(TOP_SLICE_LIBS) -- \
+	  $(TOP_ECO_RUN) ECO_MODE=shift ECO_SPEF=$(TOP_ECO_SPEF) ECO_INPUT=$(TOP_ECO)/eco_func.odb \
+	    ECO_SDC=$(CURDIR)/constraints/vpp_top_shift.sdc ECO_OUTPUT=$(TOP_ECO)/eco_shift.odb \
+	    $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/vpp_slice/eco_repair.tcl RUN_LOG_NAME_STEM=eco_shift
+	$(STAGE) $(TOP_STAMPS)/eco_route $(TOP_ECO)/eco_shift.odb $(TOP_RESULTS)/6_final.odb \
+	  flow/vpp_slice/eco_route.tcl -- \
+	  env ECO_ROUTE_CHANGED=$(TOP_RESULTS)/6_final.odb ECO_INPUT=$(TOP_ECO)/eco_shift.odb \
+	    ECO_OUTPUT=$(TOP_ECO)/eco_route.odb \
+	    $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/vpp_slice/eco_route.tcl RUN_LOG_NAME_STEM=eco_route
+	$(STAGE) $(TOP_STAMPS)/eco_vt $(TOP_ECO)/eco_route.odb flow/vpp_slice/eco_vt.tcl flow/vpp_slice/eco_settings.tcl \
+	  constraints/vpp_top_func.sdc $(TOP_SLICE_LIBS) -- \
+	  $(TOP_ECO_RUN) ECO_INPUT=$(TOP_ECO)/eco_route.odb ECO_SDC=$(CURDIR)/constraints/vpp_top_func.sdc \
+	    ECO_SPEF_OUTPUT=$(TOP_ECO)/eco_route.spef ECO_OUTPUT=$(TOP_ECO)/6_1_fill.odb \
+	    $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/vpp_slice/eco_vt.tcl RUN_LOG_NAME_STEM=eco_vt
+	cp $(TOP_RESULTS)/6_1_fill.sdc $(TOP_ECO)/6_1_fill.sdc
+	cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO)/6_final.sdc
+	$(STAGE) $(TOP_STAMPS)/eco_finish $(TOP_ECO)/6_1_fill.odb $(TOP_SLICE_GDS) -- \
+	  $(MAKE) --no-print-directory top-run-eco-finish
+
+.PHONY: top-run-eco-finish
+top-run-eco-finish:
+	$(TOP_ORFS) FLOW_VARIANT=eco do-6_report do-gds
+	$(MAKE) --no-print-directory top-report TOP_STAGE=6_final TOP_VARIANT=eco
+
+top-gds: top-eco
 
 TOP_STAGE ?= 3_place
+TOP_VARIANT ?= base
+
+top-report:
+	$(TOP_ORFS) FLOW_VARIANT=$(TOP_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/vpp_top/report.tcl \
+	  RUN_LOG_NAME_STEM=top_$(TOP_STAGE) TOP_STAGE=$(TOP_STAGE)
+	cat $(TOP_WORK)/reports/asap7/vpp_top/$(TOP_VARIANT)/top_$(TOP_STAGE).rpt
+
 TOP_IMAGE_STAGE ?= 6_final
 
 top-image:
-	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/vpp_top/image.tcl RUN_LOG_NAME_STEM=top_image \
+	$(TOP_ORFS) FLOW_VARIANT=$(TOP_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/vpp_top/image.tcl RUN_LOG_NAME_STEM=top_image \
 	  OPENROAD_CMD="env QT_QPA_PLATFORM=offscreen openroad -no_init -exit -gui -threads $(TOP_CORES)" \
 	  TOP_STAGE=$(TOP_IMAGE_STAGE) TOP_IMAGE=$(abspath $(TOP_WORK))/vpp_top_$(TOP_IMAGE_STAGE).png
 
@@ -178,7 +229,7 @@ top-power-sources:
 # before a full run; the figure is an estimate beside sign-off's own. The deck's V6.M7.AUX.2 marks
 # every cut inside a wide M7 strap, those of the grid that passed sign-off's DRC at b7831f0 too, so
 # the clip check lists it and fails on any other rule.
-TOP_IR_ODB ?= $(TOP_RESULTS)/6_final.odb
+TOP_IR_ODB ?= $(TOP_ECO)/6_final.odb
 TOP_IR_PDN ?= flow/vpp_top/pdn.tcl
 TOP_IR_SIGNOFF ?= build/signoff/vpp_top
 TOP_IR_SLICE_SIGNOFF ?= build/signoff/vpp_slice
@@ -217,8 +268,9 @@ top-early:
 # Decks are left out until the rest passes, because they take most of a top run.
 TOP_SIGNOFF_CHECKS := placement,macros,grid,routing,antenna,slack,clocks,electrical,sdc,constrained
 
-top-signoff: top-finish
+top-signoff: top-eco
 	signoff run $(TOP_SIGNOFF_CONFIG) -D slice_views=$(TOP_SLICE_VIEWS) -D results=$(TOP_RESULTS) \
+	  -D layout_results=$(TOP_ECO) \
 	  --only $(TOP_SIGNOFF_CHECKS) \
 	  --out $(TOP_WORK)/signoff_trial -j $(TOP_CORES)
 
