@@ -236,7 +236,7 @@ reset-x:
 # Each chain of the final netlists shifts a pattern; the top's run takes the
 # slice's netlist for its six slices.
 SCAN_SLICE_DB ?= $(SLICE_ECO)/6_final.odb
-SCAN_TOP_DB ?= $(TOP_RESULTS)/6_final.odb
+SCAN_TOP_DB ?= $(TOP_ECO)/6_final.odb
 
 scan-slice:
 	python3 flow/checks/scan_shift.py --slice $(SCAN_SLICE_DB) \
@@ -261,7 +261,7 @@ signoff-checks:
 	  $(CHECKS_WORK)/flat || status=1; \
 	openroad -python -exit -threads 4 flow/checks/targets.py \
 	  --slice-floorplan build/slice/base/results/asap7/vpp_slice/base/2_floorplan.odb \
-	  --slice $(SLICE_ECO)/6_final.odb --top $(TOP_RESULTS)/6_final.odb \
+	  --slice $(SLICE_ECO)/6_final.odb --top $(TOP_ECO)/6_final.odb \
 	  --slice-run $(SIGNOFF_SLICE_OUT) --top-run $(SIGNOFF_TOP_OUT) \
 	  --flat $(CHECKS_WORK)/flat || status=1; \
 	exit $$status
