@@ -587,3 +587,13 @@ Figures at SS rest on the SRAMs' typical-only views and, at the top, on slice vi
      - not run (GDS copied unchanged)
      - 508 MB of views in all
      - views.rst
+   * - top ECO stage, its repair steps by hand on the top's clock tree database (preliminary slice views, placement estimates)
+     - scripts of 2caf57e; top built by ``make top-cts TOP_CORES=4`` at 49e1e00; four threads
+     - ECO functional and shift passes (no route, Vt step or sign-off)
+     - -104.8 (the top's report; -9.1 before, -41.8 after the functional pass)
+     - -0.70
+     - -27.1 (FF; -26.3 before); slice pins +4.95 by the ECO's reading
+     - not run
+     - not run
+     - 61,663 top cells; 5 min 41 s and 1 min 7 s
+     - closure.rst

@@ -226,6 +226,13 @@ Clock latency by segment
 We split the clock paths of the routed top of the run above at SS (flat timing, ``boundary_into_setup.rpt`` of ``flow/checks/flat_sta.sh`` on that run and the trial slice).
 No run has yet tested a change to them.
 
+Top ECO stage
+-------------
+
+The top had no ECO stage: its last build read setup -60.4 ps at SS, hold -16.0 ps at FF into ``u_slice_5`` and 180 slew pins, all on the routed database, where only an ECO can reach them.
+``make top-eco`` now runs between ``top-finish`` and ``top-gds`` and uses the slice's ECO scripts with the top's constraints and the slice views that the top already reads.
+What differs between the levels is set by the stage in the environment, and the slice's value stands where a stage sets nothing:
+
 .. list-table::
    :header-rows: 1
 
@@ -251,3 +258,107 @@ No run has yet tested a change to them.
 About 290 ps of the top's latency and 200 ps of the slice's are buffers whose only task is delay (balance stages and the tree builder's delay buffers), and another 60 ps come from the weak driver that the constraints put on every input, the clock port among them.
 The slice's own tree, with the delay buffers that the tree builder adds to meet its target skew, is 356 ps at SS in its own sign-off, and every top register is then delayed to meet it.
 The port's driver is the locked ``BUFx2_ASAP7_75t_R`` of every functional port, so it stays. The fix we plan, in this order: one strong root buffer as the port's only load, a slice tree built without delay buffers, so the slices' clock pins are reached early, and then balance stages only for the difference that remains.
+
+   * - setting
+     - slice
+     - top
+   * - ``ECO_SCAN_OUTPUTS``, ports given a port buffer
+     - ``scan_out*``
+     - ``scan_out_*``, ``scan_top_out*``
+   * - test pins left free by the flow
+     - ``SLICE_TEST_MODE_FREE``
+     - ``TOP_TEST_PINS_FREE``
+   * - ``ECO_SETUP_MARGIN``
+     - 45 ps
+     - 10 ps
+   * - ``ECO_CLOCK_SPLIT_CELL``
+     - ``BUFx12f_ASAP7_75t_L``
+     - the same, as in the top's clock tree stage
+   * - ``ECO_CLOCK_SLEW``, the Vt step's clock bound at SS
+     - ``SLICE_CLOCK_SLEW`` (65 ps)
+     - 65 ps
+   * - ``ECO_SPEF_BY_CORNER``
+     - not set, one read for both corners
+     - set, one read for each corner as in sign-off
+   * - ``ECO_ROUTE_CHANGED``
+     - not set, every signal net is routed again
+     - the routed database, so only the nets changed since are routed again
+
+The scripts find their helpers beside themselves, so no hooks folder is named.
+The top routes only the changed nets because a full route of the top took 60 to 70 minutes on twelve threads in every build so far, and about twice that on four.
+A net counts as changed when it is new, when it gained or lost a pin, or when one of its cells is new, resized or moved.
+Its setup margin is smaller than the slice's for the same reason: the 45 ps covered the wires that the slice's full route replaces, and the top keeps them.
+The 10 ps has not been measured against sign-off yet.
+
+Hold at FF is reached in the same way at both levels.
+The flow loads both corners (``CORNERS = slow fast``), and the top's fast list holds the slice's fast view, whose hold arcs were written at a 10 ps edge.
+``repair_timing -hold -hold_margin 5`` therefore judges every hold check at both corners, the slices' input pins among them, in the functional pass and again in the shift pass, and the Vt step undoes any batch of swaps that lowers the worst hold of either corner.
+Slew pins at SS, the slices' 100 ps data pin limits among them, are repaired by ``repair_design -slew_margin 10`` in the functional pass.
+The estimate that the ECO ends on is its own: the Vt step extracts the routed database, reads that SPEF for each corner and prints setup, hold and the pins over their slew limits, and the finish steps extract it again for the report of the eco variant.
+
+The slice's result must not change with the shared scripts.
+We traced the old and the new scripts in the slice's own environment on the slice's clock tree database of the release run, with the commands that edit the database or read parasitics replaced by a log of their arguments: all four steps (``func``, ``shift``, route, Vt) issue the same commands with the same arguments in the same order, apart from their output names.
+That trace does not follow the branches that depend on the edits themselves (no scan output was unbuffered, no clock net was over its bound, no wire existed), and no database of the slice's ECO was built with the new scripts and compared with the release run's, because the release run's slice had not reached its ECO by the time this record was written.
+
+Trial on the top's clock tree database
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+No routed top existed while the stage was written: the release run was still routing the slice.
+We therefore built the top to its clock tree (``make top-cts TOP_CORES=4`` at 49e1e00, 42 minutes) on preliminary slice views written from the release run's slice clock tree, and ran the stage's repair steps by hand on a copy of ``4_cts.odb`` with the stage's settings, four threads and no SPEF, so every net kept its placement estimate.
+Figures come from the top's own report (``flow/vpp_top/report.tcl``, test pins held low, clock wires estimated on M5) before and after, and from the ECO's log:
+
+.. list-table::
+   :header-rows: 1
+
+   * - top trial, estimates
+     - 4_cts (flow)
+     - after the functional pass
+     - after the shift pass
+   * - setup WNS at SS, report
+     - -9.1 ps, 1 endpoint
+     - -41.8 ps, 6 endpoints (softmax reciprocal)
+     - -104.8 ps, 15 endpoints (``voxel_valid`` into ``voxel_ready``)
+   * - setup TNS at SS, report
+     - -0.01 ns
+     - -0.13 ns
+     - -0.70 ns
+   * - hold at FF, report
+     - -26.3 ps
+     - -27.1 ps
+     - -27.1 ps
+   * - hold at FF into the slices' pins, the ECO's reading
+     - not read
+     - +4.95 ps (``u_slice_5/fwr_data[3]``)
+     - +4.95 ps
+   * - cells added
+     -
+     - 60 slew buffers in 23 nets, 13 clock split buffers, 16 setup buffers (48 removed), 30 hold buffers; 120 resized
+     - 8 hold buffers
+   * - wall time, four threads
+     - 42 minutes (to the clock tree)
+     - 5 min 41 s
+     - 1 min 7 s
+
+.. code-block:: text
+
+   [INFO RSZ-0046] Found 2165 endpoints with hold violations.
+           0 |       0 |       0 |            0 |    +0.0% | -75.516 | -35332.969 | u_view_queue.u_view_queue.store[39][2]$_DFF_P_/SI
+       final |       0 |      30 |            0 |    +0.1% | -44.468 | -9606.094 | u_ingress.voxel_entry[1][131]$_DFF_P_/D
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+
+The slices' pins all end at the 5 ps hold margin by the ECO's reading, so the hold repair does reach them.
+What it leaves at FF is the voxel input ports into ``u_ingress.voxel_entry``, which the flow's own clock tree repair left at -26.5 ps too.
+That path (``voxel_query[79]``) needs 77.5 ps more at FF and has 88.7 ps of setup at SS, where each hold buffer costs 28 ps against 12 ps at FF, so no buffer count serves both: the ingress registers are clocked 115 ps after the input's reference arrival at FF, which is the port skew of the clock section above, not an ECO matter.
+
+Two faults of the stage showed in this trial and are not mended:
+
+- The shift pass times the shift constraints alone, so its 8 hold buffers on the ``voxel_valid`` and ``fused_ready`` input paths took functional setup from -41.8 to -104.8 ps. The slice never met this, because its shift misses lie on scan paths. The shift pass must see the functional setup of the paths it buffers, or run ahead of the functional pass.
+- The ECO estimates new and unextracted clock nets with the platform's clock wire figures, while the top's stages use M5 (``set_wire_rc -clock -layer M5``), so with placement estimates its setup reading (-25.6 ps) and the report's (-41.8 ps) differ. On the routed top only the split clock nets are estimated.
+
+Legalization with the kept cells locked moved 2,839 new and resized cells by 0.1 um on average and 66.4 um at most.
+Against the clock tree database the route step's comparison found 5,292 changed nets of 62,549 in 12 s.
+The Vt step stopped on this unrouted copy (``RCX-0107``, nothing extracted), as it should.
+
+Not run: the route, Vt and finish steps on a routed top, ``make top-eco`` as a whole, and ``signoff run signoff/vpp_top.toml --only slack,clocks,electrical`` on its result, so the ECO's estimate has not been set against sign-off at the top.
+The route of the changed nets alone is the riskiest part: on the slice of 0979b75 a route of the changed nets and their neighbours stopped on ``DRT-1231`` and then ended with 6,399 shorts against the kept wires (slice layout record, ECO trials on the 0979b75 database).
+The per-corner SPEF read has not been compared with a single read on any database.

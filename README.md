@@ -31,7 +31,7 @@ It installs the Debian packages it calls and runs `make ci`:
 - `signoff run --early` on the placed slice and on the top's synthesized netlist.
 
 `make signoff` builds both levels from a clean checkout to GDS (the slice through its ECO stage), runs `signoff run` at each level (the slice's beside the top's layout, on `SIGNOFF_SLICE_JOBS` threads, 4 unless given) and then the project's own checks: `make reset-x`, `make scan-slice` and `make scan-top` (scan shift through every chain), and `make signoff-checks` (flat timing of the unit in OpenSTA and the targets that sign-off does not measure).
-Other targets: `make slice-route`, `make slice-eco`, `make slice-abstract` (the slice's LEF, Liberty at SS, TT and FF, netlist, SPEF and GDS), `make top-gds`, `make views` (the hand-off views of both revisions at both levels, from the databases that the sign-off configurations name, into `build/views/`), `make slice-final-place` and the other `slice-final-*` targets of `flow/final.mk` (the final revision, from a copy with `eco/final.patch` applied, in the base's floorplan), `make slice-image`, `make top-image`.
+Other targets: `make slice-route`, `make slice-eco`, `make slice-abstract` (the slice's LEF, Liberty at SS, TT and FF, netlist, SPEF and GDS), `make top-eco` (the slice's ECO scripts on the routed top, which routes only the nets that changed; sign-off, the views and the top's checks read its result), `make top-gds`, `make views` (the hand-off views of both revisions at both levels, from the databases that the sign-off configurations name, into `build/views/`), `make slice-final-place` and the other `slice-final-*` targets of `flow/final.mk` (the final revision, from a copy with `eco/final.patch` applied, in the base's floorplan), `make slice-image`, `make top-image`.
 `flow/final.mk` places the final revision in the base slice's floorplan database and takes it through the base's stages: `make slice-final-place` (and `-cts`, `-route`, `-finish`, `-eco`, `-abstract`), `make check-final` and `make early-final`, judged by `signoff/vpp_slice_final.toml`.
 Its top runs the base top's stages on the patched sources and the final slice's views into `build/top_final/`: `make top-final-synth` (and `-floorplan`, `-place`, `-cts`, `-grt`, `-route`, `-finish`, `-gds`) and `make top-final-early`, judged by `signoff/vpp_top_final.toml`.
 `build/` holds every result, and each stage reruns when the content of its inputs changes.
@@ -98,11 +98,11 @@ Closed:
 
 Open, each listed in `signoff/pending` with its best figure:
 - the slice's timing, clock pin slew and slew: closed by the trial ECO for setup and hold, not yet by a `make signoff`; the clock pin slew comes back from the ECO's route of every net,
-- the top's timing, port skew, clock slew and slew: its first build on the new slice views and clock groups read -60.4 ps setup, -16.0 ps hold and 180 slew pins, and the top has no ECO stage on its routed database yet,
+- the top's timing, port skew, clock slew and slew: its first build on the new slice views and clock groups read -60.4 ps setup, -16.0 ps hold and 180 slew pins, and its ECO stage (`make top-eco`) has run only as a trial of its repair steps on a clock tree database, where the shift pass took functional setup from -41.8 to -104.8 ps (closure record, Top ECO stage),
 - the top's IR drop: 1.52% and 1.59% by estimate on the new grid, not yet from a full build,
 - flat timing of the `func` mode and the cross-level targets (IR sum, insertion delay and port skew at SS): the boundary's setup now agrees with the top's own reading, its hold does not yet,
 - the final revision past placement (setup -50.0 ps at placement, 52.8% at the floorplan against the plan's 55%), and one mutant survivor of its own draw (29 of 30 caught), which the verification plan (Surviving mutants) shows to be equivalent at the top's ports.
 
-The clock latency (about 650 to 735 ps at SS) costs about 100 ps of derate on every port path; `runs/closure.rst` gives the figures, and a shorter tree is the next work beside the top's ECO stage.
+The clock latency (about 650 to 735 ps at SS) costs about 100 ps of derate on every port path; `runs/closure.rst` gives the figures, and a shorter tree is the next work beside the first run of the top's ECO stage on a routed top.
 
 The figures in this file come from the runs named in the table, at the commits given there; `runs/README.rst` lists every run.
