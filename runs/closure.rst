@@ -352,7 +352,7 @@ That path (``voxel_query[79]``) needs 77.5 ps more at FF and has 88.7 ps of setu
 
 Two faults of the stage showed in this trial and are not mended:
 
-- The shift pass times the shift constraints alone, so its 8 hold buffers on the ``voxel_valid`` and ``fused_ready`` input paths took functional setup from -41.8 to -104.8 ps. The slice never met this, because its shift misses lie on scan paths. The shift pass must see the functional setup of the paths it buffers, or run ahead of the functional pass.
+- The shift pass times the shift constraints alone, so its 8 hold buffers on the ``voxel_valid`` and ``fused_ready`` input paths took functional setup from -41.8 to -104.8 ps. The slice never met this, because its shift misses lie on scan paths. With the shift pass first (same copy, same settings) functional setup stayed at -41.8 ps, but the functional setup repair took those buffers out again and left shift hold at -31.9 ps on ``u_ingress.voxel_accepted`` and three more registers behind ``voxel_valid``. Those four paths cannot meet shift hold at FF and functional setup at SS together at this clock skew, so the order is kept as on the slice and the conflict goes back to the clock tree.
 - The ECO estimates new and unextracted clock nets with the platform's clock wire figures, while the top's stages use M5 (``set_wire_rc -clock -layer M5``), so with placement estimates its setup reading (-25.6 ps) and the report's (-41.8 ps) differ. On the routed top only the split clock nets are estimated.
 
 Legalization with the kept cells locked moved 2,839 new and resized cells by 0.1 um on average and 66.4 um at most.
