@@ -1,5 +1,9 @@
 # CLOCK TREE AND REPAIR
 export PRE_CTS_TCL = $(SLICE_HOOKS)/pre_cts.tcl
+# The tree is built without insertion delay, so the tree builder adds no delay
+# buffer and the clock gates join the register tree as leaves. clock_gates.tcl
+# then moves each gate up its branch.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_insertion_delay
 export SKIP_CTS_REPAIR_TIMING = 1
 # Clock pin slew bound at the slow corner before routing (ps), under sign-off's
 # 60 ps at TT; the flow loads no TT view, and SS slews lie above TT's.

@@ -1,3 +1,6 @@
+source $::env(SLICE_HOOKS)/clock_gates.tcl
+::clock_gate_taps clk_core
+::clock_gate_taps clk_ring
 source $::env(SLICE_HOOKS)/sram_clock.tcl
 
 # PORT BUDGETS AFTER THE TREE

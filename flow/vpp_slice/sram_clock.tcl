@@ -1,7 +1,8 @@
 # SRAM CLOCK PINS ON THE REGISTER TREE
 # Each SRAM takes the leaf net of the nearest free leaf buffer of its clock's
-# register tree (clkbuf_leaf_N_clk_core_regs), one SRAM a buffer, so it is
-# clocked like the registers around it.
+# register tree (clkbuf_leaf_N_clk_core_regs, or clkbuf_leaf_N_clk_core where
+# the clock gates share that tree), one SRAM a buffer, so it is clocked like
+# the registers around it.
 set block [ord::get_db_block]
 set taken {}
 foreach entry $::sram_clock_pins {
@@ -11,7 +12,7 @@ foreach entry $::sram_clock_pins {
   set best_distance 0
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![string match "clkbuf_leaf_*_${root}_regs" $name] || [lsearch -exact $taken $name] >= 0} {
+    if {![regexp "^clkbuf_leaf_\\d+_${root}(_regs)?\$" $name] || [lsearch -exact $taken $name] >= 0} {
       continue
     }
     lassign [$inst getLocation] x y

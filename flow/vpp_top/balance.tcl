@@ -151,29 +151,6 @@ proc ::top_delay_tree {net chains count} {
 # builder holds each group back behind delay buffers to meet the clock gates' subtrees, and
 # overshot by 170 ps when they were one net. Those buffers are taken out, and each group is
 # then delayed only as far as the gated registers' mean.
-proc ::top_group_registers {buffer} {
-  set found {}
-  set frontier [list [[$buffer findITerm Y] getNet]]
-  while {[llength $frontier]} {
-    set next {}
-    foreach net $frontier {
-      foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-          continue
-        }
-        set inst [$iterm getInst]
-        set output [$inst findITerm Y]
-        if {[[$inst getMaster] isSequential]} {
-          dict set found [$inst getName] 1
-        } elseif {$output ne "NULL" && [$output getNet] ne "NULL"} {
-          lappend next [$output getNet]
-        }
-      }
-    }
-    set frontier $next
-  }
-  return $found
-}
 
 # Mean slow latency in ps of each group's registers, and of the gated registers under "gated".
 proc ::top_group_means {clock members} {
@@ -206,7 +183,7 @@ proc ::top_balance_registers {clock} {
   set members {}
   foreach buffer $buffers {
     incr removed [::top_shorten [$buffer findITerm A] 1000 delaybuf_*]
-    dict for {name found} [::top_group_registers $buffer] {
+    dict for {name found} [::clock_registers_below [$buffer findITerm Y]] {
       dict set members $name [$buffer getName]
     }
   }

@@ -18,6 +18,7 @@ source $::env(TOP_HOOKS)/../vpp_slice/clock_split.tcl
 estimate_parasitics -placement
 
 # SLICES AGAINST THE TOP REGISTERS
+source $::env(TOP_HOOKS)/../vpp_slice/clock_gates.tcl
 source $::env(TOP_HOOKS)/balance.tcl
 detailed_placement
 
