@@ -1,4 +1,6 @@
+source $::env(SLICE_HOOKS)/clock_root.tcl
 source $::env(SLICE_HOOKS)/clock_gates.tcl
+::clock_root clk_core BUFx24_ASAP7_75t_L
 ::clock_gate_taps clk_core
 ::clock_gate_taps clk_ring
 source $::env(SLICE_HOOKS)/sram_clock.tcl
