@@ -596,4 +596,33 @@ Figures at SS rest on the SRAMs' typical-only views and, at the top, on slice vi
      - not run
      - not run
      - 61,663 top cells; 5 min 41 s and 1 min 7 s
+   * - slice clock tree stage of the release run, read again by the trial's script (placement estimate)
+     - 49e1e00 (``make signoff NUM_CORES=10 TOP_CORES=10``)
+     - clock tree
+     - -21.6
+     - -0.30
+     - +9.6 (FF)
+     - not run
+     - not run
+     - clk_core mean arrival 358.3 ps at SS, spread 77.7 ps, 19 delay buffers, 8,668 hold buffers
+     - closure.rst
+   * - slice clock tree without insertion delay, gates moved up their branches, on the release run's placement
+     - 49a99b9, ``NUM_CORES=3``
+     - clock tree
+     - -17.3
+     - -0.19
+     - +5.1 (FF)
+     - not run
+     - not run
+     - clk_core mean arrival 304.5 ps at SS, spread 109.2 ps, no delay buffer, 8,230 hold buffers
+     - closure.rst
+   * - the same with a root buffer at the clock port
+     - de44e65, ``NUM_CORES=3``, 12.4 minutes
+     - clock tree
+     - -16.0
+     - -0.19
+     - +9.4 (FF)
+     - not run
+     - not run
+     - clk_core mean arrival 272.7 ps at SS, spread 76.3 ps, no delay buffer, 8,073 hold buffers; clk_ring spread 99.5 ps (was 15.6)
      - closure.rst

@@ -226,13 +226,6 @@ Clock latency by segment
 We split the clock paths of the routed top of the run above at SS (flat timing, ``boundary_into_setup.rpt`` of ``flow/checks/flat_sta.sh`` on that run and the trial slice).
 No run has yet tested a change to them.
 
-Top ECO stage
--------------
-
-The top had no ECO stage: its last build read setup -60.4 ps at SS, hold -16.0 ps at FF into ``u_slice_5`` and 180 slew pins, all on the routed database, where only an ECO can reach them.
-``make top-eco`` now runs between ``top-finish`` and ``top-gds`` and uses the slice's ECO scripts with the top's constraints and the slice views that the top already reads.
-What differs between the levels is set by the stage in the environment, and the slice's value stands where a stage sets nothing:
-
 .. list-table::
    :header-rows: 1
 
@@ -258,6 +251,16 @@ What differs between the levels is set by the stage in the environment, and the 
 About 290 ps of the top's latency and 200 ps of the slice's are buffers whose only task is delay (balance stages and the tree builder's delay buffers), and another 60 ps come from the weak driver that the constraints put on every input, the clock port among them.
 The slice's own tree, with the delay buffers that the tree builder adds to meet its target skew, is 356 ps at SS in its own sign-off, and every top register is then delayed to meet it.
 The port's driver is the locked ``BUFx2_ASAP7_75t_R`` of every functional port, so it stays. The fix we plan, in this order: one strong root buffer as the port's only load, a slice tree built without delay buffers, so the slices' clock pins are reached early, and then balance stages only for the difference that remains.
+
+Top ECO stage
+-------------
+
+The top had no ECO stage: its last build read setup -60.4 ps at SS, hold -16.0 ps at FF into ``u_slice_5`` and 180 slew pins, all on the routed database, where only an ECO can reach them.
+``make top-eco`` now runs between ``top-finish`` and ``top-gds`` and uses the slice's ECO scripts with the top's constraints and the slice views that the top already reads.
+What differs between the levels is set by the stage in the environment, and the slice's value stands where a stage sets nothing:
+
+.. list-table::
+   :header-rows: 1
 
    * - setting
      - slice
@@ -362,3 +365,132 @@ The Vt step stopped on this unrouted copy (``RCX-0107``, nothing extracted), as 
 Not run: the route, Vt and finish steps on a routed top, ``make top-eco`` as a whole, and ``signoff run signoff/vpp_top.toml --only slack,clocks,electrical`` on its result, so the ECO's estimate has not been set against sign-off at the top.
 The route of the changed nets alone is the riskiest part: on the slice of 0979b75 a route of the changed nets and their neighbours stopped on ``DRT-1231`` and then ended with 6,399 shorts against the kept wires (slice layout record, ECO trials on the 0979b75 database).
 The per-corner SPEF read has not been compared with a single read on any database.
+
+Shorter clock tree at the clock tree stage
+------------------------------------------
+
+The slice's ``clk_core`` reached its registers 358 ps after the port at SS (placement estimate), and the top's registers were then delayed to meet the slices.
+We read where that latency comes from and tried a shorter slice tree on a copy of the release run's placed slice (commit 49e1e00, ``3_place.odb`` of ``make signoff NUM_CORES=10 TOP_CORES=10``), judged at the clock tree stage.
+The top trial was not run, because the release run had not written the top's placed database by the time this record was closed.
+
+Where the delay comes from
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The release run's ``4_1_cts.log`` shows the tree builder splitting each clock into a tree for the sinks that are not registers (here the 18 clock gates, since ``pre_cts.tcl`` takes the SRAMs off the net) and a tree for the registers, and then balancing the two:
+
+.. code-block:: text
+
+   [INFO CTS-0011]  Clock net "clk_core" for macros has 18 sinks.
+   [INFO CTS-0011]  Clock net "clk_core_regs" for registers has 3029 sinks.
+   [INFO CTS-0033] Balancing latency for clock clk_core
+   [INFO CTS-0036]  inserted 16 delay buffers
+   [INFO CTS-0037] Total number of delay buffers: 19
+
+The balancer is on unless ``-no_insertion_delay`` is given. It raises the mean arrival of every subtree to that of the latest one, which here is the gate of ``_056999_`` (742 registers, four levels under the gate). Every ungated register therefore sits behind three delay buffers (4,309 registers) or four (665), and the path from the port to a register holds 7 to 10 cells. The register nearest the mean, at SS:
+
+.. code-block:: text
+
+   delaybuf_13 91.2 / delaybuf_14 119.4 / delaybuf_15 146.2 / clkbuf_regs_0 172.2 /
+   clkbuf_0_clk_core_regs 199.0 / clkbuf_1_1_0 233.4 / clkbuf_2_2_0 271.2 / clkbuf_4_9_0 315.7 /
+   clkbuf_leaf_133 358.1 ps
+
+The first stage takes 91 ps because the constraints drive the clock port from ``BUFx2_ASAP7_75t_R``, as every input, and the tree's root stands 72 um from the port.
+
+We tried the tree builder's own options first, each on the same placed slice with the stage's hooks and without its timing repair:
+
+- ``-delay_buffer_derate 0.5`` and ``-balance_levels`` gave a tree identical to the release run's.
+- ``-macro_clustering_size 9`` put the gates under two clusters and still inserted 16 delay buffers (mean 367.2 ps). Sizes 18 and 30, above the gate count of one of the two clocks (18 and 12), crashed the tree builder (an assertion in ``SinkClustering::findBestMatching``).
+- ``-sink_clustering_size 30 -sink_clustering_max_diameter 60`` gave a mean of 348.6 ps with 53 clock pins over 60 ps at SS.
+- ``-no_insertion_delay`` inserted no delay buffer and built one tree for registers and gates, so the ungated registers arrived at 268.2 ps and the gated ones at 408.4 ps (spread 236 ps).
+
+At the top, ``flow/vpp_top/balance.tcl`` sets the delay. It takes each slice's clock pin arrival plus the insertion delay of the slice's timing view as the slice's arrival, and while a slice is later than the top registers' mean by more than 13 ps it adds ``BUFx4`` stages at the top's root. The target of the top registers is therefore the slice's insertion delay, and every picosecond taken out of the slice's tree can come out of the top's root delay.
+
+The change
+~~~~~~~~~~
+
+The slice's tree is now built with ``-no_insertion_delay`` (``flow/vpp_slice/layout.mk``), and two steps follow it in ``post_cts.tcl``:
+
+- ``clock_root.tcl`` puts a ``BUFx24`` beside the ``clk_core`` port as the port's only load.
+- ``clock_gates.tcl`` moves each clock gate up its branch, to the tree net whose arrival brings the mean of its registers nearest to the mean of the ungated registers. A moved gate is fed by a tap buffer placed half way from the net's driver, shared by the gates on that net within 25 um of each other. Three rounds, each read afresh.
+
+The root buffer matters for the gates as much as for the port: without it the deepest gated subtrees could rise only as far as the tree's root net and stayed up to 56 ps late, which took the register spread from 77.7 to 109.2 ps. With it they can rise one level more, and the latest gate ends within 20 ps of the ungated mean.
+
+.. code-block:: text
+
+   clock gates clk_core round 1: ungated mean 240.6 ps, 18 moved up, 11 tap buffers, worst 25.5 ps off
+   clock gates clk_core round 3: ungated mean 271.1 ps, 0 moved up, 0 tap buffers, worst 19.8 ps off
+
+Results
+~~~~~~~
+
+Both columns are read by the same script in OpenROAD on each database, one corner a session, with the functional constraints as the flow reads them (``SLICE_SCAN_EN_FREE``), clock wires estimated on M5 as the stage does, and placement parasitics. They rest on the SRAMs' typical-only views, so they are estimates. The release run's column is its own ``4_1_cts.odb`` (its repair ran on ten threads); the trial's is the stage run by the ORFS makefile on three threads (``NUM_CORES=3``) from the release run's ``3_place.odb``, at commit de44e65. "Before repair" is the same tree with the stage's hooks and without ``repair_timing``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - slice ``clk_core``, SS unless named
+     - release run (49e1e00)
+     - trial (de44e65)
+   * - mean register arrival
+     - 358.3 ps (TT 267.8, FF 217.1)
+     - 272.7 ps (TT 214.7, FF 181.6)
+   * - mean register arrival, pin driven ideally (``SLICE_TIMING_VIEW``), before repair
+     - 293.3 ps
+     - 258.4 ps
+   * - register spread, earliest to latest
+     - 77.7 ps (314.4 to 392.0)
+     - 76.3 ps (235.6 to 311.8)
+   * - port registers, worst off the mean (918 registers)
+     - 14.0 ps
+     - 17.7 ps
+   * - cells from port to register
+     - 7 to 10
+     - 6 to 7
+   * - clock buffers, of them delay buffers, dummy loads
+     - 678, 19, 429
+     - 657 (11 tap buffers and the root buffer among them), 0, 430
+   * - clock pin slew at TT, registers and gates
+     - 56.7 ps, none over 60
+     - 57.7 ps (a ``clk_ring`` gate), none over 60
+   * - ``clk_ring`` register spread
+     - 15.6 ps
+     - 99.5 ps
+   * - setup before repair, WNS and TNS
+     - -70.4 ps, -6.87 ns
+     - -89.4 ps, -2.08 ns
+   * - hold before repair, SS and FF
+     - -74.4 ps, -61.0 ps (TNS at FF -39.5 ns)
+     - -49.4 ps, -54.9 ps (TNS at FF -38.3 ns)
+   * - setup after the stage's repair, WNS and TNS
+     - -21.6 ps, -0.30 ns
+     - -16.0 ps, -0.19 ns
+   * - hold after the stage's repair, FF
+     - +9.6 ps
+     - +9.4 ps
+   * - hold buffers in the database
+     - 8,668 (346.8 um2)
+     - 8,073 (322.9 um2)
+   * - stage time
+     - 20.6 minutes on ten threads
+     - 12.4 minutes on three threads
+
+The slice's insertion delay falls by 86 ps at SS in its own constraints and by 35 ps with the pin driven as the top drives it, with the spread kept and no delay buffer left. Setup after the repair gains 5.6 ps and the repair took 60% of the release run's time on fewer threads. The port registers sit 3.7 ps further from the mean, well inside the 45 ps limit. This script reads each corner in a session of its own, so its port budgets can pick another reference register than the flow's two-corner session, and its setup figure is for comparison between the two databases only.
+
+The intermediate step without the root buffer (commit 49a99b9) gave a mean of 304.5 ps, a spread of 109.2 ps, setup -17.3 ps and hold +5.1 ps at FF after the stage's repair, and 8,230 hold buffers.
+
+What was not checked, and what got worse:
+
+- The tree was judged at the clock tree stage only. No route, no sign-off run and no top build has used it, and the slice's views were not written from it.
+- ``clk_ring`` loses its balance (spread 15.6 to 99.5 ps at SS), since its gates already sit one level under its root and the tree builder no longer delays its ungated registers. A root buffer on ``clk_ring`` as well reduced the spread to 75.2 ps but left six gate clock pins at 71 ps at SS, so it was left out. The ring runs at 5 ns.
+- The SRAM clock pins read 131 to 135 ps by this estimate in both trees (``sram_clock.tcl`` hangs them on leaf buffers up to 72 um away); sign-off's routed reading of the release build passed them, and the trial does not change them.
+- The repair log's count of hold buffers (``RSZ-0032``) wraps: the trial's log printed 643 where the database holds 8,230 ``hold`` cells. The hold buffer counts here come from the databases.
+- The endpoints that the hold repair lists are scan inputs (``SI``) and the SRAM write data registers, whose hold follows the skew between neighbours rather than the insertion delay. That may be why the shorter tree removed few hold buffers; we did not count them by endpoint.
+- On the slice's database the instance names that the database gives (``bank_data\[0\]...``) and those that the timer gives (``bank_data[0]...``) differ for every register with a bus index. ``flow/vpp_top/balance.tcl`` compares the two kinds for the top's register groups, so it would average each group over its unindexed registers only and count the rest as gated. This was not checked on a top database and is not fixed; ``clock_gates.tcl`` compares database names only.
+
+Top trial, not run
+~~~~~~~~~~~~~~~~~~
+
+The release run's top placement did not exist before this record closed (its slice was still being routed when this record was written), so no top figure was measured. What the trial would have tested:
+
+- one ``BUFx24`` beside the ``clk_core`` port as its only load, ahead of the tree root, the six slice chains and the root delay, the same proc as the slice's ``clock_root.tcl`` with the chain sources moved to its output,
+- the balance target that the slice trial implies. With the slice's clock pin driven by a strong buffer and no driving cell, as its timing view is written, the slice's mean arrival reads 293.3 ps on the release tree and 258.4 ps on the trial tree at SS by estimate (``SLICE_TIMING_VIEW`` set). The top's root delay would then shrink by about 35 ps, some two ``BUFx4`` stages at the 15 to 20 ps that the balance step measures for one. Without the root buffer the slice would read 235.8 ps there, because at the top the slice's pin is driven by the chain's ``BUFx24`` and the root buffer adds a stage, but its spread of 109 ps was the larger cost.

@@ -103,6 +103,6 @@ Open, each listed in `signoff/pending` with its best figure:
 - flat timing of the `func` mode and the cross-level targets (IR sum, insertion delay and port skew at SS): the boundary's setup now agrees with the top's own reading, its hold does not yet,
 - the final revision past placement (setup -50.0 ps at placement, 52.8% at the floorplan against the plan's 55%), and one mutant survivor of its own draw (29 of 30 caught), which the verification plan (Surviving mutants) shows to be equivalent at the top's ports.
 
-The clock latency (about 650 to 735 ps at SS) costs about 100 ps of derate on every port path; `runs/closure.rst` gives the figures, and a shorter tree is the next work beside the first run of the top's ECO stage on a routed top.
+The clock latency (about 650 to 735 ps at SS) costs about 100 ps of derate on every port path; `runs/closure.rst` gives the figures. The slice's tree is now built without delay buffers (272.7 ps at SS against 358.3 ps by estimate, a clock tree stage trial only), and the top's side of the change, a root buffer at its port and the balance target that the slice implies, is the next work beside the first run of the top's ECO stage on a routed top.
 
 The figures in this file come from the runs named in the table, at the commits given there; `runs/README.rst` lists every run.
