@@ -626,3 +626,33 @@ Figures at SS rest on the SRAMs' typical-only views and, at the top, on slice vi
      - not run
      - clk_core mean arrival 272.7 ps at SS, spread 76.3 ps, no delay buffer, 8,073 hold buffers; clk_ring spread 99.5 ps (was 15.6)
      - closure.rst
+   * - final revision, clean clone, base synthesis and floorplan, then the final to detailed routing (``make slice-final-eco NUM_CORES=4``)
+     - 49e1e00
+     - detailed route, ended by the out-of-memory killer at 80% of its first pass (12,804 violations, 20.1 GB)
+     - +1.5 (placement check); -21.8 (clock tree); -34.2 (the flow's global route estimate)
+     - 0; -0.20; -0.21
+     - -11.0 (before the tree); +9.8 and +9.7 (FF, clock tree and global route)
+     - 0
+     - not run
+     - 53.3% at the floorplan, 64.0% after global route, 78,318 cells; 61 clock pins over 60 ps at TT by estimate
+     - final_layout.rst
+   * - final revision, early sign-off, bench, coverage and mutants (``make early-final NUM_CORES=4``, ``signoff run signoff/vpp_top_final.toml --only lock,design,bench,coverage,mutants -j 4``)
+     - 49e1e00
+     - placement; bench
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - early: taps, exceptions, constrained and sdc pass; 4.0 cycles a voxel, latency 49; coverage 99.3% and 98.7%; mutants 28 of 30 and 20 of 20
+     - final_layout.rst
+   * - final revision top, synthesis and floorplan on views of the final's placement (``make top-final-floorplan NUM_CORES=4``)
+     - 0850299
+     - floorplan
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - 49,519 cells after synthesis; die 603.234 x 364.500 um
+     - final_layout.rst

@@ -1,9 +1,10 @@
 Final revision in the base floorplan
 ====================================
 
-The final revision (``eco/final.patch``, depth-aware view weighting) was synthesized and placed inside the base slice's floorplan database with the flow of commit 66e7838 (``flow/final.mk``, three threads).
-The commands were ``make slice-final-place NUM_CORES=3``, ``make check-final NUM_CORES=3`` and ``make early-final NUM_CORES=3``, with ``-include flow/final.mk`` added to the Makefile.
-The base stages were not rerun: ``build/slice`` came from the clean ``make signoff`` at b7831f0, and the base figures below are read from that build's databases and reports.
+The final revision (``eco/final.patch``, depth-aware view weighting) is laid out inside the base slice's floorplan database by ``flow/final.mk``.
+Two builds are recorded here.
+The first was synthesized and placed with the flow of commit 66e7838 on three threads, with ``make slice-final-place NUM_CORES=3``, ``make check-final NUM_CORES=3`` and ``make early-final NUM_CORES=3`` (``-include flow/final.mk`` added to the Makefile); its base stages were not rerun, and its base figures come from the databases and reports of the clean ``make signoff`` at b7831f0.
+The second was built from a clean clone at 49e1e00 on four threads, from the base's synthesis and floorplan on, and went on to detailed routing.
 Timing at SS rests on the SRAMs' typical-only views, so every timing figure here is an estimate.
 
 Floorplan
@@ -48,8 +49,8 @@ We compared the final's ``2_floorplan.odb`` with the base's object by object wit
 Every supply pin of the final's cells is connected by the base's global connection rules.
 A second run of the step writes a byte-identical database.
 
-Placement
----------
+First placement (66e7838)
+-------------------------
 
 .. list-table::
    :header-rows: 1
@@ -111,8 +112,8 @@ The synthesis of the final is the next thing to look at, before its clock tree.
 
 The picture is the placed final, made by ``make slice-image SLICE_REVISION=final`` (``flow/scripts/slice_image.py``).
 
-Checks
-------
+Checks of the first placement
+-----------------------------
 
 - ``make check-final`` fails on one item: ``utilization: 52.8% at the floorplan, target 51.0%``, where the setting is the base netlist's and the tolerance one point. Outline, macros, keep-outs, pins, supply pins, layers and scan pass, with seven ``clk_core`` chains of 966 flops and the ``clk_ring`` chain of 533.
 - The placement check passes in both modes (no unconstrained endpoint, no unmatched constraint, legal macros, every supply connected).
@@ -120,4 +121,183 @@ Checks
 - ``signoff run signoff/vpp_slice_final.toml --only lock,design,bench``: design and all twelve bench runs pass, each reading ``REVISION`` 1, with 4.0 cycles a voxel and a latency of 49 cycles. The same run of ``signoff/vpp_top_final.toml`` gives the same figures. Lock was not applicable in this working copy, so the two limits files were compared with the locked copies by hand and are equal.
 - With a copy of the slice configuration pointed at the placed database, ``frozen`` (outline, ports, pins, pin order: 0 changes), placement and the four goals pass (the locked die area, the bench's two, and the plan's utilization at 58.1% against 70%).
 
-Not run: clock tree, routing, finish and ECO of the final, its whole sign-off run, the top of the final revision, coverage and mutants on the final, and the gate-level runs.
+Not run on that build: clock tree, routing, finish and ECO of the final, its whole sign-off run, the top of the final revision, coverage and mutants on the final, and the gate-level runs.
+
+Build at 49e1e00
+----------------
+
+We ran ``make slice-final-eco NUM_CORES=4`` in a clean clone at 49e1e00, after ``make slice-floorplan NUM_CORES=4`` and ``make slice-synth-final NUM_CORES=4`` had built the base's floorplan and the final's netlist side by side.
+``slice-synth-final`` runs the final's synthesis only (5 minutes 47 seconds), with no bench, coverage or mutants, so the floorplan rule was left as it is.
+The detailed route needs more than 8 GB, so it was held at its start until the shared lock for large steps was free, which it was at once.
+It reached 20.1 GB on four threads, and the kernel's out-of-memory killer ended it 63 minutes in, at 80% of its first pass, while the base's detailed route of the run named below held 23.7 GB on the same machine.
+With that route still going there was no room to start again before this record was due, so the finish, ECO, abstract and sign-off of the final did not run.
+The base column comes from the base stages of a ``make signoff NUM_CORES=10 TOP_CORES=10`` at the same commit on the same machine, read from its logs and from a copy of its clock tree database.
+It ran on ten threads, so its repairs took another course than a four-thread build would.
+
+Synthesis and placement
+^^^^^^^^^^^^^^^^^^^^^^^
+
+The placement miss of the first build did not come back.
+With ideal clocks and no wires at SS (OpenSTA on ``1_2_yosys.v`` with the functional constraints), the final's netlist has +50.7 ps to spare, on ``u_project.reciprocal[11]`` into ``u_coordinate_v.product_high[33]``, and the base's +35.3 ps, on ``u_coordinate_u.product_high[32]``.
+The floorplan's timing repair found no setup violation, and the flow's placement check reads +1.5 ps, where the base reads +8.9 ps.
+
+The RTL has changed since 66e7838.
+``bcast_valid`` and the feature write no longer reach clock gate enables (fa25c06, ecb93ec), and the patch was regenerated on that base (fa71f4f).
+The final's netlist is therefore a new mapping of the same adders, with 61,813 cells where 66e7838 had 61,143, and its worst unplaced path moved by 123 ps (-72.1 to +50.7 ps).
+We did not synthesize the 66e7838 sources again, so which change moved the adders is not known, and no synthesis setting or part of the patch was changed.
+A mapping that moves this much between two nearly equal netlists can move back with a later change to either revision, and the placement check is where it will show.
+
+Stages
+^^^^^^
+
+Each figure below is read by a one-off OpenSTA script (one corner a session, functional constraints, propagated clocks from the clock tree on, placement estimates for the wires with clock wires on M5 as the flow estimates them) on a copy of the stage's database, except where the flow's own report is named.
+Cells exclude taps, fill and the SRAMs, and utilization is the plan's reading (cells and taps over the rows).
+
+.. list-table::
+   :header-rows: 1
+
+   * - final, 49e1e00
+     - setup at SS
+     - hold at FF
+     - slew pins at SS
+     - clock pins over 60 ps at TT
+     - routing
+     - utilization
+     - cells
+     - wall time
+   * - synthesis
+     - +50.7 ps (no wires, ideal clocks)
+     -
+     -
+     -
+     -
+     -
+     - 61,813 (Yosys, with the SRAMs)
+     - 5 min 47 s
+   * - floorplan in the base database
+     - no violation (the flow's repair)
+     -
+     -
+     -
+     -
+     - 53.3%
+     - 61,888 (the frozen step's count)
+     - 1 min 31 s
+   * - placement
+     - +1.5 ps, 0 endpoints (the flow's check)
+     - -11.0 ps before the tree (the flow's check)
+     - 0
+     - no tree
+     -
+     - 55.8%
+     - 65,826
+     - 22 min
+   * - clock tree
+     - -21.8 ps, 32 endpoints, -0.20 ns
+     - +9.8 ps
+     - 0
+     - 61, worst 133.2 ps
+     -
+     - 63.2%
+     - 76,958
+     - 23 min
+   * - global route
+     - -14.0 ps, 6 endpoints, -0.05 ns (the flow's estimate on the global route: -34.2 ps, 13 endpoints, -0.21 ns)
+     - +9.7 ps
+     - 0
+     - 61, worst 133.2 ps
+     - no overflow, 545,782 um
+     - 64.0%
+     - 78,318
+     - 60 min
+   * - detailed route
+     - not read
+     - not read
+     - not read
+     - not read
+     - ended by the out-of-memory killer at 80% of the first pass, 12,804 violations by then, 20.1 GB
+     - 64.0%
+     - 78,318
+     - 63 min, unfinished
+
+The flow's own readings against the base:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - final, four threads
+     - base, ten threads
+   * - placement check, setup and hold at SS
+     - +1.5 ps, -11.0 ps
+     - +8.9 ps, -11.6 ps
+   * - timing-driven global placement, buffering
+     - +7.6% of cell area
+     - +9.1%
+   * - clock tree stage, setup after repair
+     - -21.4 ps, 12 endpoints, -0.13 ns
+     - -19.8 ps, 13 endpoints, -0.14 ns
+   * - clock tree stage, hold buffers
+     - 9,324
+     - 8,668
+   * - clock pins over 60 ps at TT after the tree (the script above)
+     - 61, worst 133.2 ps
+     - 7, worst 131.9 ps, all on SRAM clock pins
+   * - global route, setup after repair
+     - -34.2 ps, 13 endpoints, -0.21 ns
+     - -33.2 ps, 27 endpoints, -0.32 ns
+   * - global route, hold buffers
+     - 648
+     - 514
+   * - global route, wire length
+     - 545,782 um
+     - 521,997 um
+   * - detailed route, violations at 80% of the first pass
+     - 12,804
+     - 13,016 (23,697 after the pass)
+
+Both builds go through the clock tree and the global route within a few picoseconds of each other.
+The worst path of the final after both stages is ``group_products[33]`` into ``u_egress.group_sum[16]``, the four-lane sum of the egress, which the patch does not change: 22 gates, mostly OR, AO and OA, in one carry chain.
+The global route needed five extra iterations for one gcell that was one track over (the base needed four), and ended with no overflow.
+
+Clock tree
+^^^^^^^^^^
+
+The final's tree leaves 61 clock pins over 60 ps at TT by placement estimate, against 7 in the base.
+The base's seven, and six of the final's worst nets, are SRAM leaves: each SRAM hangs on the nearest free leaf buffer of the register tree, 45 to 71 um away, in both revisions.
+What the final adds are leaves of two gated trees in the sampler, whose registers are spread over the slice:
+
+- ``clknet_4_3__leaf__059099_`` (address stage) drives three registers between (25.7, 25.2) and (64.5, 140.0) um from one ``BUFx24``, 133.2 ps at ``u_sampler.address_row_odd``,
+- ``clknet_3_6_0__059094_`` (lane 0 weights) drives six registers over 65 x 63 um, 122.6 ps.
+
+No larger driver exists, so the clock stage's slew repair, one size up at 65 ps at SS, leaves them as they are.
+The ECO's functional step splits this class of net (``flow/vpp_slice/clock_split.tcl`` at 60 ps at SS), so the clock stage was not changed for the final.
+These counts are placement estimates, and the routed figures can differ either way.
+Whether the split and the ECO's route bring the final under 60 ps is open, since the ECO did not run.
+
+Checks
+^^^^^^
+
+- ``flow/check_floorplan.py`` on the final's ``2_floorplan.odb`` and ``3_place.odb``, as ``make check-final`` runs it, fails on the same item as before: 53.3% at the floorplan against the base netlist's 51.0% with one point of tolerance (the base's floorplan at this commit reads 50.9%). Outline, macros, keep-outs, pins, supply pins, layers and scan pass, with seven ``clk_core`` chains of 966 flops and the ``clk_ring`` chain of 533, and 55.8% after placement.
+- The placement check passes in both modes, with shift setup at +388.7 ps.
+- ``make early-final NUM_CORES=4`` (2.5 minutes): placement (taps), exceptions, constrained and sdc pass, SIGNOFF PARTIAL.
+- ``signoff run signoff/vpp_top_final.toml --only lock,design,bench,coverage,mutants -j 4`` (12 minutes), since the RTL changed after the run at 9a2c38d: design and all bench runs pass with 4.0 cycles a voxel and a latency of 49 cycles, coverage reads 99.3% of lines and 98.7% of branches, and the mutants 28 of 30 and 20 of 20. The two survivors are those of the earlier draw (bit 3 of a constant in the bias table address of ``vpp_slice_ring_stop.sv``, and ``spine_write_valid`` stuck at 1 in the column word of ``vpp_top_broadcast.sv``), and still need better tests. Lock was not applicable in this clone.
+
+Top of the final revision
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+``make top-final-synth`` to ``make top-final-gds`` (``flow/final.mk``) run the base top's stages with ``SLICE_REVISION=final``, which gives them the patched sources (the top's ring stop reads ``REVISION`` 1), the work folder ``build/top_final`` and the final slice's views, as ``signoff/vpp_top_final.toml`` expects.
+``make -n`` prints the same commands for the base top as before, so its stamps stand.
+``make top-final-floorplan NUM_CORES=4`` ran on views written from the final's placement, since no final abstract existed: 49,519 cells after synthesis (3 min 36 s), and a die of 603.234 x 364.500 um with the six slices placed, the base's die.
+The final top was not placed, and its floorplan was not compared with the base top's database, which this clone does not hold.
+
+Not run
+^^^^^^^
+
+- the detailed route to its end, the fill and finish, the ECO and the abstract of the final slice,
+- ``signoff run signoff/vpp_slice_final.toml``, whose configuration names the ECO database, and any ``--only slack,clocks,electrical,drc`` on a routed database, since none exists,
+- the final top past its floorplan, and its sign-off,
+- the gate-level runs, IR drop and power of the final.
+
+The next build of the final needs a slot in which its detailed route (about 20 GB on four threads) does not overlap another large route, or more threads and the memory that goes with them.
+Its clock pin slew after the ECO and the egress sum path are the figures to read first.

@@ -101,7 +101,7 @@ Open, each listed in `signoff/pending` with its best figure:
 - the top's timing, port skew, clock slew and slew: its first build on the new slice views and clock groups read -60.4 ps setup, -16.0 ps hold and 180 slew pins, and its ECO stage (`make top-eco`) has run only as a trial of its repair steps on a clock tree database, where the shift pass took functional setup from -41.8 to -104.8 ps (closure record, Top ECO stage),
 - the top's IR drop: 1.52% and 1.59% by estimate on the new grid, not yet from a full build,
 - flat timing of the `func` mode and the cross-level targets (IR sum, insertion delay and port skew at SS): the boundary's setup now agrees with the top's own reading, its hold does not yet,
-- the final revision past placement (setup -50.0 ps at placement, 52.8% at the floorplan against the plan's 55%), and one mutant survivor of its own draw (29 of 30 caught), which the verification plan (Surviving mutants) shows to be equivalent at the top's ports.
+- the final revision past global routing (at 49e1e00 setup +1.5 ps at placement and -34.2 ps by the flow's estimate after global routing, 53.3% at the floorplan against the plan's 55%; its detailed route ran out of memory beside another route), and one mutant survivor of its own draw (29 of 30 caught since dfc4a31), which the verification plan (Surviving mutants) shows to be equivalent at the top's ports.
 
 The clock latency (about 650 to 735 ps at SS) costs about 100 ps of derate on every port path; `runs/closure.rst` gives the figures. The slice's tree is now built without delay buffers (272.7 ps at SS against 358.3 ps by estimate, a clock tree stage trial only), and the top's side of the change, a root buffer at its port and the balance target that the slice implies, is the next work beside the first run of the top's ECO stage on a routed top.
 
