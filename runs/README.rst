@@ -656,3 +656,13 @@ Figures at SS rest on the SRAMs' typical-only views and, at the top, on slice vi
      - not run
      - 49,519 cells after synthesis; die 603.234 x 364.500 um
      - final_layout.rst
+   * - final revision synthesized again from the 66e7838 sources (``make slice-synth-final NUM_CORES=4`` in a scratch clone), timed beside the 49e1e00 netlist
+     - 66e7838 and 49e1e00
+     - synthesis
+     - -72.1 at 66e7838, +50.7 at 49e1e00 (no wires, ideal clocks)
+     - not read
+     - not timed
+     - not run
+     - not run
+     - 61,152 and 61,813 cells; the fan-out of one reciprocal bit is a chain of seven buffers (204 ps) at 66e7838 and three cells (68 ps) at 49e1e00
+     - final_layout.rst

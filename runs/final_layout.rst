@@ -144,8 +144,29 @@ The floorplan's timing repair found no setup violation, and the flow's placement
 The RTL has changed since 66e7838.
 ``bcast_valid`` and the feature write no longer reach clock gate enables (fa25c06, ecb93ec), and the patch was regenerated on that base (fa71f4f).
 The final's netlist is therefore a new mapping of the same adders, with 61,813 cells where 66e7838 had 61,143, and its worst unplaced path moved by 123 ps (-72.1 to +50.7 ps).
-We did not synthesize the 66e7838 sources again, so which change moved the adders is not known, and no synthesis setting or part of the patch was changed.
-A mapping that moves this much between two nearly equal netlists can move back with a later change to either revision, and the placement check is where it will show.
+To find where the 123 ps went we synthesized the 66e7838 sources again in a scratch clone (``make slice-synth-final NUM_CORES=4``, 61,152 cells) and timed them the same way: -72.1 ps on ``u_coordinate_u.product_low[32]``, 31 endpoints below zero, as the first build read.
+The two worst paths run through the same RTL (a reciprocal bit into the partial products of ``vpp_image_coordinate``), and they differ in how the flat ABC run of the synthesis script buffers that bit and which Vt it picks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - worst unplaced path
+     - 66e7838
+     - 49e1e00
+   * - start, fan-out from the register to the partial products
+     - ``reciprocal[3]``, a chain of seven ``BUFx2`` and ``BUFx3`` of ten loads each, 204 ps
+     - ``reciprocal[11]``, one inverter and two ``BUFx4f``, 68 ps
+   * - partial products and sum
+     - mostly RVT ``XOR2x2`` and ``XNOR2x2``, 45 to 62 ps each
+     - mostly SLVT, 29 to 57 ps each
+   * - slack at SS, no wires
+     - -72.1 ps
+     - +50.7 ps
+
+The fan-out chains differ by 136 ps, more than the 123 ps between the two netlists.
+ABC maps the flattened slice in one run, so the buffering of these bits follows changes elsewhere in the netlist, and the RTL changes above were enough to move it.
+No synthesis setting or part of the patch was changed, because the netlist of 49e1e00 meets timing at placement.
+The same swing can come back with a later change to either revision, and the placement check is where it will show.
 
 Stages
 ^^^^^^
