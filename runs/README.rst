@@ -646,15 +646,15 @@ Figures at SS rest on the SRAMs' typical-only views and, at the top, on slice vi
      - not run
      - early: taps, exceptions, constrained and sdc pass; 4.0 cycles a voxel, latency 49; coverage 99.3% and 98.7%; mutants 28 of 30 and 20 of 20
      - final_layout.rst
-   * - final revision top, synthesis and floorplan on views of the final's placement (``make top-final-floorplan NUM_CORES=4``)
+   * - final revision top on preliminary views of the final slice (``make top-final-floorplan NUM_CORES=4`` on its placement, then ``make top-final-place NUM_CORES=4`` on its clock tree)
      - 0850299
-     - floorplan
-     - not timed
-     - not timed
-     - not timed
+     - placement
+     - +3.3 (the top's placement report)
+     - 0
+     - -20.3 (FF, before the tree)
      - not run
      - not run
-     - 49,519 cells after synthesis; die 603.234 x 364.500 um
+     - 49,519 cells after synthesis, 51,609 placed; die 603.234 x 364.500 um
      - final_layout.rst
    * - final revision synthesized again from the 66e7838 sources (``make slice-synth-final NUM_CORES=4`` in a scratch clone), timed beside the 49e1e00 netlist
      - 66e7838 and 49e1e00

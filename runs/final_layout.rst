@@ -310,14 +310,15 @@ Top of the final revision
 ``make top-final-synth`` to ``make top-final-gds`` (``flow/final.mk``) run the base top's stages with ``SLICE_REVISION=final``, which gives them the patched sources (the top's ring stop reads ``REVISION`` 1), the work folder ``build/top_final`` and the final slice's views, as ``signoff/vpp_top_final.toml`` expects.
 ``make -n`` prints the same commands for the base top as before, so its stamps stand.
 ``make top-final-floorplan NUM_CORES=4`` ran on views written from the final's placement, since no final abstract existed: 49,519 cells after synthesis (3 min 36 s), and a die of 603.234 x 364.500 um with the six slices placed, the base's die.
-The final top was not placed, and its floorplan was not compared with the base top's database, which this clone does not hold.
+``make top-final-place NUM_CORES=4`` then ran in 18 minutes on views written again from the final's clock tree database, and its report (``top_3_place.rpt``) reads 51,609 top cells, setup +3.3 ps at SS and hold -20.3 ps at FF with ideal clocks, before any hold repair.
+The final top was taken no further, and its floorplan was not compared with the base top's database, which this clone does not hold.
 
 Not run
 ^^^^^^^
 
 - the detailed route to its end, the fill and finish, the ECO and the abstract of the final slice,
 - ``signoff run signoff/vpp_slice_final.toml``, whose configuration names the ECO database, and any ``--only slack,clocks,electrical,drc`` on a routed database, since none exists,
-- the final top past its floorplan, and its sign-off,
+- the final top past its placement, and its sign-off,
 - the gate-level runs, IR drop and power of the final.
 
 The next build of the final needs a slot in which its detailed route (about 20 GB on four threads) does not overlap another large route, or more threads and the memory that goes with them.
