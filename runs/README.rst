@@ -577,6 +577,16 @@ Figures at SS rest on the SRAMs' typical-only views and, at the top, on slice vi
      - not run
      - 4.0 cycles a voxel, latency 49; final: coverage 99.3% and 98.7%, mutants 29 of 30 and 20 of 20; base: 99.2% and 98.6%, 29 of 30 and 20 of 20
      - verification plan, Final revision
+   * - ``make signoff NUM_CORES=10 TOP_CORES=10 SIGNOFF_ARGS=--record`` from a clean clone with an empty HOME, beside four trial runs
+     - 49e1e00
+     - slice detailed route, stopped by hand in its 17th iteration with 4 violations left (23,697 after the first pass), because the session's time was spent
+     - +8.9 (placement repair, estimate); -19.8 (clock tree, 13 endpoints); -33.2 (global route, 27 endpoints)
+     - 0; -0.27; -0.39
+     - +15.0 after the clock tree's repair (8,668 hold buffers) and the global route's (514)
+     - 0
+     - not run
+     - synthesis 59,343 cells; placement 36 minutes, clock tree 21 minutes, global route 47 minutes, detailed route 3 hours 25 minutes (20 to 23 GB, another detailed route beside it for an hour); 426,282 um of wire
+     - this table
    * - hand-off views of the base revision (``make views``)
      - 1c74bd1, on copies of the b7831f0 build
      - views of both levels; the final revision stops with no database

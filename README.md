@@ -53,7 +53,7 @@ One change has landed since, for the slice's worst sign-off path at b7831f0 (`bc
 Figures come from the runs named in the last column, recorded in `runs/README.rst` and `runs/signoff.csv`.
 Every figure that rests on the SRAMs' typical-only views, or at the top on the slice's views, is an estimate.
 Unless the row says otherwise, the figures come from one `make signoff NUM_CORES=12 TOP_CORES=12 SIGNOFF_ARGS=--record` from a clean clone at commit b7831f0 with an empty HOME (both levels to GDS, both sign-off runs with `--record`, and the project's checks, in 4 hours 53 minutes on twelve threads; exit 2, because the checks below that miss fail).
-Later changes (the slice's views with pin edge limits, the slice ECO's 45 ps margin and Vt step, the top's register groups, clock split and chains, the top grid, and the RTL change that keeps slice ports off clock gate enables at fa25c06 and ecb93ec) have been judged by trials only, each named in `runs/closure.rst`, `runs/top_ir.rst` and `runs/README.rst`; no `make signoff` has run on them, so the table keeps the b7831f0 figures and gives the trial figures beside them where they exist.
+Later changes (the slice's views with pin edge limits, the slice ECO's 45 ps margin and Vt step, the top's register groups, clock split and chains, the top grid, the RTL change that keeps slice ports off clock gate enables at fa25c06 and ecb93ec, the slice's clock tree without delay buffers and the top's ECO stage) have been judged by trials only, each named in `runs/closure.rst`, `runs/top_ir.rst` and `runs/README.rst`; no `make signoff` has finished on them (the one at 49e1e00 was stopped in the slice's detailed route), so the table keeps the b7831f0 figures and gives the trial figures beside them where they exist.
 The slice's figures equal those of the earlier run at 2ad19af, whose build reused the slice's stages through `finish`; the top's differ slightly from it, since its detailed route took another course (20,317 violations after the first pass, against 21,468).
 
 | target | limit | measured | run |
@@ -101,7 +101,9 @@ Open, each listed in `signoff/pending` with its best figure:
 - the top's timing, port skew, clock slew and slew: its first build on the new slice views and clock groups read -60.4 ps setup, -16.0 ps hold and 180 slew pins, and its ECO stage (`make top-eco`) has run only as a trial of its repair steps on a clock tree database, where the shift pass took functional setup from -41.8 to -104.8 ps (closure record, Top ECO stage),
 - the top's IR drop: 1.52% and 1.59% by estimate on the new grid, not yet from a full build,
 - flat timing of the `func` mode and the cross-level targets (IR sum, insertion delay and port skew at SS): the boundary's setup now agrees with the top's own reading, its hold does not yet,
-- the final revision past global routing (at 49e1e00 setup +1.5 ps at placement and -34.2 ps by the flow's estimate after global routing, 53.3% at the floorplan against the plan's 55%; its detailed route ran out of memory beside another route), and one mutant survivor of its own draw (29 of 30 caught since dfc4a31), which the verification plan (Surviving mutants) shows to be equivalent at the top's ports.
+- the final revision past global routing (at 49e1e00 setup +1.5 ps at placement and -34.2 ps by the flow's estimate after global routing, 53.3% at the floorplan against the plan's 55%; its detailed route ran out of memory beside another route), and one mutant survivor of its own draw (29 of 30 caught since dfc4a31), which the verification plan (Surviving mutants) shows to be equivalent at the top's ports,
+- the time of `make signoff`: the machine was replaced before the last clean build at 49e1e00 (`make signoff NUM_CORES=10 TOP_CORES=10`), and beside four trial runs that build reached only the slice's detailed route, which still had 4 violations in its 17th iteration when it was stopped after 5 hours 7 minutes (global route with its repair 47 minutes, detailed route 3 hours 25 minutes, an hour of it beside a second route), so it gave no sign-off figure; a build of both levels, let alone both revisions, does not yet fit in the six hours that a session allows, and its stage figures are in `runs/README.rst`,
+- the hand-off views of this flow's next build: `make views` now writes each mode's SDC resolved from the layout, a step tried so far only on a clock tree database.
 
 The clock latency (about 650 to 735 ps at SS) costs about 100 ps of derate on every port path; `runs/closure.rst` gives the figures. The slice's tree is now built without delay buffers (272.7 ps at SS against 358.3 ps by estimate, a clock tree stage trial only), and the top's side of the change, a root buffer at its port and the balance target that the slice implies, is the next work beside the first run of the top's ECO stage on a routed top.
 
