@@ -587,6 +587,16 @@ Figures at SS rest on the SRAMs' typical-only views and, at the top, on slice vi
      - not run
      - synthesis 59,343 cells; placement 36 minutes, clock tree 21 minutes, global route 47 minutes, detailed route 3 hours 25 minutes (20 to 23 GB, another detailed route beside it for an hour); 426,282 um of wire
      - this table
+   * - CI, clean clone with an empty HOME, beside the release build's slice route
+     - a10ce15
+     - slice placement, early sign-off of both levels
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - 193.5 x 161.5 um slice
+     - this table; 45.3 minutes in all, exit 0
    * - hand-off views of the base revision (``make views``)
      - 1c74bd1, on copies of the b7831f0 build
      - views of both levels; the final revision stops with no database
