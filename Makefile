@@ -39,7 +39,7 @@ SLICE_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DONT_USE_CELLS='$(SLICE_DONT_USE)'
 
 .PHONY: all ci ci-function ci-slice ci-top-early bench check early signoff reset-x scan-slice scan-top signoff-checks
-.PHONY: slice-synth slice-floorplan slice-place slice-place-check slice-cts slice-route slice-finish slice-eco slice-abstract
+.PHONY: slice-synth slice-floorplan slice-place slice-place-check slice-cts slice-grt slice-route slice-finish slice-eco slice-abstract
 .PHONY: slice-synth-final final-source slice-image slice-power-sources
 
 all: ci-slice
@@ -98,9 +98,20 @@ slice-cts: slice-place
 	  $(SLICE_SOURCE)/constraints/vpp_slice_func.sdc -- \
 	  $(SLICE_ORFS) do-cts
 
-slice-route: slice-cts
-	$(STAGE) $(SLICE_STAMPS)/route $(SLICE_RESULTS)/4_cts.odb $(SLICE_LAYOUT_CONFIG) -- \
-	  $(SLICE_ORFS) do-route
+# Global routing is a stage of its own, judged on its report before detailed
+# routing starts. Detailed routing holds about 22 GB on this machine, so with
+# ROUTE_LOCK set to a file it waits until no other detailed route holds that
+# lock; two at once have run the machine out of memory.
+export ROUTE_LOCK ?=
+ROUTE_HOLD := flow/scripts/route_hold.sh
+
+slice-grt: slice-cts
+	$(STAGE) $(SLICE_STAMPS)/grt $(SLICE_RESULTS)/4_cts.odb $(SLICE_LAYOUT_CONFIG) -- \
+	  $(SLICE_ORFS) do-5_1_grt
+
+slice-route: slice-grt
+	$(STAGE) $(SLICE_STAMPS)/route $(SLICE_RESULTS)/5_1_grt.odb $(SLICE_LAYOUT_CONFIG) -- \
+	  $(ROUTE_HOLD) $(SLICE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 slice-finish: slice-route
 	$(STAGE) $(SLICE_STAMPS)/finish $(SLICE_RESULTS)/5_route.odb $(SLICE_LAYOUT_CONFIG) -- \
@@ -129,7 +140,7 @@ slice-eco: slice-finish
 	    ECO_SDC=$(SLICE_SOURCE)/constraints/vpp_slice_shift.sdc ECO_OUTPUT=$(SLICE_ECO)/eco_shift.odb \
 	    $(SLICE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/vpp_slice/eco_repair.tcl RUN_LOG_NAME_STEM=eco_shift
 	$(STAGE) $(SLICE_STAMPS)/eco_route $(SLICE_ECO)/eco_shift.odb flow/vpp_slice/eco_route.tcl -- \
-	  $(SLICE_ECO_RUN) ECO_INPUT=$(SLICE_ECO)/eco_shift.odb ECO_OUTPUT=$(SLICE_ECO)/eco_route.odb \
+	  $(ROUTE_HOLD) $(SLICE_ECO_RUN) ECO_INPUT=$(SLICE_ECO)/eco_shift.odb ECO_OUTPUT=$(SLICE_ECO)/eco_route.odb \
 	    $(SLICE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/vpp_slice/eco_route.tcl RUN_LOG_NAME_STEM=eco_route
 	$(STAGE) $(SLICE_STAMPS)/eco_vt $(SLICE_ECO)/eco_route.odb flow/vpp_slice/eco_vt.tcl \
 	  flow/vpp_slice/eco_settings.tcl $(SLICE_SOURCE)/constraints/vpp_slice_func.sdc -- \

@@ -4,7 +4,7 @@
 FINAL_BASE_FLOORPLAN := build/slice/base/results/asap7/vpp_slice/base/2_floorplan.odb
 FINAL_STAGES := --no-print-directory -o slice-floorplan SLICE_REVISION=final
 
-.PHONY: slice-final-floorplan slice-final-place slice-final-cts slice-final-route slice-final-finish
+.PHONY: slice-final-floorplan slice-final-place slice-final-cts slice-final-grt slice-final-route slice-final-finish
 .PHONY: slice-final-eco slice-final-abstract check-final early-final final-floorplan-stages
 
 # The base floorplan is built when it is missing and otherwise taken as it is.
@@ -19,6 +19,9 @@ slice-final-place: slice-final-floorplan
 
 slice-final-cts: slice-final-floorplan
 	$(MAKE) $(FINAL_STAGES) slice-cts
+
+slice-final-grt: slice-final-floorplan
+	$(MAKE) $(FINAL_STAGES) slice-grt
 
 slice-final-route: slice-final-floorplan
 	$(MAKE) $(FINAL_STAGES) slice-route
