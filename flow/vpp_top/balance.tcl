@@ -152,12 +152,19 @@ proc ::top_delay_tree {net chains count} {
 # overshot by 170 ps when they were one net. Those buffers are taken out, and each group is
 # then delayed only as far as the gated registers' mean.
 
+# The database escapes a bus index in an instance name (bank\[0\]) and the timer does not
+# (bank[0]), so both sides are compared without escapes; compared as they were, every register
+# with an index would have counted as gated.
+proc ::top_plain_name {name} {
+  return [string map {\\ {}} $name]
+}
+
 # Mean slow latency in ps of each group's registers, and of the gated registers under "gated".
 proc ::top_group_means {clock members} {
   set all [::clock_arrival::latencies [::clock_arrival::macros]]
   set values {}
   dict for {pin corners} [dict get $all $clock] {
-    set name [get_full_name [$pin instance]]
+    set name [::top_plain_name [get_full_name [$pin instance]]]
     set group [expr {[dict exists $members $name] ? [dict get $members $name] : "gated"}]
     dict lappend values $group [expr {[dict get $corners slow] * 1e12}]
   }
@@ -184,7 +191,7 @@ proc ::top_balance_registers {clock} {
   foreach buffer $buffers {
     incr removed [::top_shorten [$buffer findITerm A] 1000 delaybuf_*]
     dict for {name found} [::clock_registers_below [$buffer findITerm Y]] {
-      dict set members $name [$buffer getName]
+      dict set members [::top_plain_name $name] [$buffer getName]
     }
   }
   estimate_parasitics -placement
