@@ -485,12 +485,48 @@ What was not checked, and what got worse:
 - The SRAM clock pins read 131 to 135 ps by this estimate in both trees (``sram_clock.tcl`` hangs them on leaf buffers up to 72 um away); sign-off's routed reading of the release build passed them, and the trial does not change them.
 - The repair log's count of hold buffers (``RSZ-0032``) wraps: the trial's log printed 643 where the database holds 8,230 ``hold`` cells. The hold buffer counts here come from the databases.
 - The endpoints that the hold repair lists are scan inputs (``SI``) and the SRAM write data registers, whose hold follows the skew between neighbours rather than the insertion delay. That may be why the shorter tree removed few hold buffers; we did not count them by endpoint.
-- On the slice's database the instance names that the database gives (``bank_data\[0\]...``) and those that the timer gives (``bank_data[0]...``) differ for every register with a bus index. ``flow/vpp_top/balance.tcl`` compares the two kinds for the top's register groups, so it would average each group over its unindexed registers only and count the rest as gated. This was not checked on a top database and is not fixed; ``clock_gates.tcl`` compares database names only.
+- On the slice's database the instance names that the database gives (``bank_data\[0\]...``) and those that the timer gives (``bank_data[0]...``) differ for every register with a bus index. ``flow/vpp_top/balance.tcl`` compares the two kinds for the top's register groups, so it would average each group over its unindexed registers only and count the rest as gated. It was checked on the top's database and fixed afterwards (next section); ``clock_gates.tcl`` compares database names only.
 
-Top trial, not run
-~~~~~~~~~~~~~~~~~~
+Top trials on the shorter slice tree
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The release run's top placement did not exist before this record closed (its slice was still being routed when this record was written), so no top figure was measured. What the trial would have tested:
+Both trials ran on the slice clock tree of the clean build named in the run table (``make slice-cts NUM_CORES=14`` at b579991, the slice's placement taken from the 49e1e00 build, whose stamps matched), through the top's preliminary views written from that tree (``make top-grt TOP_CORES=4``, nice 10, at e6bd710). Their figures are the top's own report at each stage (``flow/vpp_top/report.tcl``, placement parasitics), estimates on the SRAMs' typical-only views and on the slice's preliminary views.
 
-- one ``BUFx24`` beside the ``clk_core`` port as its only load, ahead of the tree root, the six slice chains and the root delay, the same proc as the slice's ``clock_root.tcl`` with the chain sources moved to its output,
-- the balance target that the slice trial implies. With the slice's clock pin driven by a strong buffer and no driving cell, as its timing view is written, the slice's mean arrival reads 293.3 ps on the release tree and 258.4 ps on the trial tree at SS by estimate (``SLICE_TIMING_VIEW`` set). The top's root delay would then shrink by about 35 ps, some two ``BUFx4`` stages at the 15 to 20 ps that the balance step measures for one. Without the root buffer the slice would read 235.8 ps there, because at the top the slice's pin is driven by the chain's ``BUFx24`` and the root buffer adds a stage, but its spread of 109 ps was the larger cost.
+Before the first trial, two faults in ``flow/vpp_top/balance.tcl`` were fixed:
+
+- The register groups were matched by name between the database and the timer (the last item of the list above). The top's clock tree database of 49e1e00 shows the two kinds differ: ``column_apply\[0\]$_DFF_P_`` in the database, ``column_apply[0]$_DFF_P_`` in the timer, so every register with a bus index had counted as gated. Both sides are now compared without escapes (e6bd710).
+- A chain whose source is a cell's output, not the port, stopped the step (``Invalid method``: an instance's box has no centre method). No trial had met it before, because the chains always started at the port; the second trial did.
+
+Trial 1 is the flow as it stands (tree with insertion delay, no root buffer at the top). Trial 2 adds the slice's recipe at the top: ``-no_insertion_delay``, a ``BUFx24`` root buffer at the ``clk_core`` port with the slice chains moved to its output, and the gate moves of ``clock_gates.tcl``, on the same placed top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - top, SS unless named, clock tree stage after repair
+     - trial 1 (flow as committed)
+     - trial 2 (no insertion delay, root buffer, gates moved)
+   * - ``clk_core`` mean register arrival, spread
+     - 677.0 ps, 105.1 ps
+     - 615.5 ps, 102.1 ps
+   * - the same at FF
+     - 410.0 ps, 71.5 ps
+     - 403.1 ps, 94.9 ps
+   * - slice registers against the top's mean (six slices)
+     - -1.2 to 13.1 ps
+     - -5.1 to 8.9 ps
+   * - balance step
+     - groups worst 21 ps off the gated mean; chains 69/-43 ps, then two root stages
+     - gated 498 ps, groups worst 53 ps off; chains 93/-21 ps, then two root stages
+   * - setup WNS, TNS
+     - -3.7 ps, -4.4 ps
+     - -0.3 ps, -0.3 ps
+   * - hold WNS at FF (after repair)
+     - -17.2 ps, ``u_ingress.voxel_entry``
+     - -43.4 ps (TNS -10.0 ns), ``u_ingress.voxel_entry``
+   * - stage time on four threads
+     - 12.7 minutes
+     - 28.7 minutes
+
+The first clock path of trial 1 shows where the top's latency goes (``report_checks -format full_clock_expanded`` at SS, register ``u_fusion.u_output.hold_valid``): the port, driven by the locked ``BUFx2`` and loaded by the six chains and the root delay, 87.9 ps at a slew of 256 ps; the two root delay buffers 102 ps, slow on that slew; three buffers that repair put on the 280 um from the port (402.8, 0.2 um) to the tree's root (303.8, 181.2 um) 122 ps; the tree's root and three H-tree levels along the spine 146 ps; a level buffer, two delay buffers, the leaf, the group buffer and the group's own subtree 263 ps; 720.7 ps in all.
+
+Trial 2 takes 62 ps off the mean at SS, but the gate moves spread the FF arrivals by 23 ps more, and hold at FF into the ingress from the voxel input ports falls from -17.2 to -43.4 ps. Those ports sit on the setup and hold conflict that the pending rows name: their registers are clocked away from the mean that the budgets count from. Trial 2 is therefore not taken; the latency left at the top is set by the slices (273 ps of slice insertion plus a chain of about 100 to 200 ps to the outer slices), and the next attempt is the port stage itself (a root buffer without the gate moves, and the trunk from the port to the tree's root) together with the port registers' place on the tree. Trial 1 went on to global routing: setup -32.0 ps on four endpoints, all ``voxel_valid`` into ``u_ingress.voxel_write_pointer``, hold -6.7 ps at FF on ``u_ingress.voxel_entry``, no overflow, 77 minutes on four threads.

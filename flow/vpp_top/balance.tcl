@@ -26,9 +26,11 @@ proc ::top_new_buffer {cell} {
   return $inst
 }
 
+# An instance's box (dbBox) has no centre method, unlike a port's Rect.
 proc ::top_center {inst} {
   set box [$inst getBBox]
-  return [list [ord::dbu_to_microns [$box xCenter]] [ord::dbu_to_microns [$box yCenter]]]
+  return [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+    [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
 }
 
 # The driving pin of a net as {name x y}, a port or a cell's output.

@@ -31,10 +31,11 @@ It installs the Debian packages it calls and runs `make ci`:
 - `signoff run --early` on the placed slice and on the top's synthesized netlist.
 
 `make signoff` builds both levels from a clean checkout to GDS (the slice through its ECO stage), runs `signoff run` at each level (the slice's beside the top's layout, on `SIGNOFF_SLICE_JOBS` threads, 4 unless given) and then the project's own checks: `make reset-x`, `make scan-slice` and `make scan-top` (scan shift through every chain), and `make signoff-checks` (flat timing of the unit in OpenSTA and the targets that sign-off does not measure).
-Other targets: `make slice-route`, `make slice-eco`, `make slice-abstract` (the slice's LEF, Liberty at SS, TT and FF, netlist, SPEF and GDS), `make top-eco` (the slice's ECO scripts on the routed top, which routes only the nets that changed; sign-off, the views and the top's checks read its result), `make top-gds`, `make views` (the hand-off views of both revisions at both levels, from the databases that the sign-off configurations name, into `build/views/`), `make slice-final-place` and the other `slice-final-*` targets of `flow/final.mk` (the final revision, from a copy with `eco/final.patch` applied, in the base's floorplan), `make slice-image`, `make top-image`.
-`flow/final.mk` places the final revision in the base slice's floorplan database and takes it through the base's stages: `make slice-final-place` (and `-cts`, `-route`, `-finish`, `-eco`, `-abstract`), `make check-final` and `make early-final`, judged by `signoff/vpp_slice_final.toml`.
+Other targets: `make slice-grt` (global routing and its repair, judged before detailed routing), `make slice-route`, `make slice-eco`, `make slice-abstract` (the slice's LEF, Liberty at SS, TT and FF, netlist, SPEF and GDS), `make top-eco` (the slice's ECO scripts on the routed top, which routes only the nets that changed; sign-off, the views and the top's checks read its result), `make top-gds`, `make views` (the hand-off views of both revisions at both levels, from the databases that the sign-off configurations name, into `build/views/`), `make slice-final-place` and the other `slice-final-*` targets of `flow/final.mk` (the final revision, from a copy with `eco/final.patch` applied, in the base's floorplan), `make slice-image`, `make top-image`.
+`flow/final.mk` places the final revision in the base slice's floorplan database and takes it through the base's stages: `make slice-final-place` (and `-cts`, `-grt`, `-route`, `-finish`, `-eco`, `-abstract`), `make check-final` and `make early-final`, judged by `signoff/vpp_slice_final.toml`.
 Its top runs the base top's stages on the patched sources and the final slice's views into `build/top_final/`: `make top-final-synth` (and `-floorplan`, `-place`, `-cts`, `-grt`, `-route`, `-finish`, `-gds`) and `make top-final-early`, judged by `signoff/vpp_top_final.toml`.
 `build/` holds every result, and each stage reruns when the content of its inputs changes.
+With `ROUTE_LOCK` set to a file, every detailed route (the slice's, the slice ECO's and the top's) first takes that lock, so that builds side by side never hold two routes at once (about 22 GB each for the slice).
 
 ## RTL freeze
 
