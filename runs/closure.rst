@@ -530,3 +530,21 @@ Trial 1 is the flow as it stands (tree with insertion delay, no root buffer at t
 The first clock path of trial 1 shows where the top's latency goes (``report_checks -format full_clock_expanded`` at SS, register ``u_fusion.u_output.hold_valid``): the port, driven by the locked ``BUFx2`` and loaded by the six chains and the root delay, 87.9 ps at a slew of 256 ps; the two root delay buffers 102 ps, slow on that slew; three buffers that repair put on the 280 um from the port (402.8, 0.2 um) to the tree's root (303.8, 181.2 um) 122 ps; the tree's root and three H-tree levels along the spine 146 ps; a level buffer, two delay buffers, the leaf, the group buffer and the group's own subtree 263 ps; 720.7 ps in all.
 
 Trial 2 takes 62 ps off the mean at SS, but the gate moves spread the FF arrivals by 23 ps more, and hold at FF into the ingress from the voxel input ports falls from -17.2 to -43.4 ps. Those ports sit on the setup and hold conflict that the pending rows name: their registers are clocked away from the mean that the budgets count from. Trial 2 is therefore not taken; the latency left at the top is set by the slices (273 ps of slice insertion plus a chain of about 100 to 200 ps to the outer slices), and the next attempt is the port stage itself (a root buffer without the gate moves, and the trunk from the port to the tree's root) together with the port registers' place on the tree. Trial 1 went on to global routing: setup -32.0 ps on four endpoints, all ``voxel_valid`` into ``u_ingress.voxel_write_pointer``, hold -6.7 ps at FF on ``u_ingress.voxel_entry``, no overflow, 77 minutes on four threads.
+
+Slice detailed route: where its tail comes from
+-----------------------------------------------
+
+The slice's detailed route is the longest stage of ``make signoff``. In the clean build named in the run table (b579991, fourteen threads, the machine otherwise nearly idle) it took 1 hour 38 minutes and 25.5 GB at its peak: four passes brought 23,251 violations down to 218 in 52 minutes, and then nine more passes, each on one thread for most of its time, took 46 minutes for the last 218.
+
+.. code-block:: text
+
+   violations by pass: 23,251  3,686  2,902  413  218  137  85  34  25  25  7  7  0
+   minutes by pass:    14.1   15.9   12.3   9.3  5.4  5.5  5.7  8.0  4.8  6.5  3.7  1.6  5.3
+
+The router's report of the fifth pass (``5_route_drc.rpt-5.rpt``) puts all 137 violations in one spot of about 6 x 8 um at x 26 to 32 um, y 2 to 10 um, beside the ``bcast_*`` pins on the south edge; the 49e1e00 build's route, whose clock tree was built before the tree change of this record, left its last violations on the same spot. Its nets are clock nets (``clknet_0__056979_``, ``clknet_4_6_0__056996_``, ``clknet_4_6_0__056980_``) and their neighbours. Read from the global route's database:
+
+- four clock gates (``_109647_``, ``_109648_``, ``_109649_``, ``_109665_``, driving ``_056978_``, ``_056979_``, ``_056980_`` and ``_056996_``) stand at x 35 to 38 um, y 8 um, beside the ``bcast_*`` pins that their registers load,
+- the tree builder gives each of them a tree of 17 ``BUFx24`` cells, and the level-4 buffers of quadrants 2, 3, 6 and 7 of all four trees land on the same few rows at x 29 to 32 um, together with 21 of the tree builder's dummy loads (``clkload*``),
+- the cells in the 12 x 14 um window around them cover 158.6 of its 168 um2 (94%), where the slice as a whole is at about 60%, and the root net ``clknet_0__056979_`` carries the tree's non-default rule (double spacing).
+
+The cause is placement of clock tree buffers, not the floorplan: four trees over registers that sit together put their level buffers on top of one another. The next attempt, judged at global route and then by the detailed route's time, is to spread those buffers before routing (placement padding on the clock buffer and dummy load cells in the tree stage's legalization, or one tree for the four gates' registers under moved gates), since the tail would then end with the first four passes, about 45 minutes sooner. It has not been tried yet.
