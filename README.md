@@ -14,7 +14,7 @@ Nothing is signed off yet.
 ## Tools
 
 The project needs the installed `signoff` command, which is its sign-off: only a `SIGNOFF PASS` is signed off.
-It also needs OpenROAD-flow-scripts with its ASAP7 platform (`$FLOW_HOME`, default /opt/orfs/flow), OpenROAD and OpenSTA, Yosys with `read_slang`, Verilator 5, Icarus Verilog, KLayout with its Python module, Python 3, GNU make and patch.
+It also needs OpenROAD-flow-scripts with its ASAP7 platform (`$FLOW_HOME`, default /opt/orfs/flow), OpenROAD and OpenSTA, Yosys with `read_slang`, Verilator 5, Icarus Verilog, KLayout with its Python module, Python 3, GNU make, patch and flock (util-linux).
 
 ## Test command
 
