@@ -547,4 +547,26 @@ The router's report of the fifth pass (``5_route_drc.rpt-5.rpt``) puts all 137 v
 - the tree builder gives each of them a tree of 17 ``BUFx24`` cells, and the level-4 buffers of quadrants 2, 3, 6 and 7 of all four trees land on the same few rows at x 29 to 32 um, together with 21 of the tree builder's dummy loads (``clkload*``),
 - the cells in the 12 x 14 um window around them cover 158.6 of its 168 um2 (94%), where the slice as a whole is at about 60%, and the root net ``clknet_0__056979_`` carries the tree's non-default rule (double spacing).
 
-The cause is placement of clock tree buffers, not the floorplan: four trees over registers that sit together put their level buffers on top of one another. The next attempt, judged at global route and then by the detailed route's time, is to spread those buffers before routing (placement padding on the clock buffer and dummy load cells in the tree stage's legalization, or one tree for the four gates' registers under moved gates), since the tail would then end with the first four passes, about 45 minutes sooner. It has not been tried yet.
+Two clock tree stage trials on the same placement (three threads, nice 10, scratch clones at 983bc9f) tried to spread the stack, judged by the cell area in the 12 x 14 um window of the clock tree database (own odb script, every cell but taps and fill):
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock tree stage
+     - cells in the window
+     - clock buffers and dummy loads (slice)
+     - setup after the stage's repair
+   * - as built (b579991)
+     - 158.0 of 168 um2
+     - 1,075
+     - +0.013 ps
+   * - two free sites each side of every ``BUFx24`` (``set_placement_padding`` in ``pre_cts.tcl``)
+     - 157.1 um2
+     - 1,075
+     - -16.1 ps
+   * - the same and ``-dont_use_dummy_load``
+     - 156.1 um2
+     - 645 (no dummy load)
+     - +0.018 ps
+
+Neither empties the spot: the clock cells are only part of it, and the port logic and registers beside the ``bcast_*`` pins fill the rest. Neither is taken. The next attempt is at placement, a density limit on that corner (a partial placement blockage), judged at global route and then by the detailed route's time; if the tail then ends with the first four passes, the route is about 45 minutes shorter.
