@@ -686,3 +686,73 @@ Figures at SS rest on the SRAMs' typical-only views and, at the top, on slice vi
      - not run
      - 61,152 and 61,813 cells; the fan-out of one reciprocal bit is a chain of seven buffers (204 ps) at 66e7838 and three cells (68 ps) at 49e1e00
      - final_layout.rst
+   * - base build in a clean clone (``make slice-cts``, ``slice-grt``, then the steps of ``make signoff`` one by one on fourteen threads, the slice's sign-off on four), the slice's synthesis, floorplan and placement taken from the 49e1e00 build, whose stage stamps matched (``-o slice-place``)
+     - b579991 for the slice's stages; top stages at 3fbe04e
+     - slice clock tree, global route, detailed route, finish and ECO (see the sign-off row below for what followed)
+     - +0.013 (clock tree, after its repair); -19.9 (global route, 14 endpoints)
+     - 0; -0.12
+     - +15.0 after the clock tree's repair (5,931 hold buffers by its log) and the global route's (417)
+     - 0 after 13 passes (23,251 after the first)
+     - not run
+     - clock tree 10 minutes, global route 40.7 minutes (no overflow), detailed route 1 hour 43 minutes with 25.5 GB (46 minutes of it on the last 218 violations, one spot: closure.rst), 420,380 um of wire; ECO functional repair to -17.9 ps by its own reading with the 45 ps margin, 13 and 32 hold buffers
+     - closure.rst
+   * - top on preliminary views of that slice clock tree (``make top-grt TOP_CORES=4``, nice 10; trial 1)
+     - e6bd710
+     - global route
+     - +0.3 (placement); -3.7 (clock tree); -32.0 (global route, 4 endpoints, ``voxel_valid`` into ``u_ingress``)
+     - 0; -0.004; -0.14
+     - -17.2 (FF, clock tree); -6.7 (FF, global route)
+     - 0
+     - not run
+     - clk_core mean 677.0 ps at SS, spread 105.1 ps; 52,061 cells placed, 58,754 after the tree; global route 77 minutes on four threads
+     - closure.rst
+   * - the same top with the slice's tree recipe (no insertion delay, root buffer, gates moved; trial 2, ``make top-run-cts`` in a scratch clone)
+     - 3fbe04e with the trial's edits
+     - clock tree
+     - -0.3
+     - -0.0003
+     - -43.4 (FF, TNS -10.0 ns)
+     - not run
+     - not run
+     - clk_core mean 615.5 ps at SS, spread 102.1 ps; FF spread 94.9 ps (71.5 in trial 1); not taken
+     - closure.rst
+   * - final revision, clock tree and global route on the new slice tree (``make slice-final-cts``, ``slice-final-grt NUM_CORES=4``, nice 10), placement from the 49e1e00 build of the final
+     - b579991
+     - global route
+     - -8.0 (clock tree, 4 endpoints); -26.4 (global route, 10 endpoints)
+     - -0.03; -0.18
+     - +15.0 (8,504 and 715 hold buffers)
+     - not run
+     - not run
+     - no overflow; clock tree 18 minutes, global route 83 minutes on four threads; detailed route not started, as it cannot run beside the base's routes (about 25 GB each)
+     - this table
+   * - slice clock tree stage trials against the routing hot spot (padding on ``BUFx24``; padding and ``-dont_use_dummy_load``), ``NUM_CORES=3``, scratch clones
+     - 983bc9f with the trials' edits
+     - clock tree
+     - -16.1; +0.018
+     - not read
+     - +15.0 (both)
+     - not run
+     - not run
+     - 157.1 and 156.1 of 168 um2 in the hot spot's window (158.0 as built); not taken
+     - closure.rst
+   * - slice sign-off of that build (``signoff run signoff/vpp_slice.toml -j 4 --record``, beside the top's layout; the clone outside the project's workspace, so the lock check had no lock to compare)
+     - b579991 for the slice's stages
+     - sign-off: SIGNOFF FAIL, 21 checks pass; routing, DRC and LVS fail; slack, clocks and electrical open
+     - -49.3 (16 endpoints, ``bcast_z[11]`` into ``u_project.u_matrix_mac.z[11]``)
+     - -0.22
+     - -23.5 (FF, 21 endpoints); -11.6 (TT)
+     - about 7,300 corner spacing misses (routing check); 25,029 V1 enclosures and 2,117 other misses on 68 of 340 windows (deck)
+     - gds/wires: 4 M2 wires missing from the GDS
+     - 53 minutes; port skew 53.7 ps; 46 slew pins at SS (worst 617 ps); clock pin slew, IR, power, bench, coverage, mutants and gate-level runs pass; 54,885 cells by sign-off's count; the vpp_slice rows of signoff.csv (the top's rows stay those of b7831f0)
+     - closure.rst, signoff.csv
+   * - the ECO's Vt step fixed (swaps written on a fresh copy of the routed database), run by hand on a copy of that build's ECO route, then the ECO's finish steps and ``signoff run --only routing,lvs -j 8``
+     - working tree after a7c4ce8 (the fix as committed next)
+     - sign-off, two checks
+     - -37.2 (the step's own reading, as before the fix)
+     - not read
+     - -23.1 (the step's own reading)
+     - routing 6 of 6
+     - LVS 7 of 7
+     - 226 swaps written
+     - closure.rst

@@ -570,3 +570,19 @@ Two clock tree stage trials on the same placement (three threads, nice 10, scrat
      - +0.018 ps
 
 Neither empties the spot: the clock cells are only part of it, and the port logic and registers beside the ``bcast_*`` pins fill the rest. Neither is taken. The next attempt is at placement, a density limit on that corner (a partial placement blockage), judged at global route and then by the detailed route's time; if the tail then ends with the first four passes, the route is about 45 minutes shorter.
+
+Slice ECO: the Vt step lost the router's patches
+------------------------------------------------
+
+The slice's sign-off run of the clean build at b579991 (run table) failed routing, DRC and LVS, which the b7831f0 build had passed:
+
+.. code-block:: text
+
+   FAIL  routing  rules/Corner_Spacing/M2: 676 ... M3: 5091 ... M4: 1398 ... M5: 132 ... M6: 4
+         note: no wire has a patch: extract_parasitics drops them, so write the database and the DEF before it
+   FAIL  drc      rule/V1.M2.EN.2: 25029 ... rule/M3.S.6: 1830 ... rule/M2.S.6: 274 ... (68 of 340 windows)
+   FAIL  lvs      gds/wires: 4 wires, vias or pins of the database are missing from the GDS (all on M2)
+
+The ECO's Vt step (``flow/vpp_slice/eco_vt.tcl``), added after b7831f0, extracts the routed database to time its swaps and then wrote the block it had extracted; the extraction drops the router's patch wires, and the misses are the shapes of those patches (M2 ends over V1 cuts, corner fills). None of the sampled misses lies within 1.5 um of a swapped cell (226 swaps), so the swaps themselves are not the cause. The step now applies its swaps by name to a fresh copy of the routed database, read with ``odb::read_db``, and writes that copy; it fails if a cell is missing or a swap is refused.
+
+On a copy of the same build, the fixed step (``make``'s ``eco_vt`` command run by hand, then the ECO's finish steps) wrote the same 226 swaps, and ``signoff run signoff/vpp_slice.toml --only routing,lvs`` passed both: routing 6 of 6, LVS 7 of 7. The top's ECO stage runs the same script and gains the same fix.

@@ -180,4 +180,31 @@ for {set round 1} {$round <= 5} {incr round} {
 }
 ::vt_report after
 
-write_db $::env(ECO_OUTPUT)
+# PATCHES
+# The extraction above drops the router's patch wires from the block in
+# memory, and a database written from it read 7,300 corner spacing misses in
+# sign-off's routing check (clean build at b579991). The swaps are therefore
+# applied to a fresh copy of the routed database, which is the one written.
+set fresh [odb::dbDatabase_create]
+odb::read_db $fresh $::env(ECO_INPUT)
+set fresh_block [[$fresh getChip] getBlock]
+set applied 0
+foreach inst [$block getInsts] {
+  set other [$fresh_block findInst [$inst getName]]
+  if {$other eq "NULL"} {
+    error "eco vt: [$inst getName] is not in $::env(ECO_INPUT)"
+  }
+  set name [[$inst getMaster] getName]
+  if {[[$other getMaster] getName] ne $name} {
+    set master [$fresh findMaster $name]
+    if {$master eq "NULL" || ![$other swapMaster $master]} {
+      error "eco vt: $name could not replace [[$other getMaster] getName] on [$inst getName]"
+    }
+    incr applied
+  }
+}
+if {[llength [$fresh_block getInsts]] != [llength [$block getInsts]]} {
+  error "eco vt: the routed database and the swapped block differ in their cells"
+}
+puts "eco vt: $applied swaps written on the routed database"
+odb::write_db $fresh $::env(ECO_OUTPUT)

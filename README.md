@@ -55,17 +55,18 @@ Figures come from the runs named in the last column, recorded in `runs/README.rs
 Every figure that rests on the SRAMs' typical-only views, or at the top on the slice's views, is an estimate.
 Unless the row says otherwise, the figures come from one `make signoff NUM_CORES=12 TOP_CORES=12 SIGNOFF_ARGS=--record` from a clean clone at commit b7831f0 with an empty HOME (both levels to GDS, both sign-off runs with `--record`, and the project's checks, in 4 hours 53 minutes on twelve threads; exit 2, because the checks below that miss fail).
 Later changes (the slice's views with pin edge limits, the slice ECO's 45 ps margin and Vt step, the top's register groups, clock split and chains, the top grid, the RTL change that keeps slice ports off clock gate enables at fa25c06 and ecb93ec, the slice's clock tree without delay buffers and the top's ECO stage) have been judged by trials only, each named in `runs/closure.rst`, `runs/top_ir.rst` and `runs/README.rst`; no `make signoff` has finished on them (the one at 49e1e00 was stopped in the slice's detailed route), so the table keeps the b7831f0 figures and gives the trial figures beside them where they exist.
+The slice rows also give the slice's own sign-off run of a clean build at b579991 (the steps of `make signoff` one by one on fourteen threads, the slice's placement taken from the 49e1e00 build, whose stage stamps matched; the top of that build had not finished when this file was written); `runs/README.rst` names it ("base build in a clean clone").
 The slice's figures equal those of the earlier run at 2ad19af, whose build reused the slice's stages through `finish`; the top's differ slightly from it, since its detailed route took another course (20,317 violations after the first pass, against 21,468).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, slice | 0.909 ns at SS, setup slack 0 or better | -36.3 ps (29 endpoints, `bcast_valid` into a clock gate's enable behind two hold buffers); trial ECO with a 45 ps margin and a Vt step on the same routed slice: +9.1 ps | slice sign-off; trial in `runs/closure.rst` |
-| hold, slice | 0 or better in every mode at SS and FF | -0.25 ps at FF on one endpoint, both modes; trial ECO: +0.6 ps | slice sign-off; trial in `runs/closure.rst` |
+| core clock, slice | 0.909 ns at SS, setup slack 0 or better | -36.3 ps (29 endpoints, `bcast_valid` into a clock gate's enable behind two hold buffers); trial ECO with a 45 ps margin and a Vt step on the same routed slice: +9.1 ps; clean build at b579991: -49.3 ps (16 endpoints, `bcast_z[11]` into the matrix multiply), after an ECO route of every net that took the ECO's own reading from -17.9 to -158.3 ps before its Vt step | slice sign-off; trial in `runs/closure.rst` |
+| hold, slice | 0 or better in every mode at SS and FF | -0.25 ps at FF on one endpoint, both modes; trial ECO: +0.6 ps; b579991: -23.5 ps at FF (21 endpoints, scan inputs in the hit queue) | slice sign-off; trial in `runs/closure.rst` |
 | core clock, top | as for the slice | -30.7 ps (61 endpoints, weighted sum; -47.3 ps on the first routed abstract) | top sign-off |
 | hold, top | as for the slice | -7.9 ps at FF, softmax reciprocal (79 endpoints); SS and TT met | top sign-off |
 | shift, top | setup and hold met at 100 MHz | setup met (+0.703 ns), with both resets held released in shift; hold -7.9 ps at FF, as in func | top sign-off |
-| port registers | within 30 ps (45 ps at 0.909 ns) of the mean clock arrival | slice 42.3 ps; top 71.2 ps (97 of 665 over) | both sign-off runs |
-| clock pin slew | 60 ps at TT | slice 68.3 ps on 8 pins; top 180.6 ps on 87 pins (the ungated registers' leaves); first top build on grouped registers: 71.4 ps on 10 pins | both sign-off runs; top trial in `runs/closure.rst` |
+| port registers | within 30 ps (45 ps at 0.909 ns) of the mean clock arrival | slice 42.3 ps (b579991: 53.7 ps, 5 of 921 over, on the tree without delay buffers); top 71.2 ps (97 of 665 over) | both sign-off runs |
+| clock pin slew | 60 ps at TT | slice 68.3 ps on 8 pins (b579991: passes); top 180.6 ps on 87 pins (the ungated registers' leaves); first top build on grouped registers: 71.4 ps on 10 pins | both sign-off runs; top trial in `runs/closure.rst` |
 | flat timing | setup and hold met in both modes at SS and FF | func: setup -105.3 ps at SS into the slices' boundary (-6.99 ns in all), hold -7.9 ps at FF (-5.1 ps into the slices' boundary); shift: setup and hold met at SS and FF. First top build on the pin-limited views: boundary setup -0.2 ps, hold -45.7 ps at FF into the slices, setup -60.4 ps inside the top | `make signoff-checks`; trial in `runs/closure.rst` |
 | throughput | 4.0 core cycles a voxel at most | 4.0 | bench `test=workload` |
 | latency | 52 core cycles at most | 49 | bench `test=workload` |
@@ -78,7 +79,7 @@ The slice's figures equal those of the earlier run at 2ad19af, whose build reuse
 | SLVT share, layers, channels | as the plan gives them | SLVT 17.3% slice, 8.5% top, 16.2% unit; layers M1 to M6 and M1 to M7; channels 11.38 um: pass | `flow/checks/targets.py` |
 | IR drop | 3% a rail (1.0% slice, 2.0% top) | slice 0.71% VDD, 0.88% VSS; top 2.59% VDD, 2.43% VSS (both at slices' supply terminals; were 4.66% and 8.29%); sums 0.71 + 2.59% on VDD and 0.88 + 2.43% on VSS, over the 3%. The top's grid changed after this run: on the same databases sign-off's ir check reads 1.52% and 1.59% at the top and 0.68% and 0.86% in the slice (estimate, `runs/top_ir.rst`) | both sign-off runs, `flow/checks/targets.py` |
 | clock across levels | insertion within 45 ps, port registers within 45 ps of the common mean | clk_core insertion at SS 652 ps at the top's registers and 701 ps in the slices (415 and 436 ps at FF, which passes); port skew 69.5 ps at SS and 59.4 ps at FF; clk_ring passes | `flow/checks/targets.py` |
-| DRC and LVS | no violation | slice 0 and clean; top 0 and clean | both sign-off runs |
+| DRC and LVS | no violation | slice 0 and clean; top 0 and clean. b579991 slice: LVS misses 4 M2 wires in the GDS, and the routing check reads about 7,300 corner spacing misses on a database written after an extraction that drops the router's patches (fixed in `flow/vpp_slice/eco_vt.tcl` after that build) | both sign-off runs |
 | bench, mutants | bench passes; mutants 26 of 30 and 14 of 20 | 12 of 12 runs; 96.7% and 90% (slice), 96.7% and 100% (top) | both sign-off runs |
 | coverage | 90% of lines and branches | 100% and 99.3% (slice), 99.2% and 98.6% (top) | both sign-off runs |
 | gate-level runs | bench passes on the netlists from random starts | slice 24 of 24; top 24 of 24, each from four starts | both sign-off runs |
@@ -98,14 +99,14 @@ Closed:
 - the final revision's floorplan, taken from the base's database, its placement, and its sign-off configurations, whose bench, coverage and mutants pass.
 
 Open, each listed in `signoff/pending` with its best figure:
-- the slice's timing, clock pin slew and slew: closed by the trial ECO for setup and hold, not yet by a `make signoff`; the clock pin slew comes back from the ECO's route of every net,
+- the slice: the clean build at b579991 signs off with SIGNOFF FAIL (21 checks pass; routing, DRC and LVS fail, slack, clocks and electrical open): setup -49.3 ps, hold -23.5 ps at FF, port skew 53.7 ps, 46 slew pins, after an ECO whose route of every net took its own setup reading from -17.9 to -158.3 ps; the routing, DRC and LVS misses (corner spacing, V1 enclosure, 4 M2 wires) come from the ECO's Vt step writing its database after an extraction, which drops the router's patches, and its fixed script gives LVS clean on the same database (routing and DRC of the fixed database in `runs/closure.rst`),
 - the top's timing, port skew, clock slew and slew: its first build on the new slice views and clock groups read -60.4 ps setup, -16.0 ps hold and 180 slew pins, and its ECO stage (`make top-eco`) has run only as a trial of its repair steps on a clock tree database, where the shift pass took functional setup from -41.8 to -104.8 ps (closure record, Top ECO stage),
 - the top's IR drop: 1.52% and 1.59% by estimate on the new grid, not yet from a full build,
 - flat timing of the `func` mode and the cross-level targets (IR sum, insertion delay and port skew at SS): the boundary's setup now agrees with the top's own reading, its hold does not yet,
 - the final revision past global routing (at 49e1e00 setup +1.5 ps at placement and -34.2 ps by the flow's estimate after global routing, 53.3% at the floorplan against the plan's 55%; its detailed route ran out of memory beside another route), and one mutant survivor of its own draw (29 of 30 caught since dfc4a31), which the verification plan (Surviving mutants) shows to be equivalent at the top's ports,
-- the time of `make signoff`: the machine was replaced before the last clean build at 49e1e00 (`make signoff NUM_CORES=10 TOP_CORES=10`), and beside four trial runs that build reached only the slice's detailed route, which still had 4 violations in its 17th iteration when it was stopped after 5 hours 7 minutes (global route with its repair 47 minutes, detailed route 3 hours 25 minutes, an hour of it beside a second route), so it gave no sign-off figure; a build of both levels, let alone both revisions, does not yet fit in the six hours that a session allows, and its stage figures are in `runs/README.rst`,
+- the time of `make signoff`: on fourteen threads with the machine nearly to itself the slice took 4 hours 23 minutes from its clock tree to its abstract (global route 41 minutes, detailed route 1 hour 44 minutes, the ECO's route of every net 81 minutes), and its sign-off run 53 minutes beside the top's layout; both routes spend most of their tail on one 6 x 8 um spot beside the `bcast_*` pins (`runs/closure.rst`), so a build of both levels, let alone both revisions, does not yet fit in the six hours that a session allows; `make slice-grt` and `ROUTE_LOCK` now let the revisions build side by side without two routes at once,
 - the hand-off views of this flow's next build: `make views` now writes each mode's SDC resolved from the layout, a step tried so far only on a clock tree database.
 
-The clock latency (about 650 to 735 ps at SS) costs about 100 ps of derate on every port path; `runs/closure.rst` gives the figures. The slice's tree is now built without delay buffers (272.7 ps at SS against 358.3 ps by estimate, a clock tree stage trial only), and the top's side of the change, a root buffer at its port and the balance target that the slice implies, is the next work beside the first run of the top's ECO stage on a routed top.
+The clock latency (about 650 to 735 ps at SS) costs about 100 ps of derate on every port path; `runs/closure.rst` gives the figures. The slice's tree is now built without delay buffers (mean register arrival 265.1 ps at SS in the b579991 sign-off run), and at the top the same recipe took 62 ps off the mean but spread the FF arrivals by 23 ps more and worsened hold into the ingress, so it was not taken (top trials in `runs/closure.rst`); the top's port stage (the locked `BUFx2` driving six chains and the root delay, 88 ps at a 256 ps slew) is the next attempt.
 
 The figures in this file come from the runs named in the table, at the commits given there; `runs/README.rst` lists every run.
