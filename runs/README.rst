@@ -756,3 +756,13 @@ Figures at SS rest on the SRAMs' typical-only views and, at the top, on slice vi
      - LVS 7 of 7
      - 226 swaps written
      - closure.rst
+   * - CI, clean clone with an empty HOME, nice 10, beside the slice's ECO route and the top's layout
+     - a7c4ce8
+     - slice placement, early sign-off of both levels
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - 193.5 x 161.5 um slice
+     - this table; 48 minutes in all, exit 0
