@@ -752,7 +752,7 @@ Figures at SS rest on the SRAMs' typical-only views and, at the top, on slice vi
      - -37.2 (the step's own reading, as before the fix)
      - not read
      - -23.1 (the step's own reading)
-     - routing 6 of 6
+     - routing 6 of 6; DRC 3 of 3 on the same 68 of 340 windows (``--only drc``, 14 minutes)
      - LVS 7 of 7
      - 226 swaps written
      - closure.rst

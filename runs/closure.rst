@@ -585,4 +585,4 @@ The slice's sign-off run of the clean build at b579991 (run table) failed routin
 
 The ECO's Vt step (``flow/vpp_slice/eco_vt.tcl``), added after b7831f0, extracts the routed database to time its swaps and then wrote the block it had extracted; the extraction drops the router's patch wires, and the misses are the shapes of those patches (M2 ends over V1 cuts, corner fills). None of the sampled misses lies within 1.5 um of a swapped cell (226 swaps), so the swaps themselves are not the cause. The step now applies its swaps by name to a fresh copy of the routed database, read with ``odb::read_db``, and writes that copy; it fails if a cell is missing or a swap is refused.
 
-On a copy of the same build, the fixed step (``make``'s ``eco_vt`` command run by hand, then the ECO's finish steps) wrote the same 226 swaps, and ``signoff run signoff/vpp_slice.toml --only routing,lvs`` passed both: routing 6 of 6, LVS 7 of 7. The top's ECO stage runs the same script and gains the same fix.
+On a copy of the same build, the fixed step (``make``'s ``eco_vt`` command run by hand, then the ECO's finish steps) wrote the same 226 swaps, and ``signoff run signoff/vpp_slice.toml --only routing,lvs`` passed both: routing 6 of 6, LVS 7 of 7; ``--only drc`` then passed 3 of 3 on the same 68 of 340 windows (14 minutes). The top's ECO stage runs the same script and gains the same fix.
