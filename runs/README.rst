@@ -766,3 +766,13 @@ Figures at SS rest on the SRAMs' typical-only views and, at the top, on slice vi
      - not run
      - 193.5 x 161.5 um slice
      - this table; 48 minutes in all, exit 0
+   * - CI, clean clone with an empty HOME, nice 10, beside the top's layout and a DRC run
+     - c404f6e
+     - slice placement, early sign-off of both levels
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - 193.5 x 161.5 um slice
+     - this table; 61 minutes in all, exit 0
