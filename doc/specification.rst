@@ -124,6 +124,8 @@ Every flop but the first stage of each reset synchronizer is on a chain, and cha
 Because the six slices are identical, one set of inputs loads all of them and a tester compares the six responses.
 Chains are stitched in the layout, where the plain flops become scan flops.
 Until then every scan output is driven low.
+At both levels the chains are stitched by location after placement and again after the clock tree is built, leaf net by leaf net, so that neighbours on a chain share their clock up to the last buffer and few shift paths need hold buffers.
+The slice's chains keep their flops and lengths in that second stitch.
 In the first slice placement (``make slice-place``, report ``slice_scan_chains.rpt``) the seven core chains hold 910 or 911 flops and the ring chain 277, so a full load takes 911 shift cycles.
 
 Clock gates are inserted by Yosys in synthesis as ``ICGx1`` cells, one per bank of four or more registers that share an enable.

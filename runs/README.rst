@@ -776,3 +776,23 @@ Figures at SS rest on the SRAMs' typical-only views and, at the top, on slice vi
      - not run
      - 193.5 x 161.5 um slice
      - this table; 61 minutes in all, exit 0
+   * - slice sign-off after the ECO's Vt step was rerun by the fixed script in the same clean clone (``make slice-abstract NUM_CORES=14 -o slice-place``, then ``signoff run signoff/vpp_slice.toml -j 4 --record``, 75 minutes beside the top's layout and the final slice's detailed route)
+     - 198f114
+     - sign-off (SIGNOFF FAIL: routing, DRC and LVS fail only on their stale pending rows; slack, clocks and electrical open)
+     - -49.3 (16 endpoints)
+     - -0.22
+     - -23.5 (FF, 21 endpoints)
+     - not run
+     - pass (68 windows)
+     - the abstract's LEF and Liberty views byte for byte those of b579991; every figure as at b579991
+     - closure.rst
+   * - slice clock tree stage and global route with the chains restitched by clock leaf, on the b579991 placement (``make slice-cts slice-grt NUM_CORES=5``, scratch clone)
+     - 198f114 with ``scan_restitch.tcl``
+     - global route
+     - +0.003 (clock tree); -25.1 (global route, 14 endpoints)
+     - 0; -0.29
+     - +15.0 (4,236 and 389 hold buffers, against 5,931 and 417)
+     - 0
+     - not run
+     - 487,924 um of global route wire (516,692); 7 bins over 85% (21); 153.3 um2 in the hot spot's window (158.6); the restitched global route database shifts every chain (``flow/checks/scan_shift.py``, pass)
+     - closure.rst

@@ -586,3 +586,57 @@ The slice's sign-off run of the clean build at b579991 (run table) failed routin
 The ECO's Vt step (``flow/vpp_slice/eco_vt.tcl``), added after b7831f0, extracts the routed database to time its swaps and then wrote the block it had extracted; the extraction drops the router's patch wires, and the misses are the shapes of those patches (M2 ends over V1 cuts, corner fills). None of the sampled misses lies within 1.5 um of a swapped cell (226 swaps), so the swaps themselves are not the cause. The step now applies its swaps by name to a fresh copy of the routed database, read with ``odb::read_db``, and writes that copy; it fails if a cell is missing or a swap is refused.
 
 On a copy of the same build, the fixed step (``make``'s ``eco_vt`` command run by hand, then the ECO's finish steps) wrote the same 226 swaps, and ``signoff run signoff/vpp_slice.toml --only routing,lvs`` passed both: routing 6 of 6, LVS 7 of 7; ``--only drc`` then passed 3 of 3 on the same 68 of 340 windows (14 minutes). The top's ECO stage runs the same script and gains the same fix.
+
+The rerun of that Vt step in the clean clone, at 198f114 with the same build's ECO route, gave the same 226 swaps, an abstract whose LEF and three Liberty views are byte for byte those of the first, and a full slice sign-off run (``signoff run signoff/vpp_slice.toml -j 4 --record``, 75 minutes beside the top's layout and the final slice's detailed route) in which routing, DRC (same 68 windows) and LVS pass; they fail there only on their stale pending rows, which are now removed. Slack, clocks and electrical read exactly as at b579991.
+
+Slice hold buffers and the spine corner
+---------------------------------------
+
+The slice's clock tree stage of the b579991 build inserted 5,931 hold buffers, and its global route 417 more, together 440 um2 in a slice whose standard cells cover about 9,500 um2. We traced each buffer chain of the global route's database to its last load (own odb script):
+
+.. list-table::
+   :header-rows: 1
+
+   * - hold buffer chains ending at
+     - slice
+     - south-west corner (x 6 to 54 um, y 0 to 30 um)
+   * - a scan input (``SI``)
+     - 3,488
+     - 1,920 buffers
+   * - a register's ``D``
+     - 915
+     - 331 buffers
+   * - a cell input (``A``, ``B``, ``A1``, ``A2``)
+     - 1,944
+     - 1,340 buffers
+
+Buffers on the ports' own paths are a small part: 392 behind ``bcast_query``, 384 behind ``fwr_data``, about 200 behind the other inputs. Most scan inputs need a buffer because the placement's stitch (``scan_stitch.tcl``) orders each chain by location, so neighbours on a chain hang on different branches of the tree and the 5% derates of the unshared branches exceed the clock-to-output at FF. The top had the same fault and restitches its chains by clock leaf after the tree (``flow/vpp_top/scan_restitch.tcl``); the slice now does the same in ``flow/vpp_slice/scan_restitch.tcl``, sourced in ``post_cts.tcl`` before the repair. Each chain keeps its flops, its length and its ports, and takes its leaves in the placement's order (up the west half, down the east half); inside a leaf each flop is followed by the nearest one left, since the scan wire loads the flop's only output.
+
+On a copy of the b579991 clock tree database, with every buffer that fed only a scan input taken out (4,111), the flop-to-flop scan wire fell from 23,885 to 15,068 um and the scan inputs below the repair's 15 ps hold margin at FF from 3,538 to 675 (placement parasitics). The clock tree stage and global route were then run on the b579991 placement with the new step (scratch clone, five threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - b579991 placement
+     - hold buffers at the clock tree stage
+     - hold buffers at global route
+     - setup after global route's repair
+     - wire after global route
+     - bins over 85% (6 x 6 um)
+     - cells in the 12 x 14 um hot spot
+   * - as built (b579991, fourteen threads)
+     - 5,931
+     - 417
+     - -19.9 ps, 14 endpoints, -0.32 ns
+     - 516,692 um
+     - 21
+     - 158.6 um2
+   * - chains restitched by clock leaf
+     - 4,236
+     - 389
+     - -25.1 ps, 14 endpoints, -0.29 ns
+     - 487,924 um
+     - 7
+     - 153.3 um2
+
+Both global routes end without overflow. The restitch removes 1,695 hold buffers and 29 mm of wire, and leaves the worst setup path where it was (the matrix multiply's sums, 5 ps worse). It does not empty the hot spot, where 208 um2 of registers, 79 um2 of logic and 38 um2 of clock buffers stand in a 24 x 20 um window beside the ``bcast_*`` pins before any hold buffer.

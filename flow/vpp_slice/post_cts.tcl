@@ -4,6 +4,7 @@ source $::env(SLICE_HOOKS)/clock_gates.tcl
 ::clock_gate_taps clk_core
 ::clock_gate_taps clk_ring
 source $::env(SLICE_HOOKS)/sram_clock.tcl
+source $::env(SLICE_HOOKS)/scan_restitch.tcl
 
 # PORT BUDGETS AFTER THE TREE
 # The budgets count from the mean clock arrival, which exists only once the

@@ -60,23 +60,10 @@ foreach inst [$block getInsts] {
 # ORDER
 # Leaf nets follow the placement's chain order by their centres, and each leaf's flops follow in x.
 source $::env(TOP_HOOKS)/scan_order.tcl
+source $::env(TOP_HOOKS)/../vpp_slice/scan_leaves.tcl
 
 proc ::top_leaf_order {insts port_x} {
-  set leaves {}
-  foreach inst $insts {
-    dict lappend leaves [[[$inst findITerm CLK] getNet] getName] $inst
-  }
-  set centres {}
-  dict for {leaf members} $leaves {
-    set sum_x 0.0
-    set sum_y 0.0
-    foreach inst $members {
-      lassign [$inst getLocation] x y
-      set sum_x [expr {$sum_x + $x}]
-      set sum_y [expr {$sum_y + $y}]
-    }
-    lappend centres [list [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}] $leaf]
-  }
+  lassign [::scan_leaves $insts] leaves centres
   set order {}
   foreach leaf [::top_snake_order $centres $port_x] {
     set members [lmap inst [dict get $leaves $leaf] {list [lindex [$inst getLocation] 0] $inst}]
@@ -137,27 +124,5 @@ foreach order $chains {
 }
 close $report
 
-# Buffers that only fed a scan input before are left without loads.
-set removed 0
-foreach net [lsort -unique $old_nets] {
-  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
-    set driver "NULL"
-    set loads 0
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      } else {
-        incr loads
-      }
-    }
-    if {$loads > 0 || $driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
-      break
-    }
-    set next [[$driver findITerm A] getNet]
-    odb::dbInst_destroy $driver
-    odb::dbNet_destroy $net
-    incr removed
-    set net $next
-  }
-}
+set removed [::scan_remove_unloaded_buffers $old_nets]
 puts "Scan restitch: [llength [dict get $flops clk_core]] core and [llength [dict get $flops clk_ring]] ring flops, $removed buffers removed"

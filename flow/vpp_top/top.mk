@@ -29,7 +29,7 @@ TOP_PLACE_HOOKS := $(TOP_FLOORPLAN_HOOKS) flow/vpp_top/scan_stitch.tcl flow/vpp_
 TOP_CTS_HOOKS := flow/vpp_top/cts.mk flow/vpp_top/pre_cts.tcl flow/vpp_top/post_cts.tcl \
   flow/vpp_top/balance.tcl flow/vpp_top/summary.tcl flow/vpp_top/layout.tcl flow/vpp_top/scan_restitch.tcl \
   flow/vpp_top/scan_order.tcl flow/vpp_slice/clock_slew.tcl flow/vpp_slice/clock_split.tcl \
-  flow/vpp_slice/clock_gates.tcl
+  flow/vpp_slice/clock_gates.tcl flow/vpp_slice/scan_leaves.tcl
 TOP_GRT_HOOKS := flow/vpp_top/route.mk flow/vpp_top/post_grt.tcl flow/vpp_top/summary.tcl
 TOP_CORES := 4
 
