@@ -26,7 +26,7 @@ SLICE_CONFIG := flow/vpp_slice/config.mk
 SLICE_PLACE_CONFIG := $(SLICE_CONFIG) flow/vpp_slice/place.mk
 SLICE_LAYOUT_CONFIG := $(SLICE_PLACE_CONFIG) flow/vpp_slice/layout.mk
 SLICE_FLOORPLAN_HOOKS := $(addprefix flow/vpp_slice/,geometry.tcl outline.tcl macros.tcl pdn.tcl pins.tcl scan_swap.tcl)
-SLICE_PLACE_HOOKS := $(addprefix flow/vpp_slice/,scan_stitch.tcl post_place.tcl)
+SLICE_PLACE_HOOKS := $(addprefix flow/vpp_slice/,spine_density.tcl post_global_place.tcl scan_stitch.tcl post_place.tcl)
 SLICE_CTS_HOOKS := $(addprefix flow/vpp_slice/,pre_cts.tcl clock_root.tcl clock_gates.tcl sram_clock.tcl clock_slew.tcl scan_restitch.tcl scan_leaves.tcl post_cts.tcl)
 
 # The platform sets DONT_USE_CELLS itself, so it is given on the command line.

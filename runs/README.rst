@@ -796,3 +796,23 @@ Figures at SS rest on the SRAMs' typical-only views and, at the top, on slice vi
      - not run
      - 487,924 um of global route wire (516,692); 7 bins over 85% (21); 153.3 um2 in the hot spot's window (158.6); the restitched global route database shifts every chain (``flow/checks/scan_shift.py``, pass)
      - closure.rst
+   * - slice placement with the spine corner's density limit, then clock tree stage and global route with the restitch, on the b579991 floorplan (``make slice-place slice-cts slice-grt NUM_CORES=4``, scratch clone)
+     - 38eea70 with ``spine_density.tcl``
+     - global route
+     - -22.3 (global route, 10 endpoints)
+     - -0.12
+     - +15.0 (3,840 and 287 hold buffers)
+     - 0
+     - not run
+     - 483,189 um of global route wire; no bin over 85%; 130.7 um2 in the hot spot's window (158.6); placement 51 minutes, clock tree 17 minutes, global route 92 minutes on four threads beside three other runs
+     - closure.rst
+   * - final revision, detailed route on the b579991 clock tree and global route (``make slice-route SLICE_REVISION=final NUM_CORES=8``, the earlier stages held with ``-o``)
+     - 198f114
+     - detailed route
+     - not read
+     - not read
+     - not read
+     - 0 after 8 passes (22,654 after the first)
+     - not run
+     - 428,362 um of wire; 3 hours 20 minutes on eight threads beside the base's runs, 24.4 GB at its peak
+     - this table

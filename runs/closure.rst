@@ -640,3 +640,32 @@ On a copy of the b579991 clock tree database, with every buffer that fed only a 
      - 153.3 um2
 
 Both global routes end without overflow. The restitch removes 1,695 hold buffers and 29 mm of wire, and leaves the worst setup path where it was (the matrix multiply's sums, 5 ps worse). It does not empty the hot spot, where 208 um2 of registers, 79 um2 of logic and 38 um2 of clock buffers stand in a 24 x 20 um window beside the ``bcast_*`` pins before any hold buffer.
+
+So the placement now leaves room there. ``flow/vpp_slice/spine_density.tcl`` sets a partial placement blockage on x 4 to 56 um, y 0 to 30 um before global placement, which the global placer fills with fixed dummies on 15% of its sites, and ``post_global_place.tcl`` removes it again before the cells are legalized and the scan chains stitched. The box covers the 6 x 6 um bins above 85% in the b579991 global route. With both changes the slice was placed again from the b579991 floorplan and taken through its clock tree stage and global route (scratch clone, four threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - b579991 floorplan
+     - hot spot window after placement
+     - hold buffers (clock tree, global route)
+     - setup after global route's repair
+     - wire after global route
+     - bins over 85%
+     - hot spot window after global route
+   * - as built (b579991)
+     - 107.7 um2 (64%)
+     - 5,931 and 417
+     - -19.9 ps, 14 endpoints, -0.32 ns
+     - 516,692 um
+     - 21
+     - 158.6 um2 (94%)
+   * - restitch and corner density limit
+     - 91.0 um2 (54%)
+     - 3,840 and 287
+     - -22.3 ps, 10 endpoints, -0.12 ns
+     - 483,189 um
+     - 0
+     - 130.7 um2 (78%)
+
+In the 24 x 20 um window beside the pins the cells now cover 351 of 480 um2 (445 as built): 176 um2 of registers, 72 of logic, 63 of hold buffers and 32 of clock buffers. The global route ends without overflow and with less setup TNS than the build it replaces. Its detailed route has not run, so whether the route's tail is gone is still to be seen in the next clean build.

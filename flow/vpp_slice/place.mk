@@ -21,6 +21,9 @@ export MIN_CLK_ROUTING_LAYER = M4
 
 # PLACEMENT
 export PLACE_DENSITY = 0.62
-export POST_GLOBAL_PLACE_TCL = $(SLICE_HOOKS)/scan_stitch.tcl
+export PRE_GLOBAL_PLACE_TCL = $(SLICE_HOOKS)/spine_density.tcl
+export SLICE_CORNER_BOX = 4 0 56 30
+export SLICE_CORNER_DENSITY = 85
+export POST_GLOBAL_PLACE_TCL = $(SLICE_HOOKS)/post_global_place.tcl
 export TNS_END_PERCENT = 100
 export POST_DETAIL_PLACE_TCL = $(SLICE_HOOKS)/post_place.tcl
