@@ -1377,6 +1377,6 @@ reason = "tied per instance by the top"
 
 [[crossing]]
 scheme = "other"
-from = ["u_ring_stop.matrix*", "shadow_enable*"]
+from = ["u_ring_stop.matrix*", "u_ring_stop.bias*", "shadow_enable*"]
 to = ["u_project.active_*"]
-reason = "ring-domain shadow registers, loaded into the active configuration only when the apply marker passes; the top synchronizes the apply once and holds the shadow registers still until its acknowledge"
+reason = "ring-domain shadow registers, the matrices and the final revision's depth bias table, loaded into the active configuration only when the apply marker passes; the top synchronizes the apply once and holds the shadow registers still until its acknowledge"

@@ -55,7 +55,7 @@ Figures come from the runs named in the last column, recorded in `runs/README.rs
 Every figure that rests on the SRAMs' typical-only views, or at the top on the slice's views, is an estimate.
 Unless the row says otherwise, the figures come from one `make signoff NUM_CORES=12 TOP_CORES=12 SIGNOFF_ARGS=--record` from a clean clone at commit b7831f0 with an empty HOME (both levels to GDS, both sign-off runs with `--record`, and the project's checks, in 4 hours 53 minutes on twelve threads; exit 2, because the checks below that miss fail).
 Later changes (the slice's views with pin edge limits, the slice ECO's 45 ps margin and Vt step, the top's register groups, clock split and chains, the top grid, the RTL change that keeps slice ports off clock gate enables at fa25c06 and ecb93ec, the slice's clock tree without delay buffers and the top's ECO stage) have been judged by trials only, each named in `runs/closure.rst`, `runs/top_ir.rst` and `runs/README.rst`; no `make signoff` has finished on them (the one at 49e1e00 was stopped in the slice's detailed route), so the table keeps the b7831f0 figures and gives the trial figures beside them where they exist.
-The slice rows also give the slice's own sign-off run of a clean build at b579991 (the steps of `make signoff` one by one on fourteen threads, the slice's placement taken from the 49e1e00 build, whose stage stamps matched; the top of that build had not finished when this file was written); `runs/README.rst` names it ("base build in a clean clone").
+The slice rows also give the slice's own sign-off run of a clean build at b579991 (the steps of `make signoff` one by one on fourteen threads, the slice's placement taken from the 49e1e00 build, whose stage stamps matched), and its rerun at 198f114 after the ECO's fixed Vt step, with the same figures; `runs/README.rst` names both ("base build in a clean clone").
 The slice's figures equal those of the earlier run at 2ad19af, whose build reused the slice's stages through `finish`; the top's differ slightly from it, since its detailed route took another course (20,317 violations after the first pass, against 21,468).
 
 | target | limit | measured | run |
@@ -79,7 +79,7 @@ The slice's figures equal those of the earlier run at 2ad19af, whose build reuse
 | SLVT share, layers, channels | as the plan gives them | SLVT 17.3% slice, 8.5% top, 16.2% unit; layers M1 to M6 and M1 to M7; channels 11.38 um: pass | `flow/checks/targets.py` |
 | IR drop | 3% a rail (1.0% slice, 2.0% top) | slice 0.71% VDD, 0.88% VSS; top 2.59% VDD, 2.43% VSS (both at slices' supply terminals; were 4.66% and 8.29%); sums 0.71 + 2.59% on VDD and 0.88 + 2.43% on VSS, over the 3%. The top's grid changed after this run: on the same databases sign-off's ir check reads 1.52% and 1.59% at the top and 0.68% and 0.86% in the slice (estimate, `runs/top_ir.rst`) | both sign-off runs, `flow/checks/targets.py` |
 | clock across levels | insertion within 45 ps, port registers within 45 ps of the common mean | clk_core insertion at SS 652 ps at the top's registers and 701 ps in the slices (415 and 436 ps at FF, which passes); port skew 69.5 ps at SS and 59.4 ps at FF; clk_ring passes | `flow/checks/targets.py` |
-| DRC and LVS | no violation | slice 0 and clean; top 0 and clean. b579991 slice: LVS misses 4 M2 wires in the GDS, and the routing check reads about 7,300 corner spacing misses on a database written after an extraction that drops the router's patches (fixed in `flow/vpp_slice/eco_vt.tcl` after that build; the fixed database passes routing, DRC and LVS) | both sign-off runs |
+| DRC and LVS | no violation | slice 0 and clean; top 0 and clean. b579991 slice: LVS missed 4 M2 wires in the GDS, and the routing check read about 7,300 corner spacing misses on a database written after an extraction that drops the router's patches; with the fixed `flow/vpp_slice/eco_vt.tcl` the same build passes routing, DRC and LVS in its full sign-off run at 198f114 | both sign-off runs |
 | bench, mutants | bench passes; mutants 26 of 30 and 14 of 20 | 12 of 12 runs; 96.7% and 90% (slice), 96.7% and 100% (top) | both sign-off runs |
 | coverage | 90% of lines and branches | 100% and 99.3% (slice), 99.2% and 98.6% (top) | both sign-off runs |
 | gate-level runs | bench passes on the netlists from random starts | slice 24 of 24; top 24 of 24, each from four starts | both sign-off runs |
@@ -99,7 +99,7 @@ Closed:
 - the final revision's floorplan, taken from the base's database, its placement, and its sign-off configurations, whose bench, coverage and mutants pass.
 
 Open, each listed in `signoff/pending` with its best figure:
-- the slice: the clean build at b579991 signs off with SIGNOFF FAIL (21 checks pass; routing, DRC and LVS fail, slack, clocks and electrical open): setup -49.3 ps, hold -23.5 ps at FF, port skew 53.7 ps, 46 slew pins, after an ECO whose route of every net took its own setup reading from -17.9 to -158.3 ps; the routing, DRC and LVS misses (corner spacing, V1 enclosure, 4 M2 wires) come from the ECO's Vt step writing its database after an extraction, which drops the router's patches, and its fixed script passes routing, DRC and LVS on the same database (`signoff run --only`, `runs/closure.rst`),
+- the slice: the clean build at b579991, with its ECO's Vt step rerun by the fixed script at 198f114, signs off with SIGNOFF FAIL (21 checks pass; routing, DRC and LVS failed there only because their pending rows no longer fail, and those rows are now removed; slack, clocks and electrical stay open): setup -49.3 ps, hold -23.5 ps at FF, port skew 53.7 ps, and 46 slew pins that are all loads of one net, after an ECO whose route of every net took its own setup reading from -17.9 to -158.3 ps; the scan chains restitched by clock leaf and a density limit on the corner behind the `bcast_*` pins, judged at global route on the b579991 floorplan (`runs/closure.rst`, slice hold buffers and the spine corner), take 2,221 hold buffers out and the hot spot from 94% to 78% with setup at -22.3 ps before detailed routing, and have not yet been through a detailed route or sign-off,
 - the top's timing, port skew, clock slew and slew: its first build on the new slice views and clock groups read -60.4 ps setup, -16.0 ps hold and 180 slew pins, and its ECO stage (`make top-eco`) has run only as a trial of its repair steps on a clock tree database, where the shift pass took functional setup from -41.8 to -104.8 ps (closure record, Top ECO stage),
 - the top's IR drop: 1.52% and 1.59% by estimate on the new grid, not yet from a full build,
 - flat timing of the `func` mode and the cross-level targets (IR sum, insertion delay and port skew at SS): the boundary's setup now agrees with the top's own reading, its hold does not yet,
