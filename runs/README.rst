@@ -816,3 +816,13 @@ Figures at SS rest on the SRAMs' typical-only views and, at the top, on slice vi
      - not run
      - 428,362 um of wire; 3 hours 20 minutes on eight threads beside the base's runs, 24.4 GB at its peak
      - this table
+   * - final revision, finish and trial sign-off of the routed database before any ECO (``make slice-finish SLICE_REVISION=final NUM_CORES=8``; ``signoff run`` on a scratch copy of ``signoff/vpp_slice_final.toml`` naming the flow's base variant, ``-j 4``, 70 minutes)
+     - 198f114
+     - sign-off trial (SIGNOFF FAIL: 24 pass; crossings, slack, clocks, electrical fail; record has no row for the scratch name)
+     - -11.1 (6 endpoints)
+     - -0.025
+     - -0.3 (FF, func); -51.6 (SS, shift, ``rst_core_n`` into the reset synchronizer)
+     - 0
+     - pass (68 windows)
+     - 61,804 cells after synthesis, 9,910 um2 of cells, 63.5% plan utilization; clock pin slew 147.4 ps at TT on 44 pins; 20 slew pins; 256 unlisted crossings from the depth bias table, which ``--only crossings`` passes once listed
+     - this table

@@ -323,3 +323,27 @@ Not run
 
 The next build of the final needs a slot in which its detailed route (about 20 GB on four threads) does not overlap another large route, or more threads and the memory that goes with them.
 Its clock pin slew after the ECO and the egress sum path are the figures to read first.
+
+Detailed route and a routed sign-off trial (198f114)
+----------------------------------------------------
+
+The third build took the final's clock tree and global route of a clean clone at b579991 (run table) and routed them at 198f114 with ``make slice-route SLICE_REVISION=final NUM_CORES=8``, holding the earlier stages with ``-o``, beside the base's sign-off and top layout. The route reached 0 violations in eight passes (22,654 after the first, 45 after the fourth) in 3 hours 20 minutes at 24.4 GB, with 428,362 um of wire, and ``make slice-finish`` wrote its GDS.
+
+Its ECO and abstract have not run, so ``signoff/vpp_slice_final.toml`` still has no database. A full sign-off run on a scratch copy of that configuration that names the flow's base variant (``-j 4``, 70 minutes) gave SIGNOFF FAIL with 24 checks passing:
+
+.. code-block:: text
+
+   FAIL  crossings   unlisted/func: 256 crossings with no [[crossing]] entry: u_ring_stop.bias[1][1] (clk_ring) to u_project.active_bias[9] (clk_core)
+   FAIL  electrical  slew/func/SS: 20 pins over; worst _104570_/B 0.3281 ns (at most 0.32)
+                     port_buffers: 1 ports meet logic with no buffer or pad between: scan_in[7]
+   FAIL  slack       setup/func/SS: -0.011139 ns, u_project.u_matrix_mac.y[11] to product_2[2][47]; 6 of 15948 endpoints miss
+                     hold/func/FF: -0.000332 ns, u_feature_bank0_0.write_data[46] to u_feature_bank2_0.u_macro/wd_in[46]
+                     hold/shift/SS: -0.051576 ns, rst_core_n to u_core_reset_sync.stage_1/D
+   FAIL  clocks      slew/func/TT: 147.38 ps (at most 60), u_sampler.address_query[72]/CLK; 44 of 7297 pins over
+   PASS  routing, lvs, drc (68 of 340 windows), ir, power, gatesim, bench, coverage, mutants, goals, frozen, ...
+
+- The depth bias table is a second set of ring-domain shadow registers that the final loads into ``u_project.active_bias`` on the apply marker, as the matrices are loaded. The final's configuration now lists it with the matrices' crossing, and ``--only crossings`` passes with it.
+- The clock pin slew on the gated sampler trees and the shift hold on the reset pin are what the base's ECO repairs (clock split, shift pass); the final's ECO is next.
+- ``scan_in[7]`` reaches its first flop's scan input straight from the pin. The base's sign-off runs pass this check, most likely because the hold repair put a buffer behind every scan input there; we did not trace which. The scan stitch should place a port buffer on every scan input, as it does on every scan output, rather than leave it to the hold repair.
+
+The goals pass: 4.0 cycles a voxel and 49 cycles of latency on the final bench, and 63.5% plan utilization routed (53.3% at the floorplan).

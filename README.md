@@ -103,7 +103,7 @@ Open, each listed in `signoff/pending` with its best figure:
 - the top's timing, port skew, clock slew and slew: its first build on the new slice views and clock groups read -60.4 ps setup, -16.0 ps hold and 180 slew pins, and its ECO stage (`make top-eco`) has run only as a trial of its repair steps on a clock tree database, where the shift pass took functional setup from -41.8 to -104.8 ps (closure record, Top ECO stage),
 - the top's IR drop: 1.52% and 1.59% by estimate on the new grid, not yet from a full build,
 - flat timing of the `func` mode and the cross-level targets (IR sum, insertion delay and port skew at SS): the boundary's setup now agrees with the top's own reading, its hold does not yet,
-- the final revision past global routing (at 49e1e00 setup +1.5 ps at placement and -34.2 ps by the flow's estimate after global routing, 53.3% at the floorplan against the plan's 55%; its detailed route ran out of memory beside another route), and one mutant survivor of its own draw (29 of 30 caught since dfc4a31), which the verification plan (Surviving mutants) shows to be equivalent at the top's ports,
+- the final revision past its detailed route: routed to 0 violations and finished to GDS at 198f114 (3 hours 20 minutes on eight threads), its ECO, abstract and top not yet run; a trial sign-off of the routed database before any ECO read setup -11.1 ps on 6 endpoints, hold -0.3 ps at FF, shift hold -51.6 ps on the core reset pin, 20 slew pins, clock pin slew 147 ps on the gated sampler trees and 256 unlisted crossings from the depth bias table (now listed), with 24 checks passing, among them DRC, LVS, routing and the goals (63.5% plan utilization routed, 53.3% at the floorplan against the plan's 55%), and one mutant survivor of its own draw (29 of 30 caught since dfc4a31), which the verification plan (Surviving mutants) shows to be equivalent at the top's ports,
 - the time of `make signoff`: on fourteen threads with the machine nearly to itself the slice took 4 hours 23 minutes from its clock tree to its abstract (global route 41 minutes, detailed route 1 hour 44 minutes, the ECO's route of every net 81 minutes), and its sign-off run 53 minutes beside the top's layout; both routes spend most of their tail on one 6 x 8 um spot beside the `bcast_*` pins (`runs/closure.rst`), so a build of both levels, let alone both revisions, does not yet fit in the six hours that a session allows; `make slice-grt` and `ROUTE_LOCK` now let the revisions build side by side without two routes at once,
 - the hand-off views of this flow's next build: `make views` now writes each mode's SDC resolved from the layout, a step tried so far only on a clock tree database.
 
