@@ -826,3 +826,13 @@ Figures at SS rest on the SRAMs' typical-only views and, at the top, on slice vi
      - pass (68 windows)
      - 61,804 cells after synthesis, 9,910 um2 of cells, 63.5% plan utilization; clock pin slew 147.4 ps at TT on 44 pins; 20 slew pins; 256 unlisted crossings from the depth bias table, which ``--only crossings`` passes once listed
      - this table
+   * - CI, clean clone with an empty HOME, nice 10, beside the top's detailed route, the final slice's finish and sign-off
+     - 72f09a8
+     - slice placement with the corner's density limit, early sign-off of both levels
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - 50.9% at the floorplan, 53.9% after placement; floorplan check pass
+     - this table; 112 minutes in all under load, exit 0

@@ -54,7 +54,7 @@ One change has landed since, for the slice's worst sign-off path at b7831f0 (`bc
 Figures come from the runs named in the last column, recorded in `runs/README.rst` and `runs/signoff.csv`.
 Every figure that rests on the SRAMs' typical-only views, or at the top on the slice's views, is an estimate.
 Unless the row says otherwise, the figures come from one `make signoff NUM_CORES=12 TOP_CORES=12 SIGNOFF_ARGS=--record` from a clean clone at commit b7831f0 with an empty HOME (both levels to GDS, both sign-off runs with `--record`, and the project's checks, in 4 hours 53 minutes on twelve threads; exit 2, because the checks below that miss fail).
-Later changes (the slice's views with pin edge limits, the slice ECO's 45 ps margin and Vt step, the top's register groups, clock split and chains, the top grid, the RTL change that keeps slice ports off clock gate enables at fa25c06 and ecb93ec, the slice's clock tree without delay buffers and the top's ECO stage) have been judged by trials only, each named in `runs/closure.rst`, `runs/top_ir.rst` and `runs/README.rst`; no `make signoff` has finished on them (the one at 49e1e00 was stopped in the slice's detailed route), so the table keeps the b7831f0 figures and gives the trial figures beside them where they exist.
+Later changes (the slice's views with pin edge limits, the slice ECO's 45 ps margin and Vt step, the top's register groups, clock split and chains, the top grid, the RTL change that keeps slice ports off clock gate enables at fa25c06 and ecb93ec, the slice's clock tree without delay buffers, the top's ECO stage, and the slice's scan chains restitched by clock leaf with a density limit on the corner behind its spine pins) have been judged by trials only, each named in `runs/closure.rst`, `runs/top_ir.rst` and `runs/README.rst`; no `make signoff` has finished on them (the one at 49e1e00 was stopped in the slice's detailed route), so the table keeps the b7831f0 figures and gives the trial figures beside them where they exist.
 The slice rows also give the slice's own sign-off run of a clean build at b579991 (the steps of `make signoff` one by one on fourteen threads, the slice's placement taken from the 49e1e00 build, whose stage stamps matched), and its rerun at 198f114 after the ECO's fixed Vt step, with the same figures; `runs/README.rst` names both ("base build in a clean clone").
 The slice's figures equal those of the earlier run at 2ad19af, whose build reused the slice's stages through `finish`; the top's differ slightly from it, since its detailed route took another course (20,317 violations after the first pass, against 21,468).
 
@@ -104,7 +104,7 @@ Open, each listed in `signoff/pending` with its best figure:
 - the top's IR drop: 1.52% and 1.59% by estimate on the new grid, not yet from a full build,
 - flat timing of the `func` mode and the cross-level targets (IR sum, insertion delay and port skew at SS): the boundary's setup now agrees with the top's own reading, its hold does not yet,
 - the final revision past its detailed route: routed to 0 violations and finished to GDS at 198f114 (3 hours 20 minutes on eight threads), its ECO, abstract and top not yet run; a trial sign-off of the routed database before any ECO read setup -11.1 ps on 6 endpoints, hold -0.3 ps at FF, shift hold -51.6 ps on the core reset pin, 20 slew pins, clock pin slew 147 ps on the gated sampler trees and 256 unlisted crossings from the depth bias table (now listed), with 24 checks passing, among them DRC, LVS, routing and the goals (63.5% plan utilization routed, 53.3% at the floorplan against the plan's 55%), and one mutant survivor of its own draw (29 of 30 caught since dfc4a31), which the verification plan (Surviving mutants) shows to be equivalent at the top's ports,
-- the time of `make signoff`: on fourteen threads with the machine nearly to itself the slice took 4 hours 23 minutes from its clock tree to its abstract (global route 41 minutes, detailed route 1 hour 44 minutes, the ECO's route of every net 81 minutes), and its sign-off run 53 minutes beside the top's layout; both routes spend most of their tail on one 6 x 8 um spot beside the `bcast_*` pins (`runs/closure.rst`), so a build of both levels, let alone both revisions, does not yet fit in the six hours that a session allows; `make slice-grt` and `ROUTE_LOCK` now let the revisions build side by side without two routes at once,
+- the time of `make signoff`: on fourteen threads with the machine nearly to itself the slice took 4 hours 23 minutes from its clock tree to its abstract (global route 41 minutes, detailed route 1 hour 44 minutes, the ECO's route of every net 81 minutes), and its sign-off run 53 minutes beside the top's layout; both routes spend most of their tail on one 6 x 8 um spot beside the `bcast_*` pins (`runs/closure.rst`), which the scan restitch and the corner's density limit bring from 94% to 78% at global route (no detailed route has run on them yet), so a build of both levels, let alone both revisions, does not yet fit in the six hours that a session allows; `make slice-grt` and `ROUTE_LOCK` now let the revisions build side by side without two routes at once,
 - the hand-off views of this flow's next build: `make views` now writes each mode's SDC resolved from the layout, a step tried so far only on a clock tree database.
 
 The clock latency (about 650 to 735 ps at SS) costs about 100 ps of derate on every port path; `runs/closure.rst` gives the figures. The slice's tree is now built without delay buffers (mean register arrival 265.1 ps at SS in the b579991 sign-off run), and at the top the same recipe took 62 ps off the mean but spread the FF arrivals by 23 ps more and worsened hold into the ingress, so it was not taken (top trials in `runs/closure.rst`); the top's port stage (the locked `BUFx2` driving six chains and the root delay, 88 ps at a 256 ps slew) is the next attempt.
