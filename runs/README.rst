@@ -836,3 +836,13 @@ Figures at SS rest on the SRAMs' typical-only views and, at the top, on slice vi
      - not run
      - 50.9% at the floorplan, 53.9% after placement; floorplan check pass
      - this table; 112 minutes in all under load, exit 0
+   * - top layout on the slice abstract of the clean clone (``make top-gds NUM_CORES=11 TOP_CORES=11 -o top-cts``, the clock tree from the b579991 build), stopped at the start of its ECO when this record was written
+     - 198f114
+     - GDS before the ECO
+     - -25.0 (flow's extraction, 34 endpoints, 29 in the weighted sum; -23.4 ``column_word`` into ``u_slice_3/bcast_query[69]``); global route's repair read -23.3 ps
+     - -0.36
+     - -14.8 (FF); the global route's hold repair stopped at -24.6 ps on ``u_ingress.voxel_entry``, the voxel port registers' setup and hold conflict
+     - 0 after 5 passes (20,876 after the first)
+     - not run
+     - 64,581 top cells, 9,524 um2; clk_core mean 671.9 ps at SS (skew 146.6 ps), slice insertion 271.3 ps; global route 86 minutes, detailed route 3 hours 40 minutes on eleven threads beside three other runs, 14.5 GB, 620,795 um of wire; no ECO and no sign-off run
+     - this table

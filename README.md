@@ -100,7 +100,7 @@ Closed:
 
 Open, each listed in `signoff/pending` with its best figure:
 - the slice: the clean build at b579991, with its ECO's Vt step rerun by the fixed script at 198f114, signs off with SIGNOFF FAIL (21 checks pass; routing, DRC and LVS failed there only because their pending rows no longer fail, and those rows are now removed; slack, clocks and electrical stay open): setup -49.3 ps, hold -23.5 ps at FF, port skew 53.7 ps, and 46 slew pins that are all loads of one net, after an ECO whose route of every net took its own setup reading from -17.9 to -158.3 ps; the scan chains restitched by clock leaf and a density limit on the corner behind the `bcast_*` pins, judged at global route on the b579991 floorplan (`runs/closure.rst`, slice hold buffers and the spine corner), take 2,221 hold buffers out and the hot spot from 94% to 78% with setup at -22.3 ps before detailed routing, and have not yet been through a detailed route or sign-off,
-- the top's timing, port skew, clock slew and slew: its first build on the new slice views and clock groups read -60.4 ps setup, -16.0 ps hold and 180 slew pins, and its ECO stage (`make top-eco`) has run only as a trial of its repair steps on a clock tree database, where the shift pass took functional setup from -41.8 to -104.8 ps (closure record, Top ECO stage),
+- the top's timing, port skew, clock slew and slew: the top of the 198f114 clean clone was routed to 0 violations on the slice's abstract and reads -25.0 ps setup (weighted sum) and -14.8 ps hold at FF by the flow's own extraction before its ECO, which was stopped unfinished with no sign-off run (`runs/README.rst`); its first build on the new slice views and clock groups read -60.4 ps setup, -16.0 ps hold and 180 slew pins, and its ECO stage (`make top-eco`) has run only as a trial of its repair steps on a clock tree database, where the shift pass took functional setup from -41.8 to -104.8 ps (closure record, Top ECO stage),
 - the top's IR drop: 1.52% and 1.59% by estimate on the new grid, not yet from a full build,
 - flat timing of the `func` mode and the cross-level targets (IR sum, insertion delay and port skew at SS): the boundary's setup now agrees with the top's own reading, its hold does not yet,
 - the final revision past its detailed route: routed to 0 violations and finished to GDS at 198f114 (3 hours 20 minutes on eight threads), its ECO, abstract and top not yet run; a trial sign-off of the routed database before any ECO read setup -11.1 ps on 6 endpoints, hold -0.3 ps at FF, shift hold -51.6 ps on the core reset pin, 20 slew pins, clock pin slew 147 ps on the gated sampler trees and 256 unlisted crossings from the depth bias table (now listed), with 24 checks passing, among them DRC, LVS, routing and the goals (63.5% plan utilization routed, 53.3% at the floorplan against the plan's 55%), and one mutant survivor of its own draw (29 of 30 caught since dfc4a31), which the verification plan (Surviving mutants) shows to be equivalent at the top's ports,
