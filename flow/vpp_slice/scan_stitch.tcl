@@ -116,15 +116,18 @@ foreach order $chains {
 }
 close $report
 
-# SCAN OUTPUT BUFFERS
-# The flow buffered the ports before this stitch, so each scan output would come
-# straight from its last flop: it gets its port buffer here, in the core beside
-# its pin, and the detailed placement legalizes it.
+# SCAN PORT BUFFERS
+# The flow buffered the ports before this stitch, when the scan ports met no
+# logic, so each chain would meet its ports with no buffer between: every scan
+# input and output gets its port buffer here, in the core beside its pin, and
+# the detailed placement legalizes it. The port moves to a net of its own, and
+# the buffer joins that net to the chain's.
 set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 set core [$block getCoreArea]
+set port_buffers 0
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
-  if {![string match "scan_out*" $name]} {
+  if {![string match "scan_in*" $name] && ![string match "scan_out*" $name]} {
     continue
   }
   lassign [$bterm getFirstPinLocation] found x y
@@ -136,10 +139,19 @@ foreach bterm [$block getBTerms] {
   set chain_net [$bterm getNet]
   $bterm disconnect
   $bterm connect $port_net
-  [$buffer findITerm A] connect $chain_net
-  [$buffer findITerm Y] connect $port_net
+  if {[$bterm getIoType] eq "INPUT"} {
+    [$buffer findITerm A] connect $port_net
+    [$buffer findITerm Y] connect $chain_net
+  } else {
+    [$buffer findITerm A] connect $chain_net
+    [$buffer findITerm Y] connect $port_net
+  }
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
+  incr port_buffers
+}
+if {$port_buffers != 16} {
+  error "scan stitch: $port_buffers scan port buffers, 16 expected"
 }
 global_connect
 puts "Scan stitch: [llength $core_flops] core and [llength $ring_flops] ring flops on 8 chains"
