@@ -24,6 +24,12 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_64x256]
 # hands the resets to the reset pins.
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
+# The tester holds both resets released while the chains shift, as the top's
+# shift mode does, so no reset edge is timed in this mode. The functional mode
+# keeps the resets' bound of one core cycle. Timed here, the reset pins' hold
+# into their synchronizers' first stages took five hold buffers (170 ps) on the
+# functional reset path, which flat timing then read 127 ps over that bound.
+set_case_analysis 1 [get_ports {rst_core_n rst_ring_n}]
 
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]

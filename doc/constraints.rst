@@ -146,7 +146,7 @@ Exceptions
    * - ``set_max_delay 909 -ignore_clock_latency`` and ``set_false_path -hold`` from ``rst_core_n`` and ``rst_ring_n``
      - ``func``
      - The reset pins are asynchronous and meet only the first stage of their synchronizer, so the path is bounded to one core cycle and has no hold check.
-       In shift the pins drive the resets through the bypass and are timed as inputs.
+       In shift both levels hold them released (below).
    * - ``set_max_delay 909 -ignore_clock_latency`` and ``set_false_path -hold`` from ``slice_id``
      - both
      - The top ties ``slice_id`` per instance and it never changes.
@@ -158,10 +158,11 @@ Exceptions
    * - ``set_case_analysis`` on ``scan_en`` and ``test_mode``
      - both
      - Mode settings, as tabled above.
-   * - ``set_case_analysis 1`` on ``rst_core_n`` and ``rst_ring_n`` (``constraints/vpp_top_shift.sdc`` only)
-     - ``shift`` at the top
+   * - ``set_case_analysis 1`` on ``rst_core_n`` and ``rst_ring_n`` (``constraints/vpp_top_shift.sdc`` and ``constraints/vpp_slice_shift.sdc``)
+     - ``shift``
      - The tester holds both resets released while the chains shift, so no reset edge is timed in that mode; the scan shift runs shift every chain with the resets unknown, so the chains do not depend on them.
-       Without it the ring reset's path into the core's synchronizer counted the tester's 3 ns input budget against the one-cycle bound, which the locked limit on ``set_max_delay`` (0.909 ns) cannot widen.
+       Without it at the top the ring reset's path into the core's synchronizer counted the tester's 3 ns input budget against the one-cycle bound, which the locked limit on ``set_max_delay`` (0.909 ns) cannot widen.
+       Without it in the slice, the slice ECO's shift pass put five hold buffers (about 170 ps at SS) on each reset pin's path into its synchronizer's first stage, which is also the functional reset path: flat timing of the 198f114 build read that path at 1,034 ps against the 909 ps bound in ``u_slice_0`` (-127.4 ps) and -112.7 ps in ``u_slice_5``, while the top's own run, on the slice's views, could not see it.
    * - ``set_false_path -setup`` from ``scan_en``
      - flow only
      - See the mode settings.
