@@ -265,6 +265,8 @@ if {$mode eq "func"} {
   close $table
   figure port_registers $counted
   if {!$counted} { fail "no port register has a propagated clock" }
+
+  if {$corner eq "SS"} { source flow/checks/port_budgets.tcl }
 }
 
 finish
