@@ -846,3 +846,23 @@ Figures at SS rest on the SRAMs' typical-only views and, at the top, on slice vi
      - not run
      - 64,581 top cells, 9,524 um2; clk_core mean 671.9 ps at SS (skew 146.6 ps), slice insertion 271.3 ps; global route 86 minutes, detailed route 3 hours 40 minutes on eleven threads beside three other runs, 14.5 GB, 620,795 um of wire; no ECO and no sign-off run
      - this table
+   * - top, sign-off's timing checks on the routed database before its ECO (``signoff run signoff/vpp_top.toml -D layout_results=build/top/results/asap7/vpp_top/base --only corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions -j 4``, 16 minutes)
+     - 198f114
+     - timing trial (SIGNOFF PARTIAL: 5 pass; slack, clocks, electrical open)
+     - -25.0 (47 endpoints, weighted sum)
+     - -0.37
+     - -14.5 (FF, ``voxel_query`` into ``u_ingress.voxel_entry``, 113 endpoints); -1.6 at TT
+     - not read
+     - not run
+     - port skew 60.0 ps at SS (181 of 662 over); clock pin slew 67.4 ps at TT on 19 pins; 125 pins over their slew limit at SS, worst 560.6 ps on ``u_slice_3/fwr_addr[6]``
+     - closure.rst, Boundary timing at 198f114
+   * - flat timing of that top and the slice's sign-off run (``FLAT_JOBS=1 FLAT_THREADS=4 flow/checks/flat_sta.sh``, 30 minutes), with the port budgets split for the first time
+     - 198f114 (``flow/checks/port_budgets.tcl`` of b2e2443)
+     - flat timing, FAIL
+     - -127.4 (``rst_core_n`` into ``u_slice_0``'s reset synchronizer against the 909 ps bound); -42.2 into the slices' boundary
+     - -1.64
+     - -23.5 (FF, inside the slices); -5.6 into their boundary
+     - not run
+     - not run
+     - shift passes at SS and FF; 2,874 pins split, the top's side of ``bcast_query`` up to 646.2 ps against 450 ps
+     - closure.rst, Boundary timing at 198f114
