@@ -178,6 +178,36 @@ for {set round 1} {$round <= 5} {incr round} {
     break
   }
 }
+
+# HOLD
+# The route also moved hold: the final revision's first ECO left 10 SRAM write
+# data inputs at -11.7 ps at FF after its route. The cells of each path that
+# misses hold, its launching register among them, move to the RVT flavour,
+# which is slower, as long as setup holds. Clock cells and macros stay.
+for {set round 1} {$round <= 3} {incr round} {
+  set cells {}
+  foreach end [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 \
+      -slack_max 0.0] {
+    foreach pin [[$end path] pins] {
+      if {[$pin is_top_level_port]} {
+        continue
+      }
+      set iterm [sta::sta_to_db_pin $pin]
+      if {[[$iterm getNet] getSigType] ne "SIGNAL"} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {![[$inst getMaster] isBlock] && ![string match ICG* [[$inst getMaster] getName]]} {
+        dict set cells [$inst getName] $inst
+      }
+    }
+  }
+  set count [::vt_swap [dict values $cells] R]
+  puts "eco vt: hold round $round, $count cells swapped"
+  if {$count == 0} {
+    break
+  }
+}
 ::vt_report after
 
 # PATCHES
