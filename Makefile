@@ -118,16 +118,32 @@ slice-finish: slice-route
 	  $(SLICE_ORFS) do-finish do-gds
 
 # SLICE ECO
-# The last misses of the routed slice are repaired on its database: functional
-# repairs first, then hold in the shift mode, then every signal net is routed
-# again, and last the misses of that route are mended by Vt swaps alone, which
-# leave every wire in place. The result is the flow's eco variant, which the
-# finish steps complete.
+# The last misses of the routed slice are repaired on its database. With
+# SLICE_ECO_STEPS=full: functional repairs first, then hold in the shift mode,
+# then every signal net is routed again, and last the misses of that route are
+# mended by Vt swaps alone, which leave every wire in place. With
+# SLICE_ECO_STEPS=vt only the Vt swaps run, on the routed database itself.
+# The base takes the Vt step alone: its clean build at 4610de7 met every timing
+# check but one setup endpoint (-4.3 ps) before any ECO, and the full ECO's
+# route of every net had taken its own reading from -17.9 to -158.3 ps on the
+# b579991 build. The final keeps the full steps, since its routed database at
+# 198f114 missed clock pin slew by 87 ps on the gated sampler trees, which no
+# Vt swap mends. The result is the flow's eco variant, which the finish steps
+# complete.
 SLICE_ECO := $(SLICE_WORK)/results/asap7/vpp_slice/eco
 SLICE_ECO_RUN := env ECO_SPEF=$(SLICE_RESULTS)/6_final.spef
+SLICE_ECO_STEPS ?= $(if $(filter final,$(SLICE_REVISION)),full,vt)
+ifeq ($(SLICE_ECO_STEPS),vt)
+SLICE_VT_INPUT := $(SLICE_RESULTS)/6_1_fill.odb
+else ifeq ($(SLICE_ECO_STEPS),full)
+SLICE_VT_INPUT := $(SLICE_ECO)/eco_route.odb
+else
+$(error SLICE_ECO_STEPS is $(SLICE_ECO_STEPS), not vt or full)
+endif
 
 slice-eco: slice-finish
 	mkdir -p $(SLICE_ECO)
+ifeq ($(SLICE_ECO_STEPS),full)
 	$(STAGE) $(SLICE_STAMPS)/eco_func $(SLICE_RESULTS)/6_final.odb $(SLICE_RESULTS)/6_final.spef \
 	  flow/vpp_slice/eco_repair.tcl flow/vpp_slice/eco_settings.tcl flow/vpp_slice/clock_slew.tcl \
 	  flow/vpp_slice/clock_split.tcl $(SLICE_SOURCE)/constraints/vpp_slice_func.sdc -- \
@@ -142,9 +158,10 @@ slice-eco: slice-finish
 	$(STAGE) $(SLICE_STAMPS)/eco_route $(SLICE_ECO)/eco_shift.odb flow/vpp_slice/eco_route.tcl -- \
 	  $(ROUTE_HOLD) $(SLICE_ECO_RUN) ECO_INPUT=$(SLICE_ECO)/eco_shift.odb ECO_OUTPUT=$(SLICE_ECO)/eco_route.odb \
 	    $(SLICE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/vpp_slice/eco_route.tcl RUN_LOG_NAME_STEM=eco_route
-	$(STAGE) $(SLICE_STAMPS)/eco_vt $(SLICE_ECO)/eco_route.odb flow/vpp_slice/eco_vt.tcl \
+endif
+	$(STAGE) $(SLICE_STAMPS)/eco_vt $(SLICE_VT_INPUT) flow/vpp_slice/eco_vt.tcl \
 	  flow/vpp_slice/eco_settings.tcl $(SLICE_SOURCE)/constraints/vpp_slice_func.sdc -- \
-	  env ECO_INPUT=$(SLICE_ECO)/eco_route.odb ECO_SDC=$(SLICE_SOURCE)/constraints/vpp_slice_func.sdc \
+	  env ECO_INPUT=$(SLICE_VT_INPUT) ECO_SDC=$(SLICE_SOURCE)/constraints/vpp_slice_func.sdc \
 	    ECO_SPEF_OUTPUT=$(SLICE_ECO)/eco_route.spef ECO_OUTPUT=$(SLICE_ECO)/6_1_fill.odb \
 	    $(SLICE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/vpp_slice/eco_vt.tcl RUN_LOG_NAME_STEM=eco_vt
 	cp $(SLICE_RESULTS)/6_1_fill.sdc $(SLICE_ECO)/6_1_fill.sdc

@@ -10,8 +10,9 @@ set db [ord::get_db]
 source [file dirname [info script]]/eco_settings.tcl
 
 # ROUTED PARASITICS
-# The route before this step replaced every wire, so the step reads its own
-# extraction, which equals sign-off's on the same database. A Vt swap keeps the
+# The step reads its own extraction of the routed database (the flow's route,
+# or the full ECO's route of every net), which equals sign-off's on the same
+# database. A Vt swap keeps the
 # cell's footprint and pins, so no wire changes and the extraction stays valid.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
@@ -152,7 +153,9 @@ for {set round 1} {$round <= 2} {incr round} {
 }
 
 # SETUP
-# The cells of each path that misses setup by less than the margin move to SLVT.
+# The cells of each path that misses setup by less than the margin move to SLVT,
+# its registers among them: on the final revision's ECO the last two misses ran
+# through SLVT logic alone, from and to LVT registers (-5.9 ps).
 set setup_margin 5.0
 for {set round 1} {$round <= 5} {incr round} {
   set cells {}
@@ -167,7 +170,7 @@ for {set round 1} {$round <= 5} {incr round} {
         continue
       }
       set inst [$iterm getInst]
-      if {![[$inst getMaster] isSequential]} {
+      if {![[$inst getMaster] isBlock] && ![string match ICG* [[$inst getMaster] getName]]} {
         dict set cells [$inst getName] $inst
       }
     }
