@@ -347,3 +347,20 @@ Its ECO and abstract have not run, so ``signoff/vpp_slice_final.toml`` still has
 - ``scan_in[7]`` reaches its first flop's scan input straight from the pin. The base's sign-off runs pass this check, most likely because the hold repair put a buffer behind every scan input there; we did not trace which. The scan stitch should place a port buffer on every scan input, as it does on every scan output, rather than leave it to the hold repair.
 
 The goals pass: 4.0 cycles a voxel and 49 cycles of latency on the final bench, and 63.5% plan utilization routed (53.3% at the floorplan).
+
+The final's ECO, abstract and sign-off (198f114 clone)
+------------------------------------------------------
+
+In the same clone (198f114, with the crossing entry of 0a53a5a copied into ``signoff/vpp_slice_final.toml``), ``make slice-abstract SLICE_REVISION=final NUM_CORES=8`` (earlier stages held with ``-o``) ran the base's full ECO steps on the routed final for the first time: the functional pass (clock split of 29 buffers in three rounds on the sampler's gated trees, setup repair, 52 hold buffers), the shift pass (27 hold buffers), the route of every signal net (78,451 nets; 21,167 violations after the first pass, 0 after seven, 2 hours 10 minutes on eight threads) and the Vt step.
+The Vt step read setup -5.9 ps and hold -11.9 ps at FF after that route.
+Its full sign-off (``-j 4``, 75 minutes) gave SIGNOFF FAIL with 27 checks passing, among them clocks, electrical (``scan_in[7]`` now meets a hold buffer), routing, DRC, LVS, IR, power, gate-level runs, bench, coverage, mutants, frozen and the goals:
+
+.. code-block:: text
+
+   FAIL  slack   setup/func/SS: -0.005875 ns, u_project.u_matrix_mac.product_0[0][31] to sum_0[0][25]; 2 of 15948 endpoints miss
+                 hold/func/FF: -0.011731 ns, u_feature_bank0_0.write_data[49] to u_feature_bank2_1.u_macro/wd_in[49]; 10 of 15448 endpoints miss
+   FAIL  record  (the run was not recorded)
+
+The two setup misses run through SLVT logic alone between LVT registers, which the Vt step's setup round left out, and the ten hold misses are SRAM write data inputs, which no step of the Vt step looked at.
+The Vt step now takes the registers of a setup path too and has a hold round that moves hold paths to RVT where setup holds (0d7aeef).
+Run again on the same route, it read setup +4.8 ps and hold +1.0 ps by its own extraction (63 swaps); the full sign-off of that database is recorded in the run table.

@@ -1365,12 +1365,6 @@ modes = ["func"]
 reason = "asynchronous reset pins, each into its own three-stage reset synchronizer"
 
 [[crossing]]
-scheme = "other"
-from = ["rst_core_n", "rst_ring_n"]
-modes = ["shift"]
-reason = "test_mode hands each reset to its pin, which the tester drives in step with the shift clock"
-
-[[crossing]]
 scheme = "static"
 from = ["slice_id"]
 reason = "tied per instance by the top"

@@ -120,8 +120,11 @@ close $report
 # The flow buffered the ports before this stitch, when the scan ports met no
 # logic, so each chain would meet its ports with no buffer between: every scan
 # input and output gets its port buffer here, in the core beside its pin, and
-# the detailed placement legalizes it. The port moves to a net of its own, and
-# the buffer joins that net to the chain's.
+# the detailed placement legalizes it. The port keeps the net of its own name:
+# an input's loads move to a new net behind the buffer, and an output moves to
+# a new net after it. (An input moved off its own net left that name on the
+# chain's side, where the netlist then read the buffer as a second driver of
+# the port.)
 set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 set core [$block getCoreArea]
 set port_buffers 0
@@ -135,14 +138,20 @@ foreach bterm [$block getBTerms] {
   set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$buffer_master getHeight])}]
   set stem [string map {[ _ ] {}} $name]
   set buffer [odb::dbInst_create $block $buffer_master ${stem}_port_buffer]
-  set port_net [odb::dbNet_create $block ${stem}_port]
-  set chain_net [$bterm getNet]
-  $bterm disconnect
-  $bterm connect $port_net
   if {[$bterm getIoType] eq "INPUT"} {
+    set port_net [$bterm getNet]
+    set chain_net [odb::dbNet_create $block ${stem}_chain]
+    foreach iterm [$port_net getITerms] {
+      $iterm disconnect
+      $iterm connect $chain_net
+    }
     [$buffer findITerm A] connect $port_net
     [$buffer findITerm Y] connect $chain_net
   } else {
+    set port_net [odb::dbNet_create $block ${stem}_port]
+    set chain_net [$bterm getNet]
+    $bterm disconnect
+    $bterm connect $port_net
     [$buffer findITerm A] connect $chain_net
     [$buffer findITerm Y] connect $port_net
   }
