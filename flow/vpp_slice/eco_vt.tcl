@@ -184,13 +184,16 @@ for {set round 1} {$round <= 5} {incr round} {
 
 # HOLD
 # The route also moved hold: the final revision's first ECO left 10 SRAM write
-# data inputs at -11.7 ps at FF after its route. The cells of each path that
-# misses hold, its launching register among them, move to the RVT flavour,
-# which is slower, as long as setup holds. Clock cells and macros stay.
+# data inputs at -11.7 ps at FF after its route. The cells of each path whose
+# hold slack is below the margin, its launching register among them, move
+# to the RVT flavour, which is slower, as long as setup holds. Clock cells and
+# macros stay. Sign-off read two scan inputs at -3.8 ps where this step, without
+# a margin, had read +1.0 ps (final revision, 198f114 clone).
+set hold_margin 5.0
 for {set round 1} {$round <= 3} {incr round} {
   set cells {}
   foreach end [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 \
-      -slack_max 0.0] {
+      -slack_max $hold_margin] {
     foreach pin [[$end path] pins] {
       if {[$pin is_top_level_port]} {
         continue

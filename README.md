@@ -60,14 +60,14 @@ The slice's figures equal those of the earlier run at 2ad19af, whose build reuse
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, slice | 0.909 ns at SS, setup slack 0 or better | -36.3 ps (29 endpoints, `bcast_valid` into a clock gate's enable behind two hold buffers); trial ECO with a 45 ps margin and a Vt step on the same routed slice: +9.1 ps; clean build at b579991: -49.3 ps (16 endpoints, `bcast_z[11]` into the matrix multiply), after an ECO route of every net that took the ECO's own reading from -17.9 to -158.3 ps before its Vt step | slice sign-off; trial in `runs/closure.rst` |
-| hold, slice | 0 or better in every mode at SS and FF | -0.25 ps at FF on one endpoint, both modes; trial ECO: +0.6 ps; b579991: -23.5 ps at FF (21 endpoints, scan inputs in the hit queue) | slice sign-off; trial in `runs/closure.rst` |
+| core clock, slice | 0.909 ns at SS, setup slack 0 or better | clean build at 4610de7 with the ECO's Vt step alone (e5ef37f): met (slack check passes in its full sign-off; -4.3 ps on one endpoint on the routed database before the Vt step); earlier: -36.3 ps (29 endpoints, `bcast_valid` into a clock gate's enable behind two hold buffers); trial ECO with a 45 ps margin and a Vt step on the same routed slice: +9.1 ps; clean build at b579991: -49.3 ps (16 endpoints, `bcast_z[11]` into the matrix multiply), after an ECO route of every net that took the ECO's own reading from -17.9 to -158.3 ps before its Vt step | slice sign-off; trial in `runs/closure.rst` |
+| hold, slice | 0 or better in every mode at SS and FF | 4610de7 build: met (+4.6 ps at FF before the Vt step); earlier: -0.25 ps at FF on one endpoint, both modes; trial ECO: +0.6 ps; b579991: -23.5 ps at FF (21 endpoints, scan inputs in the hit queue) | slice sign-off; trial in `runs/closure.rst` |
 | core clock, top | as for the slice | -30.7 ps (61 endpoints, weighted sum; -47.3 ps on the first routed abstract) | top sign-off |
 | hold, top | as for the slice | -7.9 ps at FF, softmax reciprocal (79 endpoints); SS and TT met | top sign-off |
 | shift, top | setup and hold met at 100 MHz | setup met (+0.703 ns), with both resets held released in shift; hold -7.9 ps at FF, as in func | top sign-off |
-| port registers | within 30 ps (45 ps at 0.909 ns) of the mean clock arrival | slice 42.3 ps (b579991: 53.7 ps, 5 of 921 over, on the tree without delay buffers); top 71.2 ps (97 of 665 over) | both sign-off runs |
-| clock pin slew | 60 ps at TT | slice 68.3 ps on 8 pins (b579991: passes); top 180.6 ps on 87 pins (the ungated registers' leaves); first top build on grouped registers: 71.4 ps on 10 pins | both sign-off runs; top trial in `runs/closure.rst` |
-| flat timing | setup and hold met in both modes at SS and FF | func: setup -105.3 ps at SS into the slices' boundary (-6.99 ns in all), hold -7.9 ps at FF (-5.1 ps into the slices' boundary); shift: setup and hold met at SS and FF. First top build on the pin-limited views: boundary setup -0.2 ps, hold -45.7 ps at FF into the slices, setup -60.4 ps inside the top | `make signoff-checks`; trial in `runs/closure.rst` |
+| port registers | within 30 ps (45 ps at 0.909 ns) of the mean clock arrival | slice at 4610de7: 22.4 ps, none over; earlier slice 42.3 ps (b579991: 53.7 ps, 5 of 921 over, on the tree without delay buffers); top 71.2 ps (97 of 665 over) | both sign-off runs |
+| clock pin slew | 60 ps at TT | slice at 4610de7: 53.4 ps; top of the 198f114 clone before its ECO: 67.4 ps on 19 pins; earlier slice 68.3 ps on 8 pins (b579991: passes); top 180.6 ps on 87 pins (the ungated registers' leaves); first top build on grouped registers: 71.4 ps on 10 pins | both sign-off runs; top trial in `runs/closure.rst` |
+| flat timing | setup and hold met in both modes at SS and FF | 198f114 clone (top before its ECO, timing checks alone): func setup -127.4 ps at SS on the reset bound into `u_slice_0` (five hold buffers on the reset pin, gone with 4610de7's shift constraints, not yet rebuilt), -42.2 ps into the slices' boundary, hold -23.5 ps at FF inside the slices; shift met. make signoff at b7831f0: func: setup -105.3 ps at SS into the slices' boundary (-6.99 ns in all), hold -7.9 ps at FF (-5.1 ps into the slices' boundary); shift: setup and hold met at SS and FF. First top build on the pin-limited views: boundary setup -0.2 ps, hold -45.7 ps at FF into the slices, setup -60.4 ps inside the top | `make signoff-checks`; trial in `runs/closure.rst` |
 | throughput | 4.0 core cycles a voxel at most | 4.0 | bench `test=workload` |
 | latency | 52 core cycles at most | 49 | bench `test=workload` |
 | frame time | 220 us at most | 218.16 us | top sign-off |
@@ -99,13 +99,13 @@ Closed:
 - the final revision's floorplan, taken from the base's database, its placement, and its sign-off configurations, whose bench, coverage and mutants pass.
 
 Open, each listed in `signoff/pending` with its best figure:
-- the slice: the clean build at b579991, with its ECO's Vt step rerun by the fixed script at 198f114, signs off with SIGNOFF FAIL (21 checks pass; routing, DRC and LVS failed there only because their pending rows no longer fail, and those rows are now removed; slack, clocks and electrical stay open): setup -49.3 ps, hold -23.5 ps at FF, port skew 53.7 ps, and 46 slew pins that are all loads of one net, after an ECO whose route of every net took its own setup reading from -17.9 to -158.3 ps; the scan chains restitched by clock leaf and a density limit on the corner behind the `bcast_*` pins, judged at global route on the b579991 floorplan (`runs/closure.rst`, slice hold buffers and the spine corner), take 2,221 hold buffers out and the hot spot from 94% to 78% with setup at -22.3 ps before detailed routing, and have not yet been through a detailed route or sign-off,
-- the top's timing, port skew, clock slew and slew: the top of the 198f114 clean clone was routed to 0 violations on the slice's abstract and reads -25.0 ps setup (weighted sum) and -14.8 ps hold at FF by the flow's own extraction before its ECO, which was stopped unfinished with no sign-off run (`runs/README.rst`); its first build on the new slice views and clock groups read -60.4 ps setup, -16.0 ps hold and 180 slew pins, and its ECO stage (`make top-eco`) has run only as a trial of its repair steps on a clock tree database, where the shift pass took functional setup from -41.8 to -104.8 ps (closure record, Top ECO stage),
-- the top's IR drop: 1.52% and 1.59% by estimate on the new grid, not yet from a full build,
-- flat timing of the `func` mode and the cross-level targets (IR sum, insertion delay and port skew at SS): the boundary's setup now agrees with the top's own reading, its hold does not yet,
-- the final revision past its detailed route: routed to 0 violations and finished to GDS at 198f114 (3 hours 20 minutes on eight threads), its ECO, abstract and top not yet run; a trial sign-off of the routed database before any ECO read setup -11.1 ps on 6 endpoints, hold -0.3 ps at FF, shift hold -51.6 ps on the core reset pin, 20 slew pins, clock pin slew 147 ps on the gated sampler trees and 256 unlisted crossings from the depth bias table (now listed), with 24 checks passing, among them DRC, LVS, routing and the goals (63.5% plan utilization routed, 53.3% at the floorplan against the plan's 55%), and one mutant survivor of its own draw (29 of 30 caught since dfc4a31), which the verification plan (Surviving mutants) shows to be equivalent at the top's ports,
-- the time of `make signoff`: on fourteen threads with the machine nearly to itself the slice took 4 hours 23 minutes from its clock tree to its abstract (global route 41 minutes, detailed route 1 hour 44 minutes, the ECO's route of every net 81 minutes), and its sign-off run 53 minutes beside the top's layout; both routes spend most of their tail on one 6 x 8 um spot beside the `bcast_*` pins (`runs/closure.rst`), which the scan restitch and the corner's density limit bring from 94% to 78% at global route (no detailed route has run on them yet), so a build of both levels, let alone both revisions, does not yet fit in the six hours that a session allows; `make slice-grt` and `ROUTE_LOCK` now let the revisions build side by side without two routes at once,
-- the hand-off views of this flow's next build: `make views` now writes each mode's SDC resolved from the layout, a step tried so far only on a clock tree database.
+- the slice: a clean build at 4610de7 (scan chains restitched by clock leaf, a density limit on the corner behind the `bcast_*` pins, port buffers on the scan inputs, resets held released in the shift mode) routed in eight passes (1 hour 43 minutes on eight threads) and met every timing check of sign-off but one setup endpoint (-4.3 ps) before any ECO; with the ECO's Vt step alone on that route (e5ef37f, `SLICE_ECO_STEPS=vt`) its full sign-off passes slack, clocks, electrical, LVS and the other checks read so far, and fails structure, because the scan input buffers had moved each port off the net of its own name (fixed in 5a0858e, which needs a new placement and has not been built); that run's last checks were still running when this was written, and `runs/README.rst` gives its result,
+- the top's timing, port skew, clock slew and slew: sign-off's timing checks on the routed top of the 198f114 clone before its ECO read setup -25.0 ps (weighted sum), hold -14.5 ps at FF on the voxel port registers, port skew 60.0 ps, clock slew 67.4 ps on 19 pins and 125 slice pins over their 100 ps edge (up to 560.6 ps); its ECO's route of the changed nets was killed by the kernel for memory in its second pass, so no top ECO database and no full top sign-off exist at 198f114,
+- flat timing: -127.4 ps on the reset bound into `u_slice_0` (hold buffers that the slice's shift constraints asked for, now gone from them), -42.2 ps into the slices' boundary, where the view's setup arc is 19 ps optimistic and the top's side of the broadcast inputs runs up to 646 ps against its 450 ps budget (`runs/closure.rst`, Boundary timing at 198f114); the budgets are not yet re-derived,
+- the top's IR drop: 1.52% and 1.59% by estimate on the new grid, not yet from a full build, and the cross-level targets (IR sum, insertion delay and port skew at SS),
+- the final revision: at 198f114 routed, taken through the full ECO steps, finished and abstracted; its first full sign-off passed 27 checks and failed slack (setup -5.9 ps, hold -11.7 ps at FF) and the run record; the ECO's Vt step with registers in its setup round and a hold round read +4.8 ps and +1.0 ps on the same route, and sign-off of that database read setup met and hold -3.8 ps at FF on two scan inputs (the hold round now keeps a 5 ps margin); its top reached only its clock tree stage (setup -96.4 ps, `fused_ready` into the output stage's clock gate enables), and one mutant survivor of its own draw (29 of 30 caught since dfc4a31) stays listed, shown equivalent at the top's ports in the verification plan (Surviving mutants),
+- the time of `make signoff`: the slice from synthesis to its routed database took about 3 hours 20 minutes at 4610de7 (global route 83 minutes on three threads, detailed route 1 hour 43 minutes on eight), and its ECO is now the Vt step alone (about 10 minutes) in place of a route of every net; the top's detailed route took 3 hours 40 minutes on eleven threads at 198f114, so a build of both levels and both revisions does not yet fit in six hours,
+- the hand-off views and release 1.0, which wait for a `make signoff` of both revisions.
 
 The clock latency (about 650 to 735 ps at SS) costs about 100 ps of derate on every port path; `runs/closure.rst` gives the figures. The slice's tree is now built without delay buffers (mean register arrival 265.1 ps at SS in the b579991 sign-off run), and at the top the same recipe took 62 ps off the mean but spread the FF arrivals by 23 ps more and worsened hold into the ingress, so it was not taken (top trials in `runs/closure.rst`); the top's port stage (the locked `BUFx2` driving six chains and the root delay, 88 ps at a 256 ps slew) is the next attempt.
 
