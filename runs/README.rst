@@ -866,3 +866,73 @@ Figures at SS rest on the SRAMs' typical-only views and, at the top, on slice vi
      - not run
      - shift passes at SS and FF; 2,874 pins split, the top's side of ``bcast_query`` up to 646.2 ps against 450 ps
      - closure.rst, Boundary timing at 198f114
+   * - final revision, the base's full ECO steps, finish and abstract on its routed database (``make slice-abstract SLICE_REVISION=final NUM_CORES=8``, earlier stages held with ``-o``), then ``signoff run signoff/vpp_slice_final.toml -j 4`` (75 minutes)
+     - 198f114 (crossing entry of 0a53a5a)
+     - SIGNOFF FAIL: 27 pass; slack and record fail
+     - -5.9 (2 endpoints, matrix multiply)
+     - -0.010
+     - -11.7 (FF, 10 SRAM write data inputs)
+     - 0 (route of every net: 21,167 after the first pass, 0 after seven, 2 hours 10 minutes on eight threads)
+     - pass
+     - 61,804 cells after synthesis, 9,949.7 um2 of cells, 432,580 um of wire, 83.6 mW; clocks and electrical pass
+     - final_layout.rst, The final's ECO, abstract and sign-off
+   * - final revision, the ECO's Vt step again with registers in its setup round and a hold round (0d7aeef, e5ef37f's script), finish and abstract, then ``signoff run signoff/vpp_slice_final.toml -j 3`` into its own folder
+     - 198f114 (Vt step of e5ef37f copied in)
+     - sign-off (see the next rows for its verdict); slack fails on hold alone
+     - met (Vt step's reading +4.8)
+     - 0
+     - -3.8 (FF, 2 scan inputs of ``u_ring_stop.bias``); the Vt step read +1.0
+     - 0
+     - see verdict
+     - 63 swaps on the routed database
+     - final_layout.rst, The final's ECO, abstract and sign-off
+   * - top ECO on the routed top (``make top-eco -o top-finish NUM_CORES=4 TOP_CORES=4``): repair, shift pass, route of the changed nets
+     - 198f114
+     - killed by the kernel for memory in the route's second pass (oom_score_adj 500 set on it, so that the slice runs beside it would live)
+     - not read
+     - not read
+     - repair left hold short within its margin (RSZ-0064)
+     - 5,615 after the first pass (2 hours on four threads), 494 changed nets
+     - not run
+     - 103 nets buffered for slew
+     - this table
+   * - base slice, clean clone (``make slice-grt NUM_CORES=3``, then ``make slice-route slice-finish NUM_CORES=8`` with ``-o slice-grt``), empty HOME
+     - 4610de7
+     - GDS before the ECO
+     - -15.3 at global route (8 endpoints)
+     - -0.03 at global route
+     - 3,886 and 276 hold buffers (clock tree, global route)
+     - 0 after 8 passes (19,275 after the first), 1 hour 43 minutes on eight threads, 21.3 GB
+     - not run
+     - 484,667 um at global route, 380,956 um routed; 53.9% after placement
+     - closure.rst, Clean build at 4610de7
+   * - that routed database, sign-off's timing checks (scratch configuration naming the flow's base variant, ``--only corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions,routing -j 6``)
+     - 4610de7
+     - timing trial (slack fails on one endpoint; 8 checks pass)
+     - -4.3 (1 endpoint)
+     - -0.004
+     - +4.6 (FF)
+     - 0
+     - not run
+     - port skew 22.4 ps, clock slew 53.4 ps, worst slew 319.8 ps
+     - closure.rst, Clean build at 4610de7
+   * - that build with the ECO's Vt step alone (``make slice-eco -o slice-finish NUM_CORES=8`` at e5ef37f), then ``signoff run signoff/vpp_slice.toml -j 6 --record``, with the three slice rows of ``signoff/pending`` taken out as committed in da3c731
+     - e5ef37f (stages through finish from 4610de7)
+     - sign-off (verdict below); structure and crossings fail
+     - met (Vt step: +5.2)
+     - 0
+     - met (Vt step: +3.2)
+     - 0
+     - see verdict
+     - 19 swaps; structure: 8 undriven and 8 fighting nets from the scan input buffers' net names (fixed in 5a0858e); crossings: the shift entry for the resets matched nothing (removed in 5a0858e; ``--only crossings`` on the same database then passes)
+     - closure.rst, Clean build at 4610de7
+   * - final top, synthesis to its clock tree stage on the final slice's abstract (``make top-final-grt NUM_CORES=4 TOP_CORES=4``, stopped in global route to free cores for CI); the abstract was rewritten by the Vt step's rerun while the top ran, so its stages read one or the other
+     - 198f114
+     - clock tree
+     - -96.4 (``fused_ready`` into the output stage's clock gate enables)
+     - -0.44
+     - -22.5 (FF, before the global route's repair)
+     - not run
+     - not run
+     - 61,082 top cells; clk_core mean 707.6 ps at SS
+     - this table
