@@ -878,8 +878,8 @@ Figures at SS rest on the SRAMs' typical-only views and, at the top, on slice vi
      - final_layout.rst, The final's ECO, abstract and sign-off
    * - final revision, the ECO's Vt step again with registers in its setup round and a hold round (0d7aeef, e5ef37f's script), finish and abstract, then ``signoff run signoff/vpp_slice_final.toml -j 3`` into its own folder
      - 198f114 (Vt step of e5ef37f copied in)
-     - sign-off (see the next rows for its verdict); slack fails on hold alone
-     - met (Vt step's reading +4.8)
+     - SIGNOFF FAIL: 27 pass; slack fails on hold alone, and record (not recorded); 112 minutes on three threads
+     - +4.8
      - 0
      - -3.8 (FF, 2 scan inputs of ``u_ring_stop.bias``); the Vt step read +1.0
      - 0
@@ -918,13 +918,13 @@ Figures at SS rest on the SRAMs' typical-only views and, at the top, on slice vi
      - closure.rst, Clean build at 4610de7
    * - that build with the ECO's Vt step alone (``make slice-eco -o slice-finish NUM_CORES=8`` at e5ef37f), then ``signoff run signoff/vpp_slice.toml -j 6 --record``, with the three slice rows of ``signoff/pending`` taken out as committed in da3c731
      - e5ef37f (stages through finish from 4610de7)
-     - sign-off (verdict below); structure and crossings fail
-     - met (Vt step: +5.2)
+     - SIGNOFF FAIL: 25 pass (slack, clocks, electrical, routing, DRC, LVS, IR, power, gate-level runs, bench, coverage, mutants among them); structure and crossings fail; 42 minutes; its figures are the slice rows of ``runs/signoff.csv``
+     - +5.4
      - 0
-     - met (Vt step: +3.2)
+     - +4.6 (FF)
      - 0
      - see verdict
-     - 19 swaps; structure: 8 undriven and 8 fighting nets from the scan input buffers' net names (fixed in 5a0858e); crossings: the shift entry for the resets matched nothing (removed in 5a0858e; ``--only crossings`` on the same database then passes)
+     - 19 swaps; 9,162.7 um2 of cells, 82.9 mW; structure: 8 undriven and 8 fighting nets from the scan input buffers' net names (fixed in 5a0858e); crossings: the shift entry for the resets matched nothing (removed in 5a0858e; ``--only crossings`` on the same database then passes)
      - closure.rst, Clean build at 4610de7
    * - final top, synthesis to its clock tree stage on the final slice's abstract (``make top-final-grt NUM_CORES=4 TOP_CORES=4``, stopped in global route to free cores for CI); the abstract was rewritten by the Vt step's rerun while the top ran, so its stages read one or the other
      - 198f114
