@@ -99,11 +99,11 @@ Closed:
 - the final revision's floorplan, taken from the base's database, its placement, and its sign-off configurations, whose bench, coverage and mutants pass.
 
 Open, each listed in `signoff/pending` with its best figure:
-- the slice: a clean build at 4610de7 (scan chains restitched by clock leaf, a density limit on the corner behind the `bcast_*` pins, port buffers on the scan inputs, resets held released in the shift mode) routed in eight passes (1 hour 43 minutes on eight threads) and met every timing check of sign-off but one setup endpoint (-4.3 ps) before any ECO; with the ECO's Vt step alone on that route (e5ef37f, `SLICE_ECO_STEPS=vt`) its full sign-off passes slack, clocks, electrical, LVS and the other checks read so far, and fails structure, because the scan input buffers had moved each port off the net of its own name (fixed in 5a0858e, which needs a new placement and has not been built); that run's last checks were still running when this was written, and `runs/README.rst` gives its result,
+- the slice: a clean build at 4610de7 (scan chains restitched by clock leaf, a density limit on the corner behind the `bcast_*` pins, port buffers on the scan inputs, resets held released in the shift mode) routed in eight passes (1 hour 43 minutes on eight threads) and met every timing check of sign-off but one setup endpoint (-4.3 ps) before any ECO; with the ECO's Vt step alone on that route (e5ef37f, `SLICE_ECO_STEPS=vt`) its full sign-off (`--record`, the slice rows of `runs/signoff.csv`) passes 25 checks, among them slack (setup +5.4 ps, hold +4.6 ps), clocks, electrical, routing, DRC, LVS and IR, and fails structure, because the scan input buffers had moved each port off the net of its own name, and crossings, on a shift-mode entry for the resets that no longer matched; 5a0858e mends both, and on the same database the renamed nets pass structure and LVS and the new list passes crossings, but the placement that 5a0858e's stitch gives has not been built,
 - the top's timing, port skew, clock slew and slew: sign-off's timing checks on the routed top of the 198f114 clone before its ECO read setup -25.0 ps (weighted sum), hold -14.5 ps at FF on the voxel port registers, port skew 60.0 ps, clock slew 67.4 ps on 19 pins and 125 slice pins over their 100 ps edge (up to 560.6 ps); its ECO's route of the changed nets was killed by the kernel for memory in its second pass, so no top ECO database and no full top sign-off exist at 198f114,
 - flat timing: -127.4 ps on the reset bound into `u_slice_0` (hold buffers that the slice's shift constraints asked for, now gone from them), -42.2 ps into the slices' boundary, where the view's setup arc is 19 ps optimistic and the top's side of the broadcast inputs runs up to 646 ps against its 450 ps budget (`runs/closure.rst`, Boundary timing at 198f114); the budgets are not yet re-derived,
 - the top's IR drop: 1.52% and 1.59% by estimate on the new grid, not yet from a full build, and the cross-level targets (IR sum, insertion delay and port skew at SS),
-- the final revision: at 198f114 routed, taken through the full ECO steps, finished and abstracted; its first full sign-off passed 27 checks and failed slack (setup -5.9 ps, hold -11.7 ps at FF) and the run record; the ECO's Vt step with registers in its setup round and a hold round read +4.8 ps and +1.0 ps on the same route, and sign-off of that database read setup met and hold -3.8 ps at FF on two scan inputs (the hold round now keeps a 5 ps margin); its top reached only its clock tree stage (setup -96.4 ps, `fused_ready` into the output stage's clock gate enables), and one mutant survivor of its own draw (29 of 30 caught since dfc4a31) stays listed, shown equivalent at the top's ports in the verification plan (Surviving mutants),
+- the final revision: at 198f114 routed, taken through the full ECO steps, finished and abstracted; its first full sign-off passed 27 checks and failed slack (setup -5.9 ps, hold -11.7 ps at FF) and the run record; the ECO's Vt step with registers in its setup round and a hold round read +4.8 ps and +1.0 ps on the same route, and its full sign-off passed 27 checks with setup +4.8 ps and failed hold at -3.8 ps at FF on two scan inputs (the hold round now keeps a 5 ps margin, not yet run); its top reached only its clock tree stage (setup -96.4 ps, `fused_ready` into the output stage's clock gate enables), and one mutant survivor of its own draw (29 of 30 caught since dfc4a31) stays listed, shown equivalent at the top's ports in the verification plan (Surviving mutants),
 - the time of `make signoff`: the slice from synthesis to its routed database took about 3 hours 20 minutes at 4610de7 (global route 83 minutes on three threads, detailed route 1 hour 43 minutes on eight), and its ECO is now the Vt step alone (about 10 minutes) in place of a route of every net; the top's detailed route took 3 hours 40 minutes on eleven threads at 198f114, so a build of both levels and both revisions does not yet fit in six hours,
 - the hand-off views and release 1.0, which wait for a `make signoff` of both revisions.
 
