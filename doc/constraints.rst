@@ -127,6 +127,11 @@ The budgets were derived as follows:
 - In the functional mode the test ports only need a bound, and they take the even split of the core cycle (chain 7 runs on ``clk_ring``).
   In shift every port is held to 3000 ps each way, the tester's budget at the top.
 
+Flat timing now splits each spine pin's worst setup path at the pin (``flow/checks/port_budgets.tcl``).
+On the 198f114 build (top before its ECO) the top's side of the broadcast and feature-write inputs took up to 646 ps against its 450 ps, and the slices' side stayed under its 432 ps only because the launching spine registers were clocked late and the capturing slice registers early; the slice's side of those inputs carries three to five hold buffers from the minimum input delay of 0.
+The result and flag outputs used at most 404 ps and 356 ps of the top's share.
+The budgets above are not yet re-derived from these figures: that waits for a build in which the top's broadcast nets meet the slice pins' edge limit (run record "Closure of the base revision", section "Boundary timing at 198f114").
+
 Inputs are driven by ``BUFx2_ASAP7_75t_R`` and outputs see 5 fF.
 The timing views are written from the same file with ``SLICE_TIMING_VIEW`` set, which leaves the driving cell out, because ``write_timing_model`` would otherwise add the clock port's driver to every arc.
 Their data inputs take a 100 ps edge for setup instead, the slowest that the ``BUFx2_ASAP7_75t_R`` gives at any data pin (99 ps on ``bcast_query[18]`` at SS), and a 10 ps edge for hold, since a fast edge shortens the slice's shortest paths.
