@@ -936,3 +936,13 @@ Figures at SS rest on the SRAMs' typical-only views and, at the top, on slice vi
      - not run
      - 61,082 top cells; clk_core mean 707.6 ps at SS
      - this table
+   * - CI, clean clone with an empty HOME (``.ci/run`` on four cores, nice 5), beside the two sign-off runs above
+     - 5a0858e
+     - slice placement with the scan input buffers of its own net names, early sign-off of both levels
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - placement checks and floorplan check pass
+     - this table; 61 minutes, exit 0
