@@ -132,6 +132,11 @@ On the 198f114 build (top before its ECO) the top's side of the broadcast and fe
 The result and flag outputs used at most 404 ps and 356 ps of the top's share.
 The budgets above are not yet re-derived from these figures: that waits for a build in which the top's broadcast nets meet the slice pins' edge limit (run record "Closure of the base revision", section "Boundary timing at 198f114").
 
+The minimum of 0 on the inputs is not yet one that the top guarantees.
+On the same build at FF, the broadcast and feature-write bits reached the slices' pins as early as 37.7 ps before the slices' mean register arrival (``u_slice_0/bcast_index[9]``; one pin in twenty 27 ps early or more), because the chains balance the slices' registers to the top's at SS, which leaves them 8.5 to 36.6 ps after the top's at FF.
+The minimum stays at 0 for now: the slice's hold buffers behind those pins are part of its timing view's hold arcs, and the top's sign-off checks those arcs at every pin (worst +10.6 ps on ``bcast_query`` at FF on that build).
+Raising it, so that the slice's inputs need no hold buffers, first needs the slices' FF arrival brought to the top's (run record "Closure of the base revision", section "Earliest arrival at the slice pins").
+
 Inputs are driven by ``BUFx2_ASAP7_75t_R`` and outputs see 5 fF.
 The timing views are written from the same file with ``SLICE_TIMING_VIEW`` set, which leaves the driving cell out, because ``write_timing_model`` would otherwise add the clock port's driver to every arc.
 Their data inputs take a 100 ps edge for setup instead, the slowest that the ``BUFx2_ASAP7_75t_R`` gives at any data pin (99 ps on ``bcast_query[18]`` at SS), and a 10 ps edge for hold, since a fast edge shortens the slice's shortest paths.

@@ -233,10 +233,35 @@ Its own ir check with the 31 crossings a strap (``signoff run signoff/vpp_slice.
 
 The new-grid columns are sign-off's checks on the b7831f0 databases with the new sources, not a build.
 
+Routed top on the new grid
+--------------------------
+
+The clean clone at 198f114 built the top on the new grid through detailed route and finish (on the slice's abstract of that clone; the run table's "Top at 198f114 before its ECO").
+Sign-off's ir check alone on that routed database (``signoff run signoff/vpp_top.toml -D layout_results=<the flow's base results> --only ir -j 4``, 16 minutes) reads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - top, routed on the new grid (198f114)
+     - slice, clean build at 4610de7 after its Vt step (full sign-off)
+     - sum
+   * - VDD
+     - 1.56% (10.9 mV, at ``u_slice_4``'s supply terminal)
+     - 0.74%
+     - 2.30%
+   * - VSS
+     - 1.63% (11.4 mV, at ``u_slice_4``)
+     - 0.71%
+     - 2.34%
+
+Both levels are inside their shares (2.0% and 1.0%) and the sums inside 3%.
+The run's only fail is its pending item, which asks for the ``vpp_top:ir`` row to be removed, and it is.
+The sums pair two builds that differ only in the slice's scan input buffers and restitch; the slice's drop peaks at its clock buffers, away from the top's peak.
+
 Not run
 -------
 
-- No build on the new grid: the next ``make signoff`` reruns the top from its floorplan, routes it around the new straps and gives the figures that count.
-  Timing and routing on the new grid were not read.
+- Timing on the new grid is read only before the top's ECO (run record "Closure of the base revision", "Boundary timing at 198f114").
 - Current density is not judged (ASAP7's LEF gives no limit).
 - The DRC deck ran on the clip alone, not on a GDS of the whole top.
