@@ -946,3 +946,23 @@ Figures at SS rest on the SRAMs' typical-only views and, at the top, on slice vi
      - not run
      - placement checks and floorplan check pass
      - this table; 61 minutes, exit 0
+   * - top routed before its ECO, sign-off's ir check alone (``signoff run signoff/vpp_top.toml -D layout_results=<the flow's base results> --only ir -j 4``)
+     - 198f114
+     - IR trial (drop passes on both rails; the pending item asks for the ``vpp_top:ir`` row to go)
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - 1.56% VDD, 1.63% VSS (limit 2%), at ``u_slice_4``'s supply terminals; 16 minutes
+     - top_ir.rst, Routed top on the new grid
+   * - earliest arrival at every slice input pin at FF, scratch OpenSTA session on sign-off's FF inputs of the top before its ECO
+     - 198f114
+     - measurement
+     - not read
+     - not read
+     - pins' view hold slack +10.6 at worst
+     - not run
+     - not run
+     - inputs up to 37.7 ps before the slices' mean register arrival
+     - closure.rst, Earliest arrival at the slice pins
