@@ -19,6 +19,9 @@ proc ::top_place_at {inst x y} {
 proc ::top_new_buffer {cell} {
   set block [ord::get_db_block]
   set name top_balance_[incr ::top_balance_count]
+  while {[$block findInst $name] ne "NULL" || [$block findNet ${name}_clock] ne "NULL"} {
+    set name top_balance_[incr ::top_balance_count]
+  }
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
   set net [odb::dbNet_create $block ${name}_clock]
   $net setSigType CLOCK
@@ -251,6 +254,113 @@ proc ::top_balance_registers {clock} {
   }
 }
 
+# CLOCK GATES
+# The tree builder balances the gates' subtrees against each other only coarsely: after routing at
+# 198f114 the top's registers spread from 592.7 to 739.3 ps at SS about a 671.9 ps mean, and the
+# voxel port registers under their gates came 60 ps early, past the port skew limit. Each gate
+# whose registers' mean is early gets delay buffers in front of its clock pin, and a late gate
+# loses the tree builder's delay buffers right in front of it, until it is within the tolerance
+# of the mean of all the clock's registers. The ungated groups then follow the gated mean.
+proc ::top_register_arrivals {clock} {
+  set all [::clock_arrival::latencies [::clock_arrival::macros]]
+  set arrivals {}
+  if {![dict exists $all $clock]} {
+    return $arrivals
+  }
+  dict for {pin corners} [dict get $all $clock] {
+    dict set arrivals [::top_plain_name [get_full_name [$pin instance]]] [expr {[dict get $corners slow] * 1e12}]
+  }
+  return $arrivals
+}
+
+# Mean slow arrival of a unit's registers, or "" when none of them is on the clock.
+proc ::top_unit_mean {arrivals names} {
+  set values {}
+  foreach name $names {
+    if {[dict exists $arrivals $name]} {
+      lappend values [dict get $arrivals $name]
+    }
+  }
+  if {![llength $values]} {
+    return ""
+  }
+  return [::top_mean $values]
+}
+
+proc ::top_balance_gates {clock} {
+  set block [ord::get_db_block]
+  set units {}
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set output [$inst findITerm GCLK]
+    if {[$output getNet] eq "NULL"} {
+      continue
+    }
+    set names [lmap name [dict keys [::clock_registers_below $output]] {::top_plain_name $name}]
+    if {[llength $names]} {
+      lappend units [list $inst $names]
+    }
+  }
+  estimate_parasitics -placement
+  set arrivals [::top_register_arrivals $clock]
+  if {![llength $units] || ![dict size $arrivals]} {
+    return
+  }
+  set step 20.0
+  for {set round 0} {$round < 6} {incr round} {
+    set target [::top_mean [dict values $arrivals]]
+    set moved {}
+    set before {}
+    set worst 0.0
+    foreach unit $units {
+      lassign $unit inst names
+      set mean [::top_unit_mean $arrivals $names]
+      if {$mean eq ""} {
+        continue
+      }
+      set off [expr {$mean - $target}]
+      set worst [expr {max($worst, abs($off))}]
+      set count [expr {int(round(($round == 0 ? 0.67 : 1.0) * abs($off) / $step))}]
+      if {abs($off) <= $::top_balance_tolerance || $count < 1} {
+        continue
+      }
+      set pin [$inst findITerm CLK]
+      if {$off < 0} {
+        ::top_lengthen $pin $count
+        set buffers $count
+      } else {
+        set buffers [expr {-[::top_shorten $pin $count delaybuf_*]}]
+      }
+      if {$buffers != 0} {
+        dict set moved [$inst getName] $buffers
+        dict set before [$inst getName] $mean
+      }
+    }
+    puts [format "Balance %s gates round %d: %d gates, mean %.0f ps, worst gate %.0f ps off, %d moved" \
+      $clock $round [llength $units] $target $worst [dict size $moved]]
+    if {![dict size $moved]} {
+      break
+    }
+    estimate_parasitics -placement
+    set arrivals [::top_register_arrivals $clock]
+    set gained 0.0
+    set count 0
+    foreach unit $units {
+      lassign $unit inst names
+      set name [$inst getName]
+      if {[dict exists $moved $name] && [dict get $moved $name] > 0} {
+        set gained [expr {$gained + [::top_unit_mean $arrivals $names] - [dict get $before $name]}]
+        incr count [dict get $moved $name]
+      }
+    }
+    if {$count} {
+      set step [expr {max(5.0, $gained / $count)}]
+    }
+  }
+}
+
 # ERRORS
 # A slice's error is its registers' arrival less the top registers' mean, at the slow corner.
 proc ::top_slice_errors {clock mean insertion} {
@@ -267,6 +377,7 @@ set ::top_balance_step 20.0
 
 set ::top_balance_added {}
 foreach clock {clk_core clk_ring} {
+  ::top_balance_gates $clock
   ::top_balance_registers $clock
 }
 
