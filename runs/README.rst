@@ -966,3 +966,23 @@ Figures at SS rest on the SRAMs' typical-only views and, at the top, on slice vi
      - not run
      - inputs up to 37.7 ps before the slices' mean register arrival
      - closure.rst, Earliest arrival at the slice pins
+   * - top trial: clock gate balance (b843e55) and design repair after global route (52deec1), clone at 18d1597 with the two changes, on the 4610de7 slice's abstract (``make top-grt`` on four threads)
+     - 52deec1
+     - global route
+     - -8.7 at the tree stage, -37.9 at global route
+     - -0.02, -0.52
+     - -22.5 (FF, voxel port registers, RSZ-0064)
+     - not run
+     - not run
+     - clk_core 674.0 to 722.3 ps at SS (48.4 ps), 403.3 to 437.2 ps at FF; no slew violation at global route after 128 nets buffered; 59,938 top cells at the tree stage
+     - closure.rst, Top clock gates and slew after global route
+   * - final slice at 198f114 (rel5 clone): the ECO's Vt step rerun with the 5 ps hold margin (eco_vt.tcl of da3c731), finish, abstract, ``signoff run signoff/vpp_slice_final.toml -j 3`` (the clone's configuration, with the shift reset crossing that 198f114's constraints still need)
+     - 198f114 with da3c731's eco_vt.tcl
+     - SIGNOFF FAIL: 27 pass; slack and record fail; 1 hour 40 minutes
+     - +4.8
+     - 0
+     - -11.7 (FF, 10 SRAM write data inputs)
+     - 0
+     - pass
+     - the hold round swapped nothing: taken all at once, the paths under the margin included one whose swap cost setup, and the round was undone
+     - final_layout.rst, The final's ECO, abstract and sign-off
