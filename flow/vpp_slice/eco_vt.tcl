@@ -189,11 +189,17 @@ for {set round 1} {$round <= 5} {incr round} {
 # to the RVT flavour, which is slower, as long as setup holds. Clock cells and
 # macros stay. Sign-off read two scan inputs at -3.8 ps where this step, without
 # a margin, had read +1.0 ps (final revision, 198f114 clone).
+# Each path is swapped and judged on its own: taken all at once, the paths
+# under the margin brought one whose swap cost setup, and the whole round was
+# undone (final revision, 198f114 clone: 0 cells swapped, hold stayed -11.9 ps).
 set hold_margin 5.0
 for {set round 1} {$round <= 3} {incr round} {
-  set cells {}
+  # The cells of every path are read before any swap, since a swap retimes
+  # the paths that were found.
+  set groups {}
   foreach end [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 \
       -slack_max $hold_margin] {
+    set cells {}
     foreach pin [[$end path] pins] {
       if {[$pin is_top_level_port]} {
         continue
@@ -207,9 +213,18 @@ for {set round 1} {$round <= 3} {incr round} {
         dict set cells [$inst getName] $inst
       }
     }
+    lappend groups [dict values $cells]
   }
-  set count [::vt_swap [dict values $cells] R]
-  puts "eco vt: hold round $round, $count cells swapped"
+  set count 0
+  set paths 0
+  foreach group $groups {
+    set swapped [::vt_swap $group R]
+    if {$swapped} {
+      incr count $swapped
+      incr paths
+    }
+  }
+  puts "eco vt: hold round $round, $count cells swapped on $paths paths"
   if {$count == 0} {
     break
   }
