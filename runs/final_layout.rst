@@ -364,3 +364,18 @@ Its full sign-off (``-j 4``, 75 minutes) gave SIGNOFF FAIL with 27 checks passin
 The two setup misses run through SLVT logic alone between LVT registers, which the Vt step's setup round left out, and the ten hold misses are SRAM write data inputs, which no step of the Vt step looked at.
 The Vt step now takes the registers of a setup path too and has a hold round that moves hold paths to RVT where setup holds (0d7aeef).
 Run again on the same route, it read setup +4.8 ps and hold +1.0 ps by its own extraction (63 swaps); the full sign-off of that database is recorded in the run table.
+
+With the hold round's 5 ps margin (da3c731's ``eco_vt.tcl`` copied into the same clone) the Vt step swapped nothing in its hold round and read hold -11.9 ps again: the round swapped the cells of every path under the margin at once, one of them cost setup, and the whole round was undone.
+The third full sign-off (``-j 3``, 1 hour 40 minutes) read the first one's hold miss (-11.7 ps on 10 SRAM write data inputs) with setup +4.8 ps, 27 checks passing.
+The hold round now swaps and judges each path on its own (6c378e2).
+On the same route it swapped 28 cells on 14 paths and read setup +4.8 ps and hold +1.6 ps by its own extraction (83 swaps in all).
+The fourth full sign-off (``signoff run signoff/vpp_slice_final.toml -j 6 --out build/signoff/vpp_slice_final4``, 48 minutes) passed 27 checks and failed slack on one endpoint and the record:
+
+.. code-block:: text
+
+   FAIL  slack   hold/func/FF and hold/shift/FF: -0.003848 ns, u_ring_stop.bias[27][3] (QN) to u_ring_stop.bias[23][5] (SI); 1 of 15448 endpoints miss
+   FAIL  record  (the run was not recorded)
+
+The SRAM write data inputs now pass (+2.0 ps at the worst).
+The last miss is a scan shift path in the ring domain through two RVT hold buffers, whose launching register stays LVT because its swap costs setup elsewhere; sign-off reads it 5.4 ps below the step's own reading, more than the margin.
+It needs a hold buffer, that is a route, or a margin sized from this gap; the next build of the final takes both from the route onwards.
