@@ -988,7 +988,7 @@ Figures at SS rest on the SRAMs' typical-only views and, at the top, on slice vi
      - final_layout.rst, The final's ECO, abstract and sign-off
    * - final slice at 198f114 (rel5 clone): the Vt step with the hold round judged path by path (6c378e2's ``eco_vt.tcl``), finish, abstract, ``signoff run signoff/vpp_slice_final.toml -j 6``
      - 198f114 with 6c378e2's eco_vt.tcl
-     - SIGNOFF FAIL: 27 pass; slack (one hold endpoint) and record fail; 48 minutes
+     - SIGNOFF FAIL: 27 pass; slack (one hold endpoint) and record fail; 38 minutes
      - +4.8
      - 0
      - -3.8 (FF, ``u_ring_stop.bias[23][5]/SI``, 1 endpoint); SRAM write data inputs +2.0

@@ -369,7 +369,7 @@ With the hold round's 5 ps margin (da3c731's ``eco_vt.tcl`` copied into the same
 The third full sign-off (``-j 3``, 1 hour 40 minutes) read the first one's hold miss (-11.7 ps on 10 SRAM write data inputs) with setup +4.8 ps, 27 checks passing.
 The hold round now swaps and judges each path on its own (6c378e2).
 On the same route it swapped 28 cells on 14 paths and read setup +4.8 ps and hold +1.6 ps by its own extraction (83 swaps in all).
-The fourth full sign-off (``signoff run signoff/vpp_slice_final.toml -j 6 --out build/signoff/vpp_slice_final4``, 48 minutes) passed 27 checks and failed slack on one endpoint and the record:
+The fourth full sign-off (``signoff run signoff/vpp_slice_final.toml -j 6 --out build/signoff/vpp_slice_final4``, 38 minutes) passed 27 checks and failed slack on one endpoint and the record:
 
 .. code-block:: text
 
