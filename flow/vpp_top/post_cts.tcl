@@ -17,6 +17,24 @@ source $::env(TOP_HOOKS)/../vpp_slice/clock_split.tcl
 ::clock_split 60 BUFx12f_ASAP7_75t_L
 estimate_parasitics -placement
 
+# CLOCK ROOT BUFFERS
+# The constraints drive each clock port from the BUFx2 that drives every input, and the port's net
+# fed the tree's first buffer and the six slice chains: 88 ps at a 256 ps edge at SS before any
+# buffer. A large buffer beside the port becomes the port's only load, as in the slice, and the
+# chains start from its output.
+source $::env(TOP_HOOKS)/../vpp_slice/clock_root.tcl
+foreach clock {clk_core clk_ring} {
+  set port_net [[[ord::get_db_block] findBTerm $clock] getNet]
+  set port_name [$port_net getName]
+  set root_net [::clock_root $clock BUFx24_ASAP7_75t_L]
+  dict for {pin net_name} $::top_slice_clock_nets {
+    if {$net_name eq $port_name} {
+      dict set ::top_slice_clock_nets $pin [$root_net getName]
+    }
+  }
+}
+estimate_parasitics -placement
+
 # SLICES AGAINST THE TOP REGISTERS
 source $::env(TOP_HOOKS)/../vpp_slice/clock_gates.tcl
 source $::env(TOP_HOOKS)/balance.tcl
