@@ -996,3 +996,13 @@ Figures at SS rest on the SRAMs' typical-only views and, at the top, on slice vi
      - pass
      - 83 swaps (28 cells on 14 hold paths); the step read hold +1.6 ps
      - final_layout.rst, The final's ECO, abstract and sign-off
+   * - top trial: clock root buffers at the ports (1cf400a) on top of the trial above, second clone, same slice abstract (``make top-grt`` on four threads)
+     - 1cf400a
+     - tree stage (global route running at this commit)
+     - -12.1 at the tree stage (voxel port registers)
+     - -0.05
+     - -13.0 (FF, tree stage)
+     - not run
+     - not run
+     - clk_core mean 619.8 ps at SS (74 ps earlier), 402.4 ps at FF; skew 48.3 ps; 59,616 top cells
+     - closure.rst, A root buffer at the top's clock ports
