@@ -1006,3 +1006,13 @@ Figures at SS rest on the SRAMs' typical-only views and, at the top, on slice vi
      - not run
      - clk_core mean 619.8 ps at SS (74 ps earlier), 402.4 ps at FF; skew 48.3 ps; 59,616 top cells
      - closure.rst, A root buffer at the top's clock ports
+   * - base slice, clean clone with an empty HOME: ``make slice-grt NUM_CORES=8`` and ``make slice-abstract NUM_CORES=8`` at 18d1597 (route under the route lock), then pulled to ac43970 (the ECO's hold round and records): ``make slice-abstract NUM_CORES=8`` (only the ECO's Vt step, finish and abstract rerun) and ``signoff run signoff/vpp_slice.toml -j 6 --record``
+     - 18d1597, signed off at ac43970
+     - SIGNOFF PASS, 27 checks, 36 minutes; its figures are the slice rows of ``runs/signoff.csv``
+     - +5.5 (-3.7 before the Vt step)
+     - 0
+     - +4.8 (FF, both modes)
+     - -15.3 ps at global route; 0 after the detailed route (19,183 after its first pass, 1 hour 30 minutes on eight threads, 22.3 GB)
+     - pass
+     - 42 swaps; 9,162.7 um2 of cells, 82.9 mW, 381,007 um; port skew 22.3 ps, clock slew 53.5 ps, IR 0.74% and 0.71%
+     - closure.rst, The slice signed off

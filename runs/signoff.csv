@@ -8,14 +8,14 @@ vpp_slice,core_area_um2,30477.6
 vpp_slice,die_area_um2,31239.6
 vpp_slice,excepted_endpoints,1108
 vpp_slice,exceptions,15
-vpp_slice,hold_slack_ns,0.004557
+vpp_slice,hold_slack_ns,0.004825
 vpp_slice,max_delays_ns,0.909
 vpp_slice,period_ns,0.909
-vpp_slice,power_mw,82.8962
-vpp_slice,setup_slack_ns,0.005386
+vpp_slice,power_mw,82.8991
+vpp_slice,setup_slack_ns,0.005459
 vpp_slice,synth_cells,59334
 vpp_slice,timed_endpoints,29628
-vpp_slice,wire_length_um,380956
+vpp_slice,wire_length_um,381007
 vpp_top,bench_cycles_per_voxel,4
 vpp_top,bench_latency_cycles,49
 vpp_top,bench_workload_end_ns,14521.7

@@ -4,12 +4,12 @@ Wallaby-VPP is the voxel projection and view-fusion unit of a camera-lidar SoC.
 It takes lidar voxels on a 180-bit valid/ready stream, projects each one into six cameras, samples each camera's feature map where the voxel lands, scores every view against the voxel's lidar query and returns one 147-bit fused feature vector per voxel.
 It is built in ASAP7 for a 1.1 GHz core clock as two levels: `vpp_slice`, one hardened camera slice with eight 256x128 feature SRAMs and a 64x256 hit-list SRAM, placed six times, and `vpp_top`, which holds the voxel input, the broadcast spine, the view FIFO, the softmax and the weighted sum.
 
-![vpp_slice after its ECO, routing and fill](runs/pictures/vpp_slice_route.png)
+![vpp_slice signed off: routed, Vt step and fill, clean build at 18d1597 and ac43970 (SIGNOFF PASS)](runs/pictures/vpp_slice_signoff.png)
 
 ![vpp_top after routing on the routed slice abstract (make signoff from a clean clone at b7831f0), with the six slices as black boxes](runs/pictures/vpp_top_route.png)
 
 The specification is in doc/ (reStructuredText): `doc/specification.rst` (the plan, with floorplan and clocking), `doc/interface.rst` (ports, registers and arithmetic), `doc/constraints.rst`, `doc/integration.rst`, `doc/verification.rst` and `doc/design_review.rst`.
-Nothing is signed off yet.
+`vpp_slice` of the base revision is signed off: SIGNOFF PASS from a clean clone built at 18d1597 with its ECO and sign-off at ac43970 (below). `vpp_top` and the final revision are not signed off.
 
 ## Tools
 
@@ -58,15 +58,17 @@ Later changes (the slice's views with pin edge limits, the slice ECO's 45 ps mar
 The slice rows also give the slice's own sign-off run of a clean build at b579991 (the steps of `make signoff` one by one on fourteen threads, the slice's placement taken from the 49e1e00 build, whose stage stamps matched), and its rerun at 198f114 after the ECO's fixed Vt step, with the same figures; `runs/README.rst` names both ("base build in a clean clone").
 The slice's figures equal those of the earlier run at 2ad19af, whose build reused the slice's stages through `finish`; the top's differ slightly from it, since its detailed route took another course (20,317 violations after the first pass, against 21,468).
 
+The slice rows lead with the signed-off slice: a clean clone built at 18d1597 from synthesis through its route, ECO and abstract (`make slice-grt`, then `make slice-abstract`, on eight threads, 3 hours 5 minutes), then pulled to ac43970, whose changes before the sign-off were the ECO's hold round and records, where `make slice-abstract` reran only the ECO's Vt step and `signoff run signoff/vpp_slice.toml -j 6 --record` gave SIGNOFF PASS in 36 minutes (27 checks; the slice rows of `runs/signoff.csv`).
+
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, slice | 0.909 ns at SS, setup slack 0 or better | clean build at 4610de7 with the ECO's Vt step alone (e5ef37f): met (slack check passes in its full sign-off; -4.3 ps on one endpoint on the routed database before the Vt step); earlier: -36.3 ps (29 endpoints, `bcast_valid` into a clock gate's enable behind two hold buffers); trial ECO with a 45 ps margin and a Vt step on the same routed slice: +9.1 ps; clean build at b579991: -49.3 ps (16 endpoints, `bcast_z[11]` into the matrix multiply), after an ECO route of every net that took the ECO's own reading from -17.9 to -158.3 ps before its Vt step | slice sign-off; trial in `runs/closure.rst` |
-| hold, slice | 0 or better in every mode at SS and FF | 4610de7 build: met (+4.6 ps at FF before the Vt step); earlier: -0.25 ps at FF on one endpoint, both modes; trial ECO: +0.6 ps; b579991: -23.5 ps at FF (21 endpoints, scan inputs in the hit queue) | slice sign-off; trial in `runs/closure.rst` |
+| core clock, slice | 0.909 ns at SS, setup slack 0 or better | signed-off slice (18d1597, ac43970): met, +5.5 ps (-3.7 ps on the routed database before the Vt step); clean build at 4610de7 with the ECO's Vt step alone (e5ef37f): met (slack check passes in its full sign-off; -4.3 ps on one endpoint on the routed database before the Vt step); earlier: -36.3 ps (29 endpoints, `bcast_valid` into a clock gate's enable behind two hold buffers); trial ECO with a 45 ps margin and a Vt step on the same routed slice: +9.1 ps; clean build at b579991: -49.3 ps (16 endpoints, `bcast_z[11]` into the matrix multiply), after an ECO route of every net that took the ECO's own reading from -17.9 to -158.3 ps before its Vt step | slice sign-off; trial in `runs/closure.rst` |
+| hold, slice | 0 or better in every mode at SS and FF | signed-off slice: met, +4.8 ps at FF in both modes; 4610de7 build: met (+4.6 ps at FF before the Vt step); earlier: -0.25 ps at FF on one endpoint, both modes; trial ECO: +0.6 ps; b579991: -23.5 ps at FF (21 endpoints, scan inputs in the hit queue) | slice sign-off; trial in `runs/closure.rst` |
 | core clock, top | as for the slice | -30.7 ps (61 endpoints, weighted sum; -47.3 ps on the first routed abstract) | top sign-off |
 | hold, top | as for the slice | -7.9 ps at FF, softmax reciprocal (79 endpoints); SS and TT met | top sign-off |
 | shift, top | setup and hold met at 100 MHz | setup met (+0.703 ns), with both resets held released in shift; hold -7.9 ps at FF, as in func | top sign-off |
-| port registers | within 30 ps (45 ps at 0.909 ns) of the mean clock arrival | slice at 4610de7: 22.4 ps, none over; earlier slice 42.3 ps (b579991: 53.7 ps, 5 of 921 over, on the tree without delay buffers); top 71.2 ps (97 of 665 over) | both sign-off runs |
-| clock pin slew | 60 ps at TT | slice at 4610de7: 53.4 ps; top of the 198f114 clone before its ECO: 67.4 ps on 19 pins; earlier slice 68.3 ps on 8 pins (b579991: passes); top 180.6 ps on 87 pins (the ungated registers' leaves); first top build on grouped registers: 71.4 ps on 10 pins | both sign-off runs; top trial in `runs/closure.rst` |
+| port registers | within 30 ps (45 ps at 0.909 ns) of the mean clock arrival | signed-off slice: 22.3 ps at SS, none of 921 over; slice at 4610de7: 22.4 ps, none over; earlier slice 42.3 ps (b579991: 53.7 ps, 5 of 921 over, on the tree without delay buffers); top 71.2 ps (97 of 665 over) | both sign-off runs |
+| clock pin slew | 60 ps at TT | signed-off slice: 53.5 ps, none over; slice at 4610de7: 53.4 ps; top of the 198f114 clone before its ECO: 67.4 ps on 19 pins; earlier slice 68.3 ps on 8 pins (b579991: passes); top 180.6 ps on 87 pins (the ungated registers' leaves); first top build on grouped registers: 71.4 ps on 10 pins | both sign-off runs; top trial in `runs/closure.rst` |
 | flat timing | setup and hold met in both modes at SS and FF | 198f114 clone (top before its ECO, timing checks alone): func setup -127.4 ps at SS on the reset bound into `u_slice_0` (five hold buffers on the reset pin, gone with 4610de7's shift constraints, not yet rebuilt), -42.2 ps into the slices' boundary, hold -23.5 ps at FF inside the slices; shift met. make signoff at b7831f0: func: setup -105.3 ps at SS into the slices' boundary (-6.99 ns in all), hold -7.9 ps at FF (-5.1 ps into the slices' boundary); shift: setup and hold met at SS and FF. First top build on the pin-limited views: boundary setup -0.2 ps, hold -45.7 ps at FF into the slices, setup -60.4 ps inside the top | `make signoff-checks`; trial in `runs/closure.rst` |
 | throughput | 4.0 core cycles a voxel at most | 4.0 | bench `test=workload` |
 | latency | 52 core cycles at most | 49 | bench `test=workload` |
@@ -77,15 +79,15 @@ The slice's figures equal those of the earlier run at 2ad19af, whose build reuse
 | cells a slice | 120,000 at most (corrected size about 60,000; the requirements' estimate was 22,000) | 59,346 at LANES 4 | slice sign-off |
 | cells at the top | 100,000 at most (corrected size about 50,000; the requirements' estimate was 16,000) | 49,612 (46,678 without buffers and ties) | top sign-off |
 | SLVT share, layers, channels | as the plan gives them | SLVT 17.3% slice, 8.5% top, 16.2% unit; layers M1 to M6 and M1 to M7; channels 11.38 um: pass | `flow/checks/targets.py` |
-| IR drop | 3% a rail (1.0% slice, 2.0% top) | slice 0.71% VDD, 0.88% VSS; top 2.59% VDD, 2.43% VSS (both at slices' supply terminals; were 4.66% and 8.29%); sums 0.71 + 2.59% on VDD and 0.88 + 2.43% on VSS, over the 3%. The top's grid changed after this run: on the same databases sign-off's ir check reads 1.52% and 1.59% at the top and 0.68% and 0.86% in the slice (estimate, `runs/top_ir.rst`) | both sign-off runs, `flow/checks/targets.py` |
+| IR drop | 3% a rail (1.0% slice, 2.0% top) | signed-off slice 0.74% VDD, 0.71% VSS; the routed top of the 198f114 clone on the new grid, sign-off's ir check alone: 1.56% VDD, 1.63% VSS, which sum with the slice to 2.30% and 2.34% (`runs/top_ir.rst`, Routed top on the new grid); make signoff at b7831f0: slice 0.71% VDD, 0.88% VSS; top 2.59% VDD, 2.43% VSS (both at slices' supply terminals; were 4.66% and 8.29%); sums 0.71 + 2.59% on VDD and 0.88 + 2.43% on VSS, over the 3%. The top's grid changed after this run: on the same databases sign-off's ir check reads 1.52% and 1.59% at the top and 0.68% and 0.86% in the slice (estimate, `runs/top_ir.rst`) | both sign-off runs, `flow/checks/targets.py` |
 | clock across levels | insertion within 45 ps, port registers within 45 ps of the common mean | clk_core insertion at SS 652 ps at the top's registers and 701 ps in the slices (415 and 436 ps at FF, which passes); port skew 69.5 ps at SS and 59.4 ps at FF; clk_ring passes | `flow/checks/targets.py` |
-| DRC and LVS | no violation | slice 0 and clean; top 0 and clean. b579991 slice: LVS missed 4 M2 wires in the GDS, and the routing check read about 7,300 corner spacing misses on a database written after an extraction that drops the router's patches; with the fixed `flow/vpp_slice/eco_vt.tcl` the same build passes routing, DRC and LVS in its full sign-off run at 198f114 | both sign-off runs |
+| DRC and LVS | no violation | signed-off slice: DRC and LVS pass; b7831f0: slice 0 and clean; top 0 and clean. b579991 slice: LVS missed 4 M2 wires in the GDS, and the routing check read about 7,300 corner spacing misses on a database written after an extraction that drops the router's patches; with the fixed `flow/vpp_slice/eco_vt.tcl` the same build passes routing, DRC and LVS in its full sign-off run at 198f114 | both sign-off runs |
 | bench, mutants | bench passes; mutants 26 of 30 and 14 of 20 | 12 of 12 runs; 96.7% and 90% (slice), 96.7% and 100% (top) | both sign-off runs |
 | coverage | 90% of lines and branches | 100% and 99.3% (slice), 99.2% and 98.6% (top) | both sign-off runs |
 | gate-level runs | bench passes on the netlists from random starts | slice 24 of 24; top 24 of 24, each from four starts | both sign-off runs |
 | scan shift | every chain shifts a pattern | slice 8 chains, 6,655 flops; top 52 chains, 48,773 flops: both pass | `make scan-slice`, `make scan-top` |
 | four-state reset run | no control output unknown after reset | pass | `make reset-x` |
-| power | workload at TT | 81.3 mW a slice, 503.4 mW the unit (estimates) | both sign-off runs |
+| power | workload at TT | signed-off slice 82.9 mW; b7831f0: 81.3 mW a slice, 503.4 mW the unit (estimates) | both sign-off runs |
 
 ## Status
 
@@ -94,19 +96,19 @@ Closed:
 - the bit-exact reference model of both revisions, the self-checking top-level bench of twelve runs, and coverage in CI,
 - the RTL of the base revision, frozen, with one change after the freeze (no slice input port reaches a clock gate's enable; the bench, coverage and mutants pass unchanged), and the final revision as `eco/final.patch`,
 - SDC for the `func` and `shift` modes at both levels,
+- `vpp_slice` of the base revision: SIGNOFF PASS (27 checks, setup +5.5 ps, hold +4.8 ps, port skew 22.3 ps, clock slew 53.5 ps, IR 0.74% and 0.71%, DRC and LVS clean) from a clean clone built at 18d1597 and signed off at ac43970 with `--record`; its steps are those of `make signoff` one by one, with the ECO's Vt step alone on the routed database,
 - `make signoff` in one piece from a clean clone at b7831f0: both levels to GDS, both full `signoff run`s, the scan shift runs, the four-state reset run, flat timing and the target checks,
-- at the top: DRC, LVS, the macro views, the crossings and the gate-level runs, and the shift mode's setup; flat timing of the `shift` mode,
+- at the top: DRC, LVS, the macro views, the crossings and the gate-level runs, and the shift mode's setup; the top's IR drop on the new grid (1.56% and 1.63%, sign-off's ir check on the routed 198f114 top); flat timing of the `shift` mode,
 - the final revision's floorplan, taken from the base's database, its placement, and its sign-off configurations, whose bench, coverage and mutants pass.
 
 Open, each listed in `signoff/pending` with its best figure:
-- the slice: a clean build at 4610de7 (scan chains restitched by clock leaf, a density limit on the corner behind the `bcast_*` pins, port buffers on the scan inputs, resets held released in the shift mode) routed in eight passes (1 hour 43 minutes on eight threads) and met every timing check of sign-off but one setup endpoint (-4.3 ps) before any ECO; with the ECO's Vt step alone on that route (e5ef37f, `SLICE_ECO_STEPS=vt`) its full sign-off (`--record`, the slice rows of `runs/signoff.csv`) passes 25 checks, among them slack (setup +5.4 ps, hold +4.6 ps), clocks, electrical, routing, DRC, LVS and IR, and fails structure, because the scan input buffers had moved each port off the net of its own name, and crossings, on a shift-mode entry for the resets that no longer matched; 5a0858e mends both, and on the same database the renamed nets pass structure and LVS and the new list passes crossings, but the placement that 5a0858e's stitch gives has not been built,
-- the top's timing, port skew, clock slew and slew: sign-off's timing checks on the routed top of the 198f114 clone before its ECO read setup -25.0 ps (weighted sum), hold -14.5 ps at FF on the voxel port registers, port skew 60.0 ps, clock slew 67.4 ps on 19 pins and 125 slice pins over their 100 ps edge (up to 560.6 ps); its ECO's route of the changed nets was killed by the kernel for memory in its second pass, so no top ECO database and no full top sign-off exist at 198f114,
-- flat timing: -127.4 ps on the reset bound into `u_slice_0` (hold buffers that the slice's shift constraints asked for, now gone from them), -42.2 ps into the slices' boundary, where the view's setup arc is 19 ps optimistic and the top's side of the broadcast inputs runs up to 646 ps against its 450 ps budget (`runs/closure.rst`, Boundary timing at 198f114); the budgets are not yet re-derived,
-- the top's IR drop: 1.52% and 1.59% by estimate on the new grid, not yet from a full build, and the cross-level targets (IR sum, insertion delay and port skew at SS),
-- the final revision: at 198f114 routed, taken through the full ECO steps, finished and abstracted; its first full sign-off passed 27 checks and failed slack (setup -5.9 ps, hold -11.7 ps at FF) and the run record; the ECO's Vt step with registers in its setup round and a hold round read +4.8 ps and +1.0 ps on the same route, and its full sign-off passed 27 checks with setup +4.8 ps and failed hold at -3.8 ps at FF on two scan inputs (the hold round now keeps a 5 ps margin, not yet run); its top reached only its clock tree stage (setup -96.4 ps, `fused_ready` into the output stage's clock gate enables), and one mutant survivor of its own draw (29 of 30 caught since dfc4a31) stays listed, shown equivalent at the top's ports in the verification plan (Surviving mutants),
-- the time of `make signoff`: the slice from synthesis to its routed database took about 3 hours 20 minutes at 4610de7 (global route 83 minutes on three threads, detailed route 1 hour 43 minutes on eight), and its ECO is now the Vt step alone (about 10 minutes) in place of a route of every net; the top's detailed route took 3 hours 40 minutes on eleven threads at 198f114, so a build of both levels and both revisions does not yet fit in six hours,
+- the top's timing, port skew and slew: sign-off's timing checks on the routed top of the 198f114 clone before its ECO read setup -25.0 ps (weighted sum), hold -14.5 ps at FF on the voxel port registers, port skew 60.0 ps, clock slew 67.4 ps on 19 pins and 125 slice pins over their 100 ps edge; since then the balance step evens the clock gates' subtrees (b843e55), the global route stage repairs slew after its timing repair (52deec1) and a root buffer sits at each clock port (1cf400a): trials on the 4610de7 slice's abstract read clk_core skew 48.3 ps at SS at the tree stage (118.3 ps before), the mean 74 ps earlier, and no slew violation at global route, but setup -37.9 ps and hold -22.5 ps at FF at global route, and none has been routed; the voxel port registers miss setup at SS and hold at FF on the same paths because port paths get no reconvergence credit against their reference register, so the derate falls on the whole latency both ways (`runs/closure.rst`, Top clock gates and slew after global route),
+- flat timing: -127.4 ps on the reset bound into `u_slice_0` (hold buffers that the slice's shift constraints asked for, now gone from them), -42.2 ps into the slices' boundary, where the view's setup arc is 19 ps optimistic and the top's side of the broadcast inputs runs up to 646 ps against its 450 ps budget (`runs/closure.rst`, Boundary timing at 198f114); the budgets are not yet re-derived, and the inputs' minimum delay of 0 is not one that the top guarantees at FF (up to 37.7 ps early; `doc/constraints.rst`, Port budgets),
+- the cross-level targets (insertion delay and port skew at SS; the IR sums pass by the figures above but `flow/checks/targets.py` has not read them from one build),
+- the final revision: at 198f114 routed, taken through the full ECO steps, finished and abstracted; its fourth full sign-off, with the ECO's hold round judged path by path (6c378e2), passed 27 checks and failed slack on one endpoint (hold -3.8 ps at FF on a ring-domain scan input; setup +4.8 ps) and the run record; its top reached only its clock tree stage (setup -96.4 ps, `fused_ready` through an OR5x1 into the output stage's clock gate enables, whose clock came 172 ps before the reference register's), and one mutant survivor of its own draw (29 of 30 caught since dfc4a31) stays listed, shown equivalent at the top's ports in the verification plan (Surviving mutants),
+- the time of `make signoff`: the slice from synthesis through its ECO and abstract took 3 hours 5 minutes on eight threads at 18d1597 (global route 35 minutes, detailed route 1 hour 30 minutes, 22.3 GB); the top's detailed route took 3 hours 40 minutes at 198f114 (20,876 violations after its first pass, mostly on M2 in the spine), so a build of both levels and both revisions does not yet fit in six hours,
 - the hand-off views and release 1.0, which wait for a `make signoff` of both revisions.
 
-The clock latency (about 650 to 735 ps at SS) costs about 100 ps of derate on every port path; `runs/closure.rst` gives the figures. The slice's tree is now built without delay buffers (mean register arrival 265.1 ps at SS in the b579991 sign-off run), and at the top the same recipe took 62 ps off the mean but spread the FF arrivals by 23 ps more and worsened hold into the ingress, so it was not taken (top trials in `runs/closure.rst`); the top's port stage (the locked `BUFx2` driving six chains and the root delay, 88 ps at a 256 ps slew) is the next attempt.
+The clock latency (about 650 to 735 ps at SS) costs about 100 ps of derate on every port path, since sign-off gives port paths no reconvergence credit; `runs/closure.rst` gives the figures. The slice's tree is built without delay buffers (mean register arrival 260.6 ps at SS in its signed-off run), and at the top the same recipe took 62 ps off the mean but spread the FF arrivals by 23 ps more and worsened hold into the ingress, so it was not taken (top trials in `runs/closure.rst`). The top's port stage now has its root buffer (1cf400a, 74 ps earlier at the tree stage); the root delay that the far slices' chains still call for (two buffers, 103 ps at SS) is the next part to go.
 
 The figures in this file come from the runs named in the table, at the commits given there; `runs/README.rst` lists every run.
