@@ -1016,3 +1016,13 @@ Figures at SS rest on the SRAMs' typical-only views and, at the top, on slice vi
      - pass
      - 42 swaps; 9,162.7 um2 of cells, 82.9 mW, 381,007 um; port skew 22.3 ps, clock slew 53.5 ps, IR 0.74% and 0.71%
      - closure.rst, The slice signed off
+   * - CI, clean clone with an empty HOME (``.ci/run`` on three cores, nice 5), beside the slice's ECO and sign-off and two top trials
+     - 6c378e2
+     - slice placement, early sign-off of both levels, bench, coverage and mutants
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - placement checks and floorplan check pass
+     - this table; 63 minutes, exit 0
