@@ -998,10 +998,10 @@ Figures at SS rest on the SRAMs' typical-only views and, at the top, on slice vi
      - final_layout.rst, The final's ECO, abstract and sign-off
    * - top trial: clock root buffers at the ports (1cf400a) on top of the trial above, second clone, same slice abstract (``make top-grt`` on four threads)
      - 1cf400a
-     - tree stage (global route running at this commit)
-     - -12.1 at the tree stage (voxel port registers)
-     - -0.05
-     - -13.0 (FF, tree stage)
+     - global route
+     - -12.1 at the tree stage (voxel port registers), -54.9 at global route (``column_word[132]`` into ``u_slice_3``)
+     - -0.05, -0.58
+     - -13.0 (FF, tree stage), -18.1 (FF, global route)
      - not run
      - not run
      - clk_core mean 619.8 ps at SS (74 ps earlier), 402.4 ps at FF; skew 48.3 ps; 59,616 top cells
