@@ -102,7 +102,7 @@ Closed:
 - the final revision's floorplan, taken from the base's database, its placement, and its sign-off configurations, whose bench, coverage and mutants pass.
 
 Open, each listed in `signoff/pending` with its best figure:
-- the top's timing, port skew and slew: sign-off's timing checks on the routed top of the 198f114 clone before its ECO read setup -25.0 ps (weighted sum), hold -14.5 ps at FF on the voxel port registers, port skew 60.0 ps, clock slew 67.4 ps on 19 pins and 125 slice pins over their 100 ps edge; since then the balance step evens the clock gates' subtrees (b843e55), the global route stage repairs slew after its timing repair (52deec1) and a root buffer sits at each clock port (1cf400a): trials on the 4610de7 slice's abstract read clk_core skew 48.3 ps at SS at the tree stage (118.3 ps before), the mean 74 ps earlier, and no slew violation at global route, but setup -37.9 ps and hold -22.5 ps at FF at global route, and none has been routed; the voxel port registers miss setup at SS and hold at FF on the same paths because port paths get no reconvergence credit against their reference register, so the derate falls on the whole latency both ways (`runs/closure.rst`, Top clock gates and slew after global route),
+- the top's timing, port skew and slew: sign-off's timing checks on the routed top of the 198f114 clone before its ECO read setup -25.0 ps (weighted sum), hold -14.5 ps at FF on the voxel port registers, port skew 60.0 ps, clock slew 67.4 ps on 19 pins and 125 slice pins over their 100 ps edge; since then the balance step evens the clock gates' subtrees (b843e55), the global route stage repairs slew after its timing repair (52deec1) and a root buffer sits at each clock port (1cf400a): trials on the 4610de7 slice's abstract read clk_core skew 48.3 ps at SS at the tree stage (118.3 ps before), the mean 74 ps earlier, and no slew violation at global route, but at global route setup -37.9 ps and hold -22.5 ps at FF (-54.9 ps and -18.1 ps with the root buffer, on a placement of its own, the worst path a broadcast bit into `u_slice_3`), and none has been routed; the voxel port registers miss setup at SS and hold at FF on the same paths because port paths get no reconvergence credit against their reference register, so the derate falls on the whole latency both ways (`runs/closure.rst`, Top clock gates and slew after global route),
 - flat timing: -127.4 ps on the reset bound into `u_slice_0` (hold buffers that the slice's shift constraints asked for, now gone from them), -42.2 ps into the slices' boundary, where the view's setup arc is 19 ps optimistic and the top's side of the broadcast inputs runs up to 646 ps against its 450 ps budget (`runs/closure.rst`, Boundary timing at 198f114); the budgets are not yet re-derived, and the inputs' minimum delay of 0 is not one that the top guarantees at FF (up to 37.7 ps early; `doc/constraints.rst`, Port budgets),
 - the cross-level targets (insertion delay and port skew at SS; the IR sums pass by the figures above but `flow/checks/targets.py` has not read them from one build),
 - the final revision: at 198f114 routed, taken through the full ECO steps, finished and abstracted; its fourth full sign-off, with the ECO's hold round judged path by path (6c378e2), passed 27 checks and failed slack on one endpoint (hold -3.8 ps at FF on a ring-domain scan input; setup +4.8 ps) and the run record; its top reached only its clock tree stage (setup -96.4 ps, `fused_ready` through an OR5x1 into the output stage's clock gate enables, whose clock came 172 ps before the reference register's), and one mutant survivor of its own draw (29 of 30 caught since dfc4a31) stays listed, shown equivalent at the top's ports in the verification plan (Surviving mutants),
