@@ -1026,3 +1026,13 @@ Figures at SS rest on the SRAMs' typical-only views and, at the top, on slice vi
      - not run
      - placement checks and floorplan check pass
      - this table; 63 minutes, exit 0
+   * - scan shift of the signed-off slice (``make scan-slice`` in the same clone)
+     - 38c7fa6 (database from 18d1597 and ac43970)
+     - check
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - 8 chains, 6,655 flops, 1,232 shift cycles: PASS
+     - closure.rst, The slice signed off
