@@ -85,7 +85,7 @@ The slice rows lead with the signed-off slice: a clean clone built at 18d1597 fr
 | bench, mutants | bench passes; mutants 26 of 30 and 14 of 20 | 12 of 12 runs; 96.7% and 90% (slice), 96.7% and 100% (top) | both sign-off runs |
 | coverage | 90% of lines and branches | 100% and 99.3% (slice), 99.2% and 98.6% (top) | both sign-off runs |
 | gate-level runs | bench passes on the netlists from random starts | slice 24 of 24; top 24 of 24, each from four starts | both sign-off runs |
-| scan shift | every chain shifts a pattern | slice 8 chains, 6,655 flops; top 52 chains, 48,773 flops: both pass | `make scan-slice`, `make scan-top` |
+| scan shift | every chain shifts a pattern | signed-off slice: 8 chains, 6,655 flops, pass; b7831f0: slice 8 chains, 6,655 flops; top 52 chains, 48,773 flops: both pass | `make scan-slice`, `make scan-top` |
 | four-state reset run | no control output unknown after reset | pass | `make reset-x` |
 | power | workload at TT | signed-off slice 82.9 mW; b7831f0: 81.3 mW a slice, 503.4 mW the unit (estimates) | both sign-off runs |
 
