@@ -1036,3 +1036,13 @@ Figures at SS rest on the SRAMs' typical-only views and, at the top, on slice vi
      - not run
      - 8 chains, 6,655 flops, 1,232 shift cycles: PASS
      - closure.rst, The slice signed off
+   * - CI, clean clone with an empty HOME (``.ci/run`` on four cores, nice 5), beside a top build and a final slice build
+     - 38c7fa6
+     - slice placement, early sign-off of both levels, bench, coverage and mutants
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - placement checks and floorplan check pass
+     - this table; 61 minutes, exit 0
