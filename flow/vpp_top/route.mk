@@ -1,4 +1,5 @@
 # GLOBAL ROUTE
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_HOOKS)/pre_grt.tcl
 export POST_GLOBAL_ROUTE_TCL = $(TOP_HOOKS)/post_grt.tcl
 
 # GDS

@@ -30,7 +30,7 @@ TOP_CTS_HOOKS := flow/vpp_top/cts.mk flow/vpp_top/pre_cts.tcl flow/vpp_top/post_
   flow/vpp_top/balance.tcl flow/vpp_top/summary.tcl flow/vpp_top/layout.tcl flow/vpp_top/scan_restitch.tcl \
   flow/vpp_top/scan_order.tcl flow/vpp_slice/clock_slew.tcl flow/vpp_slice/clock_split.tcl \
   flow/vpp_slice/clock_gates.tcl flow/vpp_slice/scan_leaves.tcl
-TOP_GRT_HOOKS := flow/vpp_top/route.mk flow/vpp_top/post_grt.tcl flow/vpp_top/summary.tcl
+TOP_GRT_HOOKS := flow/vpp_top/route.mk flow/vpp_top/pre_grt.tcl flow/vpp_top/post_grt.tcl flow/vpp_top/summary.tcl
 TOP_CORES := 4
 
 TOP_RTL_FILES := vpp_sync.sv vpp_reset_sync.sv vpp_top_ring_stop.sv vpp_top_fifo.sv \
