@@ -74,7 +74,12 @@ foreach net $nets {
 puts "eco route: $routed nets to route again"
 
 # ROUTING
+# A level whose flow sets its own layer adjustments before global routing (the
+# top's PRE_GLOBAL_ROUTE_TCL) routes its ECO with the same ones.
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.3
+if {[env_var_exists_and_non_empty PRE_GLOBAL_ROUTE_TCL]} {
+  source $::env(PRE_GLOBAL_ROUTE_TCL)
+}
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 global_route -allow_congestion

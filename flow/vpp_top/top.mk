@@ -182,7 +182,7 @@ top-eco: top-finish
 	    ECO_SDC=$(CURDIR)/constraints/vpp_top_shift.sdc ECO_OUTPUT=$(TOP_ECO)/eco_shift.odb \
 	    $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/vpp_slice/eco_repair.tcl RUN_LOG_NAME_STEM=eco_shift
 	$(STAGE) $(TOP_STAMPS)/eco_route $(TOP_ECO)/eco_shift.odb $(TOP_RESULTS)/6_final.odb \
-	  flow/vpp_slice/eco_route.tcl -- \
+	  flow/vpp_slice/eco_route.tcl flow/vpp_top/pre_grt.tcl -- \
 	  $(ROUTE_HOLD) env ECO_ROUTE_CHANGED=$(TOP_RESULTS)/6_final.odb ECO_INPUT=$(TOP_ECO)/eco_shift.odb \
 	    ECO_OUTPUT=$(TOP_ECO)/eco_route.odb \
 	    $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/vpp_slice/eco_route.tcl RUN_LOG_NAME_STEM=eco_route
