@@ -154,8 +154,9 @@ top-run-finish:
 
 # ECO
 # The routed top's last misses are repaired on its database by the slice's ECO
-# scripts, with the top's constraints and slice views: functional repairs,
-# hold in the shift mode, a route of the nets that changed, and Vt swaps on the
+# scripts, with the top's constraints and slice views: functional repairs, the
+# port paths that miss setup and hold at once (eco_window.tcl), hold in the
+# shift mode, a route of the nets that changed, and Vt swaps on the
 # extraction of that route. The result is the flow's eco variant, which the
 # finish steps complete. Slice pins take part in both hold corners, because
 # the repairs load the slice's fast view with the kit's fast libraries.
@@ -176,9 +177,14 @@ top-eco: top-finish
 	  $(TOP_ECO_RUN) ECO_MODE=func ECO_SPEF=$(TOP_ECO_SPEF) ECO_INPUT=$(TOP_RESULTS)/6_final.odb \
 	    ECO_SDC=$(CURDIR)/constraints/vpp_top_func.sdc ECO_OUTPUT=$(TOP_ECO)/eco_func.odb \
 	    $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/vpp_slice/eco_repair.tcl RUN_LOG_NAME_STEM=eco_func
-	$(STAGE) $(TOP_STAMPS)/eco_shift $(TOP_ECO)/eco_func.odb $(TOP_ECO_SPEF) $(TOP_ECO_SCRIPTS) \
+	$(STAGE) $(TOP_STAMPS)/eco_window $(TOP_ECO)/eco_func.odb $(TOP_ECO_SPEF) flow/vpp_top/eco_window.tcl \
+	  flow/vpp_slice/eco_settings.tcl constraints/vpp_top_func.sdc $(TOP_SLICE_LIBS) -- \
+	  $(TOP_ECO_RUN) ECO_SPEF=$(TOP_ECO_SPEF) ECO_INPUT=$(TOP_ECO)/eco_func.odb \
+	    ECO_SDC=$(CURDIR)/constraints/vpp_top_func.sdc ECO_OUTPUT=$(TOP_ECO)/eco_window.odb \
+	    $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/vpp_top/eco_window.tcl RUN_LOG_NAME_STEM=eco_window
+	$(STAGE) $(TOP_STAMPS)/eco_shift $(TOP_ECO)/eco_window.odb $(TOP_ECO_SPEF) $(TOP_ECO_SCRIPTS) \
 	  constraints/vpp_top_shift.sdc $(TOP_SLICE_LIBS) -- \
-	  $(TOP_ECO_RUN) ECO_MODE=shift ECO_SPEF=$(TOP_ECO_SPEF) ECO_INPUT=$(TOP_ECO)/eco_func.odb \
+	  $(TOP_ECO_RUN) ECO_MODE=shift ECO_SPEF=$(TOP_ECO_SPEF) ECO_INPUT=$(TOP_ECO)/eco_window.odb \
 	    ECO_SDC=$(CURDIR)/constraints/vpp_top_shift.sdc ECO_OUTPUT=$(TOP_ECO)/eco_shift.odb \
 	    $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/vpp_slice/eco_repair.tcl RUN_LOG_NAME_STEM=eco_shift
 	$(STAGE) $(TOP_STAMPS)/eco_route $(TOP_ECO)/eco_shift.odb $(TOP_RESULTS)/6_final.odb \
