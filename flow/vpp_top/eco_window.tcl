@@ -6,9 +6,8 @@
 # BUFx2 in RVT, take 2.6 times as long at SS as at FF on these paths, and repair
 # stops there with setup and hold missed on the same inputs (RSZ-0064). By the
 # kit's tables a BUFx2 in SLVT takes 1.67 times as long at SS as at FF, against
-# 1.90 in RVT. On each port path that misses either side, this step moves the
-# path's buffers to SLVT where setup misses, and puts SLVT buffers in front of
-# a register whose hold misses for as long as its setup still holds.
+# 1.90 in RVT. This step moves the buffers of port paths that miss setup to
+# SLVT, and repairs hold with SLVT buffers alone, as long as setup still holds.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_INPUT)
@@ -98,39 +97,6 @@ proc ::window_swap {cells} {
   return $swapped
 }
 
-# One SLVT buffer in front of a data pin; returns the new instance.
-proc ::window_insert {endpoint} {
-  set iterm [sta::sta_to_db_pin [get_pins $endpoint]]
-  set net_before [$iterm getNet]
-  lassign [$iterm getAvgXY] found x y
-  set name window_hold_[incr ::window_count]
-  insert_buffer -buffer_cell $::window_cell -load_pins [list $endpoint] \
-    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-    -buffer_name $name -net_name ${name}_net
-  # The new buffer is the one that now drives the data pin; the tool may
-  # number its name.
-  set buffer "NULL"
-  foreach other [[$iterm getNet] getITerms] {
-    if {[$other isOutputSignal]} {
-      set buffer [$other getInst]
-    }
-  }
-  if {[$iterm getNet] eq $net_before || $buffer eq "NULL"
-      || [[$buffer getMaster] getName] ne $::window_cell} {
-    error "eco window: no new buffer in front of $endpoint"
-  }
-  return $buffer
-}
-
-proc ::window_remove {buffer} {
-  # remove_buffers with no match would take out every buffer in the block.
-  set found [get_cells [$buffer getName]]
-  if {[llength $found] != 1} {
-    error "eco window: buffer [$buffer getName] not found"
-  }
-  remove_buffers $found
-}
-
 # SETUP SIDE
 # The buffers on a port path that misses setup move to SLVT. Where a buffer is
 # shared with a register whose hold then misses, the hold side below puts its
@@ -142,53 +108,41 @@ foreach entry [::window_ends max] {
 puts "eco window: $swapped buffers on port paths missing setup moved to SLVT"
 
 # HOLD SIDE
-# Each register whose port path misses hold gets SLVT buffers in front of its
-# data pin, one at a time, while its setup slack stays above the margin. A
-# buffer that takes setup below it comes out again; the path's own buffers then
-# move to SLVT, which gives back more setup at SS than it costs hold at FF, and
-# the register gets another try. The swaps can cost a register that shares
-# those buffers its hold, so the ports' hold misses are read twice.
-set ::window_count 0
-set added 0
-set moved 0
-set stopped {}
-for {set pass 1} {$pass <= 2} {incr pass} {
-  set stopped {}
-  foreach entry [::window_ends min] {
-    lassign $entry endpoint cells
-    set pin [get_pins $endpoint]
-    set path_swapped 0
-    for {set step 0} {$step < 10} {incr step} {
-      lassign [::window_slacks $pin] setup hold
-      if {$hold >= $::window_hold_margin} {
-        break
-      }
-      set buffer [::window_insert $endpoint]
-      lassign [::window_slacks $pin] new_setup new_hold
-      if {$new_setup >= $::window_setup_margin && $new_hold > $hold} {
-        incr added
-        continue
-      }
-      ::window_remove $buffer
-      if {$path_swapped} {
-        lappend stopped $endpoint
-        break
-      }
-      set path_swapped 1
-      set count [::window_swap $cells]
-      incr moved $count
-      if {!$count} {
-        lappend stopped $endpoint
-        break
-      }
-    }
+# The tool's own hold repair, with BUFx2 in SLVT as its only buffer, puts the
+# delay in front of the registers that miss hold while every setup slack stays
+# above the margin (insert_buffer refuses extracted parasitics, EST-0104, on
+# the routed top). Where setup stops it, the buffers of the port paths that
+# still miss hold move to SLVT, which gives back more setup at SS than it costs
+# hold at FF, and the repair runs again.
+set others {}
+foreach cell [get_lib_cells */BUF*] {
+  set name [get_name $cell]
+  if {$name ne $::window_cell} {
+    lappend others $cell
   }
-  puts "eco window: pass $pass, $added SLVT buffers added and $moved buffers moved to SLVT in all,\
-    [llength $stopped] registers stopped by setup"
 }
-foreach endpoint [lrange $stopped 0 9] {
-  lassign [::window_slacks [get_pins $endpoint]] setup hold
-  puts [format "eco window: stopped at %s, setup %.1f ps, hold %.1f ps" $endpoint $setup $hold]
+set_dont_use $others
+set moved 0
+for {set round 1} {$round <= 3} {incr round} {
+  repair_timing -hold -hold_margin $::window_hold_margin -setup_margin $::window_setup_margin
+  set ends [::window_ends min]
+  puts "eco window: hold round $round, [llength $ends] port paths still miss hold"
+  if {![llength $ends]} {
+    break
+  }
+  set count 0
+  foreach entry $ends {
+    incr count [::window_swap [lindex $entry 1]]
+  }
+  incr moved $count
+  puts "eco window: hold round $round, $count of their buffers moved to SLVT"
+  if {!$count} {
+    break
+  }
+}
+foreach entry [lrange [::window_ends min] 0 9] {
+  lassign [::window_slacks [get_pins [lindex $entry 0]]] setup hold
+  puts [format "eco window: still short at %s, setup %.1f ps, hold %.1f ps" [lindex $entry 0] $setup $hold]
 }
 ::window_report after
 
