@@ -1046,3 +1046,43 @@ Figures at SS rest on the SRAMs' typical-only views and, at the top, on slice vi
      - not run
      - placement checks and floorplan check pass
      - this table; 61 minutes, exit 0
+   * - hand-off views of the signed-off base slice (``make views-base-slice`` in the 38c7fa6 clone, one core)
+     - 38c7fa6 (database from 18d1597 and ac43970)
+     - views
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - GDS, LEF, netlist, SPEF, Liberty at SS, TT and FF, SDC of both modes: all written (6 minutes)
+     - closure.rst, The top's global route with layer adjustments
+   * - base top on the signed-off slice's abstract (clean clone at 38c7fa6 through its tree stage, pulled to 9da5fb9: ``make top-grt``, ``make top-finish`` on eight threads)
+     - 9da5fb9
+     - routed, filled, flow's final report
+     - -36.5 at global route; -33.5 routed (34 endpoints in the weighted sum)
+     - -0.64 at global route; -0.36 routed
+     - -13.9 at global route, -12.3 routed, both at FF (voxel entry registers)
+     - 0
+     - 0 after detailed route (3 hours 7 minutes)
+     - 61,680 top cells
+     - closure.rst, The top's global route with layer adjustments
+   * - trial of the ECO's window step on that top's global route database (placement estimates)
+     - d4945e7
+     - trial, not written back
+     - -62.5 by placement estimate, unchanged
+     - not read
+     - -16.8 (357 port paths) to 0.0
+     - not run
+     - not run
+     - 1,204 SLVT buffers added, 578 moved to SLVT
+     - closure.rst, The voxel inputs' window at the tree stage
+   * - CI, clean clone with an empty HOME (``.ci/run`` on four cores, nice 10), beside a top route and a final slice route
+     - 15e2d3c
+     - slice placement, early sign-off of both levels, bench, coverage and mutants
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - placement checks and floorplan check pass
+     - this table; 68 minutes, exit 0
