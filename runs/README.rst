@@ -1055,7 +1055,7 @@ Figures at SS rest on the SRAMs' typical-only views and, at the top, on slice vi
      - not run
      - not run
      - GDS, LEF, netlist, SPEF, Liberty at SS, TT and FF, SDC of both modes: all written (6 minutes)
-     - closure.rst, The top's global route with layer adjustments
+     - this table
    * - base top on the signed-off slice's abstract (clean clone at 38c7fa6 through its tree stage, pulled to 9da5fb9: ``make top-grt``, ``make top-finish`` on eight threads)
      - 9da5fb9
      - routed, filled, flow's final report
