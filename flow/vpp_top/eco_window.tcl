@@ -107,6 +107,17 @@ foreach entry [::window_ends max] {
 }
 puts "eco window: $swapped buffers on port paths missing setup moved to SLVT"
 
+# After a swap by database the repair below stops on the extracted parasitics
+# (EST-0104), so they are read again first.
+proc ::window_parasitics {} {
+  if {[::eco_setting ECO_SPEF] eq ""} {
+    return
+  }
+  estimate_parasitics -placement
+  ::eco_read_spef [::eco_setting ECO_SPEF]
+}
+::window_parasitics
+
 # HOLD SIDE
 # The tool's own hold repair, with BUFx2 in SLVT as its only buffer, puts the
 # delay in front of the registers that miss hold while every setup slack stays
@@ -139,6 +150,7 @@ for {set round 1} {$round <= 3} {incr round} {
   if {!$count} {
     break
   }
+  ::window_parasitics
 }
 foreach entry [lrange [::window_ends min] 0 9] {
   lassign [::window_slacks [get_pins [lindex $entry 0]]] setup hold
