@@ -31,7 +31,7 @@ It installs the Debian packages it calls and runs `make ci`:
 - `signoff run --early` on the placed slice and on the top's synthesized netlist.
 
 `make signoff` builds both levels from a clean checkout to GDS (the slice through its ECO stage), runs `signoff run` at each level (the slice's beside the top's layout, on `SIGNOFF_SLICE_JOBS` threads, 4 unless given) and then the project's own checks: `make reset-x`, `make scan-slice` and `make scan-top` (scan shift through every chain), and `make signoff-checks` (flat timing of the unit in OpenSTA and the targets that sign-off does not measure).
-Other targets: `make slice-grt` (global routing and its repair, judged before detailed routing), `make slice-route`, `make slice-eco`, `make slice-abstract` (the slice's LEF, Liberty at SS, TT and FF, netlist, SPEF and GDS), `make top-eco` (the slice's ECO scripts on the routed top, which routes only the nets that changed; sign-off, the views and the top's checks read its result), `make top-gds`, `make views` (the hand-off views of both revisions at both levels, from the databases that the sign-off configurations name, into `build/views/`), `make slice-final-place` and the other `slice-final-*` targets of `flow/final.mk` (the final revision, from a copy with `eco/final.patch` applied, in the base's floorplan), `make slice-image`, `make top-image`.
+Other targets: `make slice-grt` (global routing and its repair, judged before detailed routing), `make slice-route`, `make slice-eco`, `make slice-abstract` (the slice's LEF, Liberty at SS, TT and FF, netlist, SPEF and GDS), `make top-eco` (the slice's ECO scripts on the routed top, with a step of its own for the ports, `flow/vpp_top/eco_window.tcl`, which gives port paths their hold delay in SLVT; it routes only the nets that changed; sign-off, the views and the top's checks read its result), `make top-gds`, `make views` (the hand-off views of both revisions at both levels, from the databases that the sign-off configurations name, into `build/views/`), `make slice-final-place` and the other `slice-final-*` targets of `flow/final.mk` (the final revision, from a copy with `eco/final.patch` applied, in the base's floorplan), `make slice-image`, `make top-image`.
 `flow/final.mk` places the final revision in the base slice's floorplan database and takes it through the base's stages: `make slice-final-place` (and `-cts`, `-grt`, `-route`, `-finish`, `-eco`, `-abstract`), `make check-final` and `make early-final`, judged by `signoff/vpp_slice_final.toml`.
 Its top runs the base top's stages on the patched sources and the final slice's views into `build/top_final/`: `make top-final-synth` (and `-floorplan`, `-place`, `-cts`, `-grt`, `-route`, `-finish`, `-gds`) and `make top-final-early`, judged by `signoff/vpp_top_final.toml`.
 `build/` holds every result, and each stage reruns when the content of its inputs changes.
@@ -64,11 +64,11 @@ The slice rows lead with the signed-off slice: a clean clone built at 18d1597 fr
 |---|---|---|---|
 | core clock, slice | 0.909 ns at SS, setup slack 0 or better | signed-off slice (18d1597, ac43970): met, +5.5 ps (-3.7 ps on the routed database before the Vt step); clean build at 4610de7 with the ECO's Vt step alone (e5ef37f): met (slack check passes in its full sign-off; -4.3 ps on one endpoint on the routed database before the Vt step); earlier: -36.3 ps (29 endpoints, `bcast_valid` into a clock gate's enable behind two hold buffers); trial ECO with a 45 ps margin and a Vt step on the same routed slice: +9.1 ps; clean build at b579991: -49.3 ps (16 endpoints, `bcast_z[11]` into the matrix multiply), after an ECO route of every net that took the ECO's own reading from -17.9 to -158.3 ps before its Vt step | slice sign-off; trial in `runs/closure.rst` |
 | hold, slice | 0 or better in every mode at SS and FF | signed-off slice: met, +4.8 ps at FF in both modes; 4610de7 build: met (+4.6 ps at FF before the Vt step); earlier: -0.25 ps at FF on one endpoint, both modes; trial ECO: +0.6 ps; b579991: -23.5 ps at FF (21 endpoints, scan inputs in the hit queue) | slice sign-off; trial in `runs/closure.rst` |
-| core clock, top | as for the slice | -30.7 ps (61 endpoints, weighted sum; -47.3 ps on the first routed abstract) | top sign-off |
-| hold, top | as for the slice | -7.9 ps at FF, softmax reciprocal (79 endpoints); SS and TT met | top sign-off |
+| core clock, top | as for the slice | base top routed at 9da5fb9 on the signed-off slice's abstract, before its ECO: -33.5 ps (36 endpoints, weighted sum); its ECO's functional repair and window step: -7.7 ps by the repair's own estimate, not routed; b7831f0: -30.7 ps (61 endpoints, weighted sum) | full sign-off run of that database (not recorded); closure record, The routed top and the ECO's window step |
+| hold, top | as for the slice | 9da5fb9 top before its ECO: -12.3 ps at FF into `u_slice_0/bcast_query[8]` (272 endpoints); its ECO's estimate +0.3 ps with no port path short; b7831f0: -7.9 ps at FF, softmax reciprocal (79 endpoints); SS and TT met | as above |
 | shift, top | setup and hold met at 100 MHz | setup met (+0.703 ns), with both resets held released in shift; hold -7.9 ps at FF, as in func | top sign-off |
-| port registers | within 30 ps (45 ps at 0.909 ns) of the mean clock arrival | signed-off slice: 22.3 ps at SS, none of 921 over; slice at 4610de7: 22.4 ps, none over; earlier slice 42.3 ps (b579991: 53.7 ps, 5 of 921 over, on the tree without delay buffers); top 71.2 ps (97 of 665 over) | both sign-off runs |
-| clock pin slew | 60 ps at TT | signed-off slice: 53.5 ps, none over; slice at 4610de7: 53.4 ps; top of the 198f114 clone before its ECO: 67.4 ps on 19 pins; earlier slice 68.3 ps on 8 pins (b579991: passes); top 180.6 ps on 87 pins (the ungated registers' leaves); first top build on grouped registers: 71.4 ps on 10 pins | both sign-off runs; top trial in `runs/closure.rst` |
+| port registers | within 30 ps (45 ps at 0.909 ns) of the mean clock arrival | signed-off slice: 22.3 ps at SS, none of 921 over; slice at 4610de7: 22.4 ps, none over; earlier slice 42.3 ps (b579991: 53.7 ps, 5 of 921 over, on the tree without delay buffers); top routed at 9da5fb9 before its ECO: passes; b7831f0 top 71.2 ps (97 of 665 over) | both sign-off runs; 9da5fb9 top's full sign-off run |
+| clock pin slew | 60 ps at TT | signed-off slice: 53.5 ps, none over; slice at 4610de7: 53.4 ps; top routed at 9da5fb9 before its ECO: 80.7 ps on 4 pins; top of the 198f114 clone before its ECO: 67.4 ps on 19 pins; earlier slice 68.3 ps on 8 pins (b579991: passes); top 180.6 ps on 87 pins (the ungated registers' leaves); first top build on grouped registers: 71.4 ps on 10 pins | both sign-off runs; top trial in `runs/closure.rst` |
 | flat timing | setup and hold met in both modes at SS and FF | 198f114 clone (top before its ECO, timing checks alone): func setup -127.4 ps at SS on the reset bound into `u_slice_0` (five hold buffers on the reset pin, gone with 4610de7's shift constraints, not yet rebuilt), -42.2 ps into the slices' boundary, hold -23.5 ps at FF inside the slices; shift met. make signoff at b7831f0: func: setup -105.3 ps at SS into the slices' boundary (-6.99 ns in all), hold -7.9 ps at FF (-5.1 ps into the slices' boundary); shift: setup and hold met at SS and FF. First top build on the pin-limited views: boundary setup -0.2 ps, hold -45.7 ps at FF into the slices, setup -60.4 ps inside the top | `make signoff-checks`; trial in `runs/closure.rst` |
 | throughput | 4.0 core cycles a voxel at most | 4.0 | bench `test=workload` |
 | latency | 52 core cycles at most | 49 | bench `test=workload` |
@@ -102,12 +102,12 @@ Closed:
 - the final revision's floorplan, taken from the base's database, its placement, and its sign-off configurations, whose bench, coverage and mutants pass.
 
 Open, each listed in `signoff/pending` with its best figure:
-- the top's timing, port skew and slew: sign-off's timing checks on the routed top of the 198f114 clone before its ECO read setup -25.0 ps (weighted sum), hold -14.5 ps at FF on the voxel port registers, port skew 60.0 ps, clock slew 67.4 ps on 19 pins and 125 slice pins over their 100 ps edge; since then the balance step evens the clock gates' subtrees (b843e55), the global route stage repairs slew after its timing repair (52deec1) and a root buffer sits at each clock port (1cf400a): trials on the 4610de7 slice's abstract read clk_core skew 48.3 ps at SS at the tree stage (118.3 ps before), the mean 74 ps earlier, and no slew violation at global route, but at global route setup -37.9 ps and hold -22.5 ps at FF (-54.9 ps and -18.1 ps with the root buffer, on a placement of its own, the worst path a broadcast bit into `u_slice_3`), and none has been routed; the voxel port registers miss setup at SS and hold at FF on the same paths because port paths get no reconvergence credit against their reference register, so the derate falls on the whole latency both ways (`runs/closure.rst`, Top clock gates and slew after global route),
+- the top's timing and slew: the base top routed at 9da5fb9 on the signed-off slice's abstract (global route with the new layer adjustments, detailed route 3 hours 7 minutes to 0 violations) and signed off before its ECO by a full `signoff run` on the flow's database reads setup -33.5 ps at SS (weighted sum), hold -12.3 ps at FF (272 endpoints into the slices' inputs), 6 pins over the 320 ps slew and 4 clock pins at 80.7 ps; port skew, the slice pins' edges, IR, LVS, routing and the other checks pass there (DRC not read at the time of writing); the top's ECO then read -7.7 ps and +0.3 ps by its own estimate, with every voxel input's setup and hold met by SLVT hold delay on the port paths (`flow/vpp_top/eco_window.tcl`), but its route, Vt step and sign-off have not run (`runs/closure.rst`, The routed top and the ECO's window step),
 - flat timing: -127.4 ps on the reset bound into `u_slice_0` (hold buffers that the slice's shift constraints asked for, now gone from them), -42.2 ps into the slices' boundary, where the view's setup arc is 19 ps optimistic and the top's side of the broadcast inputs runs up to 646 ps against its 450 ps budget (`runs/closure.rst`, Boundary timing at 198f114); the budgets are not yet re-derived, and the inputs' minimum delay of 0 is not one that the top guarantees at FF (up to 37.7 ps early; `doc/constraints.rst`, Port budgets),
 - the cross-level targets (insertion delay and port skew at SS; the IR sums pass by the figures above but `flow/checks/targets.py` has not read them from one build),
 - the final revision: at 198f114 routed, taken through the full ECO steps, finished and abstracted; its fourth full sign-off, with the ECO's hold round judged path by path (6c378e2), passed 27 checks and failed slack on one endpoint (hold -3.8 ps at FF on a ring-domain scan input; setup +4.8 ps) and the run record; its top reached only its clock tree stage (setup -96.4 ps, `fused_ready` through an OR5x1 into the output stage's clock gate enables, whose clock came 172 ps before the reference register's), and one mutant survivor of its own draw (29 of 30 caught since dfc4a31) stays listed, shown equivalent at the top's ports in the verification plan (Surviving mutants),
-- the time of `make signoff`: the slice from synthesis through its ECO and abstract took 3 hours 5 minutes on eight threads at 18d1597 (global route 35 minutes, detailed route 1 hour 30 minutes, 22.3 GB); the top's detailed route took 3 hours 40 minutes at 198f114 (20,876 violations after its first pass, mostly on M2 in the spine), so a build of both levels and both revisions does not yet fit in six hours,
-- the hand-off views and release 1.0, which wait for a `make signoff` of both revisions.
+- the time of `make signoff`: the slice from synthesis through its ECO and abstract took 3 hours 5 minutes on eight threads at 18d1597 (global route 35 minutes, detailed route 1 hour 30 minutes, 22.3 GB); the top's detailed route took 3 hours 7 minutes at 9da5fb9 with M2 and M3 held freer in the global route (3 hours 30 minutes at 198f114; `runs/closure.rst`, The top's global route with layer adjustments), and the top's ECO route of the changed nets has not yet finished on any build, so a build of both levels and both revisions does not yet fit in six hours,
+- the hand-off views (`make views-base-slice` has written the signed-off slice's; the others wait for their databases) and release 1.0, which waits for a `make signoff` of both revisions.
 
 The clock latency (about 650 to 735 ps at SS) costs about 100 ps of derate on every port path, since sign-off gives port paths no reconvergence credit; `runs/closure.rst` gives the figures. The slice's tree is built without delay buffers (mean register arrival 260.6 ps at SS in its signed-off run), and at the top the same recipe took 62 ps off the mean but spread the FF arrivals by 23 ps more and worsened hold into the ingress, so it was not taken (top trials in `runs/closure.rst`). The top's port stage now has its root buffer (1cf400a, 74 ps earlier at the tree stage); the root delay that the far slices' chains still call for (two buffers, 103 ps at SS) is the next part to go.
 
