@@ -69,7 +69,7 @@ The slice rows lead with the signed-off slice: a clean clone built at 18d1597 fr
 | shift, top | setup and hold met at 100 MHz | setup met (+0.703 ns), with both resets held released in shift; hold -7.9 ps at FF, as in func | top sign-off |
 | port registers | within 30 ps (45 ps at 0.909 ns) of the mean clock arrival | signed-off slice: 22.3 ps at SS, none of 921 over; slice at 4610de7: 22.4 ps, none over; earlier slice 42.3 ps (b579991: 53.7 ps, 5 of 921 over, on the tree without delay buffers); top routed at 9da5fb9 before its ECO: passes; b7831f0 top 71.2 ps (97 of 665 over) | both sign-off runs; 9da5fb9 top's full sign-off run |
 | clock pin slew | 60 ps at TT | signed-off slice: 53.5 ps, none over; slice at 4610de7: 53.4 ps; top routed at 9da5fb9 before its ECO: 80.7 ps on 4 pins; top of the 198f114 clone before its ECO: 67.4 ps on 19 pins; earlier slice 68.3 ps on 8 pins (b579991: passes); top 180.6 ps on 87 pins (the ungated registers' leaves); first top build on grouped registers: 71.4 ps on 10 pins | both sign-off runs; top trial in `runs/closure.rst` |
-| flat timing | setup and hold met in both modes at SS and FF | 198f114 clone (top before its ECO, timing checks alone): func setup -127.4 ps at SS on the reset bound into `u_slice_0` (five hold buffers on the reset pin, gone with 4610de7's shift constraints, not yet rebuilt), -42.2 ps into the slices' boundary, hold -23.5 ps at FF inside the slices; shift met. make signoff at b7831f0: func: setup -105.3 ps at SS into the slices' boundary (-6.99 ns in all), hold -7.9 ps at FF (-5.1 ps into the slices' boundary); shift: setup and hold met at SS and FF. First top build on the pin-limited views: boundary setup -0.2 ps, hold -45.7 ps at FF into the slices, setup -60.4 ps inside the top | `make signoff-checks`; trial in `runs/closure.rst` |
+| flat timing | setup and hold met in both modes at SS and FF | 9da5fb9 top before its ECO with the signed-off slice: func setup -33.5 ps at SS (weighted sum), -3.0 ps into the slices; hold -24.8 ps at FF into the slices; shift met. 198f114 clone (top before its ECO, timing checks alone): func setup -127.4 ps at SS on the reset bound into `u_slice_0` (five hold buffers on the reset pin, gone with 4610de7's shift constraints, not yet rebuilt), -42.2 ps into the slices' boundary, hold -23.5 ps at FF inside the slices; shift met. make signoff at b7831f0: func: setup -105.3 ps at SS into the slices' boundary (-6.99 ns in all), hold -7.9 ps at FF (-5.1 ps into the slices' boundary); shift: setup and hold met at SS and FF. First top build on the pin-limited views: boundary setup -0.2 ps, hold -45.7 ps at FF into the slices, setup -60.4 ps inside the top | `make signoff-checks`; trial in `runs/closure.rst` |
 | throughput | 4.0 core cycles a voxel at most | 4.0 | bench `test=workload` |
 | latency | 52 core cycles at most | 49 | bench `test=workload` |
 | frame time | 220 us at most | 218.16 us | top sign-off |
@@ -103,7 +103,7 @@ Closed:
 
 Open, each listed in `signoff/pending` with its best figure:
 - the top's timing and slew: the base top routed at 9da5fb9 on the signed-off slice's abstract (global route with the new layer adjustments, detailed route 3 hours 7 minutes to 0 violations) and signed off before its ECO by a full `signoff run` on the flow's database reads setup -33.5 ps at SS (weighted sum), hold -12.3 ps at FF (272 endpoints into the slices' inputs), 6 pins over the 320 ps slew and 4 clock pins at 80.7 ps; port skew, the slice pins' edges, IR, LVS, routing and the other checks pass there (DRC not read at the time of writing); the top's ECO then read -7.7 ps and +0.3 ps by its own estimate, with every voxel input's setup and hold met by SLVT hold delay on the port paths (`flow/vpp_top/eco_window.tcl`), but its route, Vt step and sign-off have not run (`runs/closure.rst`, The routed top and the ECO's window step),
-- flat timing: -127.4 ps on the reset bound into `u_slice_0` (hold buffers that the slice's shift constraints asked for, now gone from them), -42.2 ps into the slices' boundary, where the view's setup arc is 19 ps optimistic and the top's side of the broadcast inputs runs up to 646 ps against its 450 ps budget (`runs/closure.rst`, Boundary timing at 198f114); the budgets are not yet re-derived, and the inputs' minimum delay of 0 is not one that the top guarantees at FF (up to 37.7 ps early; `doc/constraints.rst`, Port budgets),
+- flat timing: on the routed 9da5fb9 top before its ECO with the signed-off slice, setup -33.5 ps inside the top and -3.0 ps into the slices' boundary, within 2 ps of the top's own reading (-42.2 ps flat at 198f114), and hold -24.8 ps at FF into the slices, 12.5 ps worse than the top reads on the slice's fast view, cause not traced; shift passes (`runs/closure.rst`, Flat timing of the routed top before its ECO); the budgets are not yet re-derived from flat paths, and the inputs' minimum delay of 0 is not one that the top guarantees at FF (up to 37.7 ps early; `doc/constraints.rst`, Port budgets),
 - the cross-level targets (insertion delay and port skew at SS; the IR sums pass by the figures above but `flow/checks/targets.py` has not read them from one build),
 - the final revision: at 198f114 routed, taken through the full ECO steps, finished and abstracted; its fourth full sign-off, with the ECO's hold round judged path by path (6c378e2), passed 27 checks and failed slack on one endpoint (hold -3.8 ps at FF on a ring-domain scan input; setup +4.8 ps) and the run record; its top reached only its clock tree stage (setup -96.4 ps, `fused_ready` through an OR5x1 into the output stage's clock gate enables, whose clock came 172 ps before the reference register's), and one mutant survivor of its own draw (29 of 30 caught since dfc4a31) stays listed, shown equivalent at the top's ports in the verification plan (Surviving mutants),
 - the time of `make signoff`: the slice from synthesis through its ECO and abstract took 3 hours 5 minutes on eight threads at 18d1597 (global route 35 minutes, detailed route 1 hour 30 minutes, 22.3 GB); the top's detailed route took 3 hours 7 minutes at 9da5fb9 with M2 and M3 held freer in the global route (3 hours 30 minutes at 198f114; `runs/closure.rst`, The top's global route with layer adjustments), and the top's ECO route of the changed nets has not yet finished on any build, so a build of both levels and both revisions does not yet fit in six hours,
