@@ -6,7 +6,7 @@ It is built in ASAP7 for a 1.1 GHz core clock as two levels: `vpp_slice`, one ha
 
 ![vpp_slice signed off: routed, Vt step and fill, clean build at 18d1597 and ac43970 (SIGNOFF PASS)](runs/pictures/vpp_slice_signoff.png)
 
-![vpp_top after routing on the routed slice abstract (make signoff from a clean clone at b7831f0), with the six slices as black boxes](runs/pictures/vpp_top_route.png)
+![vpp_top routed at 9da5fb9 on the signed-off slice's abstract, before its ECO (make top-image, TOP_IMAGE_STAGE=6_final), with the six slices as black boxes and the top's cells in the spine and channels](runs/pictures/vpp_top_9da5fb9_route.png)
 
 The specification is in doc/ (reStructuredText): `doc/specification.rst` (the plan, with floorplan and clocking), `doc/interface.rst` (ports, registers and arithmetic), `doc/constraints.rst`, `doc/integration.rst`, `doc/verification.rst` and `doc/design_review.rst`.
 `vpp_slice` of the base revision is signed off: SIGNOFF PASS from a clean clone built at 18d1597 with its ECO and sign-off at ac43970 (below). `vpp_top` and the final revision are not signed off.
