@@ -123,6 +123,10 @@ slice-finish: slice-route
 # then every signal net is routed again, and last the misses of that route are
 # mended by Vt swaps alone, which leave every wire in place. With
 # SLICE_ECO_STEPS=vt only the Vt swaps run, on the routed database itself.
+# The Vt step reads its extraction for each corner (ECO_SPEF_BY_CORNER), as
+# sign-off does: read once, it timed the fast corner without it, and the final
+# build at 38c7fa6 then signed off with 18 pins 1.9 ps over the 320 ps slew at
+# FF on one net that the step had not seen over its 300 ps bound.
 # The base takes the Vt step alone: its clean build at 4610de7 met every timing
 # check but one setup endpoint (-4.3 ps) before any ECO, and the full ECO's
 # route of every net had taken its own reading from -17.9 to -158.3 ps on the
@@ -161,7 +165,7 @@ ifeq ($(SLICE_ECO_STEPS),full)
 endif
 	$(STAGE) $(SLICE_STAMPS)/eco_vt $(SLICE_VT_INPUT) flow/vpp_slice/eco_vt.tcl \
 	  flow/vpp_slice/eco_settings.tcl $(SLICE_SOURCE)/constraints/vpp_slice_func.sdc -- \
-	  env ECO_INPUT=$(SLICE_VT_INPUT) ECO_SDC=$(SLICE_SOURCE)/constraints/vpp_slice_func.sdc \
+	  env ECO_SPEF_BY_CORNER=1 ECO_INPUT=$(SLICE_VT_INPUT) ECO_SDC=$(SLICE_SOURCE)/constraints/vpp_slice_func.sdc \
 	    ECO_SPEF_OUTPUT=$(SLICE_ECO)/eco_route.spef ECO_OUTPUT=$(SLICE_ECO)/6_1_fill.odb \
 	    $(SLICE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/vpp_slice/eco_vt.tcl RUN_LOG_NAME_STEM=eco_vt
 	cp $(SLICE_RESULTS)/6_1_fill.sdc $(SLICE_ECO)/6_1_fill.sdc
