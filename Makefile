@@ -124,9 +124,10 @@ slice-finish: slice-route
 # mended by Vt swaps alone, which leave every wire in place. With
 # SLICE_ECO_STEPS=vt only the Vt swaps run, on the routed database itself.
 # The Vt step reads its extraction for each corner (ECO_SPEF_BY_CORNER), as
-# sign-off does: read once, it timed the fast corner without it, and the final
-# build at 38c7fa6 then signed off with 18 pins 1.9 ps over the 320 ps slew at
-# FF on one net that the step had not seen over its 300 ps bound.
+# sign-off and the top's ECO do. Read once, with no corner named, the step's
+# fast corner did not match sign-off's: the final build at 38c7fa6 signed off
+# with 18 pins 1.9 ps over the 320 ps slew at FF, on one net that the step had
+# not seen over its 300 ps bound.
 # The base takes the Vt step alone: its clean build at 4610de7 met every timing
 # check but one setup endpoint (-4.3 ps) before any ECO, and the full ECO's
 # route of every net had taken its own reading from -17.9 to -158.3 ps on the
