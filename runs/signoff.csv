@@ -16,6 +16,24 @@ vpp_slice,setup_slack_ns,0.005459
 vpp_slice,synth_cells,59334
 vpp_slice,timed_endpoints,29628
 vpp_slice,wire_length_um,381007
+vpp_slice_final,bench_cycles_per_voxel,4
+vpp_slice_final,bench_latency_cycles,49
+vpp_slice_final,bench_workload_end_ns,14521.7
+vpp_slice_final,bench_workload_start_ns,13300
+vpp_slice_final,cell_area_um2,9609.79
+vpp_slice_final,core_area_um2,30477.6
+vpp_slice_final,die_area_um2,31239.6
+vpp_slice_final,excepted_endpoints,2260
+vpp_slice_final,exceptions,15
+vpp_slice_final,hold_slack_ns,0.001455
+vpp_slice_final,max_delays_ns,0.909
+vpp_slice_final,period_ns,0.909
+vpp_slice_final,plan_utilization_pct,61.5542
+vpp_slice_final,power_mw,83.3041
+vpp_slice_final,setup_slack_ns,0.001455
+vpp_slice_final,synth_cells,61804
+vpp_slice_final,timed_endpoints,32282
+vpp_slice_final,wire_length_um,396592
 vpp_top,bench_cycles_per_voxel,4
 vpp_top,bench_latency_cycles,49
 vpp_top,bench_workload_end_ns,14521.7
