@@ -9,7 +9,7 @@ It is built in ASAP7 for a 1.1 GHz core clock as two levels: `vpp_slice`, one ha
 ![vpp_top routed at 9da5fb9 on the signed-off slice's abstract, before its ECO (make top-image, TOP_IMAGE_STAGE=6_final), with the six slices as black boxes and the top's cells in the spine and channels](runs/pictures/vpp_top_9da5fb9_route.png)
 
 The specification is in doc/ (reStructuredText): `doc/specification.rst` (the plan, with floorplan and clocking), `doc/interface.rst` (ports, registers and arithmetic), `doc/constraints.rst`, `doc/integration.rst`, `doc/verification.rst` and `doc/design_review.rst`.
-`vpp_slice` of the base revision is signed off: SIGNOFF PASS from a clean clone built at 18d1597 with its ECO and sign-off at ac43970 (below). `vpp_top` and the final revision are not signed off.
+`vpp_slice` of the base revision is signed off: SIGNOFF PASS from a clean clone built at 18d1597 with its ECO and sign-off at ac43970 (below). `vpp_slice` of the final revision is signed off too: SIGNOFF PASS from a clean clone built at 38c7fa6 with its ECO's Vt step at 1294421. `vpp_top` of either revision is not signed off.
 
 ## Tools
 
@@ -99,13 +99,14 @@ Closed:
 - `vpp_slice` of the base revision: SIGNOFF PASS (27 checks, setup +5.5 ps, hold +4.8 ps, port skew 22.3 ps, clock slew 53.5 ps, IR 0.74% and 0.71%, DRC and LVS clean) from a clean clone built at 18d1597 and signed off at ac43970 with `--record`; its steps are those of `make signoff` one by one, with the ECO's Vt step alone on the routed database,
 - `make signoff` in one piece from a clean clone at b7831f0: both levels to GDS, both full `signoff run`s, the scan shift runs, the four-state reset run, flat timing and the target checks,
 - at the top: DRC, LVS, the macro views, the crossings and the gate-level runs, and the shift mode's setup; the top's IR drop on the new grid (1.56% and 1.63%, sign-off's ir check on the routed 198f114 top); flat timing of the `shift` mode,
-- the final revision's floorplan, taken from the base's database, its placement, and its sign-off configurations, whose bench, coverage and mutants pass.
+- the final revision's floorplan, taken from the base's database, its placement, and its sign-off configurations, whose bench, coverage and mutants pass,
+- `vpp_slice` of the final revision: SIGNOFF PASS (28 checks, setup and hold +1.5 ps, port skew 19.0 ps, clock slew 52.7 ps, IR 0.64% and 0.75%, 83.3 mW, plan utilization 61.6%, frozen outline, ports and pins) from a clean clone built at 38c7fa6 (global route, route, the full ECO with a route of every net) with its Vt step, finish and abstract at 1294421, signed off with `--record` (the `vpp_slice_final` rows of `runs/signoff.csv`; `runs/closure.rst`, The final slice at 38c7fa6).
 
 Open, each listed in `signoff/pending` with its best figure:
 - the top's timing and slew: the base top routed at 9da5fb9 on the signed-off slice's abstract (global route with the new layer adjustments, detailed route 3 hours 7 minutes to 0 violations) and signed off before its ECO by a full `signoff run` on the flow's database reads setup -33.5 ps at SS (weighted sum), hold -12.3 ps at FF (272 endpoints into the slices' inputs), 6 pins over the 320 ps slew and 4 clock pins at 80.7 ps; port skew, the slice pins' edges, IR, LVS, routing and the other checks pass there (DRC not read at the time of writing); the top's ECO then read -7.7 ps and +0.3 ps by its own estimate, with every voxel input's setup and hold met by SLVT hold delay on the port paths (`flow/vpp_top/eco_window.tcl`), but its route, Vt step and sign-off have not run (`runs/closure.rst`, The routed top and the ECO's window step),
 - flat timing: on the routed 9da5fb9 top before its ECO with the signed-off slice, setup -33.5 ps inside the top and -3.0 ps into the slices' boundary, within 2 ps of the top's own reading (-42.2 ps flat at 198f114), and hold -24.8 ps at FF into the slices, 12.5 ps worse than the top reads on the slice's fast view, cause not traced; shift passes (`runs/closure.rst`, Flat timing of the routed top before its ECO); the budgets are not yet re-derived from flat paths, and the inputs' minimum delay of 0 is not one that the top guarantees at FF (up to 37.7 ps early; `doc/constraints.rst`, Port budgets),
 - the cross-level targets (insertion delay and port skew at SS; the IR sums pass by the figures above but `flow/checks/targets.py` has not read them from one build),
-- the final revision: at 198f114 routed, taken through the full ECO steps, finished and abstracted; its fourth full sign-off, with the ECO's hold round judged path by path (6c378e2), passed 27 checks and failed slack on one endpoint (hold -3.8 ps at FF on a ring-domain scan input; setup +4.8 ps) and the run record; its top reached only its clock tree stage (setup -96.4 ps, `fused_ready` through an OR5x1 into the output stage's clock gate enables, whose clock came 172 ps before the reference register's), and one mutant survivor of its own draw (29 of 30 caught since dfc4a31) stays listed, shown equivalent at the top's ports in the verification plan (Surviving mutants),
+- the final revision's top: not built on the signed-off final slice; at 198f114 it reached only its clock tree stage (setup -96.4 ps, `fused_ready` through an OR5x1 into the output stage's clock gate enables, whose clock came 172 ps before the reference register's; the base top at 9da5fb9 has +43.5 ps on the same path by a placement estimate), and one mutant survivor of its own draw (29 of 30 caught since dfc4a31) stays listed, shown equivalent at the top's ports in the verification plan (Surviving mutants),
 - the time of `make signoff`: the slice from synthesis through its ECO and abstract took 3 hours 5 minutes on eight threads at 18d1597 (global route 35 minutes, detailed route 1 hour 30 minutes, 22.3 GB); the top's detailed route took 3 hours 7 minutes at 9da5fb9 with M2 and M3 held freer in the global route (3 hours 30 minutes at 198f114; `runs/closure.rst`, The top's global route with layer adjustments), and the top's ECO route of the changed nets has not yet finished on any build, so a build of both levels and both revisions does not yet fit in six hours,
 - the hand-off views (`make views-base-slice` has written the signed-off slice's; the others wait for their databases) and release 1.0, which waits for a `make signoff` of both revisions.
 
