@@ -1086,3 +1086,33 @@ Figures at SS rest on the SRAMs' typical-only views and, at the top, on slice vi
      - not run
      - placement checks and floorplan check pass
      - this table; 68 minutes, exit 0
+   * - base top's full sign-off before its ECO (``signoff run signoff/vpp_top.toml -D layout_results=build/top/results/asap7/vpp_top/base -j 6``, not recorded), beside its ECO's first steps
+     - 9da5fb9 (run from 7ff4f46)
+     - sign-off of the routed database
+     - -33.5 (weighted sum)
+     - -0.36
+     - -12.3 at FF (272 endpoints into the slices)
+     - 0
+     - not read when this row was written (the deck had run over an hour)
+     - port skew, IR, LVS, routing and gate-level runs pass; 6 slew pins, 4 clock pins at 80.7 ps
+     - closure.rst, The routed top and the ECO's window step
+   * - flat timing of that top with the signed-off slice (``flow/checks/flat_sta.sh``, two one-thread sessions)
+     - 9da5fb9 (run from 34b1e84)
+     - check
+     - -33.5 inside the top, -3.0 into the slices
+     - -0.92
+     - -24.8 at FF into the slices
+     - not run
+     - not run
+     - shift passes
+     - closure.rst, Flat timing of the routed top before its ECO
+   * - final slice in the clean clone (``make slice-final-grt``, ``make slice-final-abstract`` on seven threads; Vt step again at 1294421), full sign-off with ``--record``
+     - 38c7fa6, 1294421
+     - SIGNOFF PASS (28 checks)
+     - +1.5
+     - 0
+     - +1.5 at FF
+     - 0
+     - 0
+     - 61.6% (plan's reading), 83.3 mW
+     - closure.rst, The final slice at 38c7fa6

@@ -62,8 +62,8 @@ The slice rows lead with the signed-off slice: a clean clone built at 18d1597 fr
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, slice | 0.909 ns at SS, setup slack 0 or better | signed-off slice (18d1597, ac43970): met, +5.5 ps (-3.7 ps on the routed database before the Vt step); clean build at 4610de7 with the ECO's Vt step alone (e5ef37f): met (slack check passes in its full sign-off; -4.3 ps on one endpoint on the routed database before the Vt step); earlier: -36.3 ps (29 endpoints, `bcast_valid` into a clock gate's enable behind two hold buffers); trial ECO with a 45 ps margin and a Vt step on the same routed slice: +9.1 ps; clean build at b579991: -49.3 ps (16 endpoints, `bcast_z[11]` into the matrix multiply), after an ECO route of every net that took the ECO's own reading from -17.9 to -158.3 ps before its Vt step | slice sign-off; trial in `runs/closure.rst` |
-| hold, slice | 0 or better in every mode at SS and FF | signed-off slice: met, +4.8 ps at FF in both modes; 4610de7 build: met (+4.6 ps at FF before the Vt step); earlier: -0.25 ps at FF on one endpoint, both modes; trial ECO: +0.6 ps; b579991: -23.5 ps at FF (21 endpoints, scan inputs in the hit queue) | slice sign-off; trial in `runs/closure.rst` |
+| core clock, slice | 0.909 ns at SS, setup slack 0 or better | signed-off slice (18d1597, ac43970): met, +5.5 ps (-3.7 ps on the routed database before the Vt step); final slice (38c7fa6, 1294421): met, +1.5 ps; clean build at 4610de7 with the ECO's Vt step alone (e5ef37f): met (slack check passes in its full sign-off; -4.3 ps on one endpoint on the routed database before the Vt step); earlier: -36.3 ps (29 endpoints, `bcast_valid` into a clock gate's enable behind two hold buffers); trial ECO with a 45 ps margin and a Vt step on the same routed slice: +9.1 ps; clean build at b579991: -49.3 ps (16 endpoints, `bcast_z[11]` into the matrix multiply), after an ECO route of every net that took the ECO's own reading from -17.9 to -158.3 ps before its Vt step | slice sign-off; trial in `runs/closure.rst` |
+| hold, slice | 0 or better in every mode at SS and FF | signed-off slice: met, +4.8 ps at FF in both modes; final slice: met, +1.5 ps at FF in both modes; 4610de7 build: met (+4.6 ps at FF before the Vt step); earlier: -0.25 ps at FF on one endpoint, both modes; trial ECO: +0.6 ps; b579991: -23.5 ps at FF (21 endpoints, scan inputs in the hit queue) | slice sign-off; trial in `runs/closure.rst` |
 | core clock, top | as for the slice | base top routed at 9da5fb9 on the signed-off slice's abstract, before its ECO: -33.5 ps (36 endpoints, weighted sum); its ECO's functional repair and window step: -7.7 ps by the repair's own estimate, not routed; b7831f0: -30.7 ps (61 endpoints, weighted sum) | full sign-off run of that database (not recorded); closure record, The routed top and the ECO's window step |
 | hold, top | as for the slice | 9da5fb9 top before its ECO: -12.3 ps at FF into `u_slice_0/bcast_query[8]` (272 endpoints); its ECO's estimate +0.3 ps with no port path short; b7831f0: -7.9 ps at FF, softmax reciprocal (79 endpoints); SS and TT met | as above |
 | shift, top | setup and hold met at 100 MHz | setup met (+0.703 ns), with both resets held released in shift; hold -7.9 ps at FF, as in func | top sign-off |
