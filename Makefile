@@ -235,24 +235,49 @@ ci-function: reset-x
 	signoff run signoff/vpp_slice.toml -j $(NUM_CORES) --only lock,design,bench --out build/ci/slice_function
 
 # SIGN-OFF
-# Both levels from a clean checkout to GDS, the sign-off command at each level,
-# then the project's own checks. Every step after the layouts runs, and the
-# target fails at the end if any of them failed. SIGNOFF_ARGS=--record writes
-# the figures to runs/signoff.csv.
+# Both revisions at both levels from a clean checkout to GDS, the sign-off
+# command on all four configurations, then the project's own checks of each
+# revision. Every step after the layouts runs, and the target fails at the end
+# if any of them failed. SIGNOFF_ARGS=--record writes the figures to
+# runs/signoff.csv.
+#
+# The base slice is built first, on SIGNOFF_WIDE threads, because the final
+# slice starts from its floorplan. The two revisions then run side by side on
+# SIGNOFF_CORES threads each: the final slice's detailed route (about 23 GB)
+# meets the base top's (about 13 GB), never another slice's. Within a revision
+# the slice's sign-off run goes beside the top's layout on SIGNOFF_SLICE_JOBS
+# threads of its own, its lines carrying a prefix.
 SIGNOFF_ARGS ?=
-
-# The slice's sign-off run needs only the slice, so it runs beside the top's
-# layout on SIGNOFF_SLICE_JOBS threads of its own; its lines carry a prefix.
+SIGNOFF_WIDE ?= 14
+SIGNOFF_CORES ?= 7
 SIGNOFF_SLICE_JOBS ?= 4
 
 signoff:
-	$(MAKE) --no-print-directory slice-abstract
+	$(MAKE) --no-print-directory slice-abstract NUM_CORES=$(SIGNOFF_WIDE)
 	status=0; \
-	( signoff run signoff/vpp_slice.toml -j $(SIGNOFF_SLICE_JOBS) $(SIGNOFF_ARGS) 2>&1 | \
-	    sed -u 's/^/vpp_slice sign-off: /' ) & slice_run=$$!; \
-	$(MAKE) --no-print-directory top-gds || { wait $$slice_run; echo "signoff: the top's layout failed" >&2; exit 1; }; \
+	( $(MAKE) --no-print-directory signoff-final NUM_CORES=$(SIGNOFF_CORES) TOP_CORES=$(SIGNOFF_CORES) 2>&1 | \
+	    sed -u 's/^/final: /' ) & final_run=$$!; \
+	$(MAKE) --no-print-directory signoff-revision NUM_CORES=$(SIGNOFF_CORES) TOP_CORES=$(SIGNOFF_CORES) || status=1; \
+	wait $$final_run || status=1; \
+	exit $$status
+
+# The final revision's slice and sources, then the same steps as the base's.
+signoff-final:
+	$(MAKE) --no-print-directory slice-final-abstract
+	$(MAKE) --no-print-directory signoff-revision SLICE_REVISION=final
+
+# One revision, its slice's abstract already written: the slice's sign-off
+# beside the top's layout, the top's sign-off, the four-state reset run, scan
+# shift through every chain, flat timing and the targets.
+SIGNOFF_SUFFIX := $(if $(filter final,$(SLICE_REVISION)),_final)
+
+signoff-revision:
+	status=0; \
+	( signoff run signoff/vpp_slice$(SIGNOFF_SUFFIX).toml -j $(SIGNOFF_SLICE_JOBS) $(SIGNOFF_ARGS) 2>&1 | \
+	    sed -u 's/^/vpp_slice$(SIGNOFF_SUFFIX) sign-off: /' ) & slice_run=$$!; \
+	$(MAKE) --no-print-directory -o slice-abstract top-gds || { wait $$slice_run; echo "signoff: the top's layout failed" >&2; exit 1; }; \
 	wait $$slice_run || status=1; \
-	signoff run signoff/vpp_top.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/vpp_top$(SIGNOFF_SUFFIX).toml -j $(TOP_CORES) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory reset-x || status=1; \
 	$(MAKE) --no-print-directory scan-slice || status=1; \
 	$(MAKE) --no-print-directory scan-top || status=1; \
@@ -260,10 +285,12 @@ signoff:
 	exit $$status
 
 # FOUR-STATE RESET RUN
+# The revision's own sources: SLICE_REVISION=final runs the patched RTL.
 reset-x:
-	mkdir -p build/checks_sim/reset_x
-	iverilog -g2012 -o build/checks_sim/reset_x/sim -s vpp_reset_x_tb tb/vpp_reset_x_tb.sv tb/models/*.sv rtl/*.sv
-	vvp -n build/checks_sim/reset_x/sim
+	mkdir -p build/checks_sim/reset_x$(SIGNOFF_SUFFIX)
+	iverilog -g2012 -o build/checks_sim/reset_x$(SIGNOFF_SUFFIX)/sim -s vpp_reset_x_tb tb/vpp_reset_x_tb.sv \
+	  tb/models/*.sv $(SLICE_SOURCE)/rtl/*.sv
+	vvp -n build/checks_sim/reset_x$(SIGNOFF_SUFFIX)/sim
 
 # SCAN SHIFT SIMULATION
 # Each chain of the final netlists shifts a pattern; the top's run takes the
@@ -273,19 +300,19 @@ SCAN_TOP_DB ?= $(TOP_ECO)/6_final.odb
 
 scan-slice:
 	python3 flow/checks/scan_shift.py --slice $(SCAN_SLICE_DB) \
-	  --slice-chains $(SLICE_REPORTS)/slice_scan_chains.rpt --out build/checks_sim/scan_slice
+	  --slice-chains $(SLICE_REPORTS)/slice_scan_chains.rpt --out build/checks_sim/scan_slice$(SIGNOFF_SUFFIX)
 
 scan-top:
 	python3 flow/checks/scan_shift.py --slice $(SCAN_SLICE_DB) \
 	  --slice-chains $(SLICE_REPORTS)/slice_scan_chains.rpt \
-	  --top $(SCAN_TOP_DB) --top-chains $(TOP_REPORTS)/top_scan_chains.rpt --out build/checks_sim/scan_top
+	  --top $(SCAN_TOP_DB) --top-chains $(TOP_REPORTS)/top_scan_chains.rpt --out build/checks_sim/scan_top$(SIGNOFF_SUFFIX)
 
 # FLAT TIMING AND TARGETS
 # Flat timing of the unit and the targets that the sign-off command does not
 # measure, read from both levels' full sign-off runs. Both scripts run, and the
 # target fails if either does.
-SIGNOFF_SLICE_OUT ?= build/signoff/vpp_slice
-SIGNOFF_TOP_OUT ?= build/signoff/vpp_top
+SIGNOFF_SLICE_OUT ?= build/signoff/vpp_slice$(SIGNOFF_SUFFIX)
+SIGNOFF_TOP_OUT ?= build/signoff/vpp_top$(SIGNOFF_SUFFIX)
 CHECKS_WORK := build/checks/$(SLICE_REVISION)
 
 signoff-checks:
