@@ -175,11 +175,14 @@ endif
 
 # SLICE ABSTRACT
 # Each corner is written in its own session, because with several corners
-# loaded every view gets the slow clock-to-output.
+# loaded every view gets the slow clock-to-output. The three sessions run side
+# by side on two threads each; each writes its model at eight pairs of clock
+# and data edges (flow/scripts/abstract.tcl), and its log goes beside the views.
 SLICE_ABSTRACT := $(SLICE_WORK)/abstract
 
 slice-abstract: slice-eco
 	mkdir -p $(SLICE_ABSTRACT)
+	pids=""; \
 	for corner in slow typical fast; do \
 	  $(STAGE) $(SLICE_STAMPS)/abstract_$$corner $(SLICE_ECO)/6_final.odb \
 	    $(SLICE_ECO)/6_final.spef $(SLICE_SOURCE)/constraints/vpp_slice_func.sdc flow/scripts/abstract.tcl \
@@ -187,8 +190,15 @@ slice-abstract: slice-eco
 	    env FLOW_HOME=$(FLOW_HOME) ABSTRACT_ODB=$(SLICE_ECO)/6_final.odb \
 	      ABSTRACT_SDC=$(SLICE_SOURCE)/constraints/vpp_slice_func.sdc ABSTRACT_SPEF=$(SLICE_ECO)/6_final.spef \
 	      ABSTRACT_CORNER=$$corner ABSTRACT_OUT=$(SLICE_ABSTRACT) \
-	      openroad -no_init -exit -threads $(NUM_CORES) flow/scripts/abstract.tcl; \
-	done
+	      openroad -no_init -exit -threads 2 flow/scripts/abstract.tcl \
+	    > $(SLICE_ABSTRACT)/abstract_$$corner.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	status=0; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for corner in slow typical fast; do \
+	  grep -E "^(stage|abstract):" $(SLICE_ABSTRACT)/abstract_$$corner.log || tail -n 20 $(SLICE_ABSTRACT)/abstract_$$corner.log; \
+	done; \
+	exit $$status
 	cp $(SLICE_ECO)/6_final.gds $(SLICE_ABSTRACT)/vpp_slice.gds
 	cp $(SLICE_ECO)/6_final.spef $(SLICE_ABSTRACT)/vpp_slice.spef
 
