@@ -127,10 +127,61 @@ The budgets were derived as follows:
 - In the functional mode the test ports only need a bound, and they take the even split of the core cycle (chain 7 runs on ``clk_ring``).
   In shift every port is held to 3000 ps each way, the tester's budget at the top.
 
-Flat timing now splits each spine pin's worst setup path at the pin (``flow/checks/port_budgets.tcl``).
-On the 198f114 build (top before its ECO) the top's side of the broadcast and feature-write inputs took up to 646 ps against its 450 ps, and the slices' side stayed under its 432 ps only because the launching spine registers were clocked late and the capturing slice registers early; the slice's side of those inputs carries three to five hold buffers from the minimum input delay of 0.
-The result and flag outputs used at most 404 ps and 356 ps of the top's share.
-The budgets above are not yet re-derived from these figures: that waits for a build in which the top's broadcast nets meet the slice pins' edge limit (run record "Closure of the base revision", section "Boundary timing at 198f114").
+Flat timing splits each spine pin's worst setup path at the pin (``flow/checks/port_budgets.tcl``): the top's side runs from the mean clock arrival to the slice's first cell (inputs) or from the slice's driver to the top's register (outputs), and the slice's side is the rest.
+On the base top routed at 9da5fb9, before its ECO, with the signed-off slice (flat timing at SS in the functional mode; run record "Closure of the base revision", section "Flat timing of the routed top before its ECO"):
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - pins
+     - top's side, max / 95% / median (ps)
+     - slice's side, max / 95% / median (ps)
+     - worst slack (ps)
+   * - ``bcast_*`` in
+     - 1,092
+     - 633.7 / 587.1 / 330.5
+     - 332.6 / 295.1 / 250.2
+     - +0.7
+   * - ``fwr_*`` in
+     - 858
+     - 673.8 / 592.1 / 376.3
+     - 332.0 / 306.0 / 272.4
+     - -3.0
+   * - ``res_ready`` in
+     - 6
+     - 473.3 / 459.6 / 292.4
+     - 399.4 / 389.6 / 387.8
+     - +31.9
+   * - ``res_*`` out
+     - 900
+     - 404.1 / 203.6 / 146.1
+     - 322.5 / 273.4 / 174.8
+     - +263.7
+   * - ``hit_*`` out
+     - 12
+     - 188.7 / 184.7 / 130.5
+     - 278.6 / 264.3 / 243.9
+     - +418.7
+   * - ``full_flag`` out
+     - 6
+     - 321.0 / 319.5 / 268.2
+     - 226.1 / 206.5 / 205.4
+     - +357.1
+
+The derivation from these figures:
+
+- Broadcast and feature-write inputs: the slice's side takes at most 333 ps of the 432 ps left to it, the three to five hold buffers that the minimum input delay of 0 puts behind each pin included, while the top's side is over its 450 ps on 664 of the 1,950 pins, up to 674 ps (``u_slice_3/fwr_addr[5]``, whose slice side is 198 ps).
+  The even split gives the slice 99 ps that it does not use and the top up to 224 ps too few.
+  Split from the figures, with the slice's worst side and about 5% on it, the inputs' budget is 530 ps to the top and 352 ps to the slice.
+  The top's side still exceeds 530 ps on 446 pins, because the top's long paths and the slice's long paths lie on different pins (the far ends of the broadcast nets against the slice's deepest hold chains), so no single split holds every pin; the top's broadcast fan-out would have to be shortened first.
+- ``res_ready``: 473 ps on the top's side against 450, and 399 ps of the slice's 432; 480 / 402 fits both with little to spare.
+- Result outputs: at most 404 ps on the top's side and 323 ps on the slice's, within the even split.
+- Flags: at most 321 ps of the top's 600 ps and 226 ps of the slice's 282 ps, so the uneven split still holds with room on both sides.
+
+The constraints keep the budgets of the table above in both revisions, because both slices are laid out and signed off on them and a new split would build them again.
+The boundary is not judged by the budgets: the top's sign-off times each path into and out of a slice on the slice's views, whose arcs now give the slice's side as flat timing does (within 1.4 ps on setup and 0.1 ps on hold on the paths compared; run record "Closure of the base revision", section "The slice views: derates and edges").
+The budgets set only how much of the cycle each side's own build may take; 530 / 352 ps for the broadcast and feature-write inputs and 480 / 402 ps for ``res_ready`` are the split that these figures give for a next revision.
 
 The minimum of 0 on the inputs is not yet one that the top guarantees.
 On the same build at FF, the broadcast and feature-write bits reached the slices' pins as early as 37.7 ps before the slices' mean register arrival (``u_slice_0/bcast_index[9]``; one pin in twenty 27 ps early or more), because the chains balance the slices' registers to the top's at SS, which leaves them 8.5 to 36.6 ps after the top's at FF.
