@@ -254,6 +254,10 @@ The views are written from the functional SDC with its driving cell taken out, s
 The data inputs take a fixed edge instead: 100 ps at the slice, from its own SDC, and 115 ps at the top, the slowest edge that the SDC's ``BUFx2_ASAP7_75t_R`` gives at any top input at SS (113.6 ps at ``test_mode`` and 110.0 ps at ``fused_ready``, measured on the routed top of the clean build at b7831f0).
 Each data input carries its edge as ``max_transition``, so a slower edge from the SoC shows as a violation.
 The clock source latency is 0, and the insertion delay inside the block is part of every clock-to-output, setup and hold arc.
+Each setup and hold arc is a table over the clock pin's edge (5 and 20 ps) and the data pin's edge (10, 25 and 50 ps and the limit above), since ``write_timing_model`` gives one figure at the edges that the constraints set: the model is written at each pair, and the reader interpolates at the edges it delivers.
+The clock-to-output arcs are taken at the 20 ps clock edge in the slow and typical views and at 5 ps in the fast view.
+``write_timing_model`` also leaves the constraints' timing derates out of every arc, so each arc carries the amount by which the derates move the worst slack through its pin at that pair of edges (late paths in the slow and typical views, early paths for the fast view's clock-to-output); the offsets are written beside each view as ``<design>_<corner>_derate.txt``.
+On the routed base top these views read the boundary paths compared within 1.4 ps of flat timing (run record "Closure of the base revision", section "The slice views: derates and edges").
 The top's views are written with the slice's own views of the same revision and corner.
 
 Only the functional mode has a Liberty view.

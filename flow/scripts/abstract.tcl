@@ -32,11 +32,11 @@ set_clock_latency -source 0 [all_clocks]
 # all, where the top's tree delivers about 9 ps at FF and 16 ps at SS. The model
 # is therefore written at several edges of both, and each constraint becomes a
 # table over the clock pin's edge and the data pin's edge, which the top's
-# timing reads at the edges it delivers. The largest data edge is the pins'
-# limit. The clock-to-output arcs are tables over load only, so they are taken
+# timing reads at the edges it delivers. The data edges are 10, 25 and 50 ps and
+# the constraints' input transition, which is each data pin's limit (100 ps at
+# the slice). The clock-to-output arcs are tables over load only, so they are taken
 # at the slower clock edge in the slow and typical views (a later launch for
 # setup) and at the faster one in the fast view (an earlier launch for hold).
-set edges {10 25 50 100}
 set clock_edges {5 20}
 set clock_ports {}
 foreach clock [all_clocks] {
@@ -104,16 +104,21 @@ if {![llength $derates]} {
 }
 
 # INPUT TRANSITION LIMITS
-# Each data pin gets the largest edge as its limit. The top's repair then
-# buffers its nets to the slice's pins, and its sign-off checks them.
+# Each data pin gets the constraints' input transition as its limit. The top's
+# repair then buffers its nets to the slice's pins, and its sign-off checks them.
 set limits [dict create]
 foreach port [all_inputs -no_clocks] {
   set slew [expr {max([get_property $port slew_max_rise], [get_property $port slew_max_fall])}]
-  if {$slew != [lindex $edges end]} {
-    error "input [get_full_name $port] has an input transition of $slew ps, not the largest edge"
+  if {$slew <= 0} {
+    error "input [get_full_name $port] has no input transition"
   }
   dict set limits [get_full_name $port] [format %.1f $slew]
 }
+set limit [lsort -unique -real [dict values $limits]]
+if {[llength $limit] != 1 || $limit <= 50} {
+  error "the data inputs' input transitions are $limit ps; the views take one limit over 50 ps"
+}
+set edges [list 10 25 50 [format %g $limit]]
 
 # One line of a Liberty file, read by the passes below: pin, related pin,
 # timing type and table are carried from line to line.
