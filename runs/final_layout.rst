@@ -379,3 +379,38 @@ The fourth full sign-off (``signoff run signoff/vpp_slice_final.toml -j 6 --out 
 The SRAM write data inputs now pass (+2.0 ps at the worst).
 The last miss is a scan shift path in the ring domain through two RVT hold buffers, whose launching register stays LVT because its swap costs setup elsewhere; sign-off reads it 5.4 ps below the step's own reading, more than the margin.
 It needs a hold buffer, that is a route, or a margin sized from this gap; the next build of the final takes both from the route onwards.
+
+The final top on the signed-off final slice (clean clone, views of 10a782e)
+---------------------------------------------------------------------------
+
+In the clean clone that holds the signed-off final slice (built at 38c7fa6, Vt step at 1294421), the final slice's views were written again with ``flow/scripts/abstract.tcl`` of 10a782e (derates and edge tables; closure record, The slice views: derates and edges), and ``make top-final-grt TOP_CORES=7`` built the final top from synthesis.
+The base top at 9da5fb9 is the comparison; it was built on the base slice's views of that time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (the flow's stage report)
+     - final top, this run
+     - base top at 9da5fb9
+   * - placement: setup at SS / hold at FF (ideal clocks)
+     - +2.1 ps / -28.8 ps
+     - -0.4 ps / -0.1 ps
+   * - clock tree: setup at SS
+     - -73.6 ps, 53 endpoints, ``fused_ready`` into the output stage's clock gate ``_87129_/ENA`` (and its clones at -72.9 and -50.2 ps), then voxel ports (-33.6 ps)
+     - -7.6 ps, 6 endpoints, voxel ports
+   * - clock tree: ``clk_core`` latency at SS, mean (min to max)
+     - 664.0 ps (646.4 to 723.3)
+     - 607.1 ps (584.2 to 637.9)
+   * - slice insertion at SS, by the slice's view
+     - 293.4 ps
+     - 254.2 ps
+   * - global route: hold repair at FF
+     - from -29.6 ps / -11.36 ns on 2,010 endpoints to -25.1 ps / -3.06 ns after 1,680 iterations, unchanged over the last 30; stopped by hand
+     - from -24.3 ps / -3.91 ns to -13.9 ps / -1.33 ns, ended by itself
+
+The final slice's own tree is longer: its SS view gives ``clk_core`` 225 to 362 ps inside the slice, the base slice's 205 to 315 ps.
+The top balances its registers to the slices' insertion, so its mean arrival moves 57 ps later, and a port budget counts from that mean while the output stage's clock gates are reached ahead of it: ``fused_ready`` into the gates' enable loses about what the tree added.
+The same path was -96.4 ps at the final top's clock tree stage at 198f114 and +43.5 ps by a placement estimate on the base top at 9da5fb9.
+The global route's hold repair stalled on the voxel port registers, whose setup and hold window the top ECO's window step handles after the route (closure record, The routed top and the ECO's window step); its repair of the rest had not converged either, so the run was stopped there and no route was started.
+Why the final slice's tree is longer was not traced.
+The two fixes at the cause are a final slice tree no longer than the base's, or a register between ``fused_ready`` and the gates' enable, which is an RTL change to the top's output handshake (with a skid entry to keep its throughput); neither has been made.
