@@ -104,3 +104,25 @@ It wrote 1,754 lines: both clocks with their uncertainty, the derates (10% on th
 Given a constraint file with no clock, the script stopped with ``mode_sdc: ... defines no clock`` and exit 1.
 No view has yet been written by ``make views`` with the new step, because no routed database of this build exists yet.
 The comments that give each exception's reason stay in the source files and in the constraints notes, since ``write_sdc`` drops them.
+
+Slice views with derates and edge tables (both revisions)
+---------------------------------------------------------
+
+In the clean clone that holds both signed-off slices (the base built at 18d1597, the final at 38c7fa6 with its Vt step at 1294421), with the flow at eb7511c, ``make views-base-slice`` and ``make views-final-slice`` wrote the slices' views again with ``flow/scripts/abstract.tcl`` as it now stands: the constraints' derates on every arc and each setup and hold arc as a table over the clock and data pins' edges (run record "Closure of the base revision", section "The slice views: derates and edges").
+The two targets ran side by side on two threads each; the final slice's took 22 minutes (three corners one after the other, then both modes' SDC), and the base slice's SDC and copies were kept by their stamps.
+The base slice's SS view is the same file, byte for byte, as the one that ``make slice-abstract`` wrote for the top's ECO in that clone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``clk_core`` insertion inside the slice (view's clock tree arcs)
+     - base slice, min / max
+     - final slice, min / max
+   * - SS
+     - 205.4 / 314.8 ps
+     - 225.0 / 361.9 ps
+   * - FF
+     - 131.5 / 225.9 ps
+     - 146.5 / 245.2 ps
+
+Not run: the tops' views, which wait for routed and ECO'd tops of this build, and a read of the written SDC files in a tool other than OpenSTA.
