@@ -413,4 +413,5 @@ The top balances its registers to the slices' insertion, so its mean arrival mov
 The same path was -96.4 ps at the final top's clock tree stage at 198f114 and +43.5 ps by a placement estimate on the base top at 9da5fb9.
 The global route's hold repair stalled on the voxel port registers, whose setup and hold window the top ECO's window step handles after the route (closure record, The routed top and the ECO's window step); its repair of the rest had not converged either, so the run was stopped there and no route was started.
 The final slice's sign-off runs read the same: clock latency 281 ps and skew 165 ps at the final slice against 261 ps and 95 ps at the base slice (the ``clocks`` figures of ``vpp_slice_final`` and ``vpp_slice``), so its tree spreads further; which branches are late, and whether the ECO's clock split (29 buffers on the sampler's gated trees in the final's first full ECO) is among the causes, was not traced.
-The two fixes at the cause are a final slice tree no longer than the base's, or a register between ``fused_ready`` and the gates' enable, which is an RTL change to the top's output handshake (with a skid entry to keep its throughput); neither has been made.
+The output stage (``rtl/vpp_fusion_output.sv``) already has a two-entry skid buffer, so the pipeline stops on its hold register alone; the port reaches only ``output_open``, which loads the 147-bit ``fused_word`` register, and synthesis turns that load enable into the clock gates above.
+The two fixes at the cause are a final slice tree no longer than the base's, or that register kept off a clock gate (a multiplexer on its data, so the enable path ends at the registers' mean arrival rather than ahead of it), as the slice's ports were kept off gate enables at fa25c06; neither has been made.
