@@ -616,6 +616,7 @@ Figures at SS rest on the SRAMs' typical-only views and, at the top, on slice vi
      - not run
      - not run
      - 61,663 top cells; 5 min 41 s and 1 min 7 s
+     - closure.rst, Top ECO stage
    * - slice clock tree stage of the release run, read again by the trial's script (placement estimate)
      - 49e1e00 (``make signoff NUM_CORES=10 TOP_CORES=10``)
      - clock tree
@@ -1116,3 +1117,43 @@ Figures at SS rest on the SRAMs' typical-only views and, at the top, on slice vi
      - 0
      - 61.6% (plan's reading), 83.3 mW
      - closure.rst, The final slice at 38c7fa6
+   * - the slice's views with derates, then with edge tables, timed with the routed 9da5fb9 top before its ECO (OpenSTA, the top's sign-off SPEF)
+     - 9da5fb9 top; views of e83b1ea and 10a782e
+     - check
+     - -1.64 into ``u_slice_2/fwr_data[88]`` (flat -3.0; -29.46 on derates alone, -4.42 on the old views)
+     - not read
+     - -24.72 at FF into ``u_slice_0/bcast_query[8]`` (flat -24.76; old views -12.27)
+     - not run
+     - not run
+     - 107 of 2,262 slice pins miss hold at FF, 1 misses setup at SS
+     - closure.rst, The slice views: derates and edges
+   * - base top's ECO on the new views (``make -o slice-abstract -o top-finish top-eco TOP_CORES=8``; its route by hand on eleven threads)
+     - 9da5fb9 top, flow at 10a782e
+     - ECO stages before the route; route stopped
+     - -7.7 (the window step's estimate)
+     - not read
+     - +0.3 (its estimate)
+     - route: 4,771 then 1,486 violations, stopped on DRT-1231 in the third iteration
+     - not run
+     - 814 nets routed again
+     - closure.rst, The top's ECO on the new views
+   * - final top on the signed-off final slice's new views (``make top-final-grt TOP_CORES=7``)
+     - 1294421 clone, views of 10a782e
+     - clock tree; global route's hold repair stopped
+     - -73.6 at the tree stage (``fused_ready`` into the output clock gates)
+     - -0.72
+     - -25.1 / -3.06 ns at FF when stopped
+     - not run
+     - not run
+     - ``clk_core`` mean latency 664.0 ps at SS (base 607.1)
+     - final_layout.rst, The final top on the signed-off final slice
+   * - both slices' hand-off views (``make views-base-slice``, ``make views-final-slice``)
+     - flow at eb7511c
+     - views
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - final slice 22 minutes on two threads
+     - views.rst, Slice views with derates and edge tables
