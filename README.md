@@ -65,8 +65,8 @@ The slice rows lead with the signed-off slice: a clean clone built at 18d1597 fr
 |---|---|---|---|
 | core clock, slice | 0.909 ns at SS, setup slack 0 or better | signed-off slice (18d1597, ac43970): met, +5.5 ps (-3.7 ps on the routed database before the Vt step); final slice (38c7fa6, 1294421): met, +1.5 ps; clean build at 4610de7 with the ECO's Vt step alone (e5ef37f): met (slack check passes in its full sign-off; -4.3 ps on one endpoint on the routed database before the Vt step); earlier: -36.3 ps (29 endpoints, `bcast_valid` into a clock gate's enable behind two hold buffers); trial ECO with a 45 ps margin and a Vt step on the same routed slice: +9.1 ps; clean build at b579991: -49.3 ps (16 endpoints, `bcast_z[11]` into the matrix multiply), after an ECO route of every net that took the ECO's own reading from -17.9 to -158.3 ps before its Vt step | slice sign-off; trial in `runs/closure.rst` |
 | hold, slice | 0 or better in every mode at SS and FF | signed-off slice: met, +4.8 ps at FF in both modes; final slice: met, +1.5 ps at FF in both modes; 4610de7 build: met (+4.6 ps at FF before the Vt step); earlier: -0.25 ps at FF on one endpoint, both modes; trial ECO: +0.6 ps; b579991: -23.5 ps at FF (21 endpoints, scan inputs in the hit queue) | slice sign-off; trial in `runs/closure.rst` |
-| core clock, top | as for the slice | base top routed at 9da5fb9 on the signed-off slice's abstract, before its ECO: -33.5 ps (36 endpoints, weighted sum); its ECO's functional repair and window step: -7.7 ps by the repair's own estimate, not routed; b7831f0: -30.7 ps (61 endpoints, weighted sum) | full sign-off run of that database (not recorded); closure record, The routed top and the ECO's window step |
-| hold, top | as for the slice | 9da5fb9 top before its ECO: -12.3 ps at FF into `u_slice_0/bcast_query[8]` (272 endpoints); its ECO's estimate +0.3 ps with no port path short; b7831f0: -7.9 ps at FF, softmax reciprocal (79 endpoints); SS and TT met | as above |
+| core clock, top | as for the slice | base top routed at 9da5fb9 on the signed-off slice's abstract, before its ECO: -33.5 ps (36 endpoints, weighted sum); its ECO's functional repair and window step on the slice's new views: -7.7 ps by the repair's own estimate, its route not finished; b7831f0: -30.7 ps (61 endpoints, weighted sum) | full sign-off run of that database (not recorded); closure record, The routed top and the ECO's window step |
+| hold, top | as for the slice | 9da5fb9 top before its ECO: -12.3 ps at FF into `u_slice_0/bcast_query[8]` (272 endpoints; -24.7 ps on the slice's new views, as flat timing reads it); its ECO's estimate on the new views +0.3 ps with no port path short; b7831f0: -7.9 ps at FF, softmax reciprocal (79 endpoints); SS and TT met | as above |
 | shift, top | setup and hold met at 100 MHz | setup met (+0.703 ns), with both resets held released in shift; hold -7.9 ps at FF, as in func | top sign-off |
 | port registers | within 30 ps (45 ps at 0.909 ns) of the mean clock arrival | signed-off slice: 22.3 ps at SS, none of 921 over; slice at 4610de7: 22.4 ps, none over; earlier slice 42.3 ps (b579991: 53.7 ps, 5 of 921 over, on the tree without delay buffers); top routed at 9da5fb9 before its ECO: passes; b7831f0 top 71.2 ps (97 of 665 over) | both sign-off runs; 9da5fb9 top's full sign-off run |
 | clock pin slew | 60 ps at TT | signed-off slice: 53.5 ps, none over; slice at 4610de7: 53.4 ps; top routed at 9da5fb9 before its ECO: 80.7 ps on 4 pins; top of the 198f114 clone before its ECO: 67.4 ps on 19 pins; earlier slice 68.3 ps on 8 pins (b579991: passes); top 180.6 ps on 87 pins (the ungated registers' leaves); first top build on grouped registers: 71.4 ps on 10 pins | both sign-off runs; top trial in `runs/closure.rst` |
@@ -104,7 +104,7 @@ Closed:
 - `vpp_slice` of the final revision: SIGNOFF PASS (28 checks, setup and hold +1.5 ps, port skew 19.0 ps, clock slew 52.7 ps, IR 0.64% and 0.75%, 83.3 mW, plan utilization 61.6%, frozen outline, ports and pins) from a clean clone built at 38c7fa6 (global route, route, the full ECO with a route of every net) with its Vt step, finish and abstract at 1294421, signed off with `--record` (the `vpp_slice_final` rows of `runs/signoff.csv`; `runs/closure.rst`, The final slice at 38c7fa6).
 
 Open, each listed in `signoff/pending` with its best figure:
-- the top's timing and slew: the base top routed at 9da5fb9 on the signed-off slice's abstract (global route with the new layer adjustments, detailed route 3 hours 7 minutes to 0 violations) and signed off before its ECO by a full `signoff run` on the flow's database reads setup -33.5 ps at SS (weighted sum), hold -12.3 ps at FF (272 endpoints into the slices' inputs), 6 pins over the 320 ps slew and 4 clock pins at 80.7 ps; port skew, the slice pins' edges, IR, LVS, routing and the other checks pass there (DRC not read at the time of writing); the top's ECO then read -7.7 ps and +0.3 ps by its own estimate, with every voxel input's setup and hold met by SLVT hold delay on the port paths (`flow/vpp_top/eco_window.tcl`), but its route, Vt step and sign-off have not run (`runs/closure.rst`, The routed top and the ECO's window step),
+- the top's timing and slew: the base top routed at 9da5fb9 on the signed-off slice's abstract (global route with the new layer adjustments, detailed route 3 hours 7 minutes to 0 violations) and signed off before its ECO by a full `signoff run` on the flow's database reads setup -33.5 ps at SS (weighted sum), hold -12.3 ps at FF (272 endpoints into the slices' inputs, -24.7 ps on the slice's new views, as flat timing reads it), 6 pins over the 320 ps slew and 4 clock pins at 80.7 ps; port skew, the slice pins' edges, IR, LVS, routing, the gate-level runs and the other checks pass there, and its DRC deck ran to the end with markers only in rules that stock blocks break too (sign-off's report of that run was not written, because the session ended first). The top's ECO on the new views read setup -7.7 ps and hold +0.3 ps by its own estimate with no port path short, but its route of the 814 changed nets stopped on DRT-1231 in its third iteration after taking as long as a full route, so the ECO'd top has no route, Vt step or sign-off yet; a route of every net, as the slice's ECO does, is the next attempt (`runs/closure.rst`, The top's ECO on the new views),
 - flat timing: on the routed 9da5fb9 top before its ECO with the signed-off slice, setup -33.5 ps inside the top and -3.0 ps into the slices' boundary, and hold -24.8 ps at FF into the slices; shift passes (`runs/closure.rst`, Flat timing of the routed top before its ECO). The top had read that hold path 12.5 ps better on the slice's views, because `write_timing_model` leaves out the derates and took each arc at one pin edge; the views now carry the derates and are tables over the clock and data pins' edges, and on the same top the top's reading agrees with flat timing within 0.1 ps on hold and 1.4 ps on setup on the boundary paths compared (`runs/closure.rst`, The slice views: derates and edges). Flat timing has not yet run on a top ECO'd on those views. The port budgets are derived from the flat paths (`doc/constraints.rst`, Port budgets) and stay as signed off; the inputs' minimum delay of 0 is not one that the top guarantees at FF (up to 37.7 ps early),
 - the cross-level targets (insertion delay and port skew at SS; the IR sums pass by the figures above but `flow/checks/targets.py` has not read them from one build),
 - the final revision's top: built on the signed-off final slice's new views, it reached its clock tree stage at -73.6 ps at SS on `fused_ready` into the output stage's clock gate enables (the final slice's tree is 225 to 362 ps at SS against 205 to 315 ps for the base slice, and the top's mean clock arrival, from which the port budgets count, moved 57 ps later); its global route's hold repair stalled on the voxel port registers and was stopped, so it is not routed (`runs/final_layout.rst`, The final top on the signed-off final slice); one mutant survivor of its own draw (29 of 30 caught since dfc4a31) stays listed, shown equivalent at the top's ports in the verification plan (Surviving mutants),
