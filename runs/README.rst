@@ -1094,7 +1094,7 @@ Figures at SS rest on the SRAMs' typical-only views and, at the top, on slice vi
      - -0.36
      - -12.3 at FF (272 endpoints into the slices)
      - 0
-     - not read when this row was written (the deck had run over an hour)
+     - 0 (209,658 stock markers, 452 of 2,257 windows, 2 h 29 min)
      - port skew, IR, LVS, routing and gate-level runs pass; 6 slew pins, 4 clock pins at 80.7 ps
      - closure.rst, The routed top and the ECO's window step
    * - flat timing of that top with the signed-off slice (``flow/checks/flat_sta.sh``, two one-thread sessions)

@@ -104,7 +104,7 @@ Closed:
 - `vpp_slice` of the final revision: SIGNOFF PASS (28 checks, setup and hold +1.5 ps, port skew 19.0 ps, clock slew 52.7 ps, IR 0.64% and 0.75%, 83.3 mW, plan utilization 61.6%, frozen outline, ports and pins) from a clean clone built at 38c7fa6 (global route, route, the full ECO with a route of every net) with its Vt step, finish and abstract at 1294421, signed off with `--record` (the `vpp_slice_final` rows of `runs/signoff.csv`; `runs/closure.rst`, The final slice at 38c7fa6).
 
 Open, each listed in `signoff/pending` with its best figure:
-- the top's timing and slew: the base top routed at 9da5fb9 on the signed-off slice's abstract (global route with the new layer adjustments, detailed route 3 hours 7 minutes to 0 violations) and signed off before its ECO by a full `signoff run` on the flow's database reads setup -33.5 ps at SS (weighted sum), hold -12.3 ps at FF (272 endpoints into the slices' inputs, -24.7 ps on the slice's new views, as flat timing reads it), 6 pins over the 320 ps slew and 4 clock pins at 80.7 ps; port skew, the slice pins' edges, IR, LVS, routing, the gate-level runs and the other checks pass there, and its DRC deck ran to the end with markers only in rules that stock blocks break too (sign-off's report of that run was not written, because the session ended first). The top's ECO on the new views read setup -7.7 ps and hold +0.3 ps by its own estimate with no port path short, but its route of the 814 changed nets stopped on DRT-1231 in its third iteration after taking as long as a full route, so the ECO'd top has no route, Vt step or sign-off yet; a route of every net, as the slice's ECO does, is the next attempt (`runs/closure.rst`, The top's ECO on the new views),
+- the top's timing and slew: the base top routed at 9da5fb9 on the signed-off slice's abstract (global route with the new layer adjustments, detailed route 3 hours 7 minutes to 0 violations) and signed off before its ECO by a full `signoff run` on the flow's database reads setup -33.5 ps at SS (weighted sum), hold -12.3 ps at FF (272 endpoints into the slices' inputs, -24.7 ps on the slice's new views, as flat timing reads it), 6 pins over the 320 ps slew and 4 clock pins at 80.7 ps; port skew, the slice pins' edges, IR, LVS, routing, the gate-level runs and the other checks pass there, and DRC passes (0 violations, 209,658 markers in rules that stock blocks break too, on 452 of the die's 2,257 windows, 2 hours 29 minutes); IR 1.62%, 512.8 mW (estimates); the run's verdict was FAIL only for the three open classes and its record, since it ran without `--record`. The top's ECO on the new views read setup -7.7 ps and hold +0.3 ps by its own estimate with no port path short, but its route of the 814 changed nets stopped on DRT-1231 in its third iteration after taking as long as a full route, so the ECO'd top has no route, Vt step or sign-off yet; a route of every net, as the slice's ECO does, is the next attempt (`runs/closure.rst`, The top's ECO on the new views),
 - flat timing: on the routed 9da5fb9 top before its ECO with the signed-off slice, setup -33.5 ps inside the top and -3.0 ps into the slices' boundary, and hold -24.8 ps at FF into the slices; shift passes (`runs/closure.rst`, Flat timing of the routed top before its ECO). The top had read that hold path 12.5 ps better on the slice's views, because `write_timing_model` leaves out the derates and took each arc at one pin edge; the views now carry the derates and are tables over the clock and data pins' edges, and on the same top the top's reading agrees with flat timing within 0.1 ps on hold and 1.4 ps on setup on the boundary paths compared (`runs/closure.rst`, The slice views: derates and edges). Flat timing has not yet run on a top ECO'd on those views. The port budgets are derived from the flat paths (`doc/constraints.rst`, Port budgets) and stay as signed off; the inputs' minimum delay of 0 is not one that the top guarantees at FF (up to 37.7 ps early),
 - the cross-level targets (insertion delay and port skew at SS; the IR sums pass by the figures above but `flow/checks/targets.py` has not read them from one build),
 - the final revision's top: built on the signed-off final slice's new views, it reached its clock tree stage at -73.6 ps at SS on `fused_ready` into the output stage's clock gate enables (the final slice's tree is 225 to 362 ps at SS against 205 to 315 ps for the base slice, and the top's mean clock arrival, from which the port budgets count, moved 57 ps later); its global route's hold repair stalled on the voxel port registers and was stopped, so it is not routed (`runs/final_layout.rst`, The final top on the signed-off final slice); one mutant survivor of its own draw (29 of 30 caught since dfc4a31) stays listed, shown equivalent at the top's ports in the verification plan (Surviving mutants),
