@@ -49,12 +49,12 @@ Power and the figures that rest on the SRAMs' typical-only view are estimates.
    * - slew
      - no pin over its limit
      - no pin over its limit
-   * - clock: mean arrival at SS, skew, pin slew at TT
+   * - clock: mean arrival at SS, sign-off's skew figure, pin slew at TT
      - 260.6 ps, 95.3 ps, 53.5 ps
      - 280.8 ps, 165.0 ps, 52.7 ps
-   * - port registers from the mean arrival (port skew)
-     - 76.9 ps
-     - 112.8 ps
+   * - port registers from the mean arrival at SS, ``clk_core`` / ``clk_ring`` (limits 45.5 / 250 ps)
+     - 22.3 / 76.9 ps
+     - 19.0 / 112.8 ps
    * - IR drop (sign-off's figure)
      - 0.74%
      - 0.75%
