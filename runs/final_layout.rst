@@ -415,3 +415,5 @@ The global route's hold repair stalled on the voxel port registers, whose setup 
 The final slice's sign-off runs read the same: clock latency 281 ps and skew 165 ps at the final slice against 261 ps and 95 ps at the base slice (the ``clocks`` figures of ``vpp_slice_final`` and ``vpp_slice``), so its tree spreads further; which branches are late, and whether the ECO's clock split (29 buffers on the sampler's gated trees in the final's first full ECO) is among the causes, was not traced.
 The output stage (``rtl/vpp_fusion_output.sv``) already has a two-entry skid buffer, so the pipeline stops on its hold register alone; the port reaches only ``output_open``, which loads the 147-bit ``fused_word`` register, and synthesis turns that load enable into the clock gates above.
 The two fixes at the cause are a final slice tree no longer than the base's, or that register kept off a clock gate (a multiplexer on its data, so the enable path ends at the registers' mean arrival rather than ahead of it), as the slice's ports were kept off gate enables at fa25c06; neither has been made.
+Both output registers' enables carry the port (``fused_word`` loads on ``output_open``, ``hold_word`` on ``push & !output_open``).
+A selection on Yosys's ``clockgate`` pass does not leave them out: tried in the clone (a change to ``flow/scripts/synth.tcl`` that was not committed and was undone), a selection of every cell but those registers left the whole top with no clock gate at all (0, against 125), because the pass skips a module that is only partly selected; the exclusion needs another route, in the RTL or after the pass.
