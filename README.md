@@ -101,7 +101,9 @@ Closed:
 - `make signoff` in one piece from a clean clone at b7831f0: both levels to GDS, both full `signoff run`s, the scan shift runs, the four-state reset run, flat timing and the target checks,
 - at the top: DRC, LVS, the macro views, the crossings and the gate-level runs, and the shift mode's setup; the top's IR drop on the new grid (1.56% and 1.63%, sign-off's ir check on the routed 198f114 top); flat timing of the `shift` mode,
 - the final revision's floorplan, taken from the base's database, its placement, and its sign-off configurations, whose bench, coverage and mutants pass,
-- `vpp_slice` of the final revision: SIGNOFF PASS (28 checks, setup and hold +1.5 ps, port skew 19.0 ps, clock slew 52.7 ps, IR 0.64% and 0.75%, 83.3 mW, plan utilization 61.6%, frozen outline, ports and pins) from a clean clone built at 38c7fa6 (global route, route, the full ECO with a route of every net) with its Vt step, finish and abstract at 1294421, signed off with `--record` (the `vpp_slice_final` rows of `runs/signoff.csv`; `runs/closure.rst`, The final slice at 38c7fa6).
+- `vpp_slice` of the final revision: SIGNOFF PASS (28 checks, setup and hold +1.5 ps, port skew 19.0 ps, clock slew 52.7 ps, IR 0.64% and 0.75%, 83.3 mW, plan utilization 61.6%, frozen outline, ports and pins) from a clean clone built at 38c7fa6 (global route, route, the full ECO with a route of every net) with its Vt step, finish and abstract at 1294421, signed off with `--record` (the `vpp_slice_final` rows of `runs/signoff.csv`; `runs/closure.rst`, The final slice at 38c7fa6),
+- the slices' timing views read the boundary as flat timing does: the derates that `write_timing_model` leaves out are added to every arc, and each setup and hold arc is a table over the clock and data pins' edges; on the routed 9da5fb9 top the top's reading agrees with flat timing within 0.1 ps on hold and 1.4 ps on setup on the boundary paths compared (`runs/closure.rst`, The slice views: derates and edges),
+- the slice port budgets derived from flat path figures (`doc/constraints.rst`, Port budgets), with the split that they give for a next revision.
 
 Open, each listed in `signoff/pending` with its best figure:
 - the top's timing and slew: the base top routed at 9da5fb9 on the signed-off slice's abstract (global route with the new layer adjustments, detailed route 3 hours 7 minutes to 0 violations) and signed off before its ECO by a full `signoff run` on the flow's database reads setup -33.5 ps at SS (weighted sum), hold -12.3 ps at FF (272 endpoints into the slices' inputs, -24.7 ps on the slice's new views, as flat timing reads it), 6 pins over the 320 ps slew and 4 clock pins at 80.7 ps; port skew, the slice pins' edges, IR, LVS, routing, the gate-level runs and the other checks pass there, and DRC passes (0 violations, 209,658 markers in rules that stock blocks break too, on 452 of the die's 2,257 windows, 2 hours 29 minutes); IR 1.62%, 512.8 mW (estimates); the run's verdict was FAIL only for the three open classes and its record, since it ran without `--record`. The top's ECO on the new views read setup -7.7 ps and hold +0.3 ps by its own estimate with no port path short, but its route of the 814 changed nets stopped on DRT-1231 in its third iteration after taking as long as a full route, so the ECO'd top has no route, Vt step or sign-off yet; a route of every net, as the slice's ECO does, is the next attempt (`runs/closure.rst`, The top's ECO on the new views),
