@@ -333,7 +333,7 @@ diff -ruN base/rtl/vpp_slice_ring_stop.sv final/rtl/vpp_slice_ring_stop.sv
 diff -ruN base/rtl/vpp_top_ring_stop.sv final/rtl/vpp_top_ring_stop.sv
 --- base/rtl/vpp_top_ring_stop.sv
 +++ final/rtl/vpp_top_ring_stop.sv
-@@ -30,7 +30,7 @@
+@@ -31,7 +31,7 @@
    localparam logic [7:0] ADDRESS_APPLY = 8'h01;
    localparam logic [7:0] ADDRESS_STATUS = 8'h02;
    localparam logic [7:0] ADDRESS_REVISION = 8'h03;

@@ -55,6 +55,7 @@ module vpp_top (
   logic         map_load_core;
   logic         apply_busy;
   logic         apply_ack;
+  logic         apply_idle;
 
   logic         issue_valid;
   logic         issue_apply;
@@ -128,7 +129,8 @@ module vpp_top (
       .apply_request  (apply_request),
       .core_map_load  (map_load_core),
       .core_apply_busy(apply_busy),
-      .core_apply_ack (apply_ack)
+      .core_apply_ack (apply_ack),
+      .core_apply_idle(apply_idle)
   );
 
   // INGRESS AND ISSUE
@@ -151,6 +153,7 @@ module vpp_top (
       .map_load          (map_load_core),
       .apply_busy        (apply_busy),
       .apply_ack         (apply_ack),
+      .apply_idle        (apply_idle),
       .issue_valid       (issue_valid),
       .issue_apply       (issue_apply),
       .issue_voxel       (issue_voxel),

@@ -23,6 +23,7 @@ module vpp_top_ingress #(
     output logic         map_load,
     output logic         apply_busy,
     output logic         apply_ack,
+    output logic         apply_idle,            // out of reset, no apply, request seen low
 
     output logic         issue_valid,
     output logic         issue_apply,
@@ -44,6 +45,7 @@ module vpp_top_ingress #(
   } apply_state_t;
 
   logic                  apply_request;
+  logic                  apply_request_seen;
   logic                  map_load_sync;
   logic                  map_load_seen;
   logic                  ring_reset_sync_n;
@@ -97,8 +99,11 @@ module vpp_top_ingress #(
   vpp_sync u_sync_apply_request (
       .clk     (clk),
       .data_in (ring_apply_request),
-      .data_out(apply_request)
+      .data_out(apply_request_seen)
   );
+
+  // The request flop is as unknown as CONTROL until the ring reset reaches it, so it is held clear the same way.
+  assign apply_request = apply_request_seen & ring_reset_sync_n;
 
   // VOXEL SKID BUFFER
 
@@ -182,8 +187,10 @@ module vpp_top_ingress #(
       apply_state <= APPLY_IDLE;
       apply_busy <= 1'b0;
       apply_ack <= 1'b0;
+      apply_idle <= 1'b0;
       settle_count <= '0;
     end else begin
+      apply_idle <= (apply_state == APPLY_IDLE) & !apply_request;
       case (apply_state)
         APPLY_IDLE: begin
           if (apply_request) begin

@@ -22,7 +22,8 @@ module vpp_top_ring_stop (
     output logic        apply_request,
     input  logic        core_map_load,     // clk_core
     input  logic        core_apply_busy,   // clk_core
-    input  logic        core_apply_ack     // clk_core
+    input  logic        core_apply_ack,    // clk_core
+    input  logic        core_apply_idle    // clk_core
 );
 
   localparam logic [2:0] TOP_STOP = 3'd7;
@@ -35,6 +36,7 @@ module vpp_top_ring_stop (
   logic        map_load_seen;
   logic        apply_busy;
   logic        apply_ack;
+  logic        apply_idle;
   logic        accept;
   logic        addressed;
   logic        write;
@@ -45,7 +47,8 @@ module vpp_top_ring_stop (
   logic        tail_apply;
   logic        apply_pending;
   logic        apply_pending_next;
-  logic        apply_released;     // acknowledge seen, waiting for it to fall
+  logic        apply_released;     // acknowledge seen and request dropped
+  logic        apply_done;
   logic        live_seen;
 
   // CORE STATUS
@@ -66,6 +69,12 @@ module vpp_top_ring_stop (
       .clk     (clk),
       .data_in (core_apply_ack),
       .data_out(apply_ack)
+  );
+
+  vpp_sync u_sync_apply_idle (
+      .clk     (clk),
+      .data_in (core_apply_idle),
+      .data_out(apply_idle)
   );
 
   // HEAD DECODE
@@ -149,13 +158,17 @@ module vpp_top_ring_stop (
 
       if (apply_request & apply_ack) begin
         apply_released <= 1'b1;
-      end else if (!apply_ack) begin
+      end else if (apply_done) begin
         apply_released <= 1'b0;
       end
     end
   end
 
-  assign apply_pending_next = apply_write | (apply_pending & !(apply_released & !apply_ack));
+  // The acknowledge falling is not enough: a core reset clears it, and a core that then leaves reset
+  // while it still sees the dropped request runs the apply again. The core is done only when it
+  // reports itself idle with the request seen low, which it cannot while it is in reset.
+  assign apply_done = apply_released & !apply_ack & apply_idle;
+  assign apply_pending_next = apply_write | (apply_pending & !apply_done);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
