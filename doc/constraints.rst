@@ -214,7 +214,7 @@ Exceptions
    * - ``set_max_delay 909 -ignore_clock_latency`` and ``set_false_path -hold`` from ``clk_ring`` to ``clk_core``
      - both
      - The core loads the shadow matrix and enable into its active configuration only when the apply marker passes.
-       The top synchronizes the apply request once and holds the shadow registers still from the request to the acknowledge, so the word is stable when it is sampled.
+       The top synchronizes the apply request once, and the ring takes no packet from the ``APPLY`` write until the core reports itself idle after its acknowledge, so the word is stable when it is sampled.
        The bound keeps the sampled bits within one core cycle of each other.
    * - ``set_case_analysis`` on ``scan_en`` and ``test_mode``
      - both

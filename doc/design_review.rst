@@ -58,7 +58,7 @@ A run marked planned does not exist yet.
        In the final revision the bias was to be read after the queue, up to 252 cycles after binning.
      - medium
      - One apply request at the top, synchronized once and sent down the broadcast as a marker that each stage obeys as it passes.
-       Shadow writes refused until the acknowledge.
+       Shadow writes refused until the core reports the apply done.
        Bin, bias and drop decided at the reject stage and stored in the hit-list entry.
      - Bench run ``test=apply,seed=4``, in which every result must match the model under exactly one configuration.
    * - R7
@@ -83,7 +83,7 @@ A run marked planned does not exist yet.
        The apply was taken at the head stop and reached the core while the matrix words were still travelling round the ring, so slice 5 projected voxels after the marker with a part-written matrix.
      - high
      - The apply is taken at the ring's tail after slice 5, behind every earlier write.
-       ``ring_in_ready`` is low from the acceptance of the ``APPLY`` write until the acknowledge.
+       ``ring_in_ready`` is low from the acceptance of the ``APPLY`` write until the core reports itself idle after the acknowledge.
      - Bench run ``test=apply,seed=4``, whose second part writes slice 5's matrix and applies it back to back.
        Bench run ``test=ring`` (a packet waiting behind an ``APPLY``).
    * - R11

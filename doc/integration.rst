@@ -88,17 +88,18 @@ Clocks and resets
      - 100 MHz
 
 The two clocks need no phase relation, and neither is divided from the other inside the unit.
-Both must run while either reset is asserted.
+Both must run while either reset is asserted, and ``clk_core`` runs throughout the functional mode.
+``clk_ring`` may be stopped between ring accesses under the rule given under "Clocks and resets" in the interface note.
 
 ``rst_core_n`` and ``rst_ring_n`` are active low and asynchronous at the pins, and each is synchronized inside the unit.
 Each must be held low for at least 8 cycles of its own clock, which is 7.3 ns for ``rst_core_n`` and 40 ns for ``rst_ring_n``.
-They may be asserted alone or together and released in any order.
+Both must be low at power-on, and afterwards they may be asserted alone or together and released in any order.
 The reset pins must be free of glitches, since a pulse of one cycle can reset part of the unit.
 
 After reset:
 
 - ``voxel_ready`` rises within a few core cycles, and ``feat_ready`` (during a map load) only once every slice is out of reset.
-- ``ring_in_ready`` rises when the live bit has passed every ring stop, about 12 ring cycles after ``rst_ring_n`` is released (derived).
+- ``ring_in_ready`` rises when the live bit has passed every ring stop, in the twelfth ring cycle after ``rst_ring_n`` rises.
   It also waits for an apply still running in the core, so the SoC must wait for it rather than count cycles.
 - A core reset alone disables every camera until the next apply.
   The shadow registers keep their values, so writing ``APPLY`` alone restores the configuration.
@@ -305,7 +306,7 @@ Software sequences
 ------------------
 
 Packets are written on ``ring_in`` whenever ``ring_in_ready`` is high.
-Every packet leaves on ``ring_out`` exactly 8 ring cycles after it was taken, with read data filled in.
+Every packet leaves on ``ring_out`` with read data filled in, and the receiver takes it at the eighth ring edge after the one that took it.
 
 Loading a feature map:
 
@@ -323,7 +324,7 @@ Applying camera matrices:
 2. Write ``APPLY`` at stop 7.
    ``ring_in_ready`` falls from that packet's acceptance until the apply is complete, so later packets simply wait, and its rise shows that the apply is complete.
 3. Voxels can flow throughout.
-   The switch falls between two voxels in acceptance order, and each voxel uses the old or the new configuration in all six slices alike.
+   The switch falls between two voxels in issue order, and each voxel uses the old or the new configuration in all six slices alike.
 
 After power-up the shadow registers and the feature maps are undefined.
 Software must write every camera's registers, apply them and load every map before the first voxel.

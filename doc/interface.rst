@@ -16,6 +16,9 @@ Conventions
 - A 128-bit vector of 16 INT8 channels holds channel ``k`` in bits ``[8k+7:8k]``.
 - "Core cycle" means one period of ``clk_core``.
   Figures of throughput and latency are in core cycles.
+- The n-th cycle after an event is the clock period that begins at the n-th rising edge after it.
+- Counts that cross between the clocks or start at a reset pin assume that each synchronizer takes a change at the first edge after it.
+  A synchronizer whose input changes close to an edge can take it one edge later, and a count that rests on it then moves by one cycle.
 
 Clocks and resets
 -----------------
@@ -40,17 +43,19 @@ Clocks and resets
      - ring reset, active low, asynchronous at the pin
 
 Each reset is synchronized to its own clock inside the top and inside every slice, and acts synchronously after that.
-Both clocks must run while a reset is asserted.
+Both clocks must run while a reset is asserted, and ``clk_core`` runs throughout the functional mode.
+``clk_ring`` may stop only while ``ring_in_ready`` is high and no packet is on the ring (the last packet taken has left on ``ring_out``).
+The core goes on working meanwhile, and the ring works again once the clock restarts.
 
 Minimum reset length: ``rst_core_n`` low for at least 8 core cycles, ``rst_ring_n`` low for at least 8 ring cycles.
 This covers the three-stage synchronizers and one cycle of reset at every register.
 
 A core reset alone:
 
-- clears every core pipeline, FIFO, hit-list pointer and counter, so voxels and feature writes accepted before it are lost without a result,
+- clears every core pipeline, FIFO, hit-list pointer and counter, so voxels accepted before it are lost without a result, while feature words taken before ``rst_core_n`` falls are still written and later ones may be lost,
 - clears the active configuration in every slice, so every camera is disabled until the next apply,
 - leaves the feature maps and the ring's shadow registers as they are,
-- holds ``voxel_ready``, ``feat_ready`` and ``fused_valid`` low, and ``ring_in_ready`` low while an apply waits for the core.
+- holds ``voxel_ready``, ``feat_ready`` and ``fused_valid`` low, and ``ring_in_ready`` low while an apply waits for the core (see "Register ring").
 
 A ring reset alone:
 
@@ -100,11 +105,12 @@ Voxel input (west edge)
 
 ``voxel_ready`` comes straight from a register.
 It is low during a core reset, while ``CONTROL.map_load`` is set in the core, and while the two-entry input buffer is full.
+The core sees a ``CONTROL`` write from the third core cycle after the ring edge that takes it.
 The top issues at most one voxel every four core cycles to the slices, so in steady state ``voxel_ready`` is high one cycle in four.
 Issue also waits while any slice's hit-list is nearly full, while the view FIFO is nearly full, and while an accepted feature write has not yet been written.
 The view FIFO holds 80 voxels and stops issue once it holds 72.
-Issue stops in the cycle after any ``full_flag`` rises or the view FIFO reaches 72.
-With the input buffer empty, a voxel is at the slice pins four core cycles after the cycle in which it was taken.
+Issue stops from the first core cycle after any ``full_flag`` rises, and from the second after the view FIFO's count reaches 72.
+With the input buffer empty, a voxel is at the slice pins in the third core cycle after the edge that takes it.
 
 Feature write (west edge)
 -------------------------
@@ -139,8 +145,8 @@ Feature write (west edge)
 
 ``feat_ready`` is high only while ``CONTROL.map_load`` is set in the core and every accepted voxel has left on ``fused_``.
 While ``map_load`` is clear it stays low, so a map is never written during a pass.
-Writes are taken at up to one a core cycle.
-``feat_ready`` rises no earlier than two core cycles after ``map_load`` is seen by the core (``STATUS`` bit 1), and only while every slice is out of core reset.
+``feat_ready`` rises no earlier than the core cycle after the core sees ``map_load`` set (``STATUS`` bit 1), and only while every slice is out of core reset.
+Once high, ``feat_ready`` stays high until ``map_load`` clears in the core or a core reset begins.
 It falls in the same cycle as ``map_load`` clears in the core.
 Issue waits six core cycles after the last accepted write has left the top's input register.
 A voxel accepted after ``map_load`` is cleared samples the map with every accepted write in it.
@@ -213,14 +219,18 @@ Register ring (south edge)
 
 All ring ports are on ``clk_ring``.
 The packet is ``{stop[2:0], write, register[7:0], value[19:0]}``.
-A packet passes the top's stop, slices 0 to 5 in order and then the top's tail, and leaves on ``ring_out`` exactly 8 ring cycles after it was taken, whatever it addressed: a packet taken at a rising edge of ``clk_ring`` is seen on ``ring_out`` at the eighth rising edge after it.
+A packet passes the top's stop, slices 0 to 5 in order and then the top's tail, whatever it addressed.
+A packet taken at a rising edge of ``clk_ring`` is on ``ring_out`` in the seventh ring cycle after that edge, and the receiver takes it at the eighth rising edge.
 ``ring_out`` has no ready, so the receiver must take a packet in every cycle.
 
 At the stop that the packet names, a write (``write`` = 1) stores ``value`` in the register, and a read (``write`` = 0) replaces ``value`` with the register's contents, zero-extended.
 Stop 7 is the top, stops 0 to 5 are the slices, and stop 6 names nobody, so such a packet passes unchanged.
 A write to a read-only or unmapped register is dropped, and a read of one returns 0.
 
-``ring_in_ready`` is low during a ring reset, until every stop is out of reset (a live bit passes round the ring to show it), from the acceptance of an ``APPLY`` write until the apply is complete in the core, and during a core reset that catches an apply in flight.
+``ring_in_ready`` is low during a ring reset and until every stop is out of reset (a live bit passes round the ring to show it).
+It is also low from the acceptance of an ``APPLY`` write until the apply is complete in the core.
+If a core reset begins before then, it stays low until that reset has ended and the core has completed or abandoned the apply.
+The ring sees a core reset within three ring cycles of ``rst_core_n`` falling, so ``ring_in_ready`` can still rise in those three cycles for an apply that the core completes around the fall.
 
 Top registers (stop 7)
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -247,7 +257,7 @@ Top registers (stop 7)
      - ``STATUS``
      - read
      - 0
-     - bit 0 apply pending (reads 0 from the ring, which takes no packet while an apply is pending), bit 1 ``map_load`` as seen by the core
+     - bit 0 apply pending (reads 0 from the ring, which takes no packet while an apply is pending), bit 1 ``map_load`` as seen by the core (0 while the core is in reset), which a read taken three or more ring cycles after a ``CONTROL`` write shows
    * - 0x03
      - ``REVISION``
      - read
@@ -289,25 +299,26 @@ Apply
 An apply makes the shadow registers of every slice the active configuration, between two voxels, in all slices alike.
 
 1. Software writes the shadow registers, then writes ``APPLY``.
-2. The top's head stop takes the ``APPLY`` packet, and ``ring_in_ready`` is low from the next ring cycle.
+2. The top's head stop takes the ``APPLY`` packet, and ``ring_in_ready`` falls at the same edge.
 3. The packet travels round the ring behind every earlier write, so when the top's tail sees it come back from slice 5, every earlier write has landed.
    The tail then raises the apply request towards the core.
 4. The core synchronizes the request and sends an apply marker down the broadcast in an issue slot of its own.
-   Voxels accepted before the marker use the old configuration and voxels after it the new one, in every slice.
-5. When the marker has passed every stage that holds configuration, the core acknowledges, and ``ring_in_ready`` rises again.
+   Voxels issued before the marker use the old configuration and voxels issued after it the new one, in every slice.
+5. When the marker has passed every stage that holds configuration, the core acknowledges.
+   The tail then drops the request, and once the core reports itself idle with the request seen low, ``ring_in_ready`` rises again.
+   Without a reset, an ``APPLY`` taken at ring edge ``k`` has ``ring_in_ready`` high again from edge ``k + 17`` or ``k + 18``.
 
-A slice copies the matrix one core cycle, the bias table ten cycles and ``ENABLE`` thirteen cycles after ``bcast_apply`` is high at its pins.
-The shadow registers must therefore stay unchanged for at least 13 core cycles after the marker leaves the top's last broadcast stage, which the acknowledge guarantees.
+With ``bcast_apply`` high at its pins from core edge ``b``, a slice copies the matrix at edge ``b + 2``, the bias table at edge ``b + 11`` and ``ENABLE`` at edge ``b + 14``.
+The shadow registers must stay unchanged until then, which the ring ensures by taking no packet until the apply is complete in the core.
 
 Packets taken before the ``APPLY`` write are handled before it, so a read among them sees the shadow values.
 No packet is taken while the apply is pending.
-Voxels held in the input buffer during an apply are issued after the marker.
-The boundary is issue order: a voxel issued before the marker uses the old configuration and one issued after it the new one.
+Voxels held in the input buffer during an apply are issued after the marker, so up to two voxels taken before the ``APPLY`` write can use the new configuration.
 A voxel taken after ``ring_in_ready`` has risen again always uses the new one.
 
 A core reset that catches an apply in flight clears the active configuration.
-After it ends, the apply either completes with the shadow set or is abandoned, and software then repeats the ``APPLY`` write.
-A ring reset loses an ``APPLY`` packet that is still on the ring, and an apply request that has already reached the core completes.
+After it ends, the apply either completes with the shadow set or is abandoned with every camera disabled, and software then repeats the ``APPLY`` write.
+An ``APPLY`` taken at ring edge ``k`` is lost when ``rst_ring_n`` falls before edge ``k + 7`` and completes when it falls after edge ``k + 8``, and in between either may happen.
 
 Projection
 ----------
@@ -328,7 +339,7 @@ Coefficients ``m[i][0..2]`` have 12 fraction bits, and the offsets ``m[i][3]`` h
 Depth bin (final revision)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``bin = 2*(n - 6) + ((W >> (n - 1)) & 1)``, half an octave a bin.
+``bin = 2*(n - 6) + ((W >> (n - 1)) & 1)``, two bins an octave, the upper one from 1.5 times the octave's lower bound.
 A hit with ``bin >= 32`` is dropped: it still counts as a hit at the slice, but its result leaves with the view-valid bit clear.
 Otherwise ``bias = BIAS[bin]`` of the active table.
 A dropped view's ``res_score`` carries no bias, and the fusion ignores it.
@@ -382,8 +393,9 @@ Otherwise:
 Throughput and latency
 ----------------------
 
-- With every voxel seen by all six cameras and ``fused_ready`` held high, the unit takes one voxel every 4 core cycles in steady state.
-- Without contention, ``fused_valid`` rises at most 52 core cycles after the cycle in which the voxel was taken on ``voxel_``: a voxel taken at rising edge ``t`` has ``fused_valid`` high after edge ``t + 52`` at the latest.
+- With ``fused_ready`` held high, the unit takes one voxel every 4 core cycles in steady state, whatever the number of views.
+- Without contention, a voxel taken at rising edge ``t`` has ``fused_valid`` high from edge ``t + 52`` at the latest.
+  Without contention means that since the unit last held no voxel, ``fused_ready`` has been high, no apply or map load has been under way, and voxels have been taken at most once in any four core cycles.
 
 Slice ports
 -----------
@@ -505,13 +517,14 @@ All its ports lie on its spine-facing edge and run on ``clk_core`` unless listed
   ``fwr_camera``, ``fwr_addr`` and ``fwr_data`` are bits 141 to 0 of the same broadcast word as ``bcast_*``, so each group means something only when its own valid is high.
 - ``bcast_index`` and ``bcast_query`` must also hold their values in the core cycle after ``bcast_valid``, when the slice writes them to its query and index buffer.
   The top's column stage loads the word only with the next voxel or feature write, so it holds them for at least three more cycles.
-- Without back-pressure, ``res_valid`` rises 29 core cycles after ``bcast_valid`` with four lanes (31 with three, 33 with two).
+- Without back-pressure, a voxel with ``bcast_valid`` high from edge ``b`` has ``res_valid`` high from edge ``b + 29`` with four lanes (``b + 31`` with three, ``b + 33`` with two).
   A slice starts one hit every ``ceil(16 / LANES)`` cycles.
 - ``full_flag`` is set when the hit-list holds 56 entries or more.
   At most five further voxels can then still arrive behind the issue point, so at most 61 of the 64 entries are used.
 - A slice in ring reset passes no packet and drives ``ring_out_live`` low.
   It ignores every packet, so a write that reaches it during the reset does not land.
-  A write that reaches a slice from the fourth ring edge after ``rst_ring_n`` falls does not land; one that reaches it on the second or third edge may land or not, because the synchronizer decides the cycle.
+  A packet taken at ring edge ``k`` reaches slice ``s`` at edge ``k + 1 + s``.
+  A write that reaches a slice at one of the first three ring edges after ``rst_ring_n`` falls lands, and one that reaches it from the fourth edge does not.
   Out of reset, ``ring_out_live`` follows ``ring_in_live`` by one ring cycle.
 - A slice stop delays a packet by exactly one ring cycle.
 

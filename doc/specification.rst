@@ -49,9 +49,10 @@ Clocks
 Every crossing goes through the two-flop wrapper ``vpp_sync`` or is qualified by one:
 
 - ``CONTROL.map_load`` and the apply request enter the core through ``vpp_sync`` in the top.
-- The core's view of ``map_load``, its apply-busy flag and its acknowledge return to the ring through ``vpp_sync`` in the top's ring stop.
+  Both are held clear in the core while the ring reset pin, synchronized into the core the same way, is low.
+- The core's view of ``map_load`` and its apply busy, acknowledge and idle flags return to the ring through ``vpp_sync`` in the top's ring stop.
 - The shadow matrix, enable and bias are sampled by the core without a synchronizer, only as the apply marker passes.
-  They cannot change then, because ``ring_in_ready`` is low from the acceptance of the ``APPLY`` write until the acknowledge, and a shadow register changes only by a ring write.
+  They cannot change then, because ``ring_in_ready`` is low from the acceptance of the ``APPLY`` write until the core reports itself idle after its acknowledge, and a shadow register changes only by a ring write.
   The core acknowledges 24 cycles after it issues the marker, and the last copy (``ENABLE``, 13 cycles after the marker reaches the slice pins) falls about eight cycles before that (derived).
 
 Resets
@@ -60,10 +61,10 @@ Resets
 ``rst_core_n`` and ``rst_ring_n`` are asynchronous at the pins.
 Each is synchronized by ``vpp_reset_sync`` (three stages) inside the top and inside every slice, so a slice stands alone as a partition, and acts synchronously after that because the scan flops of ASAP7 have no asynchronous reset.
 What each reset clears and keeps, alone or together, is listed under "Clocks and resets" in the interface note.
-Either reset may be asserted alone, both may be asserted together in any order, and both clocks must run throughout.
+Either reset may be asserted alone, both may be asserted together in any order, and both clocks must run throughout a reset.
 
 The minimum length is 8 cycles of the reset's own clock (7.3 ns for the core, 40 ns for the ring).
-The design needs fewer:
+Within its own domain a reset needs only three of them:
 
 - The pin is sampled by the first synchronizer stage, so up to one cycle can be lost at assertion and one at release.
 - The synchronizers of the top and of the six slices may resolve one cycle apart.
@@ -71,16 +72,41 @@ The design needs fewer:
   The reset is folded into each clock gate's enable, so gates open in that same cycle.
 - No pipeline needs more than that one cycle, because every valid bit and pointer has its own reset and data registers behind them are never read without a valid bit.
 - The ring's live bits clear in the same cycle at every stop, so no stale live bit survives to raise ``ring_in_ready`` early.
-- Synchronizers into the other domain carry no reset.
-  They follow the reset values two cycles of the receiving clock later, which the handshakes below tolerate.
 
-That is three cycles in the worst case against the eight stated.
+The apply handshake crosses both domains, so a count of the core's own cycles does not cover it.
+The synchronizers between the domains carry no reset and keep sampling through a reset on either side.
+When the core raises its acknowledge, the ring drops its request at the third ring edge after it, and the core sees the drop two or three core cycles later.
+With the 5 ns ring clock that round trip takes 11 to 18 ns, while a minimum core reset lasts 7.3 ns.
+A core reset can therefore begin and end within one round trip, and the core can leave it still seeing a request that the ring has already dropped.
+The handshake is built so that its outcome does not depend on the length of a core reset:
 
-The apply is a four-phase handshake between the ring's request and the core's busy and acknowledge flags.
-A core reset while the ring still holds its request returns the core to idle, and the core then sees the request and runs the apply again with the same shadow values.
-A ring reset drops the request.
-The core finishes an apply it has started, because the shadow registers have no reset and hold still, and an apply it had not yet seen is lost, so software writes ``APPLY`` again.
+- The core reports busy, acknowledge and idle to the ring.
+  Idle is set only out of reset, in the idle state, with the synchronized request low, so it is low during a core reset and while an apply is under way in the core.
+- The ring drops its request when it sees the acknowledge, and takes the apply as complete only when it then sees the acknowledge low and the core idle.
+  It takes no packet from the acceptance of the ``APPLY`` write until then, so no shadow register changes.
+
+A core reset of any length at any cycle of an apply therefore ends in one of two ways.
+If the core leaves reset while it still sees the request, whether or not the ring has dropped it meanwhile, it runs the apply again with the same shadow values, and every slice holds the whole applied set.
+This also covers a reset that ends before the core had seen the request at all.
+If the core leaves reset seeing the request low, it goes idle without running the apply, and the reset has disabled every camera.
+Either way the ring sees the core idle only after that, so ``ring_in_ready`` rises once for the ``APPLY``.
+An apply that the core completes around the fall of ``rst_core_n`` can still be complete for the ring.
+The core's idle flag falls at the fourth core edge after ``rst_core_n`` falls (3.6 ns at most), the ring's synchronizer takes the change by the second ring edge, and ``ring_in_ready`` can rise at the third ring edge after the fall at the latest.
+A synchronizer that takes the pin or the flag one edge late, with the crossing's bound of 0.909 ns, can move that to the fourth.
+
+A ring reset clears the ring's request, its record of the acknowledge and its pending apply.
+The core masks its synchronized request with the ring reset pin, so it stops seeing the request two or three core cycles after ``rst_ring_n`` falls.
+An apply that the core has started completes, because the shadow registers have no reset and hold still, and an apply whose request the core had not yet taken is lost, so software writes ``APPLY`` again.
+After a ring reset ``ring_in_ready`` also waits for the core's busy flag to fall.
 In every case ``ring_in_ready`` stays low until the core reports no apply in flight.
+
+The ring reset's minimum length covers the mask.
+The request flop clears at the fourth ring edge after ``rst_ring_n`` falls (the fifth if the synchronizer takes the pin late), so a reset of 8 ring cycles holds it clear for at least three ring cycles before the pin rises.
+The mask lifts two or three core cycles after the pin rises, and by then the core's request synchronizer has long shown the cleared flop.
+
+At power-on both reset pins are low from the start.
+The ring's request flop is unknown until the ring reset clears it at the fourth ring edge (20 ns), and a minimum core reset can end well before that.
+The core's mask is low from its second core edge, inside the core's own reset, so nothing from the flop reaches the apply state machine before the ring reset has acted, and no apply runs at power-on.
 
 No port takes a transfer while the logic behind it is in reset:
 
@@ -250,6 +276,8 @@ There are 50 registers on the path from the voxel pins to ``fused_valid``, and t
 A voxel taken at edge ``t`` therefore has ``fused_valid`` high after edge ``t + 49``, which is the latency as the interface note counts it, three cycles inside the bound of 52.
 A spine register on ``res_`` or on the broadcast would take one of the three.
 The sign-off run of the bench measures 49 (``bench_latency_cycles``).
+A voxel that finds another still waiting in the skid buffer is issued up to six cycles later, so a stream offered at full rate reaches a latency of 55.
+The interface note's bound therefore holds only without contention, as that note defines it.
 
 Throughput follows from three rules:
 
@@ -579,7 +607,7 @@ Final revision
 
 The final revision adds depth-aware view weighting inside the slice:
 
-- The projected depth is sorted into 32 bins of half an octave each.
+- The projected depth is sorted into 32 bins, two an octave, the upper one from 1.5 times the octave's lower bound.
 - A 32-entry table of signed 8-bit biases per camera is loaded over the ring at slice registers 0x20 to 0x3F.
 - The bias of the voxel's bin is added to the score, scaled by 256, before the score leaves the slice.
 - A depth beyond the table (bin 32 or more) drops the view, whose result leaves with the view-valid bit clear.

@@ -329,7 +329,7 @@ def self_test(trials=5000, seed=7):
         if count == 1 and fused != views[0][1]:
             failures += 1
 
-    # depth bins are half octaves of W / 64
+    # two depth bins an octave of W / 64, split at 1.5 times its lower bound
     for w in (64, 95, 96, 127, 128, 1 << 21, (1 << 22) - 1, 1 << 22):
         n, _ = reciprocal(w)
         depth_bin = 2 * (n - 6) + ((w >> (n - 1)) & 1)

@@ -1373,4 +1373,4 @@ reason = "tied per instance by the top"
 scheme = "other"
 from = ["u_ring_stop.matrix*", "u_ring_stop.bias*", "shadow_enable*"]
 to = ["u_project.active_*"]
-reason = "ring-domain shadow registers, the matrices and the final revision's depth bias table, loaded into the active configuration only when the apply marker passes; the top synchronizes the apply once and holds the shadow registers still until its acknowledge"
+reason = "ring-domain shadow registers, the matrices and the final revision's depth bias table, loaded into the active configuration only when an apply marker passes; the marker follows the apply request through a two-flop synchronizer in the top, and the top takes no ring packet from the APPLY write until the core reports itself idle with the request seen low, so the shadow registers hold still through every marker of the apply, including one run again after a core reset"

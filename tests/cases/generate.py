@@ -538,7 +538,7 @@ def differing_voxels(source, first, second, maps, centre, count, camera=None):
 # DEPTH BINS
 
 def bin_range(depth_bin):
-    """The depths W of a bin, half an octave wide."""
+    """The depths W of a bin, the lower or upper part of an octave split at 1.5 times its lower bound."""
     n = 6 + depth_bin // 2
     low = (1 << n) + (depth_bin % 2) * (1 << (n - 1))
     return low, low + (1 << (n - 1))
