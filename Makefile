@@ -301,6 +301,7 @@ reset-x:
 	iverilog -g2012 -o build/checks_sim/reset_x$(SIGNOFF_SUFFIX)/sim -s vpp_reset_x_tb tb/vpp_reset_x_tb.sv \
 	  tb/models/*.sv $(SLICE_SOURCE)/rtl/*.sv
 	vvp -n build/checks_sim/reset_x$(SIGNOFF_SUFFIX)/sim
+	vvp -n build/checks_sim/reset_x$(SIGNOFF_SUFFIX)/sim +request_at_power_on
 
 # SCAN SHIFT SIMULATION
 # Each chain of the final netlists shifts a pattern; the top's run takes the

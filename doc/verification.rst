@@ -46,7 +46,15 @@ It checks on every cycle:
 - ``fused_`` held stable until taken, and no result without a voxel outstanding.
 - ``voxel_ready`` and ``feat_ready`` never high together, and ``feat_ready`` never high while a voxel is not yet fused.
 - Every ring packet leaving exactly 8 ring cycles after it was taken, with the expected read data.
-- ``ring_in_ready`` low from the ring cycle after an ``APPLY`` is taken until at least the eighth ring cycle after it, during a core reset that catches an apply, and for three ring cycles after a ring reset.
+- ``ring_in_ready`` low from the ring cycle after an ``APPLY`` is taken until at least the eighth ring cycle after it, and for three ring cycles after a ring reset.
+- ``ring_in_ready`` low during a core reset that begins while an ``APPLY`` is outstanding, from the fifth ring edge after ``rst_core_n`` falls until the pin rises, for a reset of any length.
+  The ring needs up to four ring cycles to see a core reset, so ``ring_in_ready`` may still rise in them for an apply that the core completed just before the reset.
+  An ``APPLY`` taken during a core reset gets no such allowance.
+- ``ring_in_ready`` rising exactly once for each ``APPLY``.
+  Once it is high with no apply outstanding, it must stay high until the next ``APPLY`` is taken or ``rst_ring_n`` falls, also after a core reset has caught the apply.
+- After an apply disturbed by a reset, every voxel taken once ``ring_in_ready`` has risen sees either the cleared set (``fused_views`` 0) or the whole applied set.
+  Every voxel that tells the two apart must see the same one until the next apply or reset.
+- Every voxel fused before the first ``APPLY`` after power-on leaves with ``fused_views`` 0 and ``fused_data`` 0.
 - ``voxel_ready``, ``feat_ready`` and ``fused_valid`` low from the fourth core cycle of a core reset, and ``ring_in_ready`` and ``ring_out_valid`` low from the fourth ring cycle of a ring reset.
 - At most 52 core cycles from the edge at which a spaced workload voxel is taken to the edge after which ``fused_valid`` is high.
 
@@ -99,7 +107,11 @@ The bench uses all twelve runs that the sign-off command allows, with random tra
      - R6, R10
      - passes
    * - ``test=core_reset,seed=5``
-     - Core resets in mid-traffic with a voxel offered in the first cycle after, with results held at the output, catching an apply, and during a map load with a feature write offered in the first cycle after.
+     - Starts with both resets at their minimum length and 64 voxels fused before the first ``APPLY``.
+       Then core resets in mid-traffic with a voxel offered in the first cycle after, and with results held at the output.
+       Then an 8-cycle core reset starting in each core cycle of an apply, from the ring edge that takes the ``APPLY`` until the first offset at which the apply has completed before the reset (offsets 0 to 99), and a 60-cycle core reset at 16 offsets 5.5 core cycles apart.
+       Six ``ENABLE`` writes of the opposite value wait on ``ring_in`` behind each of these ``APPLY`` writes, and two voxels that all six cameras see under the applied set read the active configuration before the next ``APPLY``.
+       Last, a core reset during a map load with a feature write offered in the first cycle after.
      - R4, R5, R11, R13
      - passes
    * - ``test=ring_reset,seed=6``
@@ -109,11 +121,16 @@ The bench uses all twelve runs that the sign-off command allows, with random tra
      - R5, R13
      - passes
    * - ``test=resets,seed=7``
-     - Core reset alone, ring reset alone and both together, each 8 cycles long from an arbitrary instant, in mid-traffic and during a map load.
+     - Starts like ``test=core_reset,seed=5`` with minimum resets and voxels before the first ``APPLY``.
+       Then core reset alone, ring reset alone and both together, each 8 cycles long from an arbitrary instant, in mid-traffic and during a map load.
      - R5
      - passes
    * - ``test=sweep``
-     - A minimum-length reset of each kind on every core cycle of an apply (84 offsets) and of a ``map_load`` change (30 offsets), which covers each cycle of a transfer from the ring to the core.
+     - Starts like ``test=core_reset,seed=5`` with minimum resets and voxels before the first ``APPLY``.
+       Then a minimum-length reset of each kind (core, ring, both) at 112 offsets one core cycle apart after the ring edge that takes an ``APPLY``, each with a random further delay of up to 5 ns.
+       The resets therefore start in every core cycle from the ``APPLY`` to the rise of ``ring_in_ready`` (99 core cycles without a reset) and a few beyond.
+       Each ``APPLY`` has the six ``ENABLE`` writes of ``test=core_reset,seed=5`` behind it, and two voxels that all six cameras see read the active configuration once ``ring_in_ready`` has risen.
+       Last, the same resets in each of the first 30 core cycles after a ``map_load`` change is written.
      - R11, R13
      - passes
    * - ``test=ring``
@@ -143,6 +160,9 @@ The project's own simulations
   Both resets fall at time zero and rise after exactly their minimum length.
   From the fourth edge after a reset falls, every valid and ready at the top's ports and at each slice's ports must be known, and the top's valids and readies must be low until the reset pin rises.
   The run lasts 2,000 core cycles and takes about three seconds.
+  The recipe then repeats it with ``+request_at_power_on``, which forces the ring's apply request flop to 1 for the first nanosecond, before the ring clock's first edge, as a flop that powers up at 1.
+  The core leaves its minimum reset before the ring reset reaches that flop.
+  From the end of the core reset the run offers 64 voxels at random positions, and no ``APPLY`` is ever written, so every one of them must be fused with ``fused_views`` 0 and ``fused_data`` 0, beside the checks above.
 - Scan shift simulation (``flow/checks/scan_shift.py``, ``make scan-slice`` and ``make scan-top``).
   It traces every chain in the netlist from ``scan_out`` back to ``scan_in`` and holds the lengths, ends and clocks to the flow's chain reports.
   Icarus then shifts a flush pattern and at least 256 random bits through all chains at once, with ``scan_en`` and ``test_mode`` at 1 and every functional input unknown, and each output must return its input exactly one chain length later, with the chain's inversion and no unknown bit.
@@ -154,18 +174,21 @@ Status
 
 The model's self test has been run and passes (figures above).
 
-Sign-off has run the CI set of checks (lock, design, bench, coverage and mutants) on the RTL of commit c601128 at the default draw and at seeds 2 and 3, and all of them pass.
-The mutant figures below come from later runs of lock, design, bench and mutants with the bench as it was landed with this table (coverage was not rerun).
+Sign-off has run the CI set of checks (lock, design, bench, coverage and mutants) on the RTL of commit f88da89 with the present bench at the default draw, on six threads.
+The columns for commit c601128 come from the bench of that commit at the default draw and at seeds 2 and 3, with the mutant figures from later runs of lock, design, bench and mutants (coverage was not rerun).
+All of them pass.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - default draw
-     - seed 2
-     - seed 3
+     - f88da89, default draw
+     - c601128, default draw
+     - c601128, seed 2
+     - c601128, seed 3
      - bar
    * - bench runs passing
+     - 12 of 12
      - 12 of 12
      - 12 of 12
      - 12 of 12
@@ -174,8 +197,10 @@ The mutant figures below come from later runs of lock, design, bench and mutants
      - 4.0
      - 4.0
      - 4.0
+     - 4.0
      - 4.0 at most
    * - ``bench_latency_cycles``
+     - 49
      - 49
      - 49
      - 49
@@ -184,24 +209,30 @@ The mutant figures below come from later runs of lock, design, bench and mutants
      - 99.2%
      - 99.2%
      - 99.2%
+     - 99.2%
      - 90%
    * - branches covered
+     - 98.6%
      - 98.6%
      - 98.6%
      - 98.6%
      - 90%
    * - mutants caught, all modules
      - 29 of 30
+     - 29 of 30
      - 28 of 30
      - 29 of 30
      - 26 of 30
    * - mutants caught, control logic
      - 20 of 20
+     - 20 of 20
      - 19 of 20
      - 19 of 20
      - 14 of 20
 
-The twelve runs take about 12 s together.
+The twelve runs take 13 to 20 s of simulation together, depending on the load of the machine, of which ``test=sweep`` takes 5 to 10 s and ``test=core_reset,seed=5`` 1.5 to 2.2 s.
+With the Verilator build, the bench check takes 70 to 100 s of wall time on six threads of a shared machine.
+At the default draw the one survivor is the broadcast mutant described under "Surviving mutants".
 
 Final revision
 ~~~~~~~~~~~~~~
@@ -254,6 +285,8 @@ Both runs below are ``signoff run CONFIG -j 2 --only lock,design,bench,coverage,
      - 40 s
 
 Each run at dfc4a31 took about 19 minutes of wall time.
+On the RTL of commit f88da89 the final revision passes all twelve runs of the present bench (lock, design and bench, 16.1 s of simulation), and the four-state reset run passes in both of its cases.
+Coverage and mutants were not rerun for it.
 The base draw's one survivor is the broadcast mutant below, as before.
 Before the full runs, the bias survivor was applied by hand to a scratch copy of the final RTL (``shadow_bias`` entry 3 of the stop with ``slice_id`` 4 taken from ``bias[11]``), and ``test=edges`` (the bench built by Verilator with sign-off's options, run with ``+test=edges +period_ns=0.909``) failed there on voxel 2333, camera 4 in bin 3:
 
@@ -282,7 +315,8 @@ Surviving mutants
    * - slice 1 image coordinate, ``product_low[5]`` inverted (seed 2)
      - Equivalent, because the bit never carries into the bits that are kept.
    * - ingress ``apply_busy`` stuck at 0 (seed 2)
-     - Not visible. The core ends an apply about 35 core cycles after it sees the request, long before ``ring_in_ready`` can rise after a ring reset (about 104 core cycles).
+     - Not visible. After a ring reset the core ends an apply about 35 core cycles after it sees the request, long before ``ring_in_ready`` can rise (about 104 core cycles), and without one ``ring_in_ready`` waits for the apply to complete in the core.
+       A copy of the RTL of commit f88da89 with this mutant applied by hand passes all twelve runs, the apply sweeps with ``ENABLE`` writes queued behind the ``APPLY`` included.
    * - slice 0 matrix multiply-add, ``sum_0`` bit 0 stuck at 0 (seed 3)
      - Equivalent, because clearing bit 0 of an odd accumulator never crosses a multiple of 128.
    * - softmax entry select without reset (seed 2)
@@ -315,4 +349,4 @@ The four-state reset run first failed on the RTL of commit 7b28af5: ``voxel_read
 At power-up the core reset ends before the ring reset has reached ``CONTROL``, and ``map_load`` passed its unknown value through the core's synchronizer.
 The ring reset pin is now synchronized into the core and holds ``map_load`` clear there, and the run passes.
 Each check was seen to fail on a damaged copy: the reset run on a view FIFO whose count takes no reset and on a ``ring_in_ready`` that resets to 1, and the scan simulation on two swapped SI pins, a cut chain, a flop with its scan enable tied low, a clock gate held closed, an unparsed line and a chain report from an older stitch.
-Not checked: later resets and other reset orders in four states, data outputs, capture mode, and shift timing (which sign-off times).
+Not checked: later resets and other reset orders in four states, data outputs other than the fused results of the power-on case, capture mode, and shift timing (which sign-off times).

@@ -1157,3 +1157,13 @@ Figures at SS rest on the SRAMs' typical-only views and, at the top, on slice vi
      - not run
      - final slice 22 minutes on two threads
      - views.rst, Slice views with derates and edge tables
+   * - apply handshake: bench and four-state runs on the RTL before and after its mend
+     - b0884a3 and f88da89, bench of this record's commit
+     - RTL simulation
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - earlier RTL fails ``test=core_reset``, ``test=sweep`` and the power-on four-state case; mended RTL passes
+     - apply_handshake.rst

@@ -10,15 +10,24 @@ module vpp_reset_x_tb;
   localparam int SLICES = 6;
 
   // PORTS
-  // Data inputs are X and every valid is low throughout.
+  // Data inputs are X and every valid is low throughout, except for the voxels of the power-on apply case.
 
   logic clk_core = 0;
   logic clk_ring = 0;
   logic rst_core_n = 0;
   logic rst_ring_n = 0;
+  logic         voxel_valid = 0;
+  logic [11:0]  voxel_x = 'x;
+  logic [11:0]  voxel_y = 'x;
+  logic [11:0]  voxel_z = 'x;
+  logic [15:0]  voxel_index = 'x;
+  logic [127:0] voxel_query = 'x;
   wire  voxel_ready;
   wire  feat_ready;
   wire  fused_valid;
+  wire  [15:0]  fused_index;
+  wire  [2:0]   fused_views;
+  wire  [127:0] fused_data;
   wire  ring_in_ready;
   wire  ring_out_valid;
 
@@ -27,13 +36,13 @@ module vpp_reset_x_tb;
       .clk_ring      (clk_ring),
       .rst_core_n    (rst_core_n),
       .rst_ring_n    (rst_ring_n),
-      .voxel_valid   (1'b0),
+      .voxel_valid   (voxel_valid),
       .voxel_ready   (voxel_ready),
-      .voxel_x       ('x),
-      .voxel_y       ('x),
-      .voxel_z       ('x),
-      .voxel_index   ('x),
-      .voxel_query   ('x),
+      .voxel_x       (voxel_x),
+      .voxel_y       (voxel_y),
+      .voxel_z       (voxel_z),
+      .voxel_index   (voxel_index),
+      .voxel_query   (voxel_query),
       .feat_valid    (1'b0),
       .feat_ready    (feat_ready),
       .feat_camera   ('x),
@@ -41,9 +50,9 @@ module vpp_reset_x_tb;
       .feat_data     ('x),
       .fused_valid   (fused_valid),
       .fused_ready   (1'b1),
-      .fused_index   (),
-      .fused_views   (),
-      .fused_data    (),
+      .fused_index   (fused_index),
+      .fused_views   (fused_views),
+      .fused_data    (fused_data),
       .ring_in_valid (1'b0),
       .ring_in_ready (ring_in_ready),
       .ring_in_data  ('x),
@@ -201,6 +210,60 @@ module vpp_reset_x_tb;
     end
   end
 
+  // POWER-ON APPLY REQUEST
+  // +request_at_power_on starts the ring's apply request flop at 1 and sends voxels from the end of the
+  // core reset. The core leaves its minimum reset before the ring reset reaches the flop, and no camera
+  // may take part before the first APPLY, which this run never writes.
+
+  localparam int VOXELS = 64;
+
+  bit request_at_power_on = 0;
+  int voxels_sent = 0;
+  int voxels_fused = 0;
+
+  initial begin
+    request_at_power_on = $test$plusargs("request_at_power_on");
+    if (request_at_power_on) begin
+      $display("reset_x: ring apply request at 1 from power-on");
+      // Released before the ring clock's first edge, so that from then on the flop follows its own logic.
+      force dut.u_ring_stop.apply_request = 1'b1;
+      #1.0;
+      release dut.u_ring_stop.apply_request;
+    end
+  end
+
+  bit voxel_taken = 0;
+
+  always @(negedge clk_core) begin
+    if (voxel_taken) begin
+      voxel_valid = 0;
+      voxel_taken = 0;
+    end
+    if (request_at_power_on && rst_core_n && !voxel_valid && voxels_sent < VOXELS) begin
+      voxel_x = 12'($urandom_range(0, 4095));
+      voxel_y = 12'($urandom_range(0, 4095));
+      voxel_z = 12'($urandom_range(0, 4095));
+      voxel_index = 16'(voxels_sent);
+      voxel_query = {$urandom, $urandom, $urandom, $urandom};
+      voxel_valid = 1;
+    end
+  end
+
+  always @(posedge clk_core) begin
+    if (voxel_valid && voxel_ready === 1'b1) begin
+      voxel_taken = 1;
+      voxels_sent++;
+    end
+    if (fused_valid === 1'b1) begin
+      if (fused_views !== 3'd0 || fused_data !== '0) begin
+        $display("FAIL voxel %0d fused before any APPLY with fused_views %b, fused_data %h", fused_index, fused_views,
+                 fused_data);
+        failures++;
+      end
+      voxels_fused++;
+    end
+  end
+
   // RESULT
 
   initial begin
@@ -214,8 +277,15 @@ module vpp_reset_x_tb;
              core_checked, ring_checked, CORE_SIGNALS, RING_SIGNALS);
     $display("reset_x: voxel_ready=%b feat_ready=%b fused_valid=%b ring_in_ready=%b ring_out_valid=%b",
              voxel_ready, feat_ready, fused_valid, ring_in_ready, ring_out_valid);
+    if (request_at_power_on) begin
+      $display("reset_x: %0d voxels taken, %0d fused", voxels_sent, voxels_fused);
+      if (voxels_fused != VOXELS) begin
+        $display("FAIL %0d of %0d voxels fused", voxels_fused, VOXELS);
+        failures++;
+      end
+    end
     if (failures != 0) begin
-      $fatal(1, "reset_x: FAIL, %0d unknown or misplaced control outputs", failures);
+      $fatal(1, "reset_x: FAIL, %0d unknown or misplaced control outputs or fused results", failures);
     end
     $display("reset_x: PASS");
     $finish;

@@ -24,6 +24,7 @@ module vpp_tb;
   localparam int SEGMENT_DEPTH_STEPS = 13;
   localparam int SEGMENT_BINS = 14;
   localparam int WRITES_LAYOUT = 60;       // second map's writes, then the fence tail
+  localparam int SWEEP_APPLY_CYCLES = 112;
 
   localparam int CONFIG_A = 0;
   localparam int CONFIG_B = 1;
@@ -334,12 +335,15 @@ module vpp_tb;
   int config_state = CLEARED;
   bit apply_outstanding = 0;
   bit apply_disturbed = 0;
-  bit apply_caught = 0;
   bit apply_test = 0;
   int applies_taken = 0;
   int apply_phase = 0;               // 0 before the APPLY packet, 1 in flight, 2 complete
   longint apply_take_ring_cycle = 0;
-  realtime core_reset_start = 0;
+  int config_epoch = 0;              // counts changes that may move the active configuration
+  int either_epoch = -1;
+  bit either_cleared = 0;            // what the first voxel of either_epoch saw
+  int either_applied_count = 0;
+  int either_cleared_count = 0;
   int switch_context = 0;
   bit apply_reverse = 0;           // the new configuration is context 0
   bit apply_loose = 0;             // voxels taken before the APPLY may still be buffered behind the marker
@@ -353,6 +357,9 @@ module vpp_tb;
     int low;
     int high;
     bit zero_ok;
+    bit settled;                     // taken after a disturbed apply had completed
+    bit before_apply;                // taken before the first APPLY after power-on
+    int epoch;
     bit monotonic;
     bit measure;
     longint accepted;
@@ -390,6 +397,7 @@ module vpp_tb;
   task automatic check_result(logic [146:0] seen);
     pending_t entry;
     int matched;
+    string others;
     entry = pending.pop_front();
     matched = -2;
     for (int context_number = entry.low; context_number <= entry.high; context_number++) begin
@@ -406,12 +414,36 @@ module vpp_tb;
       $display("core cycle %0d: voxel %0d after a disturbed apply sees %s", core_cycle, entry.voxel,
                matched == -1 ? "no camera" : "the configuration");
     end
+    if (matched == -2 && entry.before_apply) begin
+      fail($sformatf("voxel %0d fused before the first APPLY after power-on with fused_views %0d and fused_data %h, expected 0",
+                     entry.voxel, seen[130:128], seen[127:0]));
+      return;
+    end
     if (matched == -2) begin
+      others = "";
+      if (entry.low < entry.high) others = " or the next configuration";
+      if (entry.zero_ok && entry.low <= entry.high) others = {others, " or no camera"};
       fail($sformatf("voxel %0d: fused {index, views, data} %h, expected %h%s",
                      entry.voxel, seen,
                      entry.low <= entry.high ? expected_word(entry.expected + entry.low) : zero_result(entry.voxel),
-                     entry.low < entry.high ? " or the next configuration" : ""));
+                     others));
       return;
+    end
+    // One voxel that can tell the two sets apart fixes the outcome of a disturbed apply for every voxel after it.
+    if (entry.settled && entry.low == entry.high && expected_word(entry.expected + entry.low) != zero_result(entry.voxel)) begin
+      if (entry.epoch != either_epoch) begin
+        either_epoch = entry.epoch;
+        either_cleared = matched == -1;
+      end else if (either_cleared != (matched == -1)) begin
+        fail($sformatf("voxel %0d sees %s after an earlier voxel saw %s, with no apply or reset between",
+                       entry.voxel, matched == -1 ? "no camera" : "the applied set",
+                       either_cleared ? "no camera" : "the applied set"));
+      end
+      if (matched == -1) begin
+        either_cleared_count++;
+      end else begin
+        either_applied_count++;
+      end
     end
     if (entry.monotonic && matched >= 0) begin
       if ((matched ^ apply_reverse) < switch_context) begin
@@ -436,6 +468,9 @@ module vpp_tb;
     entry.low = job.low;
     entry.high = job.high;
     entry.zero_ok = config_state != CONFIGURED;
+    entry.settled = config_state == EITHER && !apply_outstanding;
+    entry.before_apply = applies_taken == 0;
+    entry.epoch = config_epoch;
     entry.monotonic = 0;
     entry.measure = job.measure;
     entry.accepted = core_cycle;
@@ -477,8 +512,7 @@ module vpp_tb;
     end
     if (!rst_core_n) begin
       if (core_low_edges == 0) begin
-        apply_caught = apply_outstanding;
-        core_reset_start = $realtime;
+        config_epoch++;
       end
       core_low_edges++;
     end else if (core_low_edges != 0) begin
@@ -486,7 +520,7 @@ module vpp_tb;
       pending.delete();
       fused_held = 0;
       writes_at_flush = writes_accepted;
-      apply_caught = 0;
+      config_epoch++;
       if (apply_outstanding) begin
         apply_disturbed = 1;
         config_state = EITHER;
@@ -646,7 +680,23 @@ module vpp_tb;
   longint ring_reset_first_edge = -100;
   bit apply_taken_last = 0;
   bit ring_ready_seen = 0;
+  bit ring_ready_steady = 0;         // high since the last apply completed
   int ring_taken_count = 0;
+  bit apply_caught = 0;              // a core reset began while an APPLY was outstanding
+  int caught_grace = 0;              // ring edges after the fall in which ready may still rise
+  int core_fall_ring_edges = 0;
+  int caught_rise_latest = 0;
+  longint apply_ready_ring_cycles = 0;
+
+  // The ring takes up to four ring cycles to see a core reset, so ready may still rise in them for an
+  // apply that the core completed just before the fall. An APPLY taken during the reset gets no grace.
+  always @(negedge rst_core_n) begin
+    core_fall_ring_edges = 0;
+    if (apply_outstanding && !apply_caught) begin
+      apply_caught = 1;
+      caught_grace = 4;
+    end
+  end
 
   task automatic ring_expect(ring_job_t job, output ring_pending_t entry);
     int stop;
@@ -678,6 +728,10 @@ module vpp_tb;
           apply_disturbed = 0;
           apply_take_ring_cycle = ring_cycle;
           apply_taken_last = 1;
+          ring_ready_steady = 0;
+          apply_caught = !rst_core_n;
+          caught_grace = 0;
+          config_epoch++;
           if (config_state == CLEARED) begin
             config_state = EITHER;
           end
@@ -811,6 +865,15 @@ module vpp_tb;
     end
     ring_ready_seen = ring_in_ready;
 
+    // Once an apply has completed, ready stays high until the next APPLY or ring reset.
+    if (!rst_ring_n) begin
+      ring_ready_steady = 0;
+    end else if (ring_ready_steady && !ring_in_ready) begin
+      fail($sformatf("ring_in_ready fell %0d ring cycles after an APPLY was taken, with no APPLY since it rose",
+                     ring_cycle - apply_take_ring_cycle));
+      ring_ready_steady = 0;
+    end
+
     // apply
     if (apply_taken_last && ring_in_ready) begin
       fail("ring_in_ready high in the cycle after an APPLY write was taken");
@@ -821,15 +884,24 @@ module vpp_tb;
       fail($sformatf("ring_in_ready high %0d ring cycles after an APPLY write was taken, before it came round the ring",
                      ring_cycle - apply_take_ring_cycle));
     end
-    // An acknowledge already on its way when the core reset began may still raise ring_in_ready, so the
-    // check starts once the reset has acted and such an acknowledge has crossed (25 ns, five ring cycles).
-    if (apply_caught && !rst_core_n && $realtime - core_reset_start > 8.0 * period_ns + 25.0 && ring_in_ready) begin
-      fail("ring_in_ready high during a core reset that caught an apply");
+    if (core_fall_ring_edges < 1000) begin
+      core_fall_ring_edges++;
+    end
+    if (apply_caught && apply_outstanding && !apply_taken_last && ring_in_ready && !rst_core_n) begin
+      if (core_fall_ring_edges > caught_grace) begin
+        fail($sformatf("ring_in_ready high %0d ring cycles into a core reset that caught an apply",
+                       core_fall_ring_edges));
+      end else if (core_fall_ring_edges > caught_rise_latest) begin
+        caught_rise_latest = core_fall_ring_edges;
+      end
     end
     if (apply_outstanding && !apply_taken_last && ring_in_ready && rst_ring_n) begin
       if (verbose) $display("ring cycle %0d: apply complete", ring_cycle);
       apply_outstanding = 0;
       apply_caught = 0;
+      ring_ready_steady = 1;
+      apply_ready_ring_cycles = ring_cycle - apply_take_ring_cycle;
+      config_epoch++;
       if (apply_phase == 1) begin
         apply_phase = 2;
       end
@@ -838,6 +910,9 @@ module vpp_tb;
       end else if (config_state != CONFIGURED) begin
         config_state = EITHER;
       end
+    end
+    if (!apply_outstanding && ring_in_ready && rst_ring_n) begin
+      ring_ready_steady = 1;
     end
     apply_taken_last = 0;
 
@@ -1023,15 +1098,33 @@ module vpp_tb;
 
   // Both resets start low. ring_in_ready is undefined in the first three ring cycles of a ring reset, and a
   // packet taken then is lost, so the REVISION read is queued once the reset holds ready low. It is then
-  // offered from the first ring cycle after the reset ends.
-  task automatic power_up();
+  // offered from the first ring cycle after the reset ends. At their minimum lengths the core reset ends
+  // long before the ring reset has reached the ring's registers.
+  task automatic power_up(bit minimum = 0);
     int waited = 0;
-    wait (ring_low_edges >= 4);
-    ring_read(TOP_STOP, REVISION);
-    wait_core(20);
-    rst_core_n = 1;
-    wait_ring(10);
-    rst_ring_n = 1;
+    if (minimum) begin
+      fork
+        begin
+          wait_core(8);
+          rst_core_n = 1;
+        end
+        begin
+          wait_ring(8);
+          rst_ring_n = 1;
+        end
+        begin
+          wait (ring_low_edges >= 4);
+          ring_read(TOP_STOP, REVISION);
+        end
+      join
+    end else begin
+      wait (ring_low_edges >= 4);
+      ring_read(TOP_STOP, REVISION);
+      wait_core(20);
+      rst_core_n = 1;
+      wait_ring(10);
+      rst_ring_n = 1;
+    end
     while (!revision_known) begin
       @(negedge clk_ring);
       if (++waited > 500) timeout("the REVISION read");
@@ -1039,8 +1132,19 @@ module vpp_tb;
     $display("REVISION reads %0d", revision);
   endtask
 
-  task automatic setup(int number);
-    power_up();
+  // Every camera is disabled from power-on until the first APPLY, whatever the shadow registers hold.
+  // The voxels are offered as soon as the core is out of reset.
+  task automatic fuse_before_apply();
+    push_voxels(SEGMENT_FULL_RANGE, 0, 40);
+    push_voxels(SEGMENT_RANDOM, 0, 24);
+    drain();
+  endtask
+
+  task automatic setup(int number, bit power_on_voxels = 0);
+    power_up(power_on_voxels);
+    if (power_on_voxels) begin
+      fuse_before_apply();
+    end
     set_map_load(1);
     push_map0();
     load_configuration(number);
@@ -1100,6 +1204,37 @@ module vpp_tb;
     restore_unknown(number);
     wait_ring_idle();
     apply_configuration();
+  endtask
+
+  // ENABLE writes that differ from the applied set, queued on ring_in behind an APPLY
+  task automatic apply_with_writes_behind(int number);
+    ring_write(TOP_STOP, APPLY, 20'(next_random(test_random)));
+    for (int camera = 0; camera < CAMERAS; camera++) begin
+      ring_write(camera, ENABLE, {19'd0, !configs[(number * CAMERAS + camera) * SLICE_REGISTERS + 12][0]});
+    end
+  endtask
+
+  // Voxels that every camera sees under CONFIG_A tell the cleared set, the whole set and any mixture apart.
+  task automatic probe_active_set(int member);
+    wait_ring_ready();
+    wait_ring_idle();
+    push_voxels(SEGMENT_WORKLOAD, member % segment_size(SEGMENT_WORKLOAD), 2);
+    drain();
+  endtask
+
+  // Returns whether the APPLY was still outstanding when the reset fell.
+  task automatic caught_apply(int offset, int cycles, output bit caught);
+    apply_with_writes_behind(CONFIG_A);
+    while (!apply_outstanding) @(negedge clk_core);
+    wait_core(offset);
+    caught = apply_outstanding;
+    if (verbose) $display("core cycle %0d: core reset for %0d cycles, %0d core cycles after the APPLY", core_cycle,
+                          cycles, offset);
+    rst_core_n = 0;
+    wait_core(cycles);
+    rst_core_n = 1;
+    probe_active_set(2 * offset);
+    restore_unknown(CONFIG_A);
   endtask
 
   // TESTS
@@ -1350,7 +1485,9 @@ module vpp_tb;
 
   task automatic test_core_reset();
     int first;
-    setup(CONFIG_A);
+    int offset;
+    bit caught;
+    setup(CONFIG_A, 1);
     ring_reader = 1;
     sink_mode = SINK_RANDOM;
     sink_percent = 70;
@@ -1375,16 +1512,28 @@ module vpp_tb;
     apply_configuration();
     drain();
 
-    // an apply caught in each of its ring cycles by a long core reset
-    for (int offset = 0; offset < 16; offset++) begin
-      push_voxels(SEGMENT_RANDOM, 180 + offset * 4, 4);
-      ring_write(TOP_STOP, APPLY, 0);
-      while (!apply_outstanding) @(negedge clk_ring);
-      wait_ring(offset);
-      core_reset(60);
-      recover(CONFIG_A);
-      drain();
+    // an apply caught in each of its core cycles by a minimum core reset
+    sink_mode = SINK_HIGH;
+    caught = 1;
+    for (offset = 0; caught; offset++) begin
+      caught_apply(offset, 8, caught);
+      if (offset == 300) begin
+        fail("an APPLY still outstanding 300 core cycles after it was taken");
+        break;
+      end
     end
+    $display("minimum core resets from 0 to %0d core cycles after the APPLY: %0d voxels saw the applied set, %0d none",
+             offset - 1, either_applied_count, either_cleared_count);
+    apply_configuration();
+    $display("APPLY to ring_in_ready: %0d ring cycles undisturbed", apply_ready_ring_cycles);
+
+    // an apply caught in each of its ring cycles by a long core reset
+    for (offset = 0; offset < 16; offset++) begin
+      push_voxels(SEGMENT_RANDOM, 180 + offset * 4, 4);
+      caught_apply((offset * 11) / 2, 60, caught);
+    end
+    $display("ring_in_ready rose at most %0d ring cycles into a core reset that caught an apply", caught_rise_latest);
+    sink_mode = SINK_RANDOM;
 
     // a map load, with a feature write offered in the first cycle after
     set_map_load(1);
@@ -1483,7 +1632,7 @@ module vpp_tb;
   endtask
 
   task automatic test_resets();
-    setup(CONFIG_A);
+    setup(CONFIG_A, 1);
     ring_reader = 1;
     sink_mode = SINK_RANDOM;
     sink_percent = 60;
@@ -1516,25 +1665,29 @@ module vpp_tb;
     ring_reader = 0;
   endtask
 
-  // Each kind of reset lands on every core cycle of an apply and of a map_load change.
+  // Each kind of reset starts in every core cycle of an apply, from the edge that takes the APPLY to the rise
+  // of ring_in_ready and a little beyond, and of a map_load change. minimum_resets adds up to one ring cycle.
   task automatic test_sweep();
     bit core;
     bit ring;
-    setup(CONFIG_A);
+    setup(CONFIG_A, 1);
     sink_mode = SINK_HIGH;
-    for (int offset = 0; offset < 84; offset++) begin
+    for (int offset = 0; offset < SWEEP_APPLY_CYCLES; offset++) begin
       for (int kind = 0; kind < 3; kind++) begin
         core = kind != 1;
         ring = kind != 0;
-        ring_write(TOP_STOP, APPLY, 0);
+        apply_with_writes_behind(CONFIG_A);
         while (!apply_outstanding) @(negedge clk_core);
         wait_core(offset);
         minimum_resets(core, ring, (offset * 3 + kind) % 280);
+        probe_active_set(offset * 3 + kind);
         recover(CONFIG_A);
         push_voxels(SEGMENT_RANDOM, offset * 3 + kind, 2);
         drain();
       end
     end
+    $display("apply sweep: %0d voxels saw the applied set and %0d none after a disturbed apply", either_applied_count,
+             either_cleared_count);
     for (int offset = 0; offset < 30; offset++) begin
       for (int kind = 0; kind < 3; kind++) begin
         core = kind != 1;
