@@ -9,7 +9,7 @@ It is built in ASAP7 for a 1.1 GHz core clock as two levels: `vpp_slice`, one ha
 ![vpp_top routed at 9da5fb9 on the signed-off slice's abstract, before its ECO (make top-image, TOP_IMAGE_STAGE=6_final), with the six slices as black boxes and the top's cells in the spine and channels](runs/pictures/vpp_top_9da5fb9_route.png)
 
 The specification is in doc/ (reStructuredText): `doc/specification.rst` (the plan, with floorplan and clocking), `doc/interface.rst` (ports, registers and arithmetic), `doc/constraints.rst`, `doc/integration.rst`, `doc/verification.rst` and `doc/design_review.rst`.
-`vpp_slice` of the base revision is signed off: SIGNOFF PASS from a clean clone built at 18d1597 with its ECO and sign-off at ac43970 (below). `vpp_slice` of the final revision is signed off too: SIGNOFF PASS from a clean clone built at 38c7fa6 with its ECO's Vt step at 1294421. `vpp_top` of either revision is not signed off.
+`vpp_slice` of the base revision is signed off: SIGNOFF PASS from a clean clone built at 18d1597 with its ECO and sign-off at ac43970 (below). `vpp_slice` of the final revision is signed off too: SIGNOFF PASS from a clean clone built at 38c7fa6 with its ECO's Vt step at 1294421. `vpp_top` of either revision is not signed off, and its layouts predate the apply handshake's mend in the RTL (f88da89, see RTL freeze).
 
 ## Tools
 
@@ -42,7 +42,11 @@ With `ROUTE_LOCK` set to a file, every detailed route (the slice's, the slice EC
 
 The base revision's RTL is frozen at commit 5b3300f.
 From here an RTL change needs a reason from a report, a review finding or a failing test.
-One change has landed since, for the slice's worst sign-off path at b7831f0 (`bcast_valid` into a clock gate's enable): the query and index buffer is written a cycle after the voxel and the feature write register loads in every cycle (fa25c06, ecb93ec), with the same bench figures, coverage and mutant scores, and the buffer's hold rule in `doc/interface.rst`.
+Two changes have landed since.
+The first, for the slice's worst sign-off path at b7831f0 (`bcast_valid` into a clock gate's enable): the query and index buffer is written a cycle after the voxel and the feature write register loads in every cycle (fa25c06, ecb93ec), with the same bench figures, coverage and mutant scores, and the buffer's hold rule in `doc/interface.rst`.
+The second mends the apply handshake between the top's ring stop and its ingress, in both revisions (f88da89): a core reset of the minimum length just after the core's acknowledge let `ring_in_ready` rise while the core ran the apply again, so a queued shadow write reached the active configuration, and at power-on the core could run an apply of undefined shadow registers.
+The ring now takes the apply as complete only when the core reports itself idle with the request seen low, and the core's request is held clear by the ring reset pin; the bench's new checks fail on the earlier RTL and pass on the mended one (`runs/apply_handshake.rst`).
+Only top-level modules changed, so both signed-off slices stand; every top figure below comes from layouts of the RTL before this change, and neither top has been laid out on it yet.
 
 | item | slice | top |
 |---|---|---|
@@ -95,7 +99,9 @@ The slice rows lead with the signed-off slice: a clean clone built at 18d1597 fr
 Closed:
 - the specification, interface note, constraints, integration and verification notes, and the review table (R1 to R14),
 - the bit-exact reference model of both revisions, the self-checking top-level bench of twelve runs, and coverage in CI,
-- the RTL of the base revision, frozen, with one change after the freeze (no slice input port reaches a clock gate's enable; the bench, coverage and mutants pass unchanged), and the final revision as `eco/final.patch`,
+- the RTL of the base revision, frozen, with two changes after the freeze (no slice input port reaches a clock gate's enable; the apply handshake's mend for a minimum core reset and for power-on, in both revisions), and the final revision as `eco/final.patch`,
+- the bench's checks of the apply handshake: an 8-cycle core reset at every core cycle of an apply with shadow writes of other values queued behind it, `ring_in_ready` rising once, the cleared or whole applied set afterwards, and no view before the first `APPLY` after power-on (also in the four-state run with the ring's request flop at 1); they fail on the RTL before the mend and pass on f88da89 in both revisions, with coverage 99.2% and 98.6% and mutants 29 of 30 and 20 of 20 (`runs/apply_handshake.rst`),
+- the interface note's statements of what the ports show around resets, applies, the ring and the latency bound, each measured by simulation on the mended RTL, and the specification's derivation of the minimum reset lengths across the apply handshake (Resets),
 - SDC for the `func` and `shift` modes at both levels,
 - `vpp_slice` of the base revision: SIGNOFF PASS (27 checks, setup +5.5 ps, hold +4.8 ps, port skew 22.3 ps, clock slew 53.5 ps, IR 0.74% and 0.71%, DRC and LVS clean) from a clean clone built at 18d1597 and signed off at ac43970 with `--record`; its steps are those of `make signoff` one by one, with the ECO's Vt step alone on the routed database,
 - `make signoff` in one piece from a clean clone at b7831f0: both levels to GDS, both full `signoff run`s, the scan shift runs, the four-state reset run, flat timing and the target checks,
@@ -106,6 +112,7 @@ Closed:
 - the slice port budgets derived from flat path figures (`doc/constraints.rst`, Port budgets), with the split that they give for a next revision.
 
 Open, each listed in `signoff/pending` with its best figure:
+- the tops of both revisions on the mended RTL: every top layout figure below comes from the RTL before f88da89, and neither top has been synthesized, laid out or signed off on it beyond CI's synthesis and early check; the gate-level runs, crossings and equivalence of the mended top have not run,
 - the top's timing and slew: the base top routed at 9da5fb9 on the signed-off slice's abstract (global route with the new layer adjustments, detailed route 3 hours 7 minutes to 0 violations) and signed off before its ECO by a full `signoff run` on the flow's database reads setup -33.5 ps at SS (weighted sum), hold -12.3 ps at FF (272 endpoints into the slices' inputs, -24.7 ps on the slice's new views, as flat timing reads it), 6 pins over the 320 ps slew and 4 clock pins at 80.7 ps; port skew, the slice pins' edges, IR, LVS, routing, the gate-level runs and the other checks pass there, and DRC passes (0 violations, 209,658 markers in rules that stock blocks break too, on 452 of the die's 2,257 windows, 2 hours 29 minutes); IR 1.62%, 512.8 mW (estimates); the run's verdict was FAIL only for the three open classes and its record, since it ran without `--record`. The top's ECO on the new views read setup -7.7 ps and hold +0.3 ps by its own estimate with no port path short, but its route of the 814 changed nets stopped on DRT-1231 in its third iteration after taking as long as a full route, so the ECO'd top has no route, Vt step or sign-off yet; a route of every net, as the slice's ECO does, is the next attempt (`runs/closure.rst`, The top's ECO on the new views),
 - flat timing: on the routed 9da5fb9 top before its ECO with the signed-off slice, setup -33.5 ps inside the top and -3.0 ps into the slices' boundary, and hold -24.8 ps at FF into the slices; shift passes (`runs/closure.rst`, Flat timing of the routed top before its ECO). The top had read that hold path 12.5 ps better on the slice's views, because `write_timing_model` leaves out the derates and took each arc at one pin edge; the views now carry the derates and are tables over the clock and data pins' edges, and on the same top the top's reading agrees with flat timing within 0.1 ps on hold and 1.4 ps on setup on the boundary paths compared (`runs/closure.rst`, The slice views: derates and edges). Flat timing has not yet run on a top ECO'd on those views. The port budgets are derived from the flat paths (`doc/constraints.rst`, Port budgets) and stay as signed off; the inputs' minimum delay of 0 is not one that the top guarantees at FF (up to 37.7 ps early),
 - the cross-level targets (insertion delay and port skew at SS; the IR sums pass by the figures above but `flow/checks/targets.py` has not read them from one build),
