@@ -171,6 +171,9 @@ These inputs still reach an enable:
 - ``slice_id`` takes part in the same decode, and it is tied per instance.
 - ``rst_ring_n`` and ``test_mode`` reach the same gates only through the test bypass of the ring reset synchronizer, which is off in the functional mode.
 
+At the top, ``fused_ready`` opens the gates of the output register and of the hold register behind it, for the same reason as ``res_ready``.
+The final revision's top keeps these two registers off clock gates, with a multiplexer ahead of each flop, because the final slice's longer clock tree moves the top's mean clock arrival, from which the port budgets count, 57 ps later, and the gates' lead then no longer fits in the budget of ``fused_ready`` (final revision record, The final top on the signed-off final slice).
+
 Pipeline
 --------
 

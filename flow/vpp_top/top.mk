@@ -5,7 +5,7 @@ ifeq ($(SLICE_REVISION),final)
 TOP_WORK := build/top_final
 TOP_SOURCE := build/final/src/
 TOP_CONFIG := flow/vpp_top/config_final.mk
-TOP_CONFIG_FILES := flow/vpp_top/config.mk $(TOP_CONFIG)
+TOP_CONFIG_FILES := flow/vpp_top/config.mk $(TOP_CONFIG) flow/vpp_top/synth_final.tcl
 TOP_SIGNOFF_CONFIG := signoff/vpp_top_final.toml
 else
 TOP_WORK := build/top
