@@ -1167,3 +1167,23 @@ Figures at SS rest on the SRAMs' typical-only views and, at the top, on slice vi
      - not run
      - earlier RTL fails ``test=core_reset``, ``test=sweep`` and the power-on four-state case; mended RTL passes
      - apply_handshake.rst
+   * - base slice rebuilt on a new machine (clean clone, ``make slice-abstract NUM_CORES=8``), sign-off run without ``--record``
+     - b0884a3 (slice inputs unchanged to 04efbc9)
+     - sign-off: SIGNOFF PASS
+     - +5.2
+     - 0
+     - +5.5 at FF
+     - 0
+     - 0
+     - 1 hour 49 minutes to the abstract
+     - mended_top.rst
+   * - base top on the mended RTL (``make top-route``, eight threads to global route, route restarted on twelve)
+     - d4cfcf1 to 04efbc9
+     - global route; detailed route running
+     - -0.5 at the tree stage; -72.8 at global route (feature write data into the slices)
+     - -1.18 at global route
+     - -15.2 at the tree stage, -24.4 at global route, both at FF
+     - 0
+     - not run
+     - 49,351 cells after synthesis; size, structure, equivalence, crossings and 24 gate-level runs pass at placement
+     - mended_top.rst

@@ -1,0 +1,106 @@
+The base top on the mended RTL
+==============================
+
+The build machine was replaced, so every earlier database was gone.
+A clean clone at b0884a3 rebuilt the base slice from synthesis (``make slice-abstract NUM_CORES=8``, 1 hour 49 minutes, with the final slice's early stages on four threads beside it).
+The commits pulled into the clone afterwards, up to 04efbc9, change no slice input, so the slice was not rebuilt.
+Its sign-off run, ``signoff run signoff/vpp_slice.toml -j 4`` without ``--record``, gave the same figures as the signed-off slice:
+
+.. code-block:: text
+
+   SIGNOFF PASS vpp_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   port_skew/func/SS/clk_core  0.022751 ns (at most 0.04545) ... 0 of 921 port registers over
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - signed-off slice (ac43970)
+     - rebuild on the new machine
+   * - setup slack, SS
+     - +5.5 ps
+     - +5.2 ps
+   * - hold slack, FF
+     - +4.8 ps
+     - +5.5 ps
+   * - ``clk_core`` port skew, SS
+     - 22.3 ps
+     - 22.8 ps
+   * - clock pin slew, TT
+     - 53.5 ps
+     - 53.5 ps
+   * - IR drop, VDD
+     - 0.74%
+     - 0.74%
+   * - power
+     - 82.9 mW
+     - 82.9 mW
+
+The lock was not compared, because the clone's folder has no specification lock beside it.
+
+Top from synthesis to global route
+----------------------------------
+
+The top was built in the same clone on the mended RTL (``make top-route TOP_CORES=8``, started at d4cfcf1) on the slice's views with derates and edge tables.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup SS
+     - hold FF
+     - other figures
+   * - synthesis
+     - 
+     - 
+     - 49,351 cells, 125 clock gates
+   * - clock tree
+     - -0.5 ps (4 endpoints, weighted sum and one slice feature input)
+     - -15.2 ps
+     - ``clk_core`` mean latency 604.4 ps at SS (570.5 to 642.5 ps), slice insertion 260.1 ps
+   * - global route
+     - -72.8 ps, TNS -1.18 ns
+     - -24.4 ps (voxel input registers)
+     - no overflow (M2 36.0%, M3 28.3%, M4 37.2%)
+
+The global route's timing repair took 35 minutes and left hold short ("Unable to repair all hold checks within margin", 50 hold buffers) on the voxel input registers, as on earlier builds, which the ECO's window step mends.
+The setup misses at global route are feature write data on its way to the slices' ``fwr_data`` pins:
+
+.. code-block:: text
+
+   Startpoint: column_word[21]$_DFF_P_
+   Endpoint: u_slice_2 (rising edge-triggered flip-flop clocked by clk_core)
+    669.5  669.5   clock network delay (propagated)
+    166.2 1216.5 v place14609/Y (BUFx3_ASAP7_75t_SL)
+     12.6 1281.0 v u_slice_2/fwr_data[21] (vpp_slice)
+    326.3 1235.3   clock network delay (propagated)
+     -7.1 1208.2   library setup time
+          -72.8   slack (VIOLATED)
+
+The routed 9da5fb9 top read -36.5 ps here on the slice's earlier views, which left out the derates that these views carry on every setup arc (closure record, The slice views: derates and edges).
+Seven buffers take the word from the west column register to the centre slices, and one BUFx3 drives a long wire for 166 ps.
+The ECO's functional repair runs with a setup margin and is the next step after routing; the port budget of ``fwr_`` and the spine's buffering are where a new placement would look.
+
+Detailed routing was started with that reading, because no overflow remained and the misses are on a few spine nets that the ECO repairs.
+It was restarted on twelve threads after six minutes on eight (the route stage's stamp holds no thread count), and runs in the clone at 04efbc9.
+
+Checks on the placed top
+------------------------
+
+``signoff run signoff/vpp_top.toml -j 4 -D layout_results=build/top/results/asap7/vpp_top/base -D layout=3_place --only lock,design,size,structure,crossings,equiv,gatesim`` on the placed database:
+
+.. code-block:: text
+
+   PASS  size         2 of 2 items passed, 27 s
+   PASS  structure    6 of 6 items passed, 45 s
+   PASS  equiv        6 of 6 items passed, 55 s
+   PASS  crossings    5 of 5 items passed, 60 s
+   PASS  gatesim      24 of 24 items passed, 290 s
+
+The crossing check takes the new ``apply_idle`` synchronizer from the configuration's list, and the gate-level runs cover the synthesized and the placed netlists from random and all-ones starts, with the bench's power-on check in three of the runs.
+
+Final top synthesis
+-------------------
+
+``make top-final-synth TOP_CORES=2`` at a2f6202, on first-cut slice views in a second build folder, checked the final top's synthesis script: 294 flops behind ``fused_*`` and ``hold_word`` keep their enable as logic, and 123 clock gates remain (125 before).
+The final slice is being rebuilt in the clone, so the final top's clock tree stage, where the gates' path missed -73.6 ps, has not run with it.

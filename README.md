@@ -64,6 +64,7 @@ The slice rows also give the slice's own sign-off run of a clean build at b57999
 The slice's figures equal those of the earlier run at 2ad19af, whose build reused the slice's stages through `finish`; the top's differ slightly from it, since its detailed route took another course (20,317 violations after the first pass, against 21,468).
 
 The slice rows lead with the signed-off slice: a clean clone built at 18d1597 from synthesis through its route, ECO and abstract (`make slice-grt`, then `make slice-abstract`, on eight threads, 3 hours 5 minutes), then pulled to ac43970, whose changes before the sign-off were the ECO's hold round and records, where `make slice-abstract` reran only the ECO's Vt step and `signoff run signoff/vpp_slice.toml -j 6 --record` gave SIGNOFF PASS in 36 minutes (27 checks; the slice rows of `runs/signoff.csv`).
+The same slice was rebuilt on a new machine from a clean clone at b0884a3 (`make slice-abstract NUM_CORES=8`, 1 hour 49 minutes with the final slice's stages beside it; the later commits up to 04efbc9 change no slice input) and signed off again without `--record`: SIGNOFF PASS (28 checks, lock not compared in that folder), setup +5.2 ps, hold +5.5 ps at FF, clk_core port skew 22.8 ps at SS, clock slew 53.5 ps, IR 0.74%, 82.9 mW (`runs/mended_top.rst`).
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -112,7 +113,7 @@ Closed:
 - the slice port budgets derived from flat path figures (`doc/constraints.rst`, Port budgets), with the split that they give for a next revision.
 
 Open, each listed in `signoff/pending` with its best figure:
-- the tops of both revisions on the mended RTL: every top layout figure below comes from the RTL before f88da89, and neither top has been synthesized, laid out or signed off on it beyond CI's synthesis and early check; the gate-level runs, crossings and equivalence of the mended top have not run,
+- the tops of both revisions on the mended RTL: every other top layout figure below comes from the RTL before f88da89. The base top on the mended RTL reached global route with no overflow at -72.8 ps setup at SS (feature write data into the slices, read on the slice views with derates) and -24.4 ps hold at FF (voxel input registers), and its detailed route was running when these figures were written; at placement its size, structure, equivalence, crossing and 24 gate-level runs pass (`runs/mended_top.rst`). The final top has not been built on it; its synthesis now keeps the two output registers off clock gates (a2f6202), which its clock tree stage has yet to judge,
 - the top's timing and slew: the base top routed at 9da5fb9 on the signed-off slice's abstract (global route with the new layer adjustments, detailed route 3 hours 7 minutes to 0 violations) and signed off before its ECO by a full `signoff run` on the flow's database reads setup -33.5 ps at SS (weighted sum), hold -12.3 ps at FF (272 endpoints into the slices' inputs, -24.7 ps on the slice's new views, as flat timing reads it), 6 pins over the 320 ps slew and 4 clock pins at 80.7 ps; port skew, the slice pins' edges, IR, LVS, routing, the gate-level runs and the other checks pass there, and DRC passes (0 violations, 209,658 markers in rules that stock blocks break too, on 452 of the die's 2,257 windows, 2 hours 29 minutes); IR 1.62%, 512.8 mW (estimates); the run's verdict was FAIL only for the three open classes and its record, since it ran without `--record`. The top's ECO on the new views read setup -7.7 ps and hold +0.3 ps by its own estimate with no port path short, but its route of the 814 changed nets stopped on DRT-1231 in its third iteration after taking as long as a full route, so the ECO'd top has no route, Vt step or sign-off yet; a route of every net, as the slice's ECO does, is the next attempt (`runs/closure.rst`, The top's ECO on the new views),
 - flat timing: on the routed 9da5fb9 top before its ECO with the signed-off slice, setup -33.5 ps inside the top and -3.0 ps into the slices' boundary, and hold -24.8 ps at FF into the slices; shift passes (`runs/closure.rst`, Flat timing of the routed top before its ECO). The top had read that hold path 12.5 ps better on the slice's views, because `write_timing_model` leaves out the derates and took each arc at one pin edge; the views now carry the derates and are tables over the clock and data pins' edges, and on the same top the top's reading agrees with flat timing within 0.1 ps on hold and 1.4 ps on setup on the boundary paths compared (`runs/closure.rst`, The slice views: derates and edges). Flat timing has not yet run on a top ECO'd on those views. The port budgets are derived from the flat paths (`doc/constraints.rst`, Port budgets) and stay as signed off; the inputs' minimum delay of 0 is not one that the top guarantees at FF (up to 37.7 ps early),
 - the cross-level targets (insertion delay and port skew at SS; the IR sums pass by the figures above but `flow/checks/targets.py` has not read them from one build),
