@@ -1179,11 +1179,11 @@ Figures at SS rest on the SRAMs' typical-only views and, at the top, on slice vi
      - mended_top.rst
    * - base top on the mended RTL (``make top-route``, eight threads to global route, route restarted on twelve)
      - d4cfcf1 to 04efbc9
-     - global route; detailed route running
-     - -0.5 at the tree stage; -72.8 at global route (feature write data into the slices)
-     - -1.18 at global route
-     - -15.2 at the tree stage, -24.4 at global route, both at FF
+     - route and finish (flow's report)
+     - -0.5 at the tree stage; -72.8 at global route (feature write data into the slices); -39.4 routed (softmax into the weighted sum)
+     - -1.18 at global route; -2.57 routed
+     - -15.2 at the tree stage, -24.4 at global route, -14.5 routed, all at FF
      - 0
-     - not run
+     - 0 after detailed route (1 hour 5 minutes)
      - 49,351 cells after synthesis; size, structure, equivalence, crossings and 24 gate-level runs pass at placement
      - mended_top.rst

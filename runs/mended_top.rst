@@ -82,7 +82,44 @@ Seven buffers take the word from the west column register to the centre slices, 
 The ECO's functional repair runs with a setup margin and is the next step after routing; the port budget of ``fwr_`` and the spine's buffering are where a new placement would look.
 
 Detailed routing was started with that reading, because no overflow remained and the misses are on a few spine nets that the ECO repairs.
-It was restarted on twelve threads after six minutes on eight (the route stage's stamp holds no thread count), and runs in the clone at 04efbc9.
+It was restarted on twelve threads after six minutes on eight (the route stage's stamp holds no thread count, so ``make -o top-synth -o top-floorplan top-route TOP_CORES=12`` reran the route alone), in the clone at 04efbc9.
+
+Detailed route and finish
+-------------------------
+
+The route took 1 hour 5 minutes on twelve threads (17,466 violations after the first pass, 1,971 after the second, 0 after the sixth), against 3 hours 7 minutes on eight for the 9da5fb9 top.
+The flow's report on the finished database (``top_6_final.rpt``, the flow's own extraction and timing, not sign-off's):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 9da5fb9 top, routed
+     - mended top, routed
+   * - setup, SS
+     - -33.5 ps (sign-off)
+     - -39.4 ps, TNS -2.57 ns, 341 endpoints
+   * - hold, FF
+     - -12.3 ps (sign-off)
+     - -14.5 ps
+   * - ``clk_core`` latency at SS
+     - mean 584.2 ps
+     - mean 590.9 ps, 554.8 to 659.3 ps
+   * - cells beside the slices
+     - 61,680
+     - 65,249
+
+.. code-block:: text
+
+   -39.4 ps    37 endpoints  u_fusion.u_softmax -> u_fusion.u_weighted_sum  (u_fusion.u_weighted_sum.product_sum[4][18]$_DFF_P_/D)
+   -36.7 ps     1 endpoints  column_word[21]$_DFF_P_ -> u_slice_2  (u_slice_2/fwr_data[21])
+   -23.2 ps    26 endpoints  u_fusion.u_weighted_sum -> u_fusion.u_weighted_sum  (u_fusion.u_weighted_sum.final_tree[5337]$_DFF_P_/D)
+   -15.3 ps     2 endpoints  port voxel_query[71] -> u_ingress  (u_ingress.voxel_entry[1][123]$_DFF_P_/D)
+
+The feature write paths fell from -72.8 ps at global route to -36.7 ps, and most of the 341 endpoints are voxel input registers between -15 and -1 ps, whose hold buffers now cost setup; the ECO's window step gives those paths their hold delay in SLVT.
+
+.. image:: pictures/vpp_top_mended_route.png
+   :alt: the routed base top on the mended RTL, with the six slices as black boxes and the top's cells in the spine and channels
 
 Checks on the placed top
 ------------------------

@@ -6,7 +6,7 @@ It is built in ASAP7 for a 1.1 GHz core clock as two levels: `vpp_slice`, one ha
 
 ![vpp_slice signed off: routed, Vt step and fill, clean build at 18d1597 and ac43970 (SIGNOFF PASS)](runs/pictures/vpp_slice_signoff.png)
 
-![vpp_top routed at 9da5fb9 on the signed-off slice's abstract, before its ECO (make top-image, TOP_IMAGE_STAGE=6_final), with the six slices as black boxes and the top's cells in the spine and channels](runs/pictures/vpp_top_9da5fb9_route.png)
+![vpp_top of the mended RTL routed at 04efbc9 on the signed-off slice's views, before its ECO (make top-image, TOP_IMAGE_STAGE=6_final), with the six slices as black boxes and the top's cells in the spine and channels](runs/pictures/vpp_top_mended_route.png)
 
 The specification is in doc/ (reStructuredText): `doc/specification.rst` (the plan, with floorplan and clocking), `doc/interface.rst` (ports, registers and arithmetic), `doc/constraints.rst`, `doc/integration.rst`, `doc/verification.rst` and `doc/design_review.rst`.
 `vpp_slice` of the base revision is signed off: SIGNOFF PASS from a clean clone built at 18d1597 with its ECO and sign-off at ac43970 (below). `vpp_slice` of the final revision is signed off too: SIGNOFF PASS from a clean clone built at 38c7fa6 with its ECO's Vt step at 1294421. `vpp_top` of either revision is not signed off, and its layouts predate the apply handshake's mend in the RTL (f88da89, see RTL freeze).
@@ -113,7 +113,7 @@ Closed:
 - the slice port budgets derived from flat path figures (`doc/constraints.rst`, Port budgets), with the split that they give for a next revision.
 
 Open, each listed in `signoff/pending` with its best figure:
-- the tops of both revisions on the mended RTL: every other top layout figure below comes from the RTL before f88da89. The base top on the mended RTL reached global route with no overflow at -72.8 ps setup at SS (feature write data into the slices, read on the slice views with derates) and -24.4 ps hold at FF (voxel input registers), and its detailed route was running when these figures were written; at placement its size, structure, equivalence, crossing and 24 gate-level runs pass (`runs/mended_top.rst`). The final top has not been built on it; its synthesis now keeps the two output registers off clock gates (a2f6202), which its clock tree stage has yet to judge,
+- the tops of both revisions on the mended RTL: every other top layout figure below comes from the RTL before f88da89. The base top on the mended RTL reached global route with no overflow at -72.8 ps setup at SS (feature write data into the slices, read on the slice views with derates) and -24.4 ps hold at FF (voxel input registers), and routed to 0 violations in 1 hour 5 minutes on twelve threads, where the flow's own report reads -39.4 ps setup (softmax into the weighted sum, then feature write data) and -14.5 ps hold before its ECO; at placement its size, structure, equivalence, crossing and 24 gate-level runs pass (`runs/mended_top.rst`). The final top has not been built on it; its synthesis now keeps the two output registers off clock gates (a2f6202), which its clock tree stage has yet to judge,
 - the top's timing and slew: the base top routed at 9da5fb9 on the signed-off slice's abstract (global route with the new layer adjustments, detailed route 3 hours 7 minutes to 0 violations) and signed off before its ECO by a full `signoff run` on the flow's database reads setup -33.5 ps at SS (weighted sum), hold -12.3 ps at FF (272 endpoints into the slices' inputs, -24.7 ps on the slice's new views, as flat timing reads it), 6 pins over the 320 ps slew and 4 clock pins at 80.7 ps; port skew, the slice pins' edges, IR, LVS, routing, the gate-level runs and the other checks pass there, and DRC passes (0 violations, 209,658 markers in rules that stock blocks break too, on 452 of the die's 2,257 windows, 2 hours 29 minutes); IR 1.62%, 512.8 mW (estimates); the run's verdict was FAIL only for the three open classes and its record, since it ran without `--record`. The top's ECO on the new views read setup -7.7 ps and hold +0.3 ps by its own estimate with no port path short, but its route of the 814 changed nets stopped on DRT-1231 in its third iteration after taking as long as a full route, so the ECO'd top has no route, Vt step or sign-off yet; a route of every net, as the slice's ECO does, is the next attempt (`runs/closure.rst`, The top's ECO on the new views),
 - flat timing: on the routed 9da5fb9 top before its ECO with the signed-off slice, setup -33.5 ps inside the top and -3.0 ps into the slices' boundary, and hold -24.8 ps at FF into the slices; shift passes (`runs/closure.rst`, Flat timing of the routed top before its ECO). The top had read that hold path 12.5 ps better on the slice's views, because `write_timing_model` leaves out the derates and took each arc at one pin edge; the views now carry the derates and are tables over the clock and data pins' edges, and on the same top the top's reading agrees with flat timing within 0.1 ps on hold and 1.4 ps on setup on the boundary paths compared (`runs/closure.rst`, The slice views: derates and edges). Flat timing has not yet run on a top ECO'd on those views. The port budgets are derived from the flat paths (`doc/constraints.rst`, Port budgets) and stay as signed off; the inputs' minimum delay of 0 is not one that the top guarantees at FF (up to 37.7 ps early),
 - the cross-level targets (insertion delay and port skew at SS; the IR sums pass by the figures above but `flow/checks/targets.py` has not read them from one build),
