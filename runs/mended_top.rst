@@ -141,3 +141,21 @@ Final top synthesis
 
 ``make top-final-synth TOP_CORES=2`` at a2f6202, on first-cut slice views in a second build folder, checked the final top's synthesis script: 294 flops behind ``fused_*`` and ``hold_word`` keep their enable as logic, and 123 clock gates remain (125 before).
 The final slice is being rebuilt in the clone, so the final top's clock tree stage, where the gates' path missed -73.6 ps, has not run with it.
+
+ECO on the routed top
+---------------------
+
+``make -o top-synth -o top-floorplan -o top-finish top-eco TOP_CORES=12`` ran the functional repair, the window step and the shift repair in ten minutes:
+
+.. code-block:: text
+
+   eco_func:   0* ... WNS -48.630 ... 540 violating endpoints, worst u_ingress.voxel_entry[1][123]
+               final ... WNS -17.765 ... 4 violating endpoints, worst u_ingress.voxel_count[1]
+               Inserted 64 hold buffers.
+   eco window before: setup -30.5 ps, hold -0.5 ps, port paths missing setup 4, hold 1
+   eco window after: setup -30.5 ps, hold 3.2 ps, port paths missing setup 4, hold 0
+   eco route: 701 nets to route again
+
+The functional repair works to a 10 ps setup margin, so its final -17.8 ps is -7.8 ps without it, and its four endpoints are the skid buffer's count behind the voxel input.
+The window step then reads -30.5 ps on four port paths that no SLVT move mends, after the functional repair's hold buffers, so the voxel input's window is the open item of this build, as at 9da5fb9.
+The ECO's route of the 701 changed nets was started and had not finished when this record was written; on the 9da5fb9 top the same step stopped on DRT-1231 in its third iteration.
