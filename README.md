@@ -9,7 +9,7 @@ It is built in ASAP7 for a 1.1 GHz core clock as two levels: `vpp_slice`, one ha
 ![vpp_top of the mended RTL routed at 04efbc9 on the signed-off slice's views, before its ECO (make top-image, TOP_IMAGE_STAGE=6_final), with the six slices as black boxes and the top's cells in the spine and channels](runs/pictures/vpp_top_mended_route.png)
 
 The specification is in doc/ (reStructuredText): `doc/specification.rst` (the plan, with floorplan and clocking), `doc/interface.rst` (ports, registers and arithmetic), `doc/constraints.rst`, `doc/integration.rst`, `doc/verification.rst` and `doc/design_review.rst`.
-`vpp_slice` of the base revision is signed off: SIGNOFF PASS from a clean clone built at 18d1597 with its ECO and sign-off at ac43970 (below). `vpp_slice` of the final revision is signed off too: SIGNOFF PASS from a clean clone built at 38c7fa6 with its ECO's Vt step at 1294421. `vpp_top` of either revision is not signed off, and its layouts predate the apply handshake's mend in the RTL (f88da89, see RTL freeze).
+`vpp_slice` of the base revision is signed off: SIGNOFF PASS from a clean clone built at 18d1597 with its ECO and sign-off at ac43970 (below). `vpp_slice` of the final revision is signed off too: SIGNOFF PASS from a clean clone built at 38c7fa6 with its ECO's Vt step at 1294421. `vpp_top` of either revision is not signed off. The base top is routed on the RTL with the apply handshake's mend (f88da89, see RTL freeze) but its ECO and sign-off have not finished, so the top figures in the table below still come from the 9da5fb9 layout of the earlier RTL; the final top has no layout on the mended RTL.
 
 ## Tools
 
