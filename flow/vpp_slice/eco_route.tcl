@@ -4,46 +4,7 @@ read_db $::env(ECO_INPUT)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set block [ord::get_db_block]
 
-# The nets whose pins changed since the routed database: new nets, nets that
-# gained or lost a pin, and every net of a cell that is new, resized or moved.
-proc ::eco_changed_nets {routed_file} {
-  set routed_db [odb::dbDatabase_create]
-  odb::read_db $routed_db $routed_file
-  set routed [[$routed_db getChip] getBlock]
-  set changed [dict create]
-  foreach inst [[ord::get_db_block] getInsts] {
-    set before [$routed findInst [$inst getName]]
-    if {$before ne "NULL" && [[$before getMaster] getName] eq [[$inst getMaster] getName]
-        && [$before getLocation] eq [$inst getLocation] && [$before getOrient] eq [$inst getOrient]} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL"} {
-        dict set changed [$net getName] $net
-      }
-    }
-  }
-  foreach net [[ord::get_db_block] getNets] {
-    set before [$routed findNet [$net getName]]
-    if {$before eq "NULL" || [::eco_net_pins $before] ne [::eco_net_pins $net]} {
-      dict set changed [$net getName] $net
-    }
-  }
-  odb::dbDatabase_destroy $routed_db
-  return [dict values $changed]
-}
-
-proc ::eco_net_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  }
-  foreach bterm [$net getBTerms] {
-    lappend pins [$bterm getName]
-  }
-  return [lsort $pins]
-}
+source [file dirname [info script]]/../scripts/eco_changed.tcl
 
 # WIRES
 # On the slice every signal net is routed again from a new global route.
@@ -54,14 +15,31 @@ proc ::eco_net_pins {net} {
 # top, whose full route takes over an hour on 12 threads); the router keeps
 # the other wires unless a violation makes it rip them up. Fillers come out
 # first and go back at the end.
+#
+# Such a route can stop with DRT-1231 (a pin without an access point) on a net
+# that kept its wires, beside a cell that the ECO placed. With ECO_ROUTE_MORE
+# naming a file, the nets of such pins are written to it and the session exits
+# with an error; flow/scripts/eco_route_retry.sh then runs it again, and the nets
+# in the file lose their wires too.
 remove_fillers
 if {[info exists ::env(ECO_ROUTE_CHANGED)]} {
   set nets [::eco_changed_nets $::env(ECO_ROUTE_CHANGED)]
+  if {[info exists ::env(ECO_ROUTE_MORE)] && [file exists $::env(ECO_ROUTE_MORE)]} {
+    set more [open $::env(ECO_ROUTE_MORE)]
+    foreach name [split [string trim [read $more]] \n] {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        error "eco route: net $name of $::env(ECO_ROUTE_MORE) is not in the database"
+      }
+      lappend nets $net
+    }
+    close $more
+  }
 } else {
   set nets [$block getNets]
 }
 set routed 0
-foreach net $nets {
+foreach net [lsort -unique $nets] {
   if {[$net getSigType] in {POWER GROUND}} {
     continue
   }
@@ -84,8 +62,29 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 global_route -allow_congestion
 
-detailed_route -droute_end_iter 64 -verbose 1 \
-  -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt
+utl::teeStringBegin
+set failed [catch {
+  detailed_route -droute_end_iter 64 -verbose 1 \
+    -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt
+} message]
+set route_log [utl::teeStringEnd]
+if {$failed} {
+  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $route_log]
+  if {$message ne "DRT-1231" || ![info exists ::env(ECO_ROUTE_MORE)] || ![llength $pins]} {
+    error "eco route: detailed_route failed: $message"
+  }
+  set more [open $::env(ECO_ROUTE_MORE) a]
+  foreach {match pin} $pins {
+    set iterm [$block findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "eco route: DRT-1231 names $pin, which has no net"
+    }
+    puts $more [[$iterm getNet] getName]
+    puts "eco route: DRT-1231 on $pin, net [[$iterm getNet] getName] to route again"
+  }
+  close $more
+  error "eco route: stopped on DRT-1231; the nets of its pins are in $::env(ECO_ROUTE_MORE)"
+}
 
 filler_placement $::env(FILL_CELLS)
 global_connect

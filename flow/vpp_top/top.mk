@@ -169,6 +169,9 @@ TOP_ECO_SPEF := $(TOP_RESULTS)/6_final.spef
 TOP_ECO_RUN := env ECO_SPEF_BY_CORNER=1 ECO_SCAN_OUTPUTS='scan_out_* scan_top_out*' \
   ECO_SETUP_MARGIN=10 ECO_CLOCK_SLEW=65
 TOP_ECO_SCRIPTS := $(addprefix flow/vpp_slice/,eco_repair.tcl eco_settings.tcl clock_slew.tcl clock_split.tcl)
+# The window and shift steps read the extraction without the nets that the
+# steps before them changed (flow/vpp_top/eco_spef.tcl).
+TOP_ECO_SPEF_SCRIPTS := flow/vpp_top/eco_spef.tcl flow/scripts/eco_changed.tcl flow/scripts/spef_without.py
 
 top-eco: top-finish
 	mkdir -p $(TOP_ECO)
@@ -177,21 +180,29 @@ top-eco: top-finish
 	  $(TOP_ECO_RUN) ECO_MODE=func ECO_SPEF=$(TOP_ECO_SPEF) ECO_INPUT=$(TOP_RESULTS)/6_final.odb \
 	    ECO_SDC=$(CURDIR)/constraints/vpp_top_func.sdc ECO_OUTPUT=$(TOP_ECO)/eco_func.odb \
 	    $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/vpp_slice/eco_repair.tcl RUN_LOG_NAME_STEM=eco_func
-	$(STAGE) $(TOP_STAMPS)/eco_window $(TOP_ECO)/eco_func.odb $(TOP_ECO_SPEF) flow/vpp_top/eco_window.tcl \
+	$(STAGE) $(TOP_STAMPS)/eco_func_spef $(TOP_ECO)/eco_func.odb $(TOP_RESULTS)/6_final.odb $(TOP_ECO_SPEF) \
+	  $(TOP_ECO_SPEF_SCRIPTS) -- \
+	  env ECO_INPUT=$(TOP_ECO)/eco_func.odb ECO_ROUTE_CHANGED=$(TOP_RESULTS)/6_final.odb ECO_SPEF=$(TOP_ECO_SPEF) \
+	    ECO_SPEF_OUTPUT=$(TOP_ECO)/eco_func.spef openroad -no_init -exit flow/vpp_top/eco_spef.tcl
+	$(STAGE) $(TOP_STAMPS)/eco_window $(TOP_ECO)/eco_func.odb $(TOP_ECO)/eco_func.spef flow/vpp_top/eco_window.tcl \
 	  flow/vpp_slice/eco_settings.tcl constraints/vpp_top_func.sdc $(TOP_SLICE_LIBS) -- \
-	  $(TOP_ECO_RUN) ECO_SPEF=$(TOP_ECO_SPEF) ECO_INPUT=$(TOP_ECO)/eco_func.odb \
+	  $(TOP_ECO_RUN) ECO_SPEF=$(TOP_ECO)/eco_func.spef ECO_INPUT=$(TOP_ECO)/eco_func.odb \
 	    ECO_SDC=$(CURDIR)/constraints/vpp_top_func.sdc ECO_OUTPUT=$(TOP_ECO)/eco_window.odb \
 	    $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/vpp_top/eco_window.tcl RUN_LOG_NAME_STEM=eco_window
-	$(STAGE) $(TOP_STAMPS)/eco_shift $(TOP_ECO)/eco_window.odb $(TOP_ECO_SPEF) $(TOP_ECO_SCRIPTS) \
+	$(STAGE) $(TOP_STAMPS)/eco_window_spef $(TOP_ECO)/eco_window.odb $(TOP_RESULTS)/6_final.odb $(TOP_ECO_SPEF) \
+	  $(TOP_ECO_SPEF_SCRIPTS) -- \
+	  env ECO_INPUT=$(TOP_ECO)/eco_window.odb ECO_ROUTE_CHANGED=$(TOP_RESULTS)/6_final.odb ECO_SPEF=$(TOP_ECO_SPEF) \
+	    ECO_SPEF_OUTPUT=$(TOP_ECO)/eco_window.spef openroad -no_init -exit flow/vpp_top/eco_spef.tcl
+	$(STAGE) $(TOP_STAMPS)/eco_shift $(TOP_ECO)/eco_window.odb $(TOP_ECO)/eco_window.spef $(TOP_ECO_SCRIPTS) \
 	  constraints/vpp_top_shift.sdc $(TOP_SLICE_LIBS) -- \
-	  $(TOP_ECO_RUN) ECO_MODE=shift ECO_SPEF=$(TOP_ECO_SPEF) ECO_INPUT=$(TOP_ECO)/eco_window.odb \
+	  $(TOP_ECO_RUN) ECO_MODE=shift ECO_SPEF=$(TOP_ECO)/eco_window.spef ECO_INPUT=$(TOP_ECO)/eco_window.odb \
 	    ECO_SDC=$(CURDIR)/constraints/vpp_top_shift.sdc ECO_OUTPUT=$(TOP_ECO)/eco_shift.odb \
 	    $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/vpp_slice/eco_repair.tcl RUN_LOG_NAME_STEM=eco_shift
 	$(STAGE) $(TOP_STAMPS)/eco_route $(TOP_ECO)/eco_shift.odb $(TOP_RESULTS)/6_final.odb \
-	  flow/vpp_slice/eco_route.tcl flow/vpp_top/pre_grt.tcl -- \
+	  flow/vpp_slice/eco_route.tcl flow/scripts/eco_changed.tcl flow/vpp_top/pre_grt.tcl flow/scripts/eco_route_retry.sh -- \
 	  $(ROUTE_HOLD) env ECO_ROUTE_CHANGED=$(TOP_RESULTS)/6_final.odb ECO_INPUT=$(TOP_ECO)/eco_shift.odb \
-	    ECO_OUTPUT=$(TOP_ECO)/eco_route.odb \
-	    $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/vpp_slice/eco_route.tcl RUN_LOG_NAME_STEM=eco_route
+	    ECO_OUTPUT=$(TOP_ECO)/eco_route.odb ECO_ROUTE_MORE=$(TOP_ECO)/eco_route_more.txt \
+	    flow/scripts/eco_route_retry.sh $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/vpp_slice/eco_route.tcl RUN_LOG_NAME_STEM=eco_route
 	$(STAGE) $(TOP_STAMPS)/eco_vt $(TOP_ECO)/eco_route.odb flow/vpp_slice/eco_vt.tcl flow/vpp_slice/eco_settings.tcl \
 	  constraints/vpp_top_func.sdc $(TOP_SLICE_LIBS) -- \
 	  $(TOP_ECO_RUN) ECO_INPUT=$(TOP_ECO)/eco_route.odb ECO_SDC=$(CURDIR)/constraints/vpp_top_func.sdc \
