@@ -417,3 +417,38 @@ The output stage (``rtl/vpp_fusion_output.sv``) already has a two-entry skid buf
 The two fixes at the cause are a final slice tree no longer than the base's, or that register kept off a clock gate (a multiplexer on its data, so the enable path ends at the registers' mean arrival rather than ahead of it), as the slice's ports were kept off gate enables at fa25c06; neither has been made.
 Both output registers' enables carry the port (``fused_word`` loads on ``output_open``, ``hold_word`` on ``push & !output_open``).
 A selection on Yosys's ``clockgate`` pass does not leave them out: tried in the clone (a change to ``flow/scripts/synth.tcl`` that was not committed and was undone), a selection of every cell but those registers left the whole top with no clock gate at all (0, against 125), because the pass skips a module that is only partly selected; the exclusion needs another route, in the RTL or after the pass.
+
+The final top's output registers off clock gates, judged at global route (23b006f, preliminary views)
+------------------------------------------------------------------------------------------------------
+
+``flow/vpp_top/synth_final.tcl`` (a2f6202) keeps the 294 flops of ``fused_*`` and ``hold_word`` off clock gates, so that ``fused_ready`` ends at their data multiplexers rather than at a gate's enable ahead of the registers' mean arrival.
+It was judged in a clean clone at 23b006f on a new machine, where the final slice was being rebuilt (``make slice-final-abstract NUM_CORES=6``): once that slice had its clock tree, ``make top-final-cts`` and then ``make top-final-grt`` (``TOP_CORES=4``, nice 10) built the final top on views written from the final slice's ``4_cts.odb`` (``top-slice-preliminary``), not on its abstract.
+Those views carry the final slice's tree as built, and the slice insertion that the top balances to is the figure below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (the flow's stage report)
+     - final top, this run (preliminary views)
+     - final top at 10a782e (abstract of the 38c7fa6 slice)
+   * - synthesis
+     - 50,117 cells, 123 clock gates, 294 flops ungated
+     - 125 clock gates
+   * - clock tree: setup at SS
+     - -1.2 ps, 2 endpoints (``voxel_query[7]`` into ``u_ingress.voxel_entry[0][59]``; weighted sum -0.3 ps)
+     - -73.6 ps, 53 endpoints, ``fused_ready`` into the output stage's clock gates
+   * - clock tree: hold at FF
+     - -13.2 ps
+     - not in this table's source
+   * - clock tree: ``clk_core`` at SS, mean (min to max); slice insertion
+     - 622.4 ps (604.7 to 662.7); 289.3 ps, slices -10.4 to +3.9 ps from the top's mean
+     - 664.0 ps (646.4 to 723.3); 293.4 ps
+   * - global route: overflow, wire
+     - 0, 709,630 um
+     - 0
+   * - global route: setup at SS / hold at FF
+     - met (0.0 ps) / -5.1 ps after the repair (76 hold buffers, RSZ-0064 on the voxel entry registers, at -5.15 ps, TNS -0.22 ns)
+     - hold repair stalled at -25.1 ps / -3.06 ns and was stopped
+
+The ``fused_ready`` paths no longer appear among the misses, and the voxel input registers are again the only hold misses, which the top ECO's window step takes after the route.
+The run ended at global route by design; the final top is to be built again from synthesis on the final slice's abstract, since its views are stage inputs.
