@@ -159,3 +159,28 @@ ECO on the routed top
 The functional repair works to a 10 ps setup margin, so its final -17.8 ps is -7.8 ps without it, and its four endpoints are the skid buffer's count behind the voxel input.
 The window step then reads -30.5 ps on four port paths that no SLVT move mends, after the functional repair's hold buffers, so the voxel input's window is the open item of this build, as at 9da5fb9.
 The ECO's route of the 701 changed nets was started and had not finished when this record was written; on the 9da5fb9 top the same step stopped on DRT-1231 in its third iteration.
+
+Rebuilt on a second new machine (clean clone at 23b006f, pulled to 49d9f0c)
+--------------------------------------------------------------------------
+
+The machine was replaced again before the ECO's route ended, and every database above was gone.
+A clean clone at 23b006f rebuilt the base slice from synthesis (``make slice-abstract NUM_CORES=8``, from 04:05 to 06:05, with the final slice's stages beside it on six threads at nice 15).
+The slice's ECO read the same figures as before (``eco vt after: setup 5.2 ps, hold 5.5 ps``, 36 swaps), and its sign-off run in the clone (``signoff run signoff/vpp_slice.toml -j 3`` at nice 12, not recorded, with the specification lock compared) gave:
+
+.. code-block:: text
+
+   SIGNOFF PASS vpp_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   setup/func/SS  0.005219 ns   u_project.u_matrix_mac.product_0[2][25] to sum_0[0][80]
+   hold/func/FF   0.005466 ns   u_sampler.address_query[33] to weight_query[33]
+   port_skew/func/SS/clk_core 0.022751 ns (at most 0.04545); slew/func/TT 53.49 ps (at most 60)
+   drop/VDD 0.73929 %, drop/VSS 0.71257 % (at most 1); power 82.9 mW
+
+The clone was pulled to 49d9f0c (the ECO changes below, which no slice stage of the base reads) before the top started, and ``make top-grt TOP_CORES=12`` built the base top on that slice's abstract.
+Each stage read what the first machine's build had read: clock tree -0.5 ps at SS and -15.2 ps at FF, global route -72.8 ps at SS and -24.4 ps at FF with no overflow (24.59% of the routing resources used).
+The top's build is deterministic on these inputs, so the earlier route and ECO figures above are the ones to expect up to the ECO's window step, whose inputs changed.
+
+ECO changes for this build
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The window and shift steps read the routed extraction without the nets that the steps before them changed (``flow/vpp_top/eco_spef.tcl``, ``flow/scripts/spef_without.py``). On the first machine the window step read the functional repair's result on the whole routed extraction, where a net that the repair had rebuilt (339 buffers taken out) still carried the wires to its old pins; the -30.5 ps on the four ``voxel_count`` paths was read on such parasitics. Those nets are now estimated from placement, as new nets are.
+- The ECO's route of the changed nets runs again when the router stops on DRT-1231 (a pin without an access point), with the nets of the pins that it names added (``flow/scripts/eco_route_retry.sh``, at most four attempts). The 9da5fb9 top's ECO route had stopped so in its third iteration.
