@@ -24,7 +24,8 @@ def main():
     args = parser.parse_args()
 
     with open(args.nets) as handle:
-        wanted = {line.strip() for line in handle if line.strip()}
+        # The database keeps some names escaped (head_record\[0\]), as the SPEF does.
+        wanted = {unescape(line.strip()) for line in handle if line.strip()}
 
     names = {}
     found = {}
