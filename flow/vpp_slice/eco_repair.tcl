@@ -4,12 +4,11 @@ set mode $::env(ECO_MODE)
 read_db $::env(ECO_INPUT)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set ::clock_tree_built 1
-read_sdc $::env(ECO_SDC)
-set_propagated_clock [all_clocks]
-set_dont_use $::env(DONT_USE_CELLS)
-set block [ord::get_db_block]
 set hooks [file dirname [info script]]
 source $hooks/eco_settings.tcl
+::eco_constraints_first
+set_dont_use $::env(DONT_USE_CELLS)
+set block [ord::get_db_block]
 
 # Fillers leave no room for new cells, so they come out here and go back
 # after routing.
@@ -48,6 +47,10 @@ if {$mode eq "func"} {
 # time with no wire at all.
 estimate_parasitics -placement
 ::eco_read_spef [::eco_setting ECO_SPEF]
+::eco_constraints_after_parasitics {
+  estimate_parasitics -placement
+  ::eco_read_spef [::eco_setting ECO_SPEF]
+}
 
 if {$mode eq "func"} {
   # TEST MODE FAN-OUT

@@ -43,3 +43,30 @@ proc ::eco_read_spef {spef} {
     read_spef -corner $corner $spef
   }
 }
+
+# CONSTRAINTS AND PARASITICS
+# The constraints count each port budget from the register nearest the mean
+# clock arrival (at_mean_arrival), picked when they are read. Read before any
+# parasitics, the pick rests on clock latencies without wires: on the mended
+# base top's ECO (626e247, the window step's result) it named
+# u_fusion.u_weighted_sum.chosen[4][22], whose late clock stood 92 ps after the
+# voxel count register's, and the voxel_valid path into that register read
+# -17.1 ps setup at SS and +26.3 ps hold at FF; read after the extraction, as
+# sign-off reads them, they name sample_buffer[1][542], and the same path reads
+# +33.9 ps and -8.5 ps. With ECO_SDC_AFTER_PARASITICS set (the top's ECO), a
+# step reads the constraints once its parasitics are in and then the
+# parasitics again, since the constraints' loads change the timing; without it
+# (the slice's signed-off ECO) the constraints are read first, as before.
+proc ::eco_constraints_first {} {
+  if {![info exists ::env(ECO_SDC_AFTER_PARASITICS)]} {
+    read_sdc $::env(ECO_SDC)
+    set_propagated_clock [all_clocks]
+  }
+}
+proc ::eco_constraints_after_parasitics {parasitics} {
+  if {[info exists ::env(ECO_SDC_AFTER_PARASITICS)]} {
+    read_sdc $::env(ECO_SDC)
+    set_propagated_clock [all_clocks]
+    uplevel #0 $parasitics
+  }
+}

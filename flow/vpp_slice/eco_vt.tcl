@@ -3,11 +3,10 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_INPUT)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set ::clock_tree_built 1
-read_sdc $::env(ECO_SDC)
-set_propagated_clock [all_clocks]
+source [file dirname [info script]]/eco_settings.tcl
+::eco_constraints_first
 set block [ord::get_db_block]
 set db [ord::get_db]
-source [file dirname [info script]]/eco_settings.tcl
 
 # ROUTED PARASITICS
 # The step reads its own extraction of the routed database (the flow's route,
@@ -18,6 +17,7 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(ECO_SPEF_OUTPUT)
 ::eco_read_spef $::env(ECO_SPEF_OUTPUT)
+::eco_constraints_after_parasitics {::eco_read_spef $::env(ECO_SPEF_OUTPUT)}
 
 # The master of the same cell in flavour, or "" where the cell has it already.
 proc ::vt_flavour {inst flavour} {

@@ -13,12 +13,11 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_INPUT)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set ::clock_tree_built 1
-read_sdc $::env(ECO_SDC)
-set_propagated_clock [all_clocks]
+source $::env(SLICE_HOOKS)/eco_settings.tcl
+::eco_constraints_first
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 set db [ord::get_db]
-source $::env(SLICE_HOOKS)/eco_settings.tcl
 
 remove_fillers
 set masters [dict create]
@@ -32,6 +31,10 @@ if {[::eco_setting ECO_SPEF] eq ""} {
 }
 estimate_parasitics -placement
 ::eco_read_spef [::eco_setting ECO_SPEF]
+::eco_constraints_after_parasitics {
+  estimate_parasitics -placement
+  ::eco_read_spef [::eco_setting ECO_SPEF]
+}
 
 set ::window_cell BUFx2_ASAP7_75t_SL
 set ::window_hold_margin 3.0

@@ -166,8 +166,11 @@ TOP_ECO_SPEF := $(TOP_RESULTS)/6_final.spef
 # Only the changed nets are routed again here, so the setup margin covers the
 # gap between their placement estimates and their routes, not a new route of
 # every wire as on the slice.
+# Each step reads the constraints after its parasitics, as sign-off does, so
+# that the port budgets count from the register that sign-off takes as the
+# mean clock arrival (flow/vpp_slice/eco_settings.tcl).
 TOP_ECO_RUN := env ECO_SPEF_BY_CORNER=1 ECO_SCAN_OUTPUTS='scan_out_* scan_top_out*' \
-  ECO_SETUP_MARGIN=10 ECO_CLOCK_SLEW=65
+  ECO_SETUP_MARGIN=10 ECO_CLOCK_SLEW=65 ECO_SDC_AFTER_PARASITICS=1
 TOP_ECO_SCRIPTS := $(addprefix flow/vpp_slice/,eco_repair.tcl eco_settings.tcl clock_slew.tcl clock_split.tcl)
 # The window and shift steps read the extraction without the nets that the
 # steps before them changed (flow/vpp_top/eco_spef.tcl).
