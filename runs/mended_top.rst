@@ -184,3 +184,58 @@ ECO changes for this build
 
 - The window and shift steps read the routed extraction without the nets that the steps before them changed (``flow/vpp_top/eco_spef.tcl``, ``flow/scripts/spef_without.py``). On the first machine the window step read the functional repair's result on the whole routed extraction, where a net that the repair had rebuilt (339 buffers taken out) still carried the wires to its old pins; the -30.5 ps on the four ``voxel_count`` paths was read on such parasitics. Those nets are now estimated from placement, as new nets are.
 - The ECO's route of the changed nets runs again when the router stops on DRT-1231 (a pin without an access point), with the nets of the pins that it names added (``flow/scripts/eco_route_retry.sh``, at most four attempts). The 9da5fb9 top's ECO route had stopped so in its third iteration.
+
+The route, finish and ECO on the second machine
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make -o top-synth -o top-floorplan top-eco TOP_CORES=14`` (top route lock) then ran in the clone at 626e247.
+The detailed route took an hour on fourteen threads (2,017 violations after the first iteration, 31 after the third, then 0), beside the final slice's route and a local CI run, both at lower priority.
+The flow's report of the routed top (``top_6_final.rpt``): setup -39.2 ps at SS (TNS -2.70 ns), hold -15.7 ps at FF, 65,249 top cells; ``clk_core`` at SS mean 591.6 ps (555.2 to 661.0), slice insertion 260.1 ps with the slices -1.4 to +12.0 ps from the top's mean.
+
+The ECO's steps read:
+
+.. code-block:: text
+
+   eco_func    final ... WNS -18.953 (10 ps margin) ... 4 endpoints, u_ingress.voxel_count[1]; 343 buffers removed, 245 resized
+               70 hold buffers, hold +5.1 ps
+   eco spef    changed nets left out of the extraction, the rest kept (window and shift steps)
+   eco window  before: setup -23.0 ps, hold -21.5 ps, port paths missing setup 4, hold 8
+               after:  setup -23.0 ps, hold 3.0 ps, port paths missing setup 4, hold 0
+   eco shift   2 hold buffers, +5.1 ps
+   eco route   774 nets; attempt 1 stopped on DRT-1231 at u_fusion.u_weighted_sum.sample_buffer[1][29]/SE,
+               attempt 2 at u_fusion.return_data[390]/SE (scan enable nets that the ECO did not change),
+               each net then routed again as well
+
+Where the constraints are read
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The four ``voxel_count`` paths were read in OpenSTA on the window step's database with the extraction that the window step had read (without the nets changed by the functional repair, placement estimates for those), once with the constraints read before the parasitics, as every ECO step read them, and once after, as sign-off reads them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - constraints first
+     - extraction first
+   * - register taken as the mean clock arrival (``at_mean_arrival``)
+     - ``u_fusion.u_weighted_sum.chosen[4][22]``, late clock 683.7 ps at SS
+     - ``u_fusion.u_weighted_sum.sample_buffer[1][542]``
+   * - ``clk_core`` mean at SS / FF
+     - not read
+     - 591.2 ps / 396.8 ps
+   * - ``voxel_valid`` into ``u_ingress.voxel_count[1]``: setup at SS / hold at FF
+     - -17.1 ps / +26.3 ps
+     - +33.9 ps / -8.5 ps
+
+``at_mean_arrival`` picks the register when the constraints are read, and before any parasitics the pick rests on clock latencies without wires, so the ECO's steps judged every port path against a reference up to about 90 ps from sign-off's.
+The ``voxel_count`` misses that no SLVT move mended were misses against that reference; against sign-off's they are hold misses of a few picoseconds.
+7825b22 reads the constraints after the parasitics in every step of the top's ECO (``ECO_SDC_AFTER_PARASITICS``, then the parasitics again for the constraints' loads); the slice's signed-off ECO keeps its order.
+A second clone at 7825b22, given a copy of this build's routed top, ran the ECO with it (``make -o top-synth ... -o top-finish top-eco TOP_CORES=6``):
+
+.. code-block:: text
+
+   eco_func    final ... WNS +10.133 (10 ps margin), 0 endpoints; 51 removed, 166 resized; hold -7.0 ps on voxel entry registers
+   eco window  before: setup -23.0 ps, hold -21.5 ps, port paths missing setup 0, hold 88
+               after:  setup -23.0 ps, hold 0.0 ps, port paths missing setup 0, hold 0 (21 SLVT hold buffers, 265 buffers moved to SLVT)
+
+The window step's -23.0 ps in both clones is ``column_word[98]`` into ``u_slice_3/fwr_data``, a boundary path of long buffered wires; the functional repair had read every path above its 10 ps margin, and why the window step reads this one about 33 ps worse was not traced (placement estimates of nets that the repair or its legalization changed are the likely cause).
