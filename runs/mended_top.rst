@@ -203,8 +203,10 @@ The ECO's steps read:
                after:  setup -23.0 ps, hold 3.0 ps, port paths missing setup 4, hold 0
    eco shift   2 hold buffers, +5.1 ps
    eco route   774 nets; attempt 1 stopped on DRT-1231 at u_fusion.u_weighted_sum.sample_buffer[1][29]/SE,
-               attempt 2 at u_fusion.return_data[390]/SE (scan enable nets that the ECO did not change),
-               each net then routed again as well
+               attempt 2 at u_fusion.return_data[390]/SE, attempt 3 at sample_buffer[1][716]/D (in its first
+               optimization iteration), attempt 4 at u_fusion.u_weighted_sum.final_tree[11907]/SI (in its second,
+               1,489 violations after the first); each attempt routed the nets of the earlier pins again as well,
+               took 12 to 25 minutes, and the stage failed after the fourth
 
 Where the constraints are read
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -239,3 +241,12 @@ A second clone at 7825b22, given a copy of this build's routed top, ran the ECO 
                after:  setup -23.0 ps, hold 0.0 ps, port paths missing setup 0, hold 0 (21 SLVT hold buffers, 265 buffers moved to SLVT)
 
 The window step's -23.0 ps in both clones is ``column_word[98]`` into ``u_slice_3/fwr_data``, a boundary path of long buffered wires; the functional repair had read every path above its 10 ps margin, and why the window step reads this one about 33 ps worse was not traced (placement estimates of nets that the repair or its legalization changed are the likely cause).
+
+The ECO route of the changed nets does not converge
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each of the four attempts stopped on DRT-1231 at a new register pin of a net that the ECO had not changed, so the retry (``flow/scripts/eco_route_retry.sh``) found one pin an attempt and the stage failed after about an hour and a quarter.
+An OpenROAD script on the ECO's database read the cells within 1 um across and 0.3 um up and down of the first two registers: none of them is new, moved or resized against the routed database, so the pins did not lose their access to an ECO cell beside them.
+A likely cause, not yet tested: ``flow/vpp_slice/eco_route.tcl`` runs a new global route of every net before the detailed route, so the nets that keep their wires get guides that need not cover those wires, and the router rips up and reroutes some of them, whose pins it did not give access points.
+The next step keeps the routed database's guides for the unchanged nets (``global_route -start_incremental`` and ``-end_incremental`` around the changed nets in the route's session) or destroys every wire and keeps the guides, as ``signoff help closing`` describes (ECOs); a new route of every wire, as the slice's ECO does, is the fallback, at about an hour on fourteen threads and with the timing risk that the slice's b579991 build showed.
+Neither clone's ECO reached its Vt step, finish or sign-off in this session; the second clone's ECO (7825b22, constraints after parasitics) was stopped before its route, since the first clone's route held the top route lock.

@@ -32,7 +32,7 @@ It installs the Debian packages it calls and runs `make ci`:
 
 `make signoff` builds both revisions at both levels from a clean checkout to GDS and runs `signoff run` on all four configurations, then each revision's own checks: `make reset-x` (on that revision's sources), `make scan-slice` and `make scan-top` (scan shift through every chain), and `make signoff-checks` (flat timing of the unit in OpenSTA and the targets that sign-off does not measure). The base slice is built first on `SIGNOFF_WIDE` threads (14), because the final slice starts from its floorplan; the two revisions then run side by side on `SIGNOFF_CORES` threads each (7), so the final slice's detailed route meets the base top's and never a second slice route; within a revision the slice's sign-off run goes beside the top's layout on `SIGNOFF_SLICE_JOBS` threads (4). This target has not yet run in one piece with both revisions (see Open items for its expected time).
 `make slice-abstract` writes the slice's views: LEF, netlist, SPEF, GDS and Liberty at SS, TT and FF, each corner in a session of its own (the three side by side). Each Liberty view carries the constraints' timing derates, which `write_timing_model` leaves out, and gives every setup and hold arc as a table over the clock pin's edge (5 and 20 ps) and the data pin's edge (10 to 100 ps), so that the top reads the boundary as flat timing does (`runs/closure.rst`, The slice views: derates and edges).
-Other targets: `make slice-grt` (global routing and its repair, judged before detailed routing), `make slice-route`, `make slice-eco`, `make top-eco` (the slice's ECO scripts on the routed top, with a step of its own for the ports, `flow/vpp_top/eco_window.tcl`, which gives port paths their hold delay in SLVT; the window and shift steps read the routed extraction without the nets that the steps before them changed, `flow/vpp_top/eco_spef.tcl`; it routes only the nets that changed, and again with the nets of any pin that the router finds without access (DRT-1231), `flow/scripts/eco_route_retry.sh`; sign-off, the views and the top's checks read its result), `make top-gds`, `make views` (the hand-off views of both revisions at both levels, from the databases that the sign-off configurations name, into `build/views/`), `make slice-final-place` and the other `slice-final-*` targets of `flow/final.mk` (the final revision, from a copy with `eco/final.patch` applied, in the base's floorplan), `make slice-image`, `make top-image`.
+Other targets: `make slice-grt` (global routing and its repair, judged before detailed routing), `make slice-route`, `make slice-eco`, `make top-eco` (the slice's ECO scripts on the routed top, with a step of its own for the ports, `flow/vpp_top/eco_window.tcl`, which gives port paths their hold delay in SLVT; the window and shift steps read the routed extraction without the nets that the steps before them changed, `flow/vpp_top/eco_spef.tcl`; it routes only the nets that changed, and again with the nets of any pin that the router finds without access (DRT-1231), `flow/scripts/eco_route_retry.sh`, which on the mended base top found a new such pin in each of four attempts and failed (`runs/mended_top.rst`), so the top's ECO route is open; sign-off, the views and the top's checks read its result), `make top-gds`, `make views` (the hand-off views of both revisions at both levels, from the databases that the sign-off configurations name, into `build/views/`), `make slice-final-place` and the other `slice-final-*` targets of `flow/final.mk` (the final revision, from a copy with `eco/final.patch` applied, in the base's floorplan), `make slice-image`, `make top-image`.
 `flow/final.mk` places the final revision in the base slice's floorplan database and takes it through the base's stages: `make slice-final-place` (and `-cts`, `-grt`, `-route`, `-finish`, `-eco`, `-abstract`), `make check-final` and `make early-final`, judged by `signoff/vpp_slice_final.toml`.
 Its top runs the base top's stages on the patched sources and the final slice's views into `build/top_final/`: `make top-final-synth` (and `-floorplan`, `-place`, `-cts`, `-grt`, `-route`, `-finish`, `-gds`) and `make top-final-early`, judged by `signoff/vpp_top_final.toml`.
 `build/` holds every result, and each stage reruns when the content of its inputs changes.
