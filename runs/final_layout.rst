@@ -452,3 +452,8 @@ Those views carry the final slice's tree as built, and the slice insertion that 
 
 The ``fused_ready`` paths no longer appear among the misses, and the voxel input registers are again the only hold misses, which the top ECO's window step takes after the route.
 The run ended at global route by design; the final top is to be built again from synthesis on the final slice's abstract, since its views are stage inputs.
+
+The final slice's rebuild in the same clone then finished (``make slice-final-abstract NUM_CORES=6`` at nice 15, its stages from the ECO on at 626e247): its ECO's repair read -31.0 ps with its margin before the route of every net, the route ended with 0 violations, and the Vt step read ``setup 1.5 ps, hold 4.2 ps, slew pins over 0, clock pins over 29`` (77 swaps; the clock pins are counted against the step's own bound, below sign-off's).
+``make top-final-grt SLICE_REVISION=final TOP_CORES=4`` (nice 10) then built the final top again from synthesis on that slice's abstract.
+At its clock tree stage it read setup -3.3 ps at SS (8 endpoints: ``voxel_query[6]`` and ``[5]`` into ``u_ingress.voxel_entry[1]``, then the weighted sum at -0.4 ps) and hold -10.5 ps at FF, with ``clk_core`` at SS at a mean of 622.1 ps (593.7 to 677.4) and a slice insertion of 293.4 ps (slices -4.4 to +9.7 ps from the top's mean), the same insertion as the 38c7fa6 slice's abstract, where the clock tree stage had read -73.6 ps on ``fused_ready``.
+So on the real abstract too the output registers' enable is no longer among the misses; its global route had not ended when this record was written.
