@@ -457,3 +457,12 @@ The final slice's rebuild in the same clone then finished (``make slice-final-ab
 ``make top-final-grt SLICE_REVISION=final TOP_CORES=4`` (nice 10) then built the final top again from synthesis on that slice's abstract.
 At its clock tree stage it read setup -3.3 ps at SS (8 endpoints: ``voxel_query[6]`` and ``[5]`` into ``u_ingress.voxel_entry[1]``, then the weighted sum at -0.4 ps) and hold -10.5 ps at FF, with ``clk_core`` at SS at a mean of 622.1 ps (593.7 to 677.4) and a slice insertion of 293.4 ps (slices -4.4 to +9.7 ps from the top's mean), the same insertion as the 38c7fa6 slice's abstract, where the clock tree stage had read -73.6 ps on ``fused_ready``.
 So on the real abstract too the output registers' enable is no longer among the misses; its global route had not ended when this record was written.
+
+The rebuilt final slice's sign-off run in the same clone (``signoff run signoff/vpp_slice_final.toml -j 6`` at nice 5, not recorded, lock compared):
+
+.. code-block:: text
+
+   SIGNOFF PASS vpp_slice_final: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   setup/func/SS 0.001455 ns; hold/func/FF and hold/shift/FF 0.001455 ns (fwr_data[13] into write_data[13])
+   port_skew/func/SS/clk_core 0.019028 ns (at most 0.04545); slew/func/TT 52.678 ps, 0 of 7297 pins over
+   drop/VDD 0.63557 %, drop/VSS 0.75071 % (at most 1); power 83.3 mW; record 20 of 20 within 2% of runs/signoff.csv

@@ -9,7 +9,7 @@ It is built in ASAP7 for a 1.1 GHz core clock as two levels: `vpp_slice`, one ha
 ![vpp_top of the mended RTL routed at 04efbc9 on the signed-off slice's views, before its ECO (make top-image, TOP_IMAGE_STAGE=6_final), with the six slices as black boxes and the top's cells in the spine and channels](runs/pictures/vpp_top_mended_route.png)
 
 The specification is in doc/ (reStructuredText): `doc/specification.rst` (the plan, with floorplan and clocking), `doc/interface.rst` (ports, registers and arithmetic), `doc/constraints.rst`, `doc/integration.rst`, `doc/verification.rst` and `doc/design_review.rst`.
-`vpp_slice` of the base revision is signed off: SIGNOFF PASS from a clean clone built at 18d1597 with its ECO and sign-off at ac43970 (below). `vpp_slice` of the final revision is signed off too: SIGNOFF PASS from a clean clone built at 38c7fa6 with its ECO's Vt step at 1294421. `vpp_top` of either revision is not signed off. The base top is routed on the RTL with the apply handshake's mend (f88da89, see RTL freeze), twice on two machines with the same figures up to its routed report (setup -39.2 ps at SS, hold -15.7 ps at FF before its ECO, clean clone at 626e247), but its ECO and sign-off have not finished, so the top figures in the table below still come from the 9da5fb9 layout of the earlier RTL; the final top has no layout on the mended RTL. On the second machine the base slice was rebuilt from a clean clone at 23b006f and signed off again with the specification lock compared (SIGNOFF PASS, 29 checks, the same figures; `runs/mended_top.rst`). The ECO's steps read their constraints before their parasitics, so they judged port paths against another register as the mean clock arrival than sign-off does; 7825b22 reads them after the parasitics for the top's ECO (`runs/mended_top.rst`, Where the constraints are read).
+`vpp_slice` of the base revision is signed off: SIGNOFF PASS from a clean clone built at 18d1597 with its ECO and sign-off at ac43970 (below). `vpp_slice` of the final revision is signed off too: SIGNOFF PASS from a clean clone built at 38c7fa6 with its ECO's Vt step at 1294421, and again on the second new machine from a clean clone at 23b006f (ECO stages at 626e247, 30 checks, `runs/final_layout.rst`). `vpp_top` of either revision is not signed off. The base top is routed on the RTL with the apply handshake's mend (f88da89, see RTL freeze), twice on two machines with the same figures up to its routed report (setup -39.2 ps at SS, hold -15.7 ps at FF before its ECO, clean clone at 626e247), but its ECO and sign-off have not finished, so the top figures in the table below still come from the 9da5fb9 layout of the earlier RTL; the final top has no layout on the mended RTL. On the second machine the base slice was rebuilt from a clean clone at 23b006f and signed off again with the specification lock compared (SIGNOFF PASS, 29 checks, the same figures; `runs/mended_top.rst`). The ECO's steps read their constraints before their parasitics, so they judged port paths against another register as the mean clock arrival than sign-off does; 7825b22 reads them after the parasitics for the top's ECO (`runs/mended_top.rst`, Where the constraints are read).
 
 ## Tools
 
