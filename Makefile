@@ -160,7 +160,7 @@ ifeq ($(SLICE_ECO_STEPS),full)
 	  $(SLICE_ECO_RUN) ECO_MODE=shift ECO_INPUT=$(SLICE_ECO)/eco_func.odb \
 	    ECO_SDC=$(SLICE_SOURCE)/constraints/vpp_slice_shift.sdc ECO_OUTPUT=$(SLICE_ECO)/eco_shift.odb \
 	    $(SLICE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/vpp_slice/eco_repair.tcl RUN_LOG_NAME_STEM=eco_shift
-	$(STAGE) $(SLICE_STAMPS)/eco_route $(SLICE_ECO)/eco_shift.odb flow/vpp_slice/eco_route.tcl flow/scripts/eco_changed.tcl -- \
+	$(STAGE) $(SLICE_STAMPS)/eco_route $(SLICE_ECO)/eco_shift.odb flow/vpp_slice/eco_route.tcl -- \
 	  $(ROUTE_HOLD) $(SLICE_ECO_RUN) ECO_INPUT=$(SLICE_ECO)/eco_shift.odb ECO_OUTPUT=$(SLICE_ECO)/eco_route.odb \
 	    $(SLICE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/vpp_slice/eco_route.tcl RUN_LOG_NAME_STEM=eco_route
 endif

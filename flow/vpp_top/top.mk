@@ -156,16 +156,19 @@ top-run-finish:
 # The routed top's last misses are repaired on its database by the slice's ECO
 # scripts, with the top's constraints and slice views: functional repairs, the
 # port paths that miss setup and hold at once (eco_window.tcl), hold in the
-# shift mode, a route of the nets that changed, and Vt swaps on the
-# extraction of that route. The result is the flow's eco variant, which the
+# shift mode, a route of every net, and Vt swaps on the extraction of that
+# route. The result is the flow's eco variant, which the
 # finish steps complete. Slice pins take part in both hold corners, because
 # the repairs load the slice's fast view with the kit's fast libraries.
 TOP_ECO := $(TOP_WORK)/results/asap7/vpp_top/eco
 TOP_ECO_SPEF := $(TOP_RESULTS)/6_final.spef
 
-# Only the changed nets are routed again here, so the setup margin covers the
-# gap between their placement estimates and their routes, not a new route of
-# every wire as on the slice.
+# The ECO route (flow/vpp_top/eco_route_guides.tcl) routes every net again,
+# on the routed database's guides except for the nets that changed, so the
+# setup margin covers the gap between the changed nets' placement estimates and
+# their routes. It runs on TOP_ROUTE_CORES threads, which leaves the repair
+# steps' stamps as they are when only the route gets more threads.
+TOP_ROUTE_CORES ?= $(TOP_CORES)
 # Each step reads the constraints after its parasitics, as sign-off does, so
 # that the port budgets count from the register that sign-off takes as the
 # mean clock arrival (flow/vpp_slice/eco_settings.tcl).
@@ -202,10 +205,11 @@ top-eco: top-finish
 	    ECO_SDC=$(CURDIR)/constraints/vpp_top_shift.sdc ECO_OUTPUT=$(TOP_ECO)/eco_shift.odb \
 	    $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/vpp_slice/eco_repair.tcl RUN_LOG_NAME_STEM=eco_shift
 	$(STAGE) $(TOP_STAMPS)/eco_route $(TOP_ECO)/eco_shift.odb $(TOP_RESULTS)/6_final.odb \
-	  flow/vpp_slice/eco_route.tcl flow/scripts/eco_changed.tcl flow/vpp_top/pre_grt.tcl flow/scripts/eco_route_retry.sh -- \
+	  flow/vpp_top/eco_route_guides.tcl flow/scripts/eco_changed.tcl flow/vpp_top/pre_grt.tcl -- \
 	  $(ROUTE_HOLD) env ECO_ROUTE_CHANGED=$(TOP_RESULTS)/6_final.odb ECO_INPUT=$(TOP_ECO)/eco_shift.odb \
-	    ECO_OUTPUT=$(TOP_ECO)/eco_route.odb ECO_ROUTE_MORE=$(TOP_ECO)/eco_route_more.txt \
-	    flow/scripts/eco_route_retry.sh $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/vpp_slice/eco_route.tcl RUN_LOG_NAME_STEM=eco_route
+	    ECO_OUTPUT=$(TOP_ECO)/eco_route.odb \
+	    $(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/vpp_top/eco_route_guides.tcl \
+	    RUN_LOG_NAME_STEM=eco_route
 	$(STAGE) $(TOP_STAMPS)/eco_vt $(TOP_ECO)/eco_route.odb flow/vpp_slice/eco_vt.tcl flow/vpp_slice/eco_settings.tcl \
 	  constraints/vpp_top_func.sdc $(TOP_SLICE_LIBS) -- \
 	  $(TOP_ECO_RUN) ECO_INPUT=$(TOP_ECO)/eco_route.odb ECO_SDC=$(CURDIR)/constraints/vpp_top_func.sdc \
