@@ -156,11 +156,20 @@ for {set round 1} {$round <= 2} {incr round} {
 # The cells of each path that misses setup by less than the margin move to SLVT,
 # its registers among them: on the final revision's ECO the last two misses ran
 # through SLVT logic alone, from and to LVT registers (-5.9 ps).
+# With ECO_VT_SETUP_EACH_PATH set (the top's ECO), each path is swapped and
+# judged on its own, as in the hold rounds below: on the mended base top's ECO
+# (36264df) the paths under the margin, taken at once, included voxel port
+# paths whose hold buffers then cost hold, and the round swapped nothing at
+# -36.9 ps. The slices keep the batch of their signed-off builds.
 set setup_margin 5.0
+set setup_each_path [expr {[info exists ::env(ECO_VT_SETUP_EACH_PATH)] && $::env(ECO_VT_SETUP_EACH_PATH)}]
 for {set round 1} {$round <= 5} {incr round} {
-  set cells {}
+  # The cells of every path are read before any swap, since a swap retimes
+  # the paths that were found.
+  set groups {}
   foreach end [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 \
       -slack_max $setup_margin] {
+    set cells {}
     foreach pin [[$end path] pins] {
       if {[$pin is_top_level_port]} {
         continue
@@ -174,9 +183,25 @@ for {set round 1} {$round <= 5} {incr round} {
         dict set cells [$inst getName] $inst
       }
     }
+    lappend groups [dict values $cells]
   }
-  set count [::vt_swap [dict values $cells]]
-  puts "eco vt: setup round $round, $count cells swapped"
+  if {!$setup_each_path} {
+    set groups [list [lsort -unique [concat {*}$groups]]]
+  }
+  set count 0
+  set paths 0
+  foreach group $groups {
+    set swapped [::vt_swap $group]
+    if {$swapped} {
+      incr count $swapped
+      incr paths
+    }
+  }
+  if {$setup_each_path} {
+    puts "eco vt: setup round $round, $count cells swapped on $paths paths"
+  } else {
+    puts "eco vt: setup round $round, $count cells swapped"
+  }
   if {$count == 0} {
     break
   }
