@@ -254,6 +254,75 @@ for {set round 1} {$round <= 3} {incr round} {
     break
   }
 }
+# CELL BY CELL
+# With ECO_VT_CELL_ROUND set (the top's ECO), each path that still misses
+# setup or hold tries each of its cells in each other flavour, one at a time.
+# A swap stays when the endpoint's missing side gains, its other side stays
+# at least where it was or at 1 ps, and neither worst slack of the block falls
+# below where it was or 0. The voxel port paths of the mended base top's ECO
+# missed setup by up to 4.2 ps with 1.6 to 5 ps of hold to spare at FF, and one
+# missed hold by 0.65 ps with 62 ps of setup (36264df): a whole path's swap
+# cost the other side too much, while a cell's can move a path by less.
+proc ::vt_endpoint_slacks {pin} {
+  return [list [get_property $pin slack_max] [get_property $pin slack_min]]
+}
+
+if {[info exists ::env(ECO_VT_CELL_ROUND)] && $::env(ECO_VT_CELL_ROUND)} {
+  set other_margin 1.0
+  set ends {}
+  foreach side {max min} {
+    foreach end [find_timing_paths -path_delay $side -group_path_count 200 -endpoint_path_count 1 \
+        -slack_max 0.0] {
+      set cells {}
+      foreach pin [[$end path] pins] {
+        if {[$pin is_top_level_port]} {
+          continue
+        }
+        set iterm [sta::sta_to_db_pin $pin]
+        if {[[$iterm getNet] getSigType] ne "SIGNAL"} {
+          continue
+        }
+        set inst [$iterm getInst]
+        if {![[$inst getMaster] isBlock] && ![string match ICG* [[$inst getMaster] getName]]} {
+          dict set cells [$inst getName] $inst
+        }
+      }
+      lappend ends [list $side [[$end path] pin] [dict values $cells]]
+    }
+  }
+  set kept 0
+  foreach entry $ends {
+    lassign $entry side pin cells
+    set index [expr {$side eq "max" ? 0 : 1}]
+    foreach inst $cells {
+      foreach flavour {SL L R} {
+        set before [::vt_endpoint_slacks $pin]
+        if {[lindex $before $index] >= 0.0} {
+          break
+        }
+        set master [::vt_flavour $inst $flavour]
+        if {$master eq ""} {
+          continue
+        }
+        set setup_before [worst_slack -max]
+        set hold_before [worst_slack -min]
+        set old [$inst getMaster]
+        $inst swapMaster $master
+        set after [::vt_endpoint_slacks $pin]
+        set other [expr {1 - $index}]
+        if {[lindex $after $index] > [lindex $before $index]
+            && [lindex $after $other] >= min([lindex $before $other], $other_margin)
+            && [worst_slack -max] >= min($setup_before, 0.0)
+            && [worst_slack -min] >= min($hold_before, 0.0)} {
+          incr kept
+          break
+        }
+        $inst swapMaster $old
+      }
+    }
+  }
+  puts "eco vt: cell by cell, [llength $ends] paths tried, $kept cells swapped"
+}
 ::vt_report after
 
 # PATCHES

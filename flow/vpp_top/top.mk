@@ -212,7 +212,7 @@ top-eco: top-finish
 	    RUN_LOG_NAME_STEM=eco_route
 	$(STAGE) $(TOP_STAMPS)/eco_vt $(TOP_ECO)/eco_route.odb flow/vpp_slice/eco_vt.tcl flow/vpp_slice/eco_settings.tcl \
 	  constraints/vpp_top_func.sdc $(TOP_SLICE_LIBS) -- \
-	  $(TOP_ECO_RUN) ECO_VT_SETUP_EACH_PATH=1 ECO_INPUT=$(TOP_ECO)/eco_route.odb \
+	  $(TOP_ECO_RUN) ECO_VT_SETUP_EACH_PATH=1 ECO_VT_CELL_ROUND=1 ECO_INPUT=$(TOP_ECO)/eco_route.odb \
 	    ECO_SDC=$(CURDIR)/constraints/vpp_top_func.sdc \
 	    ECO_SPEF_OUTPUT=$(TOP_ECO)/eco_route.spef ECO_OUTPUT=$(TOP_ECO)/6_1_fill.odb \
 	    $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/vpp_slice/eco_vt.tcl RUN_LOG_NAME_STEM=eco_vt
