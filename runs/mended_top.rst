@@ -250,3 +250,44 @@ An OpenROAD script on the ECO's database read the cells within 1 um across and 0
 A likely cause, not yet tested: ``flow/vpp_slice/eco_route.tcl`` runs a new global route of every net before the detailed route, so the nets that keep their wires get guides that need not cover those wires, and the router rips up and reroutes some of them, whose pins it did not give access points.
 The next step keeps the routed database's guides for the unchanged nets (``global_route -start_incremental`` and ``-end_incremental`` around the changed nets in the route's session) or destroys every wire and keeps the guides, as ``signoff help closing`` describes (ECOs); a new route of every wire, as the slice's ECO does, is the fallback, at about an hour on fourteen threads and with the timing risk that the slice's b579991 build showed.
 Neither clone's ECO reached its Vt step, finish or sign-off in this session; the second clone's ECO (7825b22, constraints after parasitics) was stopped before its route, since the first clone's route held the top route lock.
+
+The ECO route on the routed guides
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+36264df gives the top's ECO a route of its own (``flow/vpp_top/eco_route_guides.tcl``): every signal wire comes out, a global route of the whole top gives the nets that the ECO changed their guides, every other net gets back the guides that it had in the routed database, and the detailed router routes every net on those guides.
+The script fails unless each changed net has guides and each other net has exactly its own (layer, via layer, box and flags, guide by guide).
+Three trial sessions on the 7825b22 clone's ECO database (``eco_shift.odb``), stopped before the detailed route, led there:
+
+- The first used ``global_route -start_incremental`` and ``-end_incremental`` around the changed nets, each marked by connecting its first pin again. The router rerouted no net (GRT-0009, 0 nets), and the check failed: 375 changed nets, the new ones, had no guides.
+- The second marked them by moving a cell of each changed net one unit and back, which is the move the router's database callback watches: again no net rerouted, the same 375 without guides.
+- The third, the one in the script, routed every net globally and put the unchanged nets' guides back: 946 changed nets with new guides, 65,551 with their own, check passed.
+
+The ECO stage then ran in that clone with ``make -o top-synth ... -o top-finish top-eco TOP_CORES=6 TOP_ROUTE_CORES=10`` (top route lock), whose repair steps' stamps matched, so only the route and the steps after it ran.
+The route took 1 hour 12 minutes on ten threads, beside the final top's global route and route on four and five: 17,311 violations after the first iteration, 2,142, 1,204, 18, 1, 1, then 0 after the seventh (peak 17.7 GB).
+
+Its Vt step at 36264df read setup -36.9 ps and hold -3.0 ps before its swaps and swapped nothing for setup: the paths under its margin, swapped to SLVT at once, included the voxel port paths, whose hold buffers then cost hold, and the round was undone.
+Its hold round moved 247 cells to RVT (hold -1.3 ps by its own reading).
+A sign-off run of that result with the timing checks alone (``signoff run signoff/vpp_top.toml -j 6 --only parasitics,slack,clocks,electrical,routing,antenna``) read:
+
+.. code-block:: text
+
+   slack       setup/func/SS -36.9 ps, chosen[0][19] into u_fusion.u_weighted_sum.final_tree[11926];
+               125 of 20,098 endpoints, -1.093 ns in all; every hold item and the shift mode pass
+               by group: chosen -> final_tree 29 (-36.9), column_word -> u_slice_3/fwr_data 5 (-25.3),
+               u_slice_2/fwr_data 9 (-21.9), voxel_query -> voxel_entry 34 (-16.8), voxel_index 23 (-12.9),
+               reciprocal -> product_sum 5 (-7.3), voxel_z, voxel_x, voxel_y and three single paths (-7.0 to -0.8)
+   clocks      every item passes (port skew and clock pin slew among them)
+   electrical  every item passes
+   routing     passes
+
+b33d9cb swaps each setup path on its own and keeps it when hold stays where it was or at 0 (``ECO_VT_SETUP_EACH_PATH``, set for the top alone; the slices keep their batch).
+On the same routed database its Vt step moved 405 cells to SLVT on 68 paths and 172 to RVT on 103 paths (own reading: setup -4.4 ps, hold -2.4 ps), and the timing checks read:
+
+.. code-block:: text
+
+   slack       setup/func/SS -4.2 ps, voxel_z[3] into u_ingress.voxel_entry[0][27]; 29 endpoints, -0.063 ns in all,
+               all voxel port paths but one (final_tree into lower_carry[2], -0.8 ps)
+               hold/func/FF and hold/shift/FF -0.65 ps, voxel_query[119] into voxel_entry[0][171], 1 endpoint
+   clocks, electrical   every item passes
+
+Every endpoint that misses setup has 1.6 to 5 ps more hold at FF than it lacks at SS, and the one that misses hold has 62 ps of setup, so each can be met by a smaller move than a whole path's swap.
