@@ -466,3 +466,23 @@ The rebuilt final slice's sign-off run in the same clone (``signoff run signoff/
    setup/func/SS 0.001455 ns; hold/func/FF and hold/shift/FF 0.001455 ns (fwr_data[13] into write_data[13])
    port_skew/func/SS/clk_core 0.019028 ns (at most 0.04545); slew/func/TT 52.678 ps, 0 of 7297 pins over
    drop/VDD 0.63557 %, drop/VSS 0.75071 % (at most 1); power 83.3 mW; record 20 of 20 within 2% of runs/signoff.csv
+
+The final top's global route and route on the mended RTL
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The global route of that build (``make top-final-grt SLICE_REVISION=final TOP_CORES=4``, clone at 626e247) was stopped with the previous session and run again from its clock tree stamp: 58 minutes, no overflow, 725,472 um of global wire, then its repair.
+Its report: setup -61.7 ps at SS (TNS -0.67 ns), hold -14.8 ps at FF (``u_ingress.voxel_entry[0][118]``, where the hold repair stalled at -14.781 ps while its TNS fell from -4.4 to -3.1 ns).
+The clone was then pulled to 36264df (no stage input of the top's flow up to its route changed) and ``make -o final-source -o top-synth ... -o top-grt top-gds SLICE_REVISION=final TOP_CORES=5 TOP_ROUTE_CORES=5`` (nice 5) routed it in 2 hours 1 minute on five threads beside the base top's ECO route and sign-off: 17,729 violations after the first iteration, then 2,251, 1,289, 39, 4, 3, 3 and 0 after the eighth.
+The flow's report of the routed final top (``top_6_final.rpt``; the flow reads the constraints before the parasitics, so its port paths count from another reference register than sign-off's):
+
+.. code-block:: text
+
+   top_cells 66403, sequential 9065, cell area 9680.7 um2
+   setup_wns_slow_ps -46.1 (TNS -1.31 ns, 99 endpoints), hold_wns_fast_ps -17.4
+   clk_core SS mean 603.9 ps (581.2 to 660.0), slice insertion 293.4 ps, slices +7.2 to +50.9 ps from the top's mean
+   -46.1 ps  75 endpoints  u_fusion.u_weighted_sum -> final_tree[18647]
+   -18.3 ps to -1.9 ps     u_fusion.u_output -> clock gate enables (14 endpoints)
+   -17.2 ps to -0.1 ps     column_word -> u_slice_3 and u_slice_2 (fwr_data, bcast_query, bcast_y)
+
+These are the base top's classes of misses before its ECO (the weighted sum, the feature write data into the slices), plus the output stage's clock gate enables, which the final revision alone has.
+Its ECO, with the route on the routed guides and the Vt step of a23f7ed, started in the same chain.

@@ -291,3 +291,63 @@ On the same routed database its Vt step moved 405 cells to SLVT on 68 paths and 
    clocks, electrical   every item passes
 
 Every endpoint that misses setup has 1.6 to 5 ps more hold at FF than it lacks at SS, and the one that misses hold has 62 ps of setup, so each can be met by a smaller move than a whole path's swap.
+
+The Vt step's last round and sign-off
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+a23f7ed adds a last round to the top's Vt step (``ECO_VT_CELL_ROUND``): each path still missing setup or hold tries each of its cells in each other flavour, one at a time, and a swap stays when the endpoint's missing side gains, its other side stays where it was or at 1 ps, and neither worst slack of the block falls below where it was or 0.
+The clone was pulled to a23f7ed (its tree then equal to that commit) and ``make -o top-synth ... -o top-finish top-eco TOP_CORES=6 TOP_ROUTE_CORES=10`` reran only the Vt step and the finish:
+
+.. code-block:: text
+
+   eco vt before: setup -36.9 ps, hold -3.0 ps, slew pins over 0, clock pins over 0
+   eco vt: setup round 1, 405 cells swapped on 68 paths
+   eco vt: hold round 1, 172 cells swapped on 103 paths
+   eco vt: cell by cell, 42 paths tried, 43 cells swapped
+   eco vt after: setup 0.1 ps, hold 0.1 ps, slew pins over 0, clock pins over 0
+
+``signoff run signoff/vpp_top.toml -j 10 --record`` in that clone (lock compared), with the base slice's own sign-off run of the same GDS and RTL (the clean clone's SIGNOFF PASS above) linked as ``build/signoff/vpp_slice`` for the ``levels`` check, took 42 minutes, 40 of them in the DRC deck.
+A first run without that link had read the same figures, every check but ``levels`` passing, and the slices' power left out.
+
+.. code-block:: text
+
+   SIGNOFF PASS vpp_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   setup/func/SS  +0.299 ps  voxel_x[10] to u_ingress.voxel_entry[1][10]
+   hold/func/FF   +1.4 ps    column_word[46] to u_slice_5/bcast_index[10] (hold/shift/FF the same)
+   setup/shift/SS +0.614 ns; output setup +27.8 ps, output hold +34.4 ps
+   port_skew/func/SS/clk_core 37.4 ps (at most 45.45), 0 of 662 port registers over; TT 29.7 ps, FF 25.1 ps
+   slew/func/TT 54.3 ps (at most 60), 0 of 8,848 pins over; slice pin edges 90.4 ps at SS (at most 100)
+   drop/VDD 1.55 %, drop/VSS 1.62 % (at most 2), at u_slice_3's supply terminals
+   routing 0 opens, 0 shorts; DRC: 258 rules, 0 judged violations; LVS 0 shorts, 0 of 66,502 nets open
+   gatesim 24 of 24; mutants 29 of 30 and 20 of 20; coverage 99.2 % lines, 98.6 % branches
+   power 513.4 mW (test=workload, TT; the slices' share from their own run: estimate)
+   cells 46,389 without buffers and ties (synthesis 49,345); wire 610,816 um
+   levels: vpp_slice's own run says PASS
+
+``make scan-top`` on this database (in the first clone, ``SCAN_TOP_DB`` set to it): 52 chains, 48,776 flops, 3,241 shift cycles at 100 MHz, PASS.
+
+.. image:: pictures/vpp_top_signoff.png
+
+The signed-off base top (``make top-image TOP_VARIANT=eco`` in that clone).
+
+Flat timing and the cross-level targets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff-checks`` in the first clone, with ``SIGNOFF_TOP_OUT`` and ``TOP_ECO`` naming the signed-off top's run and database, read both levels' sign-off runs (the base slice's of the clean clone, the top's above):
+
+.. code-block:: text
+
+   func SS   setup -1.0 ps (1 endpoint, TNS -0.001 ns): column_word[167] into u_slice_2/u_project.entry[2][115]
+             hold +7.1 ps; boundary into the slices: setup -1.0 ps, hold +57.1 ps; out of them: +306.8 ps, +43.8 ps
+   func FF   setup +112.7 ps, hold +1.3 ps (boundary into the slices +1.3 ps)
+   shift     SS and FF pass (setup +613.9 ps, hold +6.6 ps at FF)
+   FLAT TIMING FAIL
+
+   IR drop VDD, slice plus top  0.74+1.55%  <= 3%   PASS;  VSS 0.71+1.62%  PASS
+   clk_core insertion SS, top/slice 573/599 ps (apart <= 45 ps) PASS; FF 387/415 ps PASS
+   clk_core port skew, both levels  41.9 ps at SS, 40.2 ps at FF (<= 45 ps)  PASS
+   clk_ring insertion and port skew PASS; SLVT 15.7% of the unit; channels 11.38 um; layers  PASS
+   TARGETS PASS
+
+The one flat miss is a boundary path that the top's sign-off times on the slice's views, where it has at least +0.3 ps; the views agree with flat timing within 1.4 ps on boundary setup (``runs/closure.rst``, The slice views: derates and edges), and the top's Vt step keeps no margin on paths into the slices for that gap.
+A margin of about 2 ps on the slices' input pins in the Vt step's last round is the next change; it needs the Vt step, finish and sign-off again (about an hour).

@@ -38,17 +38,17 @@ vpp_top,bench_cycles_per_voxel,4
 vpp_top,bench_latency_cycles,49
 vpp_top,bench_workload_end_ns,14521.7
 vpp_top,bench_workload_start_ns,13300
-vpp_top,cell_area_um2,9314.59
+vpp_top,cell_area_um2,9566.51
 vpp_top,core_area_um2,219227
 vpp_top,die_area_um2,219879
-vpp_top,excepted_endpoints,56
-vpp_top,exceptions,15
+vpp_top,excepted_endpoints,60
+vpp_top,exceptions,16
 vpp_top,frame_time_us,218.16
-vpp_top,hold_slack_ns,-0.007852
+vpp_top,hold_slack_ns,0.0014
 vpp_top,max_delays_ns,0.909
 vpp_top,period_ns,0.909
-vpp_top,power_mw,503.352
-vpp_top,setup_slack_ns,-0.030705
-vpp_top,synth_cells,49612
-vpp_top,timed_endpoints,40724
-vpp_top,wire_length_um,615773
+vpp_top,power_mw,513.373
+vpp_top,setup_slack_ns,0.000299
+vpp_top,synth_cells,49345
+vpp_top,timed_endpoints,40702
+vpp_top,wire_length_um,610816
