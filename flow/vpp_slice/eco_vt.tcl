@@ -82,6 +82,26 @@ proc ::vt_swap {insts {flavour SL}} {
   return [llength $swapped]
 }
 
+# The cells of a path that a swap may change, in path order: signal cells that
+# are neither macros nor clock gates.
+proc ::vt_path_cells {end} {
+  set cells {}
+  foreach pin [[$end path] pins] {
+    if {[$pin is_top_level_port]} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[[$iterm getNet] getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {![[$inst getMaster] isBlock] && ![string match ICG* [[$inst getMaster] getName]]} {
+      dict set cells [$inst getName] $inst
+    }
+  }
+  return [dict values $cells]
+}
+
 # SLEW
 # The route took some nets of the placement well past their estimate (a two-load
 # net from 170 to 429 ps at SS), so the drivers of pins over the limit less a
@@ -169,21 +189,7 @@ for {set round 1} {$round <= 5} {incr round} {
   set groups {}
   foreach end [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 \
       -slack_max $setup_margin] {
-    set cells {}
-    foreach pin [[$end path] pins] {
-      if {[$pin is_top_level_port]} {
-        continue
-      }
-      set iterm [sta::sta_to_db_pin $pin]
-      if {[[$iterm getNet] getSigType] ne "SIGNAL"} {
-        continue
-      }
-      set inst [$iterm getInst]
-      if {![[$inst getMaster] isBlock] && ![string match ICG* [[$inst getMaster] getName]]} {
-        dict set cells [$inst getName] $inst
-      }
-    }
-    lappend groups [dict values $cells]
+    lappend groups [::vt_path_cells $end]
   }
   if {!$setup_each_path} {
     set groups [list [lsort -unique [concat {*}$groups]]]
@@ -224,21 +230,7 @@ for {set round 1} {$round <= 3} {incr round} {
   set groups {}
   foreach end [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 \
       -slack_max $hold_margin] {
-    set cells {}
-    foreach pin [[$end path] pins] {
-      if {[$pin is_top_level_port]} {
-        continue
-      }
-      set iterm [sta::sta_to_db_pin $pin]
-      if {[[$iterm getNet] getSigType] ne "SIGNAL"} {
-        continue
-      }
-      set inst [$iterm getInst]
-      if {![[$inst getMaster] isBlock] && ![string match ICG* [[$inst getMaster] getName]]} {
-        dict set cells [$inst getName] $inst
-      }
-    }
-    lappend groups [dict values $cells]
+    lappend groups [::vt_path_cells $end]
   }
   set count 0
   set paths 0
@@ -263,41 +255,48 @@ for {set round 1} {$round <= 3} {incr round} {
 # missed setup by up to 4.2 ps with 1.6 to 5 ps of hold to spare at FF, and one
 # missed hold by 0.65 ps with 62 ps of setup (36264df): a whole path's swap
 # cost the other side too much, while a cell's can move a path by less.
+# ECO_VT_BLOCK_SETUP_MARGIN (ps) asks as much setup of paths that end on a
+# hardened block's pin: the top reads those on the block's views, and flat
+# timing of the signed-off base top (a23f7ed) read one of them 1.0 ps short
+# where the views gave it at least +0.3 ps.
 proc ::vt_endpoint_slacks {pin} {
   return [list [get_property $pin slack_max] [get_property $pin slack_min]]
 }
 
 if {[info exists ::env(ECO_VT_CELL_ROUND)] && $::env(ECO_VT_CELL_ROUND)} {
   set other_margin 1.0
-  set ends {}
+  set block_margin [expr {[info exists ::env(ECO_VT_BLOCK_SETUP_MARGIN)] ? $::env(ECO_VT_BLOCK_SETUP_MARGIN) : 0.0}]
+  # The paths are read first and judged after: a trial that queried slacks
+  # while it went through the path ends of find_timing_paths ended in an
+  # OpenSTA abort (a vector index out of range) in this round.
+  set found {}
   foreach side {max min} {
-    foreach end [find_timing_paths -path_delay $side -group_path_count 200 -endpoint_path_count 1 \
-        -slack_max 0.0] {
-      set cells {}
-      foreach pin [[$end path] pins] {
-        if {[$pin is_top_level_port]} {
-          continue
-        }
-        set iterm [sta::sta_to_db_pin $pin]
-        if {[[$iterm getNet] getSigType] ne "SIGNAL"} {
-          continue
-        }
-        set inst [$iterm getInst]
-        if {![[$inst getMaster] isBlock] && ![string match ICG* [[$inst getMaster] getName]]} {
-          dict set cells [$inst getName] $inst
-        }
-      }
-      lappend ends [list $side [[$end path] pin] [dict values $cells]]
+    set limit [expr {$side eq "max" ? max($block_margin, 0.0) : 0.0}]
+    foreach end [find_timing_paths -path_delay $side -group_path_count 1000 -endpoint_path_count 1 \
+        -slack_max $limit] {
+      lappend found [list $side [[$end path] pin] [::vt_path_cells $end]]
+    }
+  }
+  set ends {}
+  foreach entry $found {
+    lassign $entry side pin cells
+    set target 0.0
+    if {$side eq "max" && ![$pin is_top_level_port]
+        && [[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+      set target $block_margin
+    }
+    if {[get_property $pin [expr {$side eq "max" ? "slack_max" : "slack_min"}]] < $target} {
+      lappend ends [list $side $pin $target $cells]
     }
   }
   set kept 0
   foreach entry $ends {
-    lassign $entry side pin cells
+    lassign $entry side pin target cells
     set index [expr {$side eq "max" ? 0 : 1}]
     foreach inst $cells {
       foreach flavour {SL L R} {
         set before [::vt_endpoint_slacks $pin]
-        if {[lindex $before $index] >= 0.0} {
+        if {[lindex $before $index] >= $target} {
           break
         }
         set master [::vt_flavour $inst $flavour]
