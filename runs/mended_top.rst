@@ -351,3 +351,23 @@ Flat timing and the cross-level targets
 
 The one flat miss is a boundary path that the top's sign-off times on the slice's views, where it has at least +0.3 ps; the views agree with flat timing within 1.4 ps on boundary setup (``runs/closure.rst``, The slice views: derates and edges), and the top's Vt step keeps no margin on paths into the slices for that gap.
 A margin of about 2 ps on the slices' input pins in the Vt step's last round is the next change; it needs the Vt step, finish and sign-off again (about an hour).
+
+A setup margin on paths into the slices (trial)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+bfea80a lets the Vt step's last round ask a setup margin of paths that end on a hardened block's pin (``ECO_VT_BLOCK_SETUP_MARGIN``, not set in ``flow/vpp_top/top.mk``).
+Two runs of the step by hand on the signed-off top's ECO route, with the stage's settings on four threads each:
+
+- without the margin, the step's database is byte-identical to the signed-off one (594 swaps; the same held for the refactored path-cells procedure alone);
+- with a margin of 2 ps, the round tried 43 paths and kept 44 swaps (one more, on the boundary path), own reading setup +0.1 ps and hold +0.1 ps.
+
+On the second database, sign-off's timing checks alone (``--only parasitics,slack,clocks,electrical``, ``-D layout_results`` naming it) read setup +0.3 ps and hold +1.4 ps, every item passing, and ``flow/checks/flat_sta.sh`` on that run and the base slice's read:
+
+.. code-block:: text
+
+   func SS   setup +0.4 ps, hold +7.1 ps; boundary into the slices: setup +4.4 ps, hold +57.1 ps
+   func FF   setup +112.7 ps, hold +1.3 ps
+   shift     SS and FF pass
+   FLAT TIMING PASS
+
+Setting the margin in ``top.mk`` reruns the Vt step, finish and sign-off of the base top (about an hour); until that run, the signed-off database stays the one without it.

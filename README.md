@@ -116,7 +116,7 @@ Closed:
 
 Open, each listed in `signoff/pending` with its best figure:
 - the final revision's top on the mended RTL: built on the rebuilt final slice's abstract, its clock tree stage read -3.3 ps setup and -10.5 ps hold, its global route -61.7 ps setup at SS and -14.8 ps hold at FF with no overflow, and it routed to 0 violations in 2 hours 1 minute on five threads, where the flow's report reads -46.1 ps setup (weighted sum, the output stage's clock gate enables, feature write data into the slices) and -17.4 ps hold before its ECO (`runs/final_layout.rst`); its ECO, with the same route and Vt step as the base top's, was running when this file was written, and it has no sign-off yet,
-- flat timing: on the signed-off base top with the base slice (`make signoff-checks`), func setup misses by 1.0 ps at SS on one boundary path into `u_slice_2`, which the top's sign-off reads on the slice's views with at least +0.3 ps; the views agree with flat timing within 1.4 ps on boundary setup (`runs/closure.rst`, The slice views: derates and edges), and the top's ECO leaves no margin for that gap yet; hold and the shift mode pass. The port budgets are derived from the flat paths (`doc/constraints.rst`, Port budgets) and stay as signed off; the inputs' minimum delay of 0 is not one that the top guarantees at FF (up to 37.7 ps early),
+- flat timing: on the signed-off base top with the base slice (`make signoff-checks`), func setup misses by 1.0 ps at SS on one boundary path into `u_slice_2`, which the top's sign-off reads on the slice's views with at least +0.3 ps; the views agree with flat timing within 1.4 ps on boundary setup (`runs/closure.rst`, The slice views: derates and edges), and the top's ECO leaves no margin for that gap yet; hold and the shift mode pass. A trial of the Vt step with a 2 ps setup margin on paths into the slices (bfea80a, `ECO_VT_BLOCK_SETUP_MARGIN`, not yet set) gave one more swap, sign-off's timing checks still pass on it and flat timing passes (+0.4 ps, boundary +4.4 ps); its full sign-off is the next run (`runs/mended_top.rst`, A setup margin on paths into the slices). The port budgets are derived from the flat paths (`doc/constraints.rst`, Port budgets) and stay as signed off; the inputs' minimum delay of 0 is not one that the top guarantees at FF (up to 37.7 ps early),
 - one mutant survivor of the final revision's own draw (29 of 30 caught since dfc4a31), shown equivalent at the top's ports in the verification plan (Surviving mutants),
 - the time of `make signoff`: the slice from synthesis through its ECO and abstract took 3 hours 5 minutes on eight threads at 18d1597 (global route 35 minutes, detailed route 1 hour 30 minutes, 22.3 GB); the top's detailed route took 3 hours 7 minutes at 9da5fb9 with M2 and M3 held freer in the global route (3 hours 30 minutes at 198f114; `runs/closure.rst`, The top's global route with layer adjustments) and 1 hour on fourteen threads at 626e247 (2 hours 1 minute on five for the final top); the top's ECO route of every net on the routed guides took 1 hour 12 minutes on ten (36264df) and its sign-off run 42 minutes on ten, 40 of them in the DRC deck; so a build of both levels and both revisions, which `make signoff` now runs, does not yet fit in six hours,
 - the carry-over record from base to final: written for the slice (`runs/carry_over.rst`: stages reused and changed, and the two signed-off slices side by side); the top's columns wait for a routed final top,
