@@ -157,7 +157,8 @@ top-run-finish:
 # scripts, with the top's constraints and slice views: functional repairs, the
 # port paths that miss setup and hold at once (eco_window.tcl), hold in the
 # shift mode, a route of every net, and Vt swaps on the extraction of that
-# route. The result is the flow's eco variant, which the
+# route, which leave 2 ps of setup on paths into the slices for the gap between
+# the slice's views and flat timing (flow/vpp_slice/eco_vt.tcl). The result is the flow's eco variant, which the
 # finish steps complete. Slice pins take part in both hold corners, because
 # the repairs load the slice's fast view with the kit's fast libraries.
 TOP_ECO := $(TOP_WORK)/results/asap7/vpp_top/eco
@@ -212,7 +213,7 @@ top-eco: top-finish
 	    RUN_LOG_NAME_STEM=eco_route
 	$(STAGE) $(TOP_STAMPS)/eco_vt $(TOP_ECO)/eco_route.odb flow/vpp_slice/eco_vt.tcl flow/vpp_slice/eco_settings.tcl \
 	  constraints/vpp_top_func.sdc $(TOP_SLICE_LIBS) -- \
-	  $(TOP_ECO_RUN) ECO_VT_SETUP_EACH_PATH=1 ECO_VT_CELL_ROUND=1 ECO_INPUT=$(TOP_ECO)/eco_route.odb \
+	  $(TOP_ECO_RUN) ECO_VT_SETUP_EACH_PATH=1 ECO_VT_CELL_ROUND=1 ECO_VT_BLOCK_SETUP_MARGIN=2 ECO_INPUT=$(TOP_ECO)/eco_route.odb \
 	    ECO_SDC=$(CURDIR)/constraints/vpp_top_func.sdc \
 	    ECO_SPEF_OUTPUT=$(TOP_ECO)/eco_route.spef ECO_OUTPUT=$(TOP_ECO)/6_1_fill.odb \
 	    $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/vpp_slice/eco_vt.tcl RUN_LOG_NAME_STEM=eco_vt
