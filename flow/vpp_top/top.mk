@@ -158,7 +158,11 @@ top-run-finish:
 # port paths that miss setup and hold at once (eco_window.tcl), hold in the
 # shift mode, a route of every net, and Vt swaps on the extraction of that
 # route, which leave 2 ps of setup on paths into the slices for the gap between
-# the slice's views and flat timing (flow/vpp_slice/eco_vt.tcl). The result is the flow's eco variant, which the
+# the slice's views and flat timing (flow/vpp_slice/eco_vt.tcl). On that
+# database, port paths that still miss setup lose hold buffers that they can
+# spare (eco_spare.tcl); where any goes, the changed nets are routed beside the
+# kept wires and the Vt step runs again, and otherwise the Vt step's database
+# is the result as it stands. The result is the flow's eco variant, which the
 # finish steps complete. Slice pins take part in both hold corners, because
 # the repairs load the slice's fast view with the kit's fast libraries.
 TOP_ECO := $(TOP_WORK)/results/asap7/vpp_top/eco
@@ -175,6 +179,10 @@ TOP_ROUTE_CORES ?= $(TOP_CORES)
 # mean clock arrival (flow/vpp_slice/eco_settings.tcl).
 TOP_ECO_RUN := env ECO_SPEF_BY_CORNER=1 ECO_SCAN_OUTPUTS='scan_out_* scan_top_out*' \
   ECO_SETUP_MARGIN=10 ECO_CLOCK_SLEW=65 ECO_SDC_AFTER_PARASITICS=1
+# The Vt steps: each setup path on its own, then cell by cell, with 2 ps of
+# setup left on paths into the slices (flow/vpp_slice/eco_vt.tcl).
+TOP_ECO_VT := $(TOP_ECO_RUN) ECO_VT_SETUP_EACH_PATH=1 ECO_VT_CELL_ROUND=1 ECO_VT_BLOCK_SETUP_MARGIN=2 \
+  ECO_SDC=$(CURDIR)/constraints/vpp_top_func.sdc
 TOP_ECO_SCRIPTS := $(addprefix flow/vpp_slice/,eco_repair.tcl eco_settings.tcl clock_slew.tcl clock_split.tcl)
 # The window and shift steps read the extraction without the nets that the
 # steps before them changed (flow/vpp_top/eco_spef.tcl).
@@ -213,10 +221,27 @@ top-eco: top-finish
 	    RUN_LOG_NAME_STEM=eco_route
 	$(STAGE) $(TOP_STAMPS)/eco_vt $(TOP_ECO)/eco_route.odb flow/vpp_slice/eco_vt.tcl flow/vpp_slice/eco_settings.tcl \
 	  constraints/vpp_top_func.sdc $(TOP_SLICE_LIBS) -- \
-	  $(TOP_ECO_RUN) ECO_VT_SETUP_EACH_PATH=1 ECO_VT_CELL_ROUND=1 ECO_VT_BLOCK_SETUP_MARGIN=2 ECO_INPUT=$(TOP_ECO)/eco_route.odb \
-	    ECO_SDC=$(CURDIR)/constraints/vpp_top_func.sdc \
-	    ECO_SPEF_OUTPUT=$(TOP_ECO)/eco_route.spef ECO_OUTPUT=$(TOP_ECO)/6_1_fill.odb \
+	  $(TOP_ECO_VT) ECO_INPUT=$(TOP_ECO)/eco_route.odb \
+	    ECO_SPEF_OUTPUT=$(TOP_ECO)/eco_route.spef ECO_OUTPUT=$(TOP_ECO)/eco_vt.odb \
 	    $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/vpp_slice/eco_vt.tcl RUN_LOG_NAME_STEM=eco_vt
+	$(STAGE) $(TOP_STAMPS)/eco_spare $(TOP_ECO)/eco_vt.odb $(TOP_ECO)/eco_route.spef flow/vpp_top/eco_spare.tcl \
+	  flow/vpp_slice/eco_settings.tcl flow/scripts/spef_without.py constraints/vpp_top_func.sdc $(TOP_SLICE_LIBS) -- \
+	  $(TOP_ECO_RUN) ECO_INPUT=$(TOP_ECO)/eco_vt.odb ECO_SPEF=$(TOP_ECO)/eco_route.spef \
+	    ECO_SDC=$(CURDIR)/constraints/vpp_top_func.sdc ECO_OUTPUT=$(TOP_ECO)/eco_spare.odb \
+	    $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/vpp_top/eco_spare.tcl RUN_LOG_NAME_STEM=eco_spare
+	$(STAGE) $(TOP_STAMPS)/eco_route_again $(TOP_ECO)/eco_spare.odb $(TOP_ECO)/eco_vt.odb flow/scripts/if_changed.sh \
+	  flow/vpp_top/eco_route_guides.tcl flow/scripts/eco_changed.tcl flow/vpp_top/pre_grt.tcl -- \
+	  flow/scripts/if_changed.sh $(TOP_ECO)/eco_spare.odb $(TOP_ECO)/eco_vt.odb $(TOP_ECO)/eco_route_again.odb -- \
+	  $(ROUTE_HOLD) env ECO_ROUTE_KEEP_WIRES=1 ECO_ROUTE_CHANGED=$(TOP_ECO)/eco_vt.odb ECO_INPUT=$(TOP_ECO)/eco_spare.odb \
+	    ECO_OUTPUT=$(TOP_ECO)/eco_route_again.odb \
+	    $(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/vpp_top/eco_route_guides.tcl \
+	    RUN_LOG_NAME_STEM=eco_route_again
+	$(STAGE) $(TOP_STAMPS)/eco_vt_again $(TOP_ECO)/eco_route_again.odb $(TOP_ECO)/eco_vt.odb flow/scripts/if_changed.sh \
+	  flow/vpp_slice/eco_vt.tcl flow/vpp_slice/eco_settings.tcl constraints/vpp_top_func.sdc $(TOP_SLICE_LIBS) -- \
+	  flow/scripts/if_changed.sh $(TOP_ECO)/eco_route_again.odb $(TOP_ECO)/eco_vt.odb $(TOP_ECO)/6_1_fill.odb -- \
+	  $(TOP_ECO_VT) ECO_INPUT=$(TOP_ECO)/eco_route_again.odb \
+	    ECO_SPEF_OUTPUT=$(TOP_ECO)/eco_route_again.spef ECO_OUTPUT=$(TOP_ECO)/6_1_fill.odb \
+	    $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/vpp_slice/eco_vt.tcl RUN_LOG_NAME_STEM=eco_vt_again
 	cp $(TOP_RESULTS)/6_1_fill.sdc $(TOP_ECO)/6_1_fill.sdc
 	cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO)/6_final.sdc
 	$(STAGE) $(TOP_STAMPS)/eco_finish $(TOP_ECO)/6_1_fill.odb $(TOP_SLICE_GDS) -- \
