@@ -68,16 +68,9 @@ if {[llength $unguided]} {
   error "eco route: [llength $unguided] unchanged nets have no guides, such as [lrange $unguided 0 4]"
 }
 
-# With ECO_ROUTE_KEEP_WIRES set (a pass whose only change is buffers taken out,
-# so no cell is new), the unchanged nets keep their wires too, and the detailed
-# router routes only the changed nets among them.
-set keep_wires [expr {[info exists ::env(ECO_ROUTE_KEEP_WIRES)] && $::env(ECO_ROUTE_KEEP_WIRES)}]
 set destroyed 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} {
-    continue
-  }
-  if {$keep_wires && ![dict exists $changed_names [$net getName]]} {
     continue
   }
   set wire [$net getWire]

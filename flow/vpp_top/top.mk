@@ -160,10 +160,13 @@ top-run-finish:
 # route, which leave 2 ps of setup on paths into the slices for the gap between
 # the slice's views and flat timing (flow/vpp_slice/eco_vt.tcl). On that
 # database, port paths that still miss setup lose hold buffers that they can
-# spare (eco_spare.tcl); where any goes, the changed nets are routed beside the
-# kept wires and the Vt step runs again, and otherwise the Vt step's database
-# is the result as it stands. The result is the flow's eco variant, which the
-# finish steps complete. Slice pins take part in both hold corners, because
+# spare (eco_spare.tcl); where any goes, the ECO route runs again on the guides
+# of the Vt step's database, with new guides for the changed nets, and the Vt
+# step after it, and otherwise the Vt step's database is the result as it
+# stands. (A route of the changed nets alone beside the kept wires left 1,390
+# M1 and M2 spacing violations after its first pass on the final top, none
+# fewer halfway through its second, and was stopped.) The result is the flow's
+# eco variant, which the finish steps complete. Slice pins take part in both hold corners, because
 # the repairs load the slice's fast view with the kit's fast libraries.
 TOP_ECO := $(TOP_WORK)/results/asap7/vpp_top/eco
 TOP_ECO_SPEF := $(TOP_RESULTS)/6_final.spef
@@ -174,6 +177,9 @@ TOP_ECO_SPEF := $(TOP_RESULTS)/6_final.spef
 # their routes. It runs on TOP_ROUTE_CORES threads, which leaves the repair
 # steps' stamps as they are when only the route gets more threads.
 TOP_ROUTE_CORES ?= $(TOP_CORES)
+# The second ECO route, where the spare-buffer step took any buffer out, routes
+# every net again in the same way, on its own thread count.
+TOP_ROUTE_AGAIN_CORES ?= $(TOP_ROUTE_CORES)
 # Each step reads the constraints after its parasitics, as sign-off does, so
 # that the port budgets count from the register that sign-off takes as the
 # mean clock arrival (flow/vpp_slice/eco_settings.tcl).
@@ -232,9 +238,9 @@ top-eco: top-finish
 	$(STAGE) $(TOP_STAMPS)/eco_route_again $(TOP_ECO)/eco_spare.odb $(TOP_ECO)/eco_vt.odb flow/scripts/if_changed.sh \
 	  flow/vpp_top/eco_route_guides.tcl flow/scripts/eco_changed.tcl flow/vpp_top/pre_grt.tcl -- \
 	  flow/scripts/if_changed.sh $(TOP_ECO)/eco_spare.odb $(TOP_ECO)/eco_vt.odb $(TOP_ECO)/eco_route_again.odb -- \
-	  $(ROUTE_HOLD) env ECO_ROUTE_KEEP_WIRES=1 ECO_ROUTE_CHANGED=$(TOP_ECO)/eco_vt.odb ECO_INPUT=$(TOP_ECO)/eco_spare.odb \
+	  $(ROUTE_HOLD) env ECO_ROUTE_CHANGED=$(TOP_ECO)/eco_vt.odb ECO_INPUT=$(TOP_ECO)/eco_spare.odb \
 	    ECO_OUTPUT=$(TOP_ECO)/eco_route_again.odb \
-	    $(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/vpp_top/eco_route_guides.tcl \
+	    $(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_AGAIN_CORES) run RUN_SCRIPT=$(CURDIR)/flow/vpp_top/eco_route_guides.tcl \
 	    RUN_LOG_NAME_STEM=eco_route_again
 	$(STAGE) $(TOP_STAMPS)/eco_vt_again $(TOP_ECO)/eco_route_again.odb $(TOP_ECO)/eco_vt.odb flow/scripts/if_changed.sh \
 	  flow/vpp_slice/eco_vt.tcl flow/vpp_slice/eco_settings.tcl constraints/vpp_top_func.sdc $(TOP_SLICE_LIBS) -- \
