@@ -370,4 +370,37 @@ On the second database, sign-off's timing checks alone (``--only parasitics,slac
    shift     SS and FF pass
    FLAT TIMING PASS
 
-Setting the margin in ``top.mk`` reruns the Vt step, finish and sign-off of the base top (about an hour); until that run, the signed-off database stays the one without it.
+Setting the margin in ``top.mk`` reruns the Vt step, finish and sign-off of the base top; that run follows.
+
+The base top signed off with the margin (3663227)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+3663227 sets ``ECO_VT_BLOCK_SETUP_MARGIN=2`` in the top's Vt stage.
+In the second clone, pulled to it, ``make -o top-synth ... -o top-finish top-eco TOP_CORES=6 TOP_ROUTE_CORES=10`` reran only the Vt step and finish (the ECO route of 36264df stood): ``eco vt after: setup 0.1 ps, hold 0.1 ps``, 595 swaps, the same database as the trial above.
+``signoff run signoff/vpp_top.toml -j 8 --record`` then ran in 45 minutes (the DRC deck 44 of them), with the base slice's own run linked for ``levels``:
+
+.. code-block:: text
+
+   SIGNOFF PASS vpp_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   setup/func/SS 0.000299 ns (voxel_x[10] into u_ingress.voxel_entry[1][10]); hold/func/FF 0.0014 ns (column_word[46] into u_slice_5)
+   setup/shift/SS 0.6139 ns; hold/shift/FF 0.0014 ns
+   port_skew 37.4 ps; clock_slew 54.3 ps; IR 1.616 %; 513.4 mW (estimate); synth_cells 49345, logic_cells 46389
+   record: 18 figures written to runs/signoff.csv, the same values as the a23f7ed run's rows
+
+In the first clone (at e10f129), on that run and the base slice's sign-off run:
+
+.. code-block:: text
+
+   make signoff-checks SIGNOFF_TOP_OUT=... TOP_ECO=...      (the second clone's run and database)
+   func SS   setup +0.4 ps, hold +7.1 ps; boundary into the slices: setup +4.4 ps, hold +57.1 ps
+   func FF   setup +112.7 ps, hold +1.3 ps; shift SS and FF pass
+   FLAT TIMING PASS
+   clk_core insertion SS 573/599 ps, port skew 41.9 ps at SS and 40.2 ps at FF, IR 0.74+1.55% and 0.71+1.62%
+   TARGETS PASS
+   make scan-top SCAN_TOP_DB=...   52 chains, 48776 flops, 3241 shift cycles: PASS
+
+So the base top on the mended RTL passes sign-off, flat timing, the cross-level targets and the scan shift run on one database.
+
+The spare-buffer step that follows the Vt step (e10f129, ``flow/vpp_top/eco_spare.tcl``) finds no port path missing setup on this database (``eco spare: 0 hold buffers taken off port paths missing setup; setup 0.1 ps, hold 0.1 ps``), so it passes the database on unchanged and the second route and Vt step are skipped.
+In the second clone pulled to 2a2c820, ``make ... top-eco`` ran the Vt step again, the spare step and the skipped stages, and its ``6_1_fill.odb`` and ``6_final.odb`` are byte-identical to the signed-off ones.
+The ECO route's stamp there was carried over from 36264df by hand while e10f129 stood, whose route script had a branch (routing the changed nets beside kept wires) that the first route does not take; 2a2c820 took the branch out again, so the stamp is again the one that the route wrote.

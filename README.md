@@ -46,7 +46,7 @@ Two changes have landed since.
 The first, for the slice's worst sign-off path at b7831f0 (`bcast_valid` into a clock gate's enable): the query and index buffer is written a cycle after the voxel and the feature write register loads in every cycle (fa25c06, ecb93ec), with the same bench figures, coverage and mutant scores, and the buffer's hold rule in `doc/interface.rst`.
 The second mends the apply handshake between the top's ring stop and its ingress, in both revisions (f88da89): a core reset of the minimum length just after the core's acknowledge let `ring_in_ready` rise while the core ran the apply again, so a queued shadow write reached the active configuration, and at power-on the core could run an apply of undefined shadow registers.
 The ring now takes the apply as complete only when the core reports itself idle with the request seen low, and the core's request is held clear by the ring reset pin; the bench's new checks fail on the earlier RTL and pass on the mended one (`runs/apply_handshake.rst`).
-Only top-level modules changed, so both signed-off slices stand; the base top is signed off on the mended RTL (above), and the top rows of the table below lead with that run; the final top is routed on it but not yet taken through its ECO and sign-off.
+Only top-level modules changed, so both signed-off slices stand; the base top is signed off on the mended RTL (above), and the top rows of the table below lead with that run; the final top is routed on it and in its ECO, with no sign-off yet.
 
 | item | slice | top |
 |---|---|---|
@@ -70,12 +70,12 @@ The same slice was rebuilt on a new machine from a clean clone at b0884a3 (`make
 |---|---|---|---|
 | core clock, slice | 0.909 ns at SS, setup slack 0 or better | signed-off slice (18d1597, ac43970): met, +5.5 ps (-3.7 ps on the routed database before the Vt step); final slice (38c7fa6, 1294421): met, +1.5 ps; clean build at 4610de7 with the ECO's Vt step alone (e5ef37f): met (slack check passes in its full sign-off; -4.3 ps on one endpoint on the routed database before the Vt step); earlier: -36.3 ps (29 endpoints, `bcast_valid` into a clock gate's enable behind two hold buffers); trial ECO with a 45 ps margin and a Vt step on the same routed slice: +9.1 ps; clean build at b579991: -49.3 ps (16 endpoints, `bcast_z[11]` into the matrix multiply), after an ECO route of every net that took the ECO's own reading from -17.9 to -158.3 ps before its Vt step | slice sign-off; trial in `runs/closure.rst` |
 | hold, slice | 0 or better in every mode at SS and FF | signed-off slice: met, +4.8 ps at FF in both modes; final slice: met, +1.5 ps at FF in both modes; 4610de7 build: met (+4.6 ps at FF before the Vt step); earlier: -0.25 ps at FF on one endpoint, both modes; trial ECO: +0.6 ps; b579991: -23.5 ps at FF (21 endpoints, scan inputs in the hit queue) | slice sign-off; trial in `runs/closure.rst` |
-| core clock, top | as for the slice | base top on the mended RTL, signed off (a23f7ed): met, +0.3 ps (`voxel_x[10]` into the voxel entry registers); its routed database before the ECO -39.2 ps by the flow's report, its ECO route -36.9 ps before the Vt step. Earlier RTL: base top routed at 9da5fb9 on the signed-off slice's abstract, before its ECO: -33.5 ps (36 endpoints, weighted sum); its ECO's functional repair and window step on the slice's new views: -7.7 ps by the repair's own estimate, its route not finished; b7831f0: -30.7 ps (61 endpoints, weighted sum) | top sign-off (`runs/mended_top.rst`); earlier: full sign-off run of that database (not recorded); closure record, The routed top and the ECO's window step |
+| core clock, top | as for the slice | base top on the mended RTL, signed off (a23f7ed, and again at 3663227 with 2 ps of setup margin on paths into the slices): met, +0.3 ps (`voxel_x[10]` into the voxel entry registers); its routed database before the ECO -39.2 ps by the flow's report, its ECO route -36.9 ps before the Vt step. Earlier RTL: base top routed at 9da5fb9 on the signed-off slice's abstract, before its ECO: -33.5 ps (36 endpoints, weighted sum); its ECO's functional repair and window step on the slice's new views: -7.7 ps by the repair's own estimate, its route not finished; b7831f0: -30.7 ps (61 endpoints, weighted sum) | top sign-off (`runs/mended_top.rst`); earlier: full sign-off run of that database (not recorded); closure record, The routed top and the ECO's window step |
 | hold, top | as for the slice | base top on the mended RTL, signed off: met, +1.4 ps at FF in both modes (`column_word[46]` into `u_slice_5`). Earlier RTL: 9da5fb9 top before its ECO: -12.3 ps at FF into `u_slice_0/bcast_query[8]` (272 endpoints; -24.7 ps on the slice's new views, as flat timing reads it); its ECO's estimate on the new views +0.3 ps with no port path short; b7831f0: -7.9 ps at FF, softmax reciprocal (79 endpoints); SS and TT met | as above |
 | shift, top | setup and hold met at 100 MHz | signed-off base top: setup +0.614 ns, hold +1.4 ps; earlier: setup met (+0.703 ns), with both resets held released in shift; hold -7.9 ps at FF, as in func | top sign-off |
 | port registers | within 30 ps (45 ps at 0.909 ns) of the mean clock arrival | signed-off base top: 37.4 ps at SS, none of 662 over; signed-off slice: 22.3 ps at SS, none of 921 over; slice at 4610de7: 22.4 ps, none over; earlier slice 42.3 ps (b579991: 53.7 ps, 5 of 921 over, on the tree without delay buffers); top routed at 9da5fb9 before its ECO: passes; b7831f0 top 71.2 ps (97 of 665 over) | both sign-off runs; 9da5fb9 top's full sign-off run |
 | clock pin slew | 60 ps at TT | signed-off base top: 54.3 ps, none of 8,848 over; signed-off slice: 53.5 ps, none over; slice at 4610de7: 53.4 ps; top routed at 9da5fb9 before its ECO: 80.7 ps on 4 pins; top of the 198f114 clone before its ECO: 67.4 ps on 19 pins; earlier slice 68.3 ps on 8 pins (b579991: passes); top 180.6 ps on 87 pins (the ungated registers' leaves); first top build on grouped registers: 71.4 ps on 10 pins | both sign-off runs; top trial in `runs/closure.rst` |
-| flat timing | setup and hold met in both modes at SS and FF | signed-off base top (a23f7ed) with the base slice: func setup -1.0 ps at SS on one endpoint (`column_word[167]` into `u_slice_2/u_project.entry[2][115]`, a boundary path that the top's sign-off reads with at least +0.3 ps on the slice's views), hold +7.1 ps at SS and +1.3 ps at FF; shift met. Earlier: 9da5fb9 top before its ECO with the signed-off slice: func setup -33.5 ps at SS (weighted sum), -3.0 ps into the slices; hold -24.8 ps at FF into the slices; shift met. 198f114 clone (top before its ECO, timing checks alone): func setup -127.4 ps at SS on the reset bound into `u_slice_0` (five hold buffers on the reset pin, gone with 4610de7's shift constraints, not yet rebuilt), -42.2 ps into the slices' boundary, hold -23.5 ps at FF inside the slices; shift met. make signoff at b7831f0: func: setup -105.3 ps at SS into the slices' boundary (-6.99 ns in all), hold -7.9 ps at FF (-5.1 ps into the slices' boundary); shift: setup and hold met at SS and FF. First top build on the pin-limited views: boundary setup -0.2 ps, hold -45.7 ps at FF into the slices, setup -60.4 ps inside the top | `make signoff-checks`; trial in `runs/closure.rst` |
+| flat timing | setup and hold met in both modes at SS and FF | signed-off base top (3663227) with the base slice: met, func setup +0.4 ps at SS (boundary into the slices +4.4 ps), hold +7.1 ps at SS and +1.3 ps at FF, shift met: FLAT TIMING PASS. Earlier: the a23f7ed database, without the margin: func setup -1.0 ps at SS on one boundary path (`column_word[167]` into `u_slice_2/u_project.entry[2][115]`), which the top's sign-off read with +0.3 ps on the slice's views; 9da5fb9 top before its ECO with the signed-off slice: func setup -33.5 ps at SS (weighted sum), -3.0 ps into the slices; hold -24.8 ps at FF into the slices; shift met. 198f114 clone (top before its ECO, timing checks alone): func setup -127.4 ps at SS on the reset bound into `u_slice_0` (five hold buffers on the reset pin, gone with 4610de7's shift constraints, not yet rebuilt), -42.2 ps into the slices' boundary, hold -23.5 ps at FF inside the slices; shift met. make signoff at b7831f0: func: setup -105.3 ps at SS into the slices' boundary (-6.99 ns in all), hold -7.9 ps at FF (-5.1 ps into the slices' boundary); shift: setup and hold met at SS and FF. First top build on the pin-limited views: boundary setup -0.2 ps, hold -45.7 ps at FF into the slices, setup -60.4 ps inside the top | `make signoff-checks`; trial in `runs/closure.rst` |
 | throughput | 4.0 core cycles a voxel at most | 4.0 | bench `test=workload` |
 | latency | 52 core cycles at most | 49 | bench `test=workload` |
 | frame time | 220 us at most | 218.16 us | top sign-off |
@@ -111,12 +111,12 @@ Closed:
 - `vpp_slice` of the final revision: SIGNOFF PASS (28 checks, setup and hold +1.5 ps, port skew 19.0 ps, clock slew 52.7 ps, IR 0.64% and 0.75%, 83.3 mW, plan utilization 61.6%, frozen outline, ports and pins) from a clean clone built at 38c7fa6 (global route, route, the full ECO with a route of every net) with its Vt step, finish and abstract at 1294421, signed off with `--record` (the `vpp_slice_final` rows of `runs/signoff.csv`; `runs/closure.rst`, The final slice at 38c7fa6),
 - the slices' timing views read the boundary as flat timing does: the derates that `write_timing_model` leaves out are added to every arc, and each setup and hold arc is a table over the clock and data pins' edges; on the routed 9da5fb9 top the top's reading agrees with flat timing within 0.1 ps on hold and 1.4 ps on setup on the boundary paths compared (`runs/closure.rst`, The slice views: derates and edges),
 - the slice port budgets derived from flat path figures (`doc/constraints.rst`, Port budgets), with the split that they give for a next revision,
-- `vpp_top` of the base revision on the mended RTL: SIGNOFF PASS (29 checks: setup +0.3 ps, hold +1.4 ps, port skew 37.4 ps, clock slew 54.3 ps, IR 1.55% and 1.62%, DRC, LVS, routing, 24 gate-level runs, 513.4 mW as an estimate, the base slice's own run for `levels`) with `--record`, in a clone at a23f7ed over a routed top from a clean clone at 626e247; its ECO route on the routed guides (36264df) and its Vt step with each setup path on its own and a last round cell by cell (b33d9cb, a23f7ed); `make scan-top` passes on it (`runs/mended_top.rst`),
+- `vpp_top` of the base revision on the mended RTL: SIGNOFF PASS (29 checks: setup +0.3 ps, hold +1.4 ps, port skew 37.4 ps, clock slew 54.3 ps, IR 1.55% and 1.62%, DRC, LVS, routing, 24 gate-level runs, 513.4 mW as an estimate, the base slice's own run for `levels`) with `--record`, in a clone at 3663227 over a routed top from a clean clone at 626e247; its ECO route on the routed guides (36264df) and its Vt step with each setup path on its own, a last round cell by cell and 2 ps of setup margin on paths into the slices (b33d9cb, a23f7ed, 3663227); `make scan-top` and flat timing pass on it (func setup +0.4 ps, boundary +4.4 ps, hold +1.3 ps at FF); at 2a2c820 the flow rebuilds the same database byte for byte (`runs/mended_top.rst`),
 - the cross-level targets on the signed-off base top and base slice (`flow/checks/targets.py` in `make signoff-checks`): clk_core insertion 573 and 599 ps at SS, port skew across levels 41.9 ps at SS and 40.2 ps at FF, IR 0.74 + 1.55% and 0.71 + 1.62%, SLVT 15.7% of the unit, channels and layers: TARGETS PASS.
 
 Open, each listed in `signoff/pending` with its best figure:
-- the final revision's top on the mended RTL: built on the rebuilt final slice's abstract, its clock tree stage read -3.3 ps setup and -10.5 ps hold, its global route -61.7 ps setup at SS and -14.8 ps hold at FF with no overflow, and it routed to 0 violations in 2 hours 1 minute on five threads, where the flow's report reads -46.1 ps setup (weighted sum, the output stage's clock gate enables, feature write data into the slices) and -17.4 ps hold before its ECO (`runs/final_layout.rst`); its ECO, with the same route and Vt step as the base top's, was running when this file was written, and it has no sign-off yet,
-- flat timing: on the signed-off base top with the base slice (`make signoff-checks`), func setup misses by 1.0 ps at SS on one boundary path into `u_slice_2`, which the top's sign-off reads on the slice's views with at least +0.3 ps; the views agree with flat timing within 1.4 ps on boundary setup (`runs/closure.rst`, The slice views: derates and edges), and the top's ECO leaves no margin for that gap yet; hold and the shift mode pass. A trial of the Vt step with a 2 ps setup margin on paths into the slices (bfea80a, `ECO_VT_BLOCK_SETUP_MARGIN`, not yet set) gave one more swap, sign-off's timing checks still pass on it and flat timing passes (+0.4 ps, boundary +4.4 ps); its full sign-off is the next run (`runs/mended_top.rst`, A setup margin on paths into the slices). The port budgets are derived from the flat paths (`doc/constraints.rst`, Port budgets) and stay as signed off; the inputs' minimum delay of 0 is not one that the top guarantees at FF (up to 37.7 ps early),
+- the final revision's top on the mended RTL: built on the rebuilt final slice's abstract, its global route read -61.7 ps setup at SS and -14.8 ps hold at FF with no overflow, and it routed to 0 violations (flow report -46.1 ps setup and -17.4 ps hold before its ECO); its ECO (the base top's steps) routed to 0 violations and its Vt step left -19.5 ps setup on voxel port paths whose hold buffers, on placement estimates at 0.5 fF a net, came out of the route at about 2.5 fF; the new spare-buffer step (e10f129) takes six of them off and the ECO route runs again; it has no sign-off yet (`runs/final_layout.rst`),
+- the port budgets are derived from the flat paths (`doc/constraints.rst`, Port budgets) and stay as signed off; the inputs' minimum delay of 0 is not one that the top guarantees at FF (up to 37.7 ps early),
 - one mutant survivor of the final revision's own draw (29 of 30 caught since dfc4a31), shown equivalent at the top's ports in the verification plan (Surviving mutants),
 - the time of `make signoff`: the slice from synthesis through its ECO and abstract took 3 hours 5 minutes on eight threads at 18d1597 (global route 35 minutes, detailed route 1 hour 30 minutes, 22.3 GB); the top's detailed route took 3 hours 7 minutes at 9da5fb9 with M2 and M3 held freer in the global route (3 hours 30 minutes at 198f114; `runs/closure.rst`, The top's global route with layer adjustments) and 1 hour on fourteen threads at 626e247 (2 hours 1 minute on five for the final top); the top's ECO route of every net on the routed guides took 1 hour 12 minutes on ten (36264df) and its sign-off run 42 minutes on ten, 40 of them in the DRC deck; so a build of both levels and both revisions, which `make signoff` now runs, does not yet fit in six hours,
 - the carry-over record from base to final: written for the slice (`runs/carry_over.rst`: stages reused and changed, and the two signed-off slices side by side); the top's columns wait for a routed final top,
