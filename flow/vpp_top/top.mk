@@ -166,8 +166,9 @@ top-run-finish:
 # stands. (A route of the changed nets alone beside the kept wires left 1,390
 # M1 and M2 spacing violations after its first pass on the final top, none
 # fewer halfway through its second, and was stopped.) The result is the flow's
-# eco variant, which the finish steps complete. Slice pins take part in both hold corners, because
-# the repairs load the slice's fast view with the kit's fast libraries.
+# eco variant, which the finish steps complete. Slice pins take part in both
+# hold corners, because the repairs load the slice's fast view with the kit's
+# fast libraries.
 TOP_ECO := $(TOP_WORK)/results/asap7/vpp_top/eco
 TOP_ECO_SPEF := $(TOP_RESULTS)/6_final.spef
 
