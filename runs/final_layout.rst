@@ -486,3 +486,30 @@ The flow's report of the routed final top (``top_6_final.rpt``; the flow reads t
 
 These are the base top's classes of misses before its ECO (the weighted sum, the feature write data into the slices), plus the output stage's clock gate enables, which the final revision alone has.
 Its ECO, with the route on the routed guides and the Vt step of a23f7ed, started in the same chain.
+
+The final top's ECO
+~~~~~~~~~~~~~~~~~~~
+
+The ECO ran in the same clone on five threads (``make -o final-source -o top-synth ... -o top-route -o top-finish top-gds SLICE_REVISION=final TOP_CORES=5 TOP_ROUTE_CORES=5``, nice 5) with the base top's steps, each step's own reading:
+
+.. code-block:: text
+
+   functional repair   setup -46.1 ps -> +10.1 ps with its 10 ps margin (38 buffers out, 135 cells resized, 16 in); hold -17.4 -> -8.6 ps
+   window step         setup -22.3 ps; hold -20.3 -> +0.2 ps (322 port paths short of hold, 525 of their buffers to SLVT, 6 hold buffers)
+   shift repair        4 hold endpoints
+   ECO route           1,494 changed nets with new guides, 66,445 on their own; 17,812 violations after the first pass, 0 after the seventh (1 h 47 min)
+   Vt step             setup -24.1 -> -19.5 ps, hold 0.8 -> 5.1 ps (325 swaps on 71 setup paths, 65 on 35 hold paths, 37 cell by cell)
+
+The flow's report on that database read -13.6 ps on two voxel query paths and -2.9 ps on ``voxel_valid``.
+A session of its own on the Vt step's database and extraction, with both corners loaded as the ECO steps load them, read the worst path in full:
+
+.. code-block:: text
+
+   voxel_query[45] -> u_ingress.voxel_entry[0][97]   setup -19.5 ps at SS, hold +37.3 ps at FF
+   data path: nine BUFx2 in SLVT (eight hold buffers and the port buffer), 18 to 24 ps each at SS, up to 2.7 fF a net
+   on the window step's database the same chain read 17 ps a buffer at SS and 0.53 fF a net (placement estimates), setup +19.0 ps, hold +10.4 ps
+
+So the hold buffers were placed on placement estimates that the route did not keep, and the routed path had hold to spare.
+``flow/vpp_top/eco_spare.tcl`` (e10f129) reads the Vt step's database on its extraction and takes hold buffers off port paths that still miss setup, while the hold that each removal leaves stays above 3 ps.
+On this database it took six (``hold19620`` and ``hold19573`` off ``voxel_query[45]``, then one each on the paths into ``u_ingress.voxel_count[1]`` from ``voxel_valid`` and into ``voxel_entry[1][73]``, ``voxel_entry[0][35]`` and ``voxel_entry[1][34]``) and left no port path short: ``setup 0.1 ps, hold 5.1 ps`` on placement estimates for the five changed nets.
+A route of those five nets beside the kept wires (``detailed_route`` with every other wire in place) read 1,390 M1 and M2 spacing violations after its first pass (28 minutes) and none fewer halfway through its second, and was stopped; the second route (2a2c820) routes every net on the Vt step's guides with new guides for the changed nets, as the first did, on ten threads (``TOP_ROUTE_AGAIN_CORES=10``), and the Vt step runs again after it.

@@ -125,4 +125,22 @@ The base slice's SS view is the same file, byte for byte, as the one that ``make
      - 131.5 / 225.9 ps
      - 146.5 / 245.2 ps
 
-Not run: the tops' views, which wait for routed and ECO'd tops of this build, and a read of the written SDC files in a tool other than OpenSTA.
+Not run then: the tops' views, which waited for routed and ECO'd tops, and a read of the written SDC files in a tool other than OpenSTA.
+
+The signed-off base top's views (mended RTL)
+--------------------------------------------
+
+In the clone that holds the signed-off base top (sign-off at 3663227, flow at 2a2c820), with the base slice's databases of the other clone linked under ``build/slice/base``, ``make views-base-top`` wrote the base slice's views again and then the top's, on two threads (17 minutes, nice 5).
+The slice's views came out as before: 375 data inputs with their transition limit, 1,488 constraint tables, 390 clock-to-output tables a corner.
+The top's, from its ECO'd database (``6_final.odb`` and its SPEF) with the functional constraints less ``set_driving_cell`` and its inputs at a 115 ps edge, each corner in a session of its own:
+
+.. code-block:: text
+
+   abstract: max_transition on 374 data inputs, 1438 constraints over 2 clock and 4 data edges, 472 clock-to-output tables   (each of slow, typical, fast)
+   fused_valid clock-to-output, first entry of the rise table: 920.5 ps slow, 701.7 ps typical, 517.6 ps fast
+   vpp_top.gds, .lef, .v, .spef, vpp_top_{slow,typical,fast}.lib, vpp_top_func.sdc, vpp_top_shift.sdc: make views-check lists all nine
+
+The fast view carries the fast corner's clock-to-output, so the views were not written with several corners loaded.
+The written SDC names each port budget's reference register (``u_fusion.u_softmax.distance[0][2]`` for ``clk_core`` on this layout).
+Every Liberty figure is an estimate: the sessions carry the SRAMs' typical-only view, and the top's rest on the slice's.
+Not run: the final top's views, which wait for its sign-off, a comparison of the top's Liberty against flat timing of the same top, and a read of the written SDC files in a tool other than OpenSTA.
