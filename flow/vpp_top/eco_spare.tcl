@@ -1,4 +1,4 @@
-# SPARE HOLD BUFFERS ON THE ROUTED TOP
+# SPARE HOLD BUFFERS AND SLEW AT SLICE PINS ON THE ROUTED TOP
 # The top's hold repairs (the flow's, and the ECO's functional and window
 # steps) judge a port path on placement estimates for the nets that they
 # change, and count its budget from the register that stood nearest the mean
@@ -12,8 +12,20 @@
 # the hold that it leaves at every register it feeds stays above the hold
 # margin. The hold left is the worst hold slack through the buffer's input less
 # its delay at the fast corner, read as the latest growth of the earliest
-# arrival from its input to its loads. Where no buffer goes, the database is
-# passed on unchanged, byte for byte, and the top's ECO ends with it.
+# arrival from its input to its loads.
+#
+# The same step first sizes up the buffers that drive a pin over its slew
+# limit, as OpenSTA's max slew check reads it: the slices' data inputs allow
+# 100 ps, and after the final top's ECO routes (final revision record) two
+# hold buffers of the window step, BUFx2 in SLVT, drove 20 to 24 fF to
+# u_slice_5's feature write pins at 113 to 137 ps, and a BUFx5 drove a query
+# bit to two slices at up to 115 ps, which sign-off failed. The
+# Vt step's own slew round reads every pin against one limit of 320 ps and
+# does not see them. A driver takes the smallest larger buffer of its flavour
+# that brings every load under the limit less 5 ps while the hold slack at its
+# loads stays above the hold margin; the sized cells are legalized with every
+# other cell locked. Where nothing changes, the database is passed on
+# unchanged, byte for byte, and the top's ECO ends with it.
 #
 # Inputs: ECO_INPUT (the Vt step's database), ECO_SPEF (its extraction),
 # ECO_SDC, ECO_OUTPUT.
@@ -25,6 +37,7 @@ set ::clock_tree_built 1
 source $::env(SLICE_HOOKS)/eco_settings.tcl
 ::eco_constraints_first
 set block [ord::get_db_block]
+set db [ord::get_db]
 ::eco_read_spef $::env(ECO_SPEF)
 ::eco_constraints_after_parasitics {::eco_read_spef $::env(ECO_SPEF)}
 
@@ -98,6 +111,109 @@ proc ::spare_parasitics {} {
   ::eco_read_spef $spef
 }
 
+# SLEW AT PINS WITH A LIMIT
+# The pins that OpenSTA's max slew check reads over their limit, as {pin slew limit}.
+proc ::spare_slew_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set found {}
+  foreach line [split $text \n] {
+    if {[regexp {^\s*(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+\(VIOLATED\)} $line -> pin limit slew]} {
+      lappend found [list $pin $slew $limit]
+    }
+  }
+  return $found
+}
+set ::spare_buffer_sizes {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
+set ::spare_slew_margin 5.0
+# The worst slew over the limit less the margin at the net's loads that have a
+# limit, and the worst hold slack at its loads.
+proc ::spare_net_loads {net limits} {
+  set over -1e30
+  set hold 1e30
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    set pin [get_pins $name]
+    if {[dict exists $limits $name]} {
+      set over [expr {max($over, [get_property $pin slew_max] - ([dict get $limits $name] - $::spare_slew_margin))}]
+    }
+    set slack [get_property $pin slack_min]
+    if {$slack ne "" && abs($slack) < 1e20} {
+      set hold [expr {min($hold, $slack)}]
+    }
+  }
+  return [list $over $hold]
+}
+set sized {}
+set limits [dict create]
+set nets [dict create]
+foreach entry [::spare_slew_violators] {
+  lassign $entry name slew limit
+  dict set limits $name $limit
+  set iterm [sta::sta_to_db_pin [get_pins $name]]
+  dict set nets [[$iterm getNet] getName] [$iterm getNet]
+}
+dict for {net_name net} $nets {
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "" || ![regexp {^(BUFx[0-9]+f?)_ASAP7_75t_(L|R|SL)$} [[$driver getMaster] getName] -> size flavour]} {
+    puts "eco spare: $net_name over its slew limit, driven by no buffer that the step sizes"
+    continue
+  }
+  set original [$driver getMaster]
+  set chosen ""
+  foreach larger [lrange $::spare_buffer_sizes [expr {[lsearch $::spare_buffer_sizes $size] + 1}] end] {
+    set master [$::db findMaster ${larger}_ASAP7_75t_$flavour]
+    if {$master eq "NULL"} {
+      continue
+    }
+    $driver swapMaster $master
+    lassign [::spare_net_loads $net $limits] over hold
+    if {$over <= 0 && $hold >= $::spare_hold_margin} {
+      set chosen $master
+      break
+    }
+  }
+  if {$chosen eq ""} {
+    $driver swapMaster $original
+    puts "eco spare: $net_name over its slew limit, and no larger buffer brings it under with hold kept"
+    continue
+  }
+  lappend sized [$driver getName]
+  foreach iterm [$driver getITerms] {
+    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+      lappend ::spare_changed [[$iterm getNet] getName]
+    }
+  }
+  puts [format "eco spare: %s from %s to %s on %s (slew over the limit less the margin %.1f ps, hold %.1f ps)" \
+    [$driver getName] [$original getName] [$chosen getName] $net_name $over $hold]
+}
+if {[llength $sized]} {
+  remove_fillers
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [$inst getName] ni $sized} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement
+  ::spare_parasitics
+}
+puts "eco spare: [llength $sized] drivers sized up for the slew limits of their loads"
+
 set removed 0
 foreach entry [::spare_ends] {
   set endpoint [get_pins [lindex $entry 0]]
@@ -145,7 +261,7 @@ foreach entry [::spare_ends] {
 }
 puts [format "eco spare: %d hold buffers taken off port paths missing setup; setup %.1f ps, hold %.1f ps" \
   $removed [worst_slack -max] [worst_slack -min]]
-if {$removed} {
+if {$removed || [llength $sized]} {
   write_db $::env(ECO_OUTPUT)
 } else {
   file copy -force $::env(ECO_INPUT) $::env(ECO_OUTPUT)
