@@ -513,3 +513,58 @@ So the hold buffers were placed on placement estimates that the route did not ke
 ``flow/vpp_top/eco_spare.tcl`` (e10f129) reads the Vt step's database on its extraction and takes hold buffers off port paths that still miss setup, while the hold that each removal leaves stays above 3 ps.
 On this database it took six (``hold19620`` and ``hold19573`` off ``voxel_query[45]``, then one each on the paths into ``u_ingress.voxel_count[1]`` from ``voxel_valid`` and into ``voxel_entry[1][73]``, ``voxel_entry[0][35]`` and ``voxel_entry[1][34]``) and left no port path short: ``setup 0.1 ps, hold 5.1 ps`` on placement estimates for the five changed nets.
 A route of those five nets beside the kept wires (``detailed_route`` with every other wire in place) read 1,390 M1 and M2 spacing violations after its first pass (28 minutes) and none fewer halfway through its second, and was stopped; the second route (2a2c820) routes every net on the Vt step's guides with new guides for the changed nets, as the first did, on ten threads (``TOP_ROUTE_AGAIN_CORES=10``), and the Vt step runs again after it.
+
+The second route took 56 minutes on ten threads (17,791 violations after the first pass, 2,248 after the second, 0 after the ninth), and the Vt step after it read ``setup -3.3 -> -3.0 ps, hold 2.9 -> 3.6 ps`` (77 swaps); the flow's report on the finished database read +2.4 ps setup at SS and +1.2 ps hold at FF (67,045 top cells).
+``signoff run signoff/vpp_top_final.toml -j 10 --record`` on it (clone at 2a2c820, the final slice's own run linked for ``levels``):
+
+.. code-block:: text
+
+   PASS  lock, design, size, placement, structure, bench, equiv, grid, frozen, crossings, parasitics, macros, corners,
+         coverage, constrained, clocks, exceptions, sdc, power, gatesim, routing, mutants, rtl, lvs
+   FAIL  electrical   slew/func/SS and slew/shift/SS: 4 slice pins over 100 ps; u_slice_5/fwr_data[4] 137.2 ps, u_slice_1/bcast_query[92] 114.9 ps,
+                      u_slice_5/fwr_data[17] 112.8 ps, u_slice_4/bcast_query[92] 107.3 ps
+   FAIL  slack        setup/func/SS -2.96 ps, voxel_y[2] into u_ingress.voxel_entry[1][14] (4 of 20,081 endpoints, -6.6 ps in all)
+   ir                 power.sources: ["M7", 601.36, 5.4] lies on no wire of VDD (and one of VSS)
+
+The run was stopped in its DRC deck, since three checks had failed.
+
+- The slew misses: two hold buffers of the window step (BUFx2 in SLVT) drive 20 to 24 fF to ``u_slice_5``'s feature write pins, and a BUFx5 drives a query bit to two slices; the pins were over their limit after the first ECO route too (the same reading on the first Vt step's database). The Vt step's slew round reads every pin against one limit of 320 ps and does not see a slice pin's 100 ps. The spare step now sizes such drivers up (39079d0): on the first Vt step's database it took ``hold30256`` to BUFx4, ``hold30197`` to BUFx3 and ``place15600`` to BUFx8, each bringing its loads at least 5 ps under the limit with 21.0, 23.6 and 170.2 ps of hold at them, then took off the same six hold buffers as before.
+- The setup miss is another voxel port path with nine BUFx2 in SLVT, which met setup on the first route's extraction and missed it on the second's.
+- The power sources of ``signoff/vpp_top_final.toml`` came from an earlier grid (2,210 points); ``make top-power-sources SLICE_REVISION=final`` on the final top's floorplan gives 3,298, the same crossings as the base top's, and c43fb58 writes them into the configuration.
+
+With the spare step's sizing (39079d0) the chain ran again from the spare step on, in the same clone pulled to c43fb58: the spare step sized the three drivers and took off the six hold buffers (``setup 0.1 ps, hold 5.1 ps`` on placement estimates for 11 changed nets), the second route took 1 hour 5 minutes on ten threads beside a sign-off run and a CI run (17,959 violations after the first pass, 0 after the seventh), and the Vt step after it read ``setup -0.9 -> -0.1 ps, hold 3.3 -> 4.2 ps`` (30 swaps).
+The flow's report: setup +4.8 ps at SS, hold +0.6 ps at FF, 67,045 top cells, ``clk_core`` at SS a mean of 603.0 ps (580.3 to 660.1).
+Sign-off on it (``signoff run signoff/vpp_top_final.toml -j 10 --record``, started by a script when the chain ended):
+
+.. code-block:: text
+
+   FAIL  electrical   slew/func/SS and slew/shift/SS: 1 pin over, u_slice_1/bcast_query[92] 100.6 ps (at most 100)
+   FAIL  slack        setup/func/SS -3.15 ps, voxel_y[2] into u_ingress.voxel_entry[1][14]; 28 of 20,081 endpoints, -35.0 ps in all,
+                      every one a voxel port path (voxel_query[75], [30], [102], [23] next, -2.8 to -2.5 ps)
+   PASS  lock, design, size, structure, grid, equiv, bench, frozen, placement, crossings, macros, coverage, parasitics, corners,
+         clocks, constrained, exceptions, sdc, power, gatesim, routing, mutants, rtl, lvs, ir, drc (452 of 2,257 windows), levels, goals
+   SIGNOFF FAIL vpp_top_final (not signed off): 28 passed; failed: slack, electrical
+   hold +3.7 ps at FF; port skew 36.9 ps; clock slew 57.7 ps; IR 1.62 %; 517.8 mW (estimate); synth_cells 50111, logic_cells 47071
+
+The run's ``--record`` rows for ``vpp_top_final`` were not committed, since the run failed.
+In the same clone, ``make scan-top SLICE_REVISION=final`` passed (52 chains, 52,616 flops, 3,241 shift cycles), and ``make signoff-checks SLICE_REVISION=final`` on this run and the final slice's:
+
+.. code-block:: text
+
+   func SS   setup -3.6 ps (the voxel port paths), hold +24.0 ps; boundary into the slices: setup +3.4 ps, hold +76.8 ps
+   func FF   setup +104.9 ps, hold +3.7 ps; shift SS and FF pass
+   FLAT TIMING FAIL
+   clk_core insertion SS 594/604 ps, FF 402/418 ps; port skew across levels 43.1 ps at SS, 49.5 ps at FF (limit 45): FAIL
+   IR 0.64+1.56% and 0.75+1.62%; SLVT 17.8% of the unit; channels and layers pass
+   TARGETS FAIL
+
+The layout picture of this database is ``runs/pictures/vpp_top_final_eco.png`` (``make top-image SLICE_REVISION=final TOP_VARIANT=eco TOP_IMAGE_STAGE=6_final``).
+
+Two readings of the ECO differ from sign-off's here:
+
+- Port budgets. The ECO steps load both corners in one session, so ``at_mean_arrival`` picks one register for both, the one whose worst distance from the mean over the two corners is least; sign-off reads each corner in a session of its own and picks the register nearest that corner's mean (``u_view_queue.u_view_queue.store[27][10]`` at SS here). Every voxel port path read about 3 ps worse in sign-off than in the Vt step (-3.15 ps against -0.1 ps on the worst), where the signed-off base top read +0.3 ps against the step's +0.1 ps. The ECO's port paths want the reference of each corner as sign-off picks it (the maximum input delays from the slow corner's pick and the minimum ones from the fast corner's), or a setup margin on port paths that covers the difference.
+- Slew. The spare step took ``place15600`` to a BUFx8 on its reading of 95 ps or less at the slices' pins; after the route the pin read 100.6 ps. Its margin of 5 ps is too small for a net that the route takes again.
+
+A third reading differs from the base's: the port registers of both levels spread 49.5 ps from their common mean at FF, against 45 ps, where the base top and slice read 40.2 ps; the final slice's tree is longer (final revision record, earlier sections), and the top's tree was balanced to the slice's views at SS.
+
+The first two are the next changes to the ECO. Each needs another ECO route of the final top (about an hour on ten threads) and its sign-off, and the base top's ECO runs again with them from the first step that they change, with its sign-off, since its database may change too.

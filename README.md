@@ -46,7 +46,7 @@ Two changes have landed since.
 The first, for the slice's worst sign-off path at b7831f0 (`bcast_valid` into a clock gate's enable): the query and index buffer is written a cycle after the voxel and the feature write register loads in every cycle (fa25c06, ecb93ec), with the same bench figures, coverage and mutant scores, and the buffer's hold rule in `doc/interface.rst`.
 The second mends the apply handshake between the top's ring stop and its ingress, in both revisions (f88da89): a core reset of the minimum length just after the core's acknowledge let `ring_in_ready` rise while the core ran the apply again, so a queued shadow write reached the active configuration, and at power-on the core could run an apply of undefined shadow registers.
 The ring now takes the apply as complete only when the core reports itself idle with the request seen low, and the core's request is held clear by the ring reset pin; the bench's new checks fail on the earlier RTL and pass on the mended one (`runs/apply_handshake.rst`).
-Only top-level modules changed, so both signed-off slices stand; the base top is signed off on the mended RTL (above), and the top rows of the table below lead with that run; the final top is routed on it and in its ECO, with no sign-off yet.
+Only top-level modules changed, so both signed-off slices stand; the base top is signed off on the mended RTL (above), and the top rows of the table below lead with that run; the final top is routed and through its ECO on it, and its sign-off still fails on setup and one pin's slew.
 
 | item | slice | top |
 |---|---|---|
@@ -115,7 +115,7 @@ Closed:
 - the cross-level targets on the signed-off base top and base slice (`flow/checks/targets.py` in `make signoff-checks`): clk_core insertion 573 and 599 ps at SS, port skew across levels 41.9 ps at SS and 40.2 ps at FF, IR 0.74 + 1.55% and 0.71 + 1.62%, SLVT 15.7% of the unit, channels and layers: TARGETS PASS.
 
 Open, each listed in `signoff/pending` with its best figure:
-- the final revision's top on the mended RTL: built on the rebuilt final slice's abstract, its global route read -61.7 ps setup at SS and -14.8 ps hold at FF with no overflow, and it routed to 0 violations (flow report -46.1 ps setup and -17.4 ps hold before its ECO); its ECO (the base top's steps) routed to 0 violations and its Vt step left -19.5 ps setup on voxel port paths whose hold buffers, on placement estimates at 0.5 fF a net, came out of the route at about 2.5 fF; the new spare-buffer step (e10f129) takes six of them off and the ECO route runs again; it has no sign-off yet (`runs/final_layout.rst`),
+- the final revision's top on the mended RTL: routed to 0 violations, then its ECO, whose new spare step (e10f129, 39079d0) takes hold buffers off port paths that miss setup on the routed extraction and sizes up drivers of slice pins over their slew limit, after which the ECO route and Vt step run again; its last sign-off run (c43fb58) fails on two checks: setup -3.15 ps at SS on 28 voxel port paths, which the ECO's own reading put at -0.1 ps because with both corners loaded it counts the port budgets from another reference register than sign-off's per-corner pick, and one slice pin at 100.6 ps against its 100 ps slew limit; its 28 other checks pass, DRC, LVS and IR (1.62%) among them, and `make scan-top` passes on it, while flat timing misses by 3.6 ps on the same paths and the cross-level port skew at FF reads 49.5 ps against 45 ps (`runs/final_layout.rst`, The final top's ECO). Next: the ECO's port budgets from each corner's own reference, a larger slew margin, one more ECO route and sign-off,
 - the port budgets are derived from the flat paths (`doc/constraints.rst`, Port budgets) and stay as signed off; the inputs' minimum delay of 0 is not one that the top guarantees at FF (up to 37.7 ps early),
 - one mutant survivor of the final revision's own draw (29 of 30 caught since dfc4a31), shown equivalent at the top's ports in the verification plan (Surviving mutants),
 - the time of `make signoff`: the slice from synthesis through its ECO and abstract took 3 hours 5 minutes on eight threads at 18d1597 (global route 35 minutes, detailed route 1 hour 30 minutes, 22.3 GB); the top's detailed route took 3 hours 7 minutes at 9da5fb9 with M2 and M3 held freer in the global route (3 hours 30 minutes at 198f114; `runs/closure.rst`, The top's global route with layer adjustments) and 1 hour on fourteen threads at 626e247 (2 hours 1 minute on five for the final top); the top's ECO route of every net on the routed guides took 1 hour 12 minutes on ten (36264df) and its sign-off run 42 minutes on ten, 40 of them in the DRC deck; so a build of both levels and both revisions, which `make signoff` now runs, does not yet fit in six hours,
