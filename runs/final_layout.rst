@@ -568,3 +568,5 @@ Two readings of the ECO differ from sign-off's here:
 A third reading differs from the base's: the port registers of both levels spread 49.5 ps from their common mean at FF, against 45 ps, where the base top and slice read 40.2 ps; the final slice's tree is longer (final revision record, earlier sections), and the top's tree was balanced to the slice's views at SS.
 
 The first two are the next changes to the ECO. Each needs another ECO route of the final top (about an hour on ten threads) and its sign-off, and the base top's ECO runs again with them from the first step that they change, with its sign-off, since its database may change too.
+
+``flow/vpp_top/eco_spare.tcl`` repeats the window step's listing of the port paths that miss a side (the duplicates tool pairs the two); folding both into one procedure changes the window step's script and so reruns both tops' ECO routes, so it waits for the next ECO change that reruns them anyway.

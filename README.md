@@ -118,8 +118,8 @@ Open, each listed in `signoff/pending` with its best figure:
 - the final revision's top on the mended RTL: routed to 0 violations, then its ECO, whose new spare step (e10f129, 39079d0) takes hold buffers off port paths that miss setup on the routed extraction and sizes up drivers of slice pins over their slew limit, after which the ECO route and Vt step run again; its last sign-off run (c43fb58) fails on two checks: setup -3.15 ps at SS on 28 voxel port paths, which the ECO's own reading put at -0.1 ps because with both corners loaded it counts the port budgets from another reference register than sign-off's per-corner pick, and one slice pin at 100.6 ps against its 100 ps slew limit; its 28 other checks pass, DRC, LVS and IR (1.62%) among them, and `make scan-top` passes on it, while flat timing misses by 3.6 ps on the same paths and the cross-level port skew at FF reads 49.5 ps against 45 ps (`runs/final_layout.rst`, The final top's ECO). Next: the ECO's port budgets from each corner's own reference, a larger slew margin, one more ECO route and sign-off,
 - the port budgets are derived from the flat paths (`doc/constraints.rst`, Port budgets) and stay as signed off; the inputs' minimum delay of 0 is not one that the top guarantees at FF (up to 37.7 ps early),
 - one mutant survivor of the final revision's own draw (29 of 30 caught since dfc4a31), shown equivalent at the top's ports in the verification plan (Surviving mutants),
-- the time of `make signoff`: the slice from synthesis through its ECO and abstract took 3 hours 5 minutes on eight threads at 18d1597 (global route 35 minutes, detailed route 1 hour 30 minutes, 22.3 GB); the top's detailed route took 3 hours 7 minutes at 9da5fb9 with M2 and M3 held freer in the global route (3 hours 30 minutes at 198f114; `runs/closure.rst`, The top's global route with layer adjustments) and 1 hour on fourteen threads at 626e247 (2 hours 1 minute on five for the final top); the top's ECO route of every net on the routed guides took 1 hour 12 minutes on ten (36264df) and its sign-off run 42 minutes on ten, 40 of them in the DRC deck; so a build of both levels and both revisions, which `make signoff` now runs, does not yet fit in six hours,
-- the carry-over record from base to final: written for the slice (`runs/carry_over.rst`: stages reused and changed, and the two signed-off slices side by side); the top's columns wait for a routed final top,
+- the time of `make signoff`: the slice from synthesis through its ECO and abstract took 3 hours 5 minutes on eight threads at 18d1597 (global route 35 minutes, detailed route 1 hour 30 minutes, 22.3 GB); the top's detailed route took 3 hours 7 minutes at 9da5fb9 with M2 and M3 held freer in the global route (3 hours 30 minutes at 198f114; `runs/closure.rst`, The top's global route with layer adjustments) and 1 hour on fourteen threads at 626e247 (2 hours 1 minute on five for the final top); the top's ECO route of every net on the routed guides took 1 hour 12 minutes on ten (36264df), the final top's second ECO route 56 minutes to 1 hour 5 minutes on ten, and a top's sign-off run 42 to 45 minutes on eight to ten threads, most of it in the DRC deck; so a build of both levels and both revisions, which `make signoff` now runs, does not yet fit in six hours,
+- the carry-over record from base to final: written for the slice (`runs/carry_over.rst`: stages reused and changed, and the two signed-off slices side by side); the top's columns wait for a signed-off final top,
 - the hand-off views: both slices' views are written with the derates and edge tables, and the signed-off base top's views by `make views-base-top` at 2a2c820 (`runs/views.rst`); the final top's wait for its sign-off; and release 1.0, which waits for a `make signoff` of both revisions (the target now builds and signs off both),
 
 The clock latency (about 650 to 735 ps at SS) costs about 100 ps of derate on every port path, since sign-off gives port paths no reconvergence credit; `runs/closure.rst` gives the figures. The slice's tree is built without delay buffers (mean register arrival 260.6 ps at SS in its signed-off run), and at the top the same recipe took 62 ps off the mean but spread the FF arrivals by 23 ps more and worsened hold into the ingress, so it was not taken (top trials in `runs/closure.rst`). The top's port stage now has its root buffer (1cf400a, 74 ps earlier at the tree stage); the root delay that the far slices' chains still call for (two buffers, 103 ps at SS) is the next part to go.
