@@ -403,4 +403,5 @@ So the base top on the mended RTL passes sign-off, flat timing, the cross-level 
 
 The spare-buffer step that follows the Vt step (e10f129, ``flow/vpp_top/eco_spare.tcl``) finds no port path missing setup on this database (``eco spare: 0 hold buffers taken off port paths missing setup; setup 0.1 ps, hold 0.1 ps``), so it passes the database on unchanged and the second route and Vt step are skipped.
 In the second clone pulled to 2a2c820, ``make ... top-eco`` ran the Vt step again, the spare step and the skipped stages, and its ``6_1_fill.odb`` and ``6_final.odb`` are byte-identical to the signed-off ones.
+Pulled again to 5785ca1, after the spare step learned to size drivers for slew (39079d0), the step read ``0 drivers sized up``, ``0 hold buffers taken off``, and the result was again byte-identical.
 The ECO route's stamp there was carried over from 36264df by hand while e10f129 stood, whose route script had a branch (routing the changed nets beside kept wires) that the first route does not take; 2a2c820 took the branch out again, so the stamp is again the one that the route wrote.

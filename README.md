@@ -111,7 +111,7 @@ Closed:
 - `vpp_slice` of the final revision: SIGNOFF PASS (28 checks, setup and hold +1.5 ps, port skew 19.0 ps, clock slew 52.7 ps, IR 0.64% and 0.75%, 83.3 mW, plan utilization 61.6%, frozen outline, ports and pins) from a clean clone built at 38c7fa6 (global route, route, the full ECO with a route of every net) with its Vt step, finish and abstract at 1294421, signed off with `--record` (the `vpp_slice_final` rows of `runs/signoff.csv`; `runs/closure.rst`, The final slice at 38c7fa6),
 - the slices' timing views read the boundary as flat timing does: the derates that `write_timing_model` leaves out are added to every arc, and each setup and hold arc is a table over the clock and data pins' edges; on the routed 9da5fb9 top the top's reading agrees with flat timing within 0.1 ps on hold and 1.4 ps on setup on the boundary paths compared (`runs/closure.rst`, The slice views: derates and edges),
 - the slice port budgets derived from flat path figures (`doc/constraints.rst`, Port budgets), with the split that they give for a next revision,
-- `vpp_top` of the base revision on the mended RTL: SIGNOFF PASS (29 checks: setup +0.3 ps, hold +1.4 ps, port skew 37.4 ps, clock slew 54.3 ps, IR 1.55% and 1.62%, DRC, LVS, routing, 24 gate-level runs, 513.4 mW as an estimate, the base slice's own run for `levels`) with `--record`, in a clone at 3663227 over a routed top from a clean clone at 626e247; its ECO route on the routed guides (36264df) and its Vt step with each setup path on its own, a last round cell by cell and 2 ps of setup margin on paths into the slices (b33d9cb, a23f7ed, 3663227); `make scan-top` and flat timing pass on it (func setup +0.4 ps, boundary +4.4 ps, hold +1.3 ps at FF); at 2a2c820 the flow rebuilds the same database byte for byte (`runs/mended_top.rst`),
+- `vpp_top` of the base revision on the mended RTL: SIGNOFF PASS (29 checks: setup +0.3 ps, hold +1.4 ps, port skew 37.4 ps, clock slew 54.3 ps, IR 1.55% and 1.62%, DRC, LVS, routing, 24 gate-level runs, 513.4 mW as an estimate, the base slice's own run for `levels`) with `--record`, in a clone at 3663227 over a routed top from a clean clone at 626e247; its ECO route on the routed guides (36264df) and its Vt step with each setup path on its own, a last round cell by cell and 2 ps of setup margin on paths into the slices (b33d9cb, a23f7ed, 3663227); `make scan-top` and flat timing pass on it (func setup +0.4 ps, boundary +4.4 ps, hold +1.3 ps at FF); at 2a2c820 and again at 5785ca1 the flow rebuilds the same database byte for byte (`runs/mended_top.rst`),
 - the cross-level targets on the signed-off base top and base slice (`flow/checks/targets.py` in `make signoff-checks`): clk_core insertion 573 and 599 ps at SS, port skew across levels 41.9 ps at SS and 40.2 ps at FF, IR 0.74 + 1.55% and 0.71 + 1.62%, SLVT 15.7% of the unit, channels and layers: TARGETS PASS.
 
 Open, each listed in `signoff/pending` with its best figure:
