@@ -562,7 +562,7 @@ The layout picture of this database is ``runs/pictures/vpp_top_final_eco.png`` (
 
 Two readings of the ECO differ from sign-off's here:
 
-- Port budgets. The ECO steps load both corners in one session, so ``at_mean_arrival`` picks one register for both, the one whose worst distance from the mean over the two corners is least; sign-off reads each corner in a session of its own and picks the register nearest that corner's mean (``u_view_queue.u_view_queue.store[27][10]`` at SS here). Every voxel port path read about 3 ps worse in sign-off than in the Vt step (-3.15 ps against -0.1 ps on the worst), where the signed-off base top read +0.3 ps against the step's +0.1 ps. The ECO's port paths want the reference of each corner as sign-off picks it (the maximum input delays from the slow corner's pick and the minimum ones from the fast corner's), or a setup margin on port paths that covers the difference.
+- Port budgets. The ECO steps load both corners in one session, so ``at_mean_arrival`` picks one register for both, the one whose worst distance from the mean over the two corners is least; sign-off reads each corner in a session of its own and picks the register nearest that corner's mean (``u_view_queue.u_view_queue.store[27][10]`` at SS here). Every voxel port path read about 3 ps worse in sign-off than in the Vt step (-3.15 ps against -0.1 ps on the worst), where the signed-off base top read +0.3 ps against the step's +0.1 ps. A session of its own on this database, loaded as the ECO steps load it, named ``u_core_reset_sync.stage_3`` as the reference and read -0.08 ps setup on ``u_ingress.voxel_entry[1][14]``, the endpoint that sign-off read at -3.15 ps from ``u_view_queue.u_view_queue.store[27][10]``. The ECO's port paths want the reference of each corner as sign-off picks it (the maximum input delays from the slow corner's pick and the minimum ones from the fast corner's), or a setup margin on port paths that covers the difference.
 - Slew. The spare step took ``place15600`` to a BUFx8 on its reading of 95 ps or less at the slices' pins; after the route the pin read 100.6 ps. Its margin of 5 ps is too small for a net that the route takes again.
 
 A third reading differs from the base's: the port registers of both levels spread 49.5 ps from their common mean at FF, against 45 ps, where the base top and slice read 40.2 ps; the final slice's tree is longer (final revision record, earlier sections), and the top's tree was balanced to the slice's views at SS.
